@@ -1,0 +1,432 @@
+.. =====================================================================
+.. specification.rst   Stompbox-FEC functional and physical specification
+.. =====================================================================
+
+==================================
+Stompbox-FEC specification
+==================================
+
+1 Overview
+==========
+
+Stompbox-FEC is the upstream soft-decision LDPC deinterleaver and codeword
+aligner of an EPON-over-coax line terminal. It takes the soft bits of one
+192 MHz upstream channel from the demapper, finds each burst from the
+upstream map, cuts the burst into LDPC codewords, and hands whole,
+deinterleaved and scaled codewords to four decoder ports.
+
+The block is built in IHP SG13G2 and runs its datapath on one 100 MHz clock,
+``clk_core``. Configuration and map writes arrive over a request and
+acknowledge register port on ``clk_reg`` (50 MHz), which is asynchronous to
+``clk_core``.
+
+The top level ``stompbox_fec`` holds the burst logic, two map memories, the
+register port and the process monitor. Four copies of the hardened partition
+``fec_lane`` (instances ``u_lane0`` to ``u_lane3``) hold the codeword
+memories and drive the decoder ports.
+
+The following table lists the units.
+
+=================== ====================== ======= ==============================================
+Unit                Module                 Level   Function
+=================== ====================== ======= ==============================================
+Input buffer        ``input_skid_buffer``  top     captures demapper words, two-entry skid
+Marker correlator   ``marker_correlator``  top     start and end marker detection
+Burst aligner       ``burst_aligner``      top     grant fetch, codeword cutting, bank switch
+Realignment shifter ``realign_shifter``    top     rotation, split of straddling words, padding
+Dispatcher          ``lane_dispatcher``    top     round-robin codeword dispatch with credits
+Register bridge     ``register_bridge``    top     four-phase handshake into ``clk_core``
+Control registers   ``control_registers``  top     configuration, map access, status
+Monitor control     ``monitor_control``    top     process monitor measurement sequence
+Input FIFO          ``lane_input_fifo``    lane    input queue, 16 entries
+Deinterleaver       ``deinterleaver``      lane    circular store over two banks, write side
+Scaler              ``llr_scaler``         lane    profile scaling of read LLRs
+Output stage        ``lane_output``        lane    read sequencing, decoder port
+=================== ====================== ======= ==============================================
+
+2 Data formats
+==============
+
+2.1 LLR words
+-------------
+
+A word holds 16 LLRs of 4 bits each, in two's complement (-8 to +7). LLR
+``j`` of a word occupies bits ``4j+3:4j``, and LLR 0 is the earliest in
+channel order. A positive LLR favours bit value 0.
+
+2.2 Demapper sideband
+---------------------
+
+``dm_side`` travels with every input word.
+
+=========== ======================================================
+Bits        Meaning
+=========== ======================================================
+23:12       symbol index within the frame
+11:0        subcarrier index of LLR 0 of the word
+=========== ======================================================
+
+A word whose sideband is all zero (symbol 0, subcarrier 0) is the first
+word of a frame. The block counts accepted words from the frame's first
+word, which has word position 0. The LLR position of LLR ``j`` in the word
+at word position ``w`` is ``16w + j``. Positions are 20 bits wide, so a
+frame holds at most 65,536 words. Until the first frame start after reset,
+or after the run bit of ``CONTROL`` is set, no grant is processed and every
+word is dropped.
+
+2.3 Codes
+---------
+
+The codes are the EPoC upstream codes.
+
+====== ==== =========== ============ ============== ===================
+Code   Code Coded LLRs  Payload bits Parity LLRs    Words of 16 LLRs
+====== ==== =========== ============ ============== ===================
+long   0    16200       14400        1800           1012.5
+medium 1    5940        5040         900            371.25
+short  2    1120        840          280            70
+====== ==== =========== ============ ============== ===================
+
+A codeword of ``L`` LLRs occupies ``W = ceil(L/16)`` words. A long
+codeword takes 1013 words, so one 1024x64 bank holds one.
+
+2.4 Decoder descriptor
+----------------------
+
+``decN_desc`` is valid with every word of its codeword.
+
+=========== ======================================================
+Bits        Meaning
+=========== ======================================================
+31:30       code (0 long, 1 medium, 2 short)
+29:16       codeword length ``L`` in LLRs, after shortening
+15:0        burst ID from the grant
+=========== ======================================================
+
+3 Upstream map
+==============
+
+3.1 Grant entries
+-----------------
+
+Each map bank holds 256 words of 32 bits, or 128 grants of two words. Grant
+``g`` occupies bank words ``2g`` (word 0) and ``2g+1`` (word 1). Grants of a
+frame are listed in order of start position from grant 0, and the list ends
+with the first grant whose last flag is set, or with grant 127.
+
+======= ======= =========================================================
+Word    Bits    Field
+======= ======= =========================================================
+0       19:0    ``start``: LLR position of the start marker's first LLR
+0       21:20   ``profile``: index of the LLR scale (``PROFILE_SCALE0..3``)
+0       30:22   reserved, write 0
+0       31      ``last``: this is the frame's last grant
+1       15:0    ``bytes``: burst payload in bytes; 0 marks an empty grant
+1       31:16   ``burst_id``
+======= ======= =========================================================
+
+An empty grant (``bytes`` = 0) is skipped without a marker search, so a map
+for a frame without bursts is one empty grant with ``last`` set.
+
+3.2 Burst layout
+----------------
+
+A burst of ``P = 8 * bytes`` payload bits with start position ``S`` occupies
+the channel as follows, where ``C`` is the burst's coded length from 4.2.
+
+================= =================================
+LLR positions     Content
+================= =================================
+S to S+31         start marker, 32 LLRs
+S+32 to S+31+C    codewords, back to back
+S+32+C to S+63+C  end marker, 32 LLRs
+================= =================================
+
+The next grant's start marker may begin at ``S+64+C`` at the earliest, so
+bursts from different coax network units can follow with no idle LLR. A
+burst may run past the next frame start; it keeps its grant to its end.
+
+4 Burst processing
+==================
+
+4.1 Marker correlation
+----------------------
+
+The start and end markers are 32 LLRs long. Marker LLR ``k`` (0 to 31)
+carries pattern bit ``k`` of ``START_PATTERN`` or ``END_PATTERN``. The
+correlation of a marker is the sum over its 32 LLRs of ``+llr`` where the
+pattern bit is 0 and ``-llr`` where it is 1, a signed value from -256 to
++256.
+
+A start marker is found when its correlation is greater than or equal to the
+signed 10-bit ``START_THRESHOLD``, and the burst starts. Otherwise the burst
+is missed: ``BURSTS_MISSED`` counts it, its data is dropped and the next
+grant is searched. A grant whose start marker begins before the current
+burst's end marker has ended, or before the position of the word being
+correlated when the grant comes up, is also missed. An end marker is checked
+against ``END_THRESHOLD``. A failed end check counts in ``ENDS_MISSED`` and
+changes nothing else, since the burst's codewords are already on their way.
+
+The correlator keeps one accumulator for the current burst's end marker and
+one for the next grant's start marker, so one word can carry the end of one
+burst and the start of the next.
+
+4.2 Codeword cutting
+--------------------
+
+The aligner cuts a burst of ``P`` payload bits into codewords by the
+following rule, with ``R`` the payload bits not yet cut, starting at ``P``.
+
+1. While ``R >= 14400``: a long codeword, ``L = 16200``, and ``R = R - 14400``.
+2. Then, if ``R > 5040``: a shortened long codeword, ``L = R + 1800``.
+3. Else, if ``R > 840``: a shortened medium codeword, ``L = R + 900``.
+4. Else, if ``R > 0``: a shortened short codeword, ``L = R + 280``.
+
+Only the last codeword is shortened, and every codeword keeps its parity
+LLRs, so no codeword is shorter than 281 LLRs (18 words). The coded length
+``C`` is the sum of the codeword lengths.
+
+4.3 Realignment
+---------------
+
+The codewords follow one another in the channel with no gap, so a codeword
+can start at any LLR of a word. The shifter rotates the LLRs so that LLR 0 of
+each codeword is LLR 0 of its first output word, and output word ``i`` of a
+codeword holds codeword LLRs ``16i`` to ``16i+15``. An input word that holds
+the end of one codeword and the start of the next is split in the cycle in
+which it arrives. The last word of a codeword holds ``L - 16(W-1)`` LLRs and
+is padded with zeros.
+
+When two output words of one codeword complete with the same input word (the
+codeword starts inside a word and its last word is short), the last word is
+sent one cycle later, in the same cycle as the next codeword's first word on
+the next lane.
+
+4.4 Dispatch
+------------
+
+Codewords go to lanes 0, 1, 2, 3, 0 and so on, in the order in which they
+start, whole codewords only. Each lane bus carries at most one word a cycle.
+The dispatcher keeps a credit counter for each lane, which counts the free
+entries of that lane's input FIFO. A word is sent only against a credit. When
+the next word's lane has no credit the top pipeline stalls, and ``dm_ready``
+falls once the skid buffer fills.
+
+After its reset ends, a lane waits 4 cycles and then returns one
+``in_credit`` pulse a cycle for each FIFO entry. It then returns one pulse
+for each entry freed. The dispatcher's counters start at zero.
+
+4.5 Start latency
+-----------------
+
+At most 13 ``clk_core`` cycles pass from the handshake of a start marker's
+last word to the first codeword bank write of that burst, with the decoders
+ready. The stages below follow the first data word, which is needed for the
+burst's first codeword word. Cycle 0 is the handshake of the marker's last
+word.
+
+===== ======================================================================
+Cycle Stage
+===== ======================================================================
+1     handshake of the first data word
+2     input register
+3, 4  marker partial sums, total and threshold, start declared
+5     codeword cut and remaining count
+6     split and rotation
+7     lane select, credit check, dispatcher output register
+8     lane input register
+9     FIFO write
+10    FIFO read and deinterleaved address
+11    codeword bank input registers
+12    codeword bank write at the ``A_CLK`` edge
+===== ======================================================================
+
+One cycle is spare. The top asserts that the first word of each started
+burst leaves the dispatcher by cycle 7, and the lane asserts that a
+codeword's first word reaches its bank within 5 cycles of the lane input
+register when its FIFO is empty and its region is free.
+
+5 Lane
+======
+
+5.1 Lane bus
+------------
+
+============== ===== ======================================================
+Signal         Width Meaning
+============== ===== ======================================================
+``in_valid``   1     a word is present
+``in_first``   1     first word of a codeword (channel index 0)
+``in_last``    1     last word of a codeword (channel index W-1)
+``in_data``    64    the word, in channel order
+``in_desc``    32    the codeword's descriptor (2.4)
+``in_scale``   4     the burst profile's scale (6.2)
+``in_credit``  1     lane to top: one FIFO entry is free
+============== ===== ======================================================
+
+5.2 Deinterleaving
+------------------
+
+The channel carries the words of each codeword in an interleaved order. The
+lane writes channel word ``i`` at codeword offset ``p(i)`` and reads offsets
+0 to ``W-1`` in order, so the decoder receives words in codeword order. The
+offset sequence ``p(0), p(1), ...`` is built as follows.
+
+* ``Q = floor((W-1)/2)`` pairs of offsets ``(2k, 2k+1)``, ``k < Q``, are
+  interleaved by a block of 8 rows and ``K = ceil(Q/8)`` columns. Pair ``k``
+  lies in row ``floor(k/K)`` and column ``k mod K``. The channel carries the
+  pairs column by column, from row 0 down, and skips cells with ``k >= Q``.
+  Each pair is sent as offset ``2k`` then ``2k+1``.
+* The remaining one or two offsets (``2Q`` to ``W-1``) follow in order, so
+  the channel's last, padded word is always the codeword's last word.
+
+Every second channel word therefore has an odd offset.
+
+5.3 Circular store
+------------------
+
+The lane's two 1024x64 banks form one circular store of 2048 words. Store
+address ``a`` lies in bank ``a mod 2`` at row ``floor(a/2)``, so both the
+write order and the read order alternate between the banks. Each codeword
+takes the next ``W`` addresses after the previous codeword's, modulo 2048,
+from address 0 after reset. Channel word ``i`` is written at address
+``(base + p(i)) mod 2048``.
+
+A codeword's first word is written only once no unread word remains in its
+``W`` addresses. A codeword is read only once it has been written in full.
+When the writer and the reader need the same bank in one cycle, the write
+goes first and the read waits one cycle. Because both orders alternate, the
+reader then runs in the other bank until a stall puts the two in step again.
+
+A lane keeps the descriptors and scales of at most 8 codewords that are
+written or being written and not yet read out. A ninth codeword waits in the
+input FIFO.
+
+5.4 Output
+----------
+
+Each codeword is read out in offset order, scaled (6.2) and driven on the
+decoder port with its descriptor, ``decN_last`` on its last word. A word
+moves when ``decN_valid`` and ``decN_ready`` are both high at a rising edge
+of ``clk_core``. ``decN_ready`` acts on the lane's two-entry output buffer in
+the same cycle, so the decoder may drop it in any cycle and no word is lost
+or repeated. With ``decN_ready`` held high a lane sends a word every cycle
+while it holds complete codewords, apart from one cycle for each bank
+conflict.
+
+6 Registers
+===========
+
+6.1 Register port
+-----------------
+
+The register port is a four-phase handshake on ``clk_reg``. The requester
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` (a word address) and, for a
+write, ``reg_wdata``, and holds them until ``reg_ack`` is high. The block
+raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until
+``reg_req`` falls. The requester may raise ``reg_req`` again once
+``reg_ack`` has fallen.
+
+6.2 Register map
+----------------
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+
+========= ================== ====== ======= ===============================================
+Address   Name               Access Reset   Fields
+========= ================== ====== ======= ===============================================
+0x000     ``ID``             RO     -       0x5BFEC001
+0x001     ``CONTROL``        RW     0       [0] run
+0x002     ``STATUS``         RO/W1C 0       [0] switch pending, [1] active bank, [2] map
+                                            access refused (sticky, write 1 clears),
+                                            [3] monitor busy, [4] monitor result valid
+0x003     ``BANK_SELECT``    RW     0       [0] wanted map bank
+0x004     ``START_THRESHOLD`` RW    0x060   [9:0] signed threshold
+0x005     ``END_THRESHOLD``  RW     0x060   [9:0] signed threshold
+0x006     ``START_PATTERN``  RW     0x5A3C96E1 [31:0] pattern bit ``k`` for marker LLR ``k``
+0x007     ``END_PATTERN``    RW     0xA5C3691E [31:0]
+0x008-00B ``PROFILE_SCALE``  RW     4       [3:0] scale ``s`` of profile 0 to 3
+0x00C     ``BURSTS_FOUND``   RO     0       [31:0] start markers found
+0x00D     ``BURSTS_MISSED``  RO     0       [31:0] grants missed
+0x00E     ``ENDS_MISSED``    RO     0       [31:0] end markers below threshold
+0x00F     ``CODEWORDS``      RO     0       [31:0] codewords dispatched
+0x010     ``FRAMES``         RO     0       [31:0] frame starts seen
+0x011     ``MONITOR_CONTROL`` RW    0       [0] start (write 1 starts a measurement, reads 0)
+0x012     ``MONITOR_SETTLE`` RW     16      [7:0] cycles from enable to gate
+0x013     ``MONITOR_WINDOW`` RW     100     [15:0] gate window ``N`` in ``clk_core`` cycles
+0x014     ``MONITOR_RESULT`` RO     0       [15:0] count, [31] valid
+0x100-1FF map bank 0         RW     -       grant words (3.1)
+0x200-2FF map bank 1         RW     -       grant words (3.1)
+========= ================== ====== ======= ===============================================
+
+The scale ``s`` multiplies each LLR by ``s/4``: the scaled LLR is
+``floor(llr * s / 4)``, saturated to -8 and +7. A scale of 4 passes LLRs
+unchanged.
+
+6.3 Map banks and the bank switch
+---------------------------------
+
+The aligner reads the active bank, and the register port reaches the other
+one. ``BANK_SELECT`` holds the wanted bank. Writing it with the active bank
+changes nothing. Writing it with the other bank starts a switch: the aligner
+takes the other bank at once and fetches its first two grants within 8
+``clk_core`` cycles of the write, and ``STATUS[0]`` shows the switch as
+pending. The switch takes effect at the first frame start whose first word is
+accepted 8 or more cycles after the write; the old bank then returns to the
+register port. While a switch is pending, further writes to ``BANK_SELECT``
+are ignored.
+
+A map access to a bank that the aligner holds (the active bank, or either
+bank while a switch is pending) is acknowledged at once without reaching the
+bank. A read returns 0, and ``STATUS[2]`` is set. Software polls
+``STATUS[0]`` before it loads a map, so a pending switch never blocks the
+register port.
+
+Without a switch, every frame reuses the active bank's grants from grant 0.
+The grants of a frame that are not reached before the next frame start are
+dropped uncounted.
+
+7 Resets
+========
+
+``rst_core_n`` and ``rst_reg_n`` are low active. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. Each lane has its own synchronizer for ``rst_core_n``. In
+``test_mode`` each synchronized reset follows its port directly.
+
+A reset of one domain alone leaves the other running.
+
+* While the ``clk_core`` logic is in reset, ``dm_ready`` and every
+  ``decN_valid`` are low, and the register port gives no ``reg_ack``. A
+  pending access completes after the reset ends. The core reset is also
+  synchronized into ``clk_reg``. It cancels an acknowledge that has not yet
+  reached ``reg_ack``, so the request stays pending and is served again after
+  the reset. An acknowledge already on ``reg_ack`` stays high until
+  ``reg_req`` falls, and no new access starts before then.
+* While the ``clk_reg`` logic is in reset, ``reg_ack`` is low, and the core
+  side drops any half-done handshake without a second access. A ``reg_req``
+  that is high when the reset ends is a new access and is performed. A repeated
+  ``BANK_SELECT`` write changes nothing, so a switch repeated this way is
+  harmless.
+
+8 Process monitor
+=================
+
+The process monitor is a gated ring oscillator whose delay tracks its own
+1.2 V supply, ``VDD_MON``. Its counter counts oscillator periods while
+``gate`` is high. The principle follows the gated ring oscillator of
+*Design and Implementation of a Time-to-Digital Converter for digital Silicon
+Photomultipliers*, section 3.4 (Design of the GRO) and section 3.7
+(Counters).
+
+A measurement starts with a write of 1 to ``MONITOR_CONTROL``. The
+controller raises ``enable``, waits ``MONITOR_SETTLE`` cycles, drives
+``gate`` high for exactly ``N = MONITOR_WINDOW`` cycles of ``clk_core``, then
+waits for ``done`` through a two-flop synchronizer, copies ``count`` into
+``MONITOR_RESULT`` with the valid bit, and lowers ``enable``. The monitor
+lowers ``done`` when ``enable`` falls. ``count`` is quasi-static while
+``done`` is high. One flop launches both edges of ``gate``, so the pulse
+width at the pin differs from ``N`` times 10 ns only by the difference of
+its rising and falling arrival times, which must stay within 150 ps at the
+slow and fast corners. In ``test_mode`` both inputs of the monitor are held
+low.
