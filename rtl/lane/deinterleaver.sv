@@ -68,9 +68,12 @@ module deinterleaver (
   logic [10:0] write_base;
   logic [10:0] next_base;
   logic [10:0] write_words;
-  logic [11:0] allocated;
+  logic [11:0] free_after_read;
+  logic [11:0] free_after_start;
 
-  assign allocated = start ? {1'b0, codeword_words} : 12'd0;
+  // Both sums are formed ahead of the start decision, which only selects.
+  assign free_after_read  = free_words + {11'd0, read_issued};
+  assign free_after_start = free_after_read - {1'b0, codeword_words};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,7 +87,7 @@ module deinterleaver (
         next_base   <= next_base + codeword_words;
         write_words <= codeword_words;
       end
-      free_words <= free_words - allocated + {11'd0, read_issued};
+      free_words <= start ? free_after_start : free_after_read;
     end
   end
 

@@ -49,6 +49,7 @@ module lane_input_fifo #(
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
   logic [65:0]              entry [DEPTH];
+  logic [65:0]              head_entry;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
@@ -92,9 +93,19 @@ module lane_input_fifo #(
   assign empty      = (count == '0);
   assign full       = (count == ENTRIES);
   assign head_valid = !empty;
-  assign head_first = entry[read_pointer][65];
-  assign head_last  = entry[read_pointer][64];
-  assign head_data  = entry[read_pointer][63:0];
+  // read mux defined for every pointer value, as the depth need not be a power of two
+  always_comb begin
+    head_entry = entry[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_WIDTH'(i)) begin
+        head_entry = entry[i];
+      end
+    end
+  end
+
+  assign head_first = head_entry[65];
+  assign head_last  = head_entry[64];
+  assign head_data  = head_entry[63:0];
 
   // =====================================================================
   // Codeword start queue

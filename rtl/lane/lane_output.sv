@@ -184,6 +184,7 @@ module lane_output #(
   logic [COUNT_WIDTH-1:0]   count;
   logic [65:0]              entry [PREFETCH_DEPTH];
   logic                     spare_valid;
+  logic [65:0]              pop_entry;
   logic                     pop_first;
   logic                     pop_last;
   logic [63:0]              pop_data;
@@ -207,10 +208,20 @@ module lane_output #(
     assign entry[i] = value;
   end
 
+  // read mux defined for every pointer value, as the depth need not be a power of two
+  always_comb begin
+    pop_entry = entry[0];
+    for (int i = 1; i < PREFETCH_DEPTH; i++) begin
+      if (read_pointer == POINTER_WIDTH'(i)) begin
+        pop_entry = entry[i];
+      end
+    end
+  end
+
   assign prefetch_pop = count != '0 && !spare_valid;
-  assign pop_first    = entry[read_pointer][65];
-  assign pop_last     = entry[read_pointer][64];
-  assign pop_data     = entry[read_pointer][63:0];
+  assign pop_first    = pop_entry[65];
+  assign pop_last     = pop_entry[64];
+  assign pop_data     = pop_entry[63:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
