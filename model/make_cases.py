@@ -845,7 +845,7 @@ def case_monitor():
         case.write(MONITOR_SETTLE, settle)
         case.write(MONITOR_WINDOW, window)
         case.write(MONITOR_CONTROL, 1)
-        case.read(STATUS, STATUS_BUSY | STATUS_ACTIVE, 0x1F)
+        case.read(STATUS, STATUS_BUSY | STATUS_ACTIVE, STATUS_BUSY | STATUS_ACTIVE)
         case.read(MONITOR_CONTROL, 0)
         case.poll(STATUS, STATUS_VALID | STATUS_ACTIVE, 0x1F, limit=2000)
         case.read_range(MONITOR_RESULT, 0x80000000 | (count - 1), 0x80000000 | (count + 1),
