@@ -1,0 +1,177 @@
+// =====================================================================
+// register_bridge.sv   register port handshake into the core clock
+// =====================================================================
+
+module register_bridge (
+  input  logic        clk_reg,
+  input  logic        rst_reg_n,
+  input  logic        rst_core_async_n,
+  input  logic        test_mode,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  output logic        access_valid,
+  output logic        access_we,
+  output logic [11:0] access_address,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic [31:0] access_rdata
+);
+
+  // =================================================================
+  // Register clock domain
+  // =================================================================
+
+  // port capture
+  logic        request_capture;
+  logic        write_capture;
+  logic [11:0] address_capture;
+  logic [31:0] wdata_capture;
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      request_capture <= 1'b0;
+      write_capture   <= 1'b0;
+      address_capture <= '0;
+      wdata_capture   <= '0;
+    end else begin
+      request_capture <= reg_req;
+      write_capture   <= reg_we;
+      address_capture <= reg_addr;
+      wdata_capture   <= reg_wdata;
+    end
+  end
+
+  // core reset and acknowledge into clk_reg
+  logic rst_core_reg_n;
+  logic acknowledge_level;
+  logic acknowledge_seen;
+
+  reset_synchronizer u_core_reset_sync (
+    .clk         (clk_reg),
+    .rst_async_n (rst_core_async_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (rst_core_reg_n)
+  );
+
+  // The core reset clears this synchronizer, so an acknowledge still on
+  // its way is never delivered for an access that the reset has undone.
+  bit_synchronizer u_acknowledge_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_core_reg_n),
+    .d     (acknowledge_level),
+    .q     (acknowledge_seen)
+  );
+
+  // request and acknowledge sequence
+  logic        request_level;
+  logic        request_start;
+  logic [31:0] read_hold;
+
+  assign request_start = request_capture & ~request_level & ~reg_ack & ~acknowledge_seen;
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      request_level <= 1'b0;
+      reg_ack       <= 1'b0;
+      reg_rdata     <= '0;
+    end else begin
+      if (request_start) begin
+        request_level <= 1'b1;
+      end
+
+      if (request_level && acknowledge_seen) begin
+        request_level <= 1'b0;
+        reg_ack       <= 1'b1;
+        reg_rdata     <= read_hold;
+      end
+
+      if (reg_ack && !request_capture) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // held command
+  // No reset here, so that a clk_reg reset cannot change the command
+  // while the core may still be sampling it.
+  logic        command_write;
+  logic [11:0] command_address;
+  logic [31:0] command_wdata;
+
+  always_ff @(posedge clk_reg) begin
+    if (request_start) begin
+      command_write   <= write_capture;
+      command_address <= address_capture;
+      command_wdata   <= wdata_capture;
+    end
+  end
+
+  // =================================================================
+  // Core clock domain
+  // =================================================================
+
+  // request into clk_core
+  logic request_seen;
+
+  bit_synchronizer u_request_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (request_level),
+    .q     (request_seen)
+  );
+
+  // access sequence
+  // A request that falls while its access is in flight was dropped by a
+  // clk_reg reset. The access then ends without an acknowledge, and a
+  // request raised after that reset is taken as a new access.
+  logic access_busy;
+  logic request_lost;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      access_valid      <= 1'b0;
+      access_busy       <= 1'b0;
+      request_lost      <= 1'b0;
+      acknowledge_level <= 1'b0;
+      access_we         <= 1'b0;
+      access_address    <= '0;
+      access_wdata      <= '0;
+      read_hold         <= '0;
+    end else begin
+      access_valid <= 1'b0;
+
+      if (request_seen && !access_busy && !acknowledge_level) begin
+        access_valid   <= 1'b1;
+        access_busy    <= 1'b1;
+        access_we      <= command_write;
+        access_address <= command_address;
+        access_wdata   <= command_wdata;
+      end
+
+      if (access_busy && !request_seen) begin
+        request_lost <= 1'b1;
+      end
+
+      if (access_done) begin
+        access_busy  <= 1'b0;
+        request_lost <= 1'b0;
+        read_hold    <= access_rdata;
+      end
+
+      if (access_done && request_seen && !request_lost) begin
+        acknowledge_level <= 1'b1;
+      end
+
+      if (acknowledge_level && !request_seen) begin
+        acknowledge_level <= 1'b0;
+      end
+    end
+  end
+
+endmodule
