@@ -1,0 +1,24 @@
+# =====================================================================
+# tools.mk   tool commands and thread counts of the flow
+# =====================================================================
+
+SYNTH_THREADS  := 4
+LAYOUT_THREADS := 8
+
+# ---------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------
+# $(call synthesize,top,netlist,sdc,reports,macros,sources)
+synthesize = gatesyn tools/synth.tcl $(SYNTH_THREADS) $(1) $(2) $(3) $(4) "$(5)" $(6)
+
+# ---------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------
+# $(call layout,script,log)
+layout = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) -exit $(1)
+
+# ---------------------------------------------------------------------
+# Simulation and equivalence
+# ---------------------------------------------------------------------
+simulate = poppy sim
+prove    = eqcheck --threads $(SYNTH_THREADS) --config
