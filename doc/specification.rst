@@ -430,3 +430,54 @@ width at the pin differs from ``N`` times 10 ns only by the difference of
 its rising and falling arrival times, which must stay within 150 ps at the
 slow and fast corners. In ``test_mode`` both inputs of the monitor are held
 low.
+
+9 Lane port budgets
+===================
+
+The lane's port budgets follow from the floorplan of the top, where the
+dispatcher sits near the middle of the die and drives each lane bus over up
+to 1.2 mm of wire. Each budget is a delay outside the lane, counted from the
+mean clock arrival at the lane's registers. Every lane input except
+``dec_ready`` is captured by a flop, and every lane output is driven by one.
+
+At the slow corner the dispatcher's output flop takes about 0.5 ns from its
+clock, and 1.2 mm of signal wire (2.1 ohm and 0.17 fF per um) driven by a
+``sg13g2_buf_4`` adds about 0.6 ns. An input delay of 3.0 ns on the lane bus
+leaves the top about 1.9 ns for detours, repeaters and the clock skew between
+the levels, and leaves the lane 6.7 ns from its pin to its input register.
+The fastest dispatcher path is taken as 0.2 ns for hold.
+
+``in_credit`` feeds the dispatcher's credit counter over the same distance.
+Its output delay of 6.0 ns gives the top the wire and the counter update, and
+leaves the lane 3.7 ns from its flop to the south edge.
+
+The decoder port runs straight through the top, whose ports stand on the
+north edge just above the lane. Its budget is the specification's 4.5 ns plus
+0.3 ns for the top's port buffer and wire. ``dec_ready`` therefore leaves the
+lane 4.9 ns to enable its output buffer, after the setup uncertainty.
+
+The test ports are given 40% of the functional period and 25% of the shift
+period. The core reset reaches the lane's reset synchronizer asynchronously in
+functional mode and is bounded there by a maximum delay of one period, while
+in shift mode it drives every flop reset directly and is timed as an input.
+
+The following table lists the budgets in ns.
+
+=============================================================================== ========= ===== ======= =======
+Ports                                                                           Direction Mode  Maximum Minimum
+=============================================================================== ========= ===== ======= =======
+``in_valid``, ``in_first``, ``in_last``, ``in_data``, ``in_desc``, ``in_scale`` input     both  3.00    0.20
+``in_credit``                                                                   output    both  6.00    0.00
+``dec_valid``, ``dec_last``, ``dec_data``, ``dec_desc``                         output    both  4.80    0.00
+``dec_ready``                                                                   input     both  4.80    0.00
+``scan_in``                                                                     input     func  4.00    0.00
+``scan_out``                                                                    output    func  4.00    0.00
+``scan_in``                                                                     input     shift 10.00   0.00
+``scan_out``                                                                    output    shift 10.00   0.00
+``rst_core_n``                                                                  input     shift 10.00   0.00
+=============================================================================== ========= ===== ======= =======
+
+Every signal port is driven by a ``sg13g2_buf_4`` and every output carries
+10 fF. The layout flow through placement is timed with the functional
+constraints, and the shift constraints are applied from the clock tree on,
+where hold on the scan paths is repaired.

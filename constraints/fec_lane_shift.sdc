@@ -1,0 +1,62 @@
+# =====================================================================
+# fec_lane_shift.sdc   lane partition, scan shift mode
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Clock
+# ---------------------------------------------------------------------
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.30 [get_clocks clk_core]
+set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ---------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------
+# Shift mode holds the scan enable high so that every flop loads its chain predecessor.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode drives every flop reset straight from the port, past the synchronizer.
+set_case_analysis 1 [get_ports test_mode]
+
+# ---------------------------------------------------------------------
+# Port environment
+# ---------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# ---------------------------------------------------------------------
+# Dispatcher bus
+# ---------------------------------------------------------------------
+set lane_bus [get_ports {in_valid in_first in_last in_data[*] in_desc[*] in_scale[*]}]
+set_input_delay  {*}$outside -max 3.00 $lane_bus
+set_input_delay  {*}$outside -min 0.20 $lane_bus
+set_output_delay {*}$outside -max 6.00 [get_ports in_credit]
+set_output_delay {*}$outside -min 0.00 [get_ports in_credit]
+
+# ---------------------------------------------------------------------
+# Decoder port
+# ---------------------------------------------------------------------
+set decoder_out [get_ports {dec_valid dec_last dec_data[*] dec_desc[*]}]
+set_output_delay {*}$outside -max 4.80 $decoder_out
+set_output_delay {*}$outside -min 0.00 $decoder_out
+set_input_delay  {*}$outside -max 4.80 [get_ports dec_ready]
+set_input_delay  {*}$outside -min 0.00 [get_ports dec_ready]
+
+# ---------------------------------------------------------------------
+# Test and reset
+# ---------------------------------------------------------------------
+set_input_delay  {*}$outside -max 10.00 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.00  [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 10.00 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.00  [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 10.00 [get_ports rst_core_n]
+set_input_delay  {*}$outside -min 0.00  [get_ports rst_core_n]
