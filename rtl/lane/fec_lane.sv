@@ -28,7 +28,7 @@ module fec_lane (
   input  logic        dec_ready
 );
 
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 20;
 
   // =====================================================================
   // Reset and scan
