@@ -1,0 +1,79 @@
+# =====================================================================
+# Makefile   build stages of the lane partition and the top
+# =====================================================================
+
+SHELL := /bin/bash
+include tools/tools.mk
+
+.PHONY: all synth-lane floorplan-lane scan-lane grid-lane global-lane place-lane \
+        check-lane picture-lane cts-lane route-lane finish-lane clean-lane FORCE
+.DELETE_ON_ERROR:
+
+all: place-lane
+
+# ---------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------
+# A stage depends on the checksums of its inputs, which are rewritten only
+# when the content changes, so a touched file with the same content redoes
+# nothing.
+STAMPS := build/stamps
+stamp   = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+# ---------------------------------------------------------------------
+# Lane partition
+# ---------------------------------------------------------------------
+LANE_DIR    := build/fec_lane
+LANE_RTL    := $(sort $(wildcard rtl/lane/*.sv)) \
+               rtl/common/reset_synchronizer.sv rtl/common/bit_synchronizer.sv \
+               rtl/common/clock_gate.sv rtl/common/sram_codeword_bank.sv
+LANE_SDC    := constraints/fec_lane_func.sdc
+LANE_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist
+LANE_FLOW   := flow/settings.tcl flow/load.tcl $(LANE_SDC)
+
+synth-lane:     $(LANE_DIR)/synth.v
+floorplan-lane: $(LANE_DIR)/floorplan.odb
+scan-lane:      $(LANE_DIR)/scan.odb
+grid-lane:      $(LANE_DIR)/grid.odb
+global-lane:    $(LANE_DIR)/global.odb
+place-lane:     $(LANE_DIR)/placed.odb
+
+$(LANE_DIR)/synth.v: $(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl)
+	@mkdir -p $(LANE_DIR)/reports
+	$(call synthesize,fec_lane,$@,$(LANE_SDC),$(LANE_DIR)/reports,$(LANE_MACROS),$(LANE_RTL)) \
+	    2> $(LANE_DIR)/synth.log
+
+$(LANE_DIR)/floorplan.odb: $(call stamp,$(LANE_DIR)/synth.v $(LANE_FLOW) flow/floorplan.tcl flow/place_macros.tcl flow/place_pins.tcl)
+	$(call layout,flow/floorplan.tcl,$(LANE_DIR)/floorplan.log)
+
+$(LANE_DIR)/scan.odb: $(call stamp,$(LANE_DIR)/floorplan.odb $(LANE_FLOW) flow/scan_swap.tcl)
+	$(call layout,flow/scan_swap.tcl,$(LANE_DIR)/scan_swap.log)
+
+$(LANE_DIR)/grid.odb: $(call stamp,$(LANE_DIR)/scan.odb $(LANE_FLOW) flow/power_grid.tcl)
+	$(call layout,flow/power_grid.tcl,$(LANE_DIR)/power_grid.log)
+
+$(LANE_DIR)/global.odb: $(call stamp,$(LANE_DIR)/grid.odb $(LANE_FLOW) flow/global_place.tcl flow/scan_stitch.tcl)
+	$(call layout,flow/global_place.tcl,$(LANE_DIR)/global_place.log)
+
+$(LANE_DIR)/placed.odb: $(call stamp,$(LANE_DIR)/global.odb $(LANE_FLOW) flow/detail_place.tcl)
+	$(call layout,flow/detail_place.tcl,$(LANE_DIR)/detail_place.log)
+
+# Floorplan and scan targets of the placed lane
+check-lane: $(LANE_DIR)/global.odb
+	openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/check_floorplan.tcl \
+	    2>&1 | tee $(LANE_DIR)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+picture-lane: $(LANE_DIR)/placed.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit \
+	    flow/picture.tcl > $(LANE_DIR)/picture.log 2>&1
+
+# Later stages
+cts-lane route-lane finish-lane: place-lane
+	@echo "$@: this stage has no script yet" >&2; exit 1
+
+clean-lane:
+	rm -rf $(LANE_DIR) $(STAMPS)/$(LANE_DIR)

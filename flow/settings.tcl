@@ -1,0 +1,76 @@
+# =====================================================================
+# settings.tcl   lane layout settings by stage
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Design and kit
+# ---------------------------------------------------------------------
+set design      fec_lane
+set build_dir   build/fec_lane
+set report_dir  $build_dir/reports
+set sdc_file    constraints/fec_lane_func.sdc
+
+set kit         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set macro_lefs  [list $kit/sg13g2_sram/lef/$bank_master.lef]
+set slow_libs   [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib]
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+set site_name          CoreSite
+set utilization        0.53
+set core_margin_x      3.84
+set core_margin_y      3.78
+set bank_orientation   R270
+set bank_gap           3.78
+set bank_halo          10.08
+set pin_layer          Metal4
+set pin_width          0.20
+set pin_depth          1.00
+set pin_pitch          2.88
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+set scan_chains        5
+set scan_chain_limit   800
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# ---------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------
+set rail_width         0.44
+set metal5_width       0.80
+set metal5_pitch       75.60
+set metal5_offset      38.89
+set topmetal1_width    2.20
+set topmetal1_pitch    75.60
+set topmetal1_offset   13.60
+
+# ---------------------------------------------------------------------
+# Placement and routing
+# ---------------------------------------------------------------------
+set signal_layers      Metal2-Metal5
+set clock_layers       Metal3-Metal5
+set place_density      0.60
+set dont_use_cells {
+    sg13g2_lgcp_1
+    sg13g2_dfrbp_2
+    sg13g2_sdfrbp_2
+    sg13g2_dlh*
+    sg13g2_dll*
+    sg13g2_ebufn*
+    sg13g2_einvn*
+    sg13g2_sighold
+}
