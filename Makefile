@@ -77,3 +77,6 @@ cts-lane route-lane finish-lane: place-lane
 
 clean-lane:
 	rm -rf $(LANE_DIR) $(STAMPS)/$(LANE_DIR)
+
+# Top level stages
+-include flow/top/top.mk
