@@ -68,12 +68,29 @@ module register_bridge (
     .q     (acknowledge_seen)
   );
 
+  // start hold-off after reset
+  // An access that the core finishes just after a clk_reg reset can still
+  // send an acknowledge pulse. No request starts until that pulse has
+  // passed, so it cannot be taken for the new access.
+  logic [1:0] holdoff_count;
+  logic       holdoff_done;
+
+  assign holdoff_done = holdoff_count == 2'd3;
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      holdoff_count <= '0;
+    end else if (!holdoff_done) begin
+      holdoff_count <= holdoff_count + 2'd1;
+    end
+  end
+
   // request and acknowledge sequence
   logic        request_level;
   logic        request_start;
   logic [31:0] read_hold;
 
-  assign request_start = request_capture & ~request_level & ~reg_ack & ~acknowledge_seen;
+  assign request_start = request_capture & ~request_level & ~reg_ack & ~acknowledge_seen & holdoff_done;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
@@ -127,17 +144,14 @@ module register_bridge (
   );
 
   // access sequence
-  // A request that falls while its access is in flight was dropped by a
-  // clk_reg reset. The access then ends without an acknowledge, and a
-  // request raised after that reset is taken as a new access.
+  // A request that is low when its access ends was dropped by a clk_reg
+  // reset, so the access ends without an acknowledge.
   logic access_busy;
-  logic request_lost;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       access_valid      <= 1'b0;
       access_busy       <= 1'b0;
-      request_lost      <= 1'b0;
       acknowledge_level <= 1'b0;
       access_we         <= 1'b0;
       access_address    <= '0;
@@ -154,17 +168,12 @@ module register_bridge (
         access_wdata   <= command_wdata;
       end
 
-      if (access_busy && !request_seen) begin
-        request_lost <= 1'b1;
-      end
-
       if (access_done) begin
-        access_busy  <= 1'b0;
-        request_lost <= 1'b0;
-        read_hold    <= access_rdata;
+        access_busy <= 1'b0;
+        read_hold   <= access_rdata;
       end
 
-      if (access_done && request_seen && !request_lost) begin
+      if (access_done && request_seen) begin
         acknowledge_level <= 1'b1;
       end
 
