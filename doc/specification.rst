@@ -332,32 +332,32 @@ raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 
-========= ================== ====== ======= ===============================================
-Address   Name               Access Reset   Fields
-========= ================== ====== ======= ===============================================
-0x000     ``ID``             RO     -       0x5BFEC001
-0x001     ``CONTROL``        RW     0       [0] run
-0x002     ``STATUS``         RO/W1C 0       [0] switch pending, [1] active bank, [2] map
-                                            access refused (sticky, write 1 clears),
-                                            [3] monitor busy, [4] monitor result valid
-0x003     ``BANK_SELECT``    RW     0       [0] wanted map bank
-0x004     ``START_THRESHOLD`` RW    0x060   [9:0] signed threshold
-0x005     ``END_THRESHOLD``  RW     0x060   [9:0] signed threshold
-0x006     ``START_PATTERN``  RW     0x5A3C96E1 [31:0] pattern bit ``k`` for marker LLR ``k``
-0x007     ``END_PATTERN``    RW     0xA5C3691E [31:0]
-0x008-00B ``PROFILE_SCALE``  RW     4       [3:0] scale ``s`` of profile 0 to 3
-0x00C     ``BURSTS_FOUND``   RO     0       [31:0] start markers found
-0x00D     ``BURSTS_MISSED``  RO     0       [31:0] grants missed
-0x00E     ``ENDS_MISSED``    RO     0       [31:0] end markers below threshold
-0x00F     ``CODEWORDS``      RO     0       [31:0] codewords dispatched
-0x010     ``FRAMES``         RO     0       [31:0] frame starts seen
-0x011     ``MONITOR_CONTROL`` RW    0       [0] start (write 1 starts a measurement, reads 0)
-0x012     ``MONITOR_SETTLE`` RW     16      [7:0] cycles from enable to gate
-0x013     ``MONITOR_WINDOW`` RW     100     [15:0] gate window ``N`` in ``clk_core`` cycles
-0x014     ``MONITOR_RESULT`` RO     0       [15:0] count, [31] valid
-0x100-1FF map bank 0         RW     -       grant words (3.1)
-0x200-2FF map bank 1         RW     -       grant words (3.1)
-========= ================== ====== ======= ===============================================
+========= =================== ====== ========== =================================================
+Address   Name                Access Reset      Fields
+========= =================== ====== ========== =================================================
+0x000     ``ID``              RO     -          0x5BFEC001
+0x001     ``CONTROL``         RW     0          [0] run
+0x002     ``STATUS``          RO/W1C 0          [0] switch pending, [1] active bank, [2] map
+                                                access refused (sticky, write 1 clears),
+                                                [3] monitor busy, [4] monitor result valid
+0x003     ``BANK_SELECT``     RW     0          [0] wanted map bank
+0x004     ``START_THRESHOLD`` RW     0x060      [9:0] signed threshold
+0x005     ``END_THRESHOLD``   RW     0x060      [9:0] signed threshold
+0x006     ``START_PATTERN``   RW     0x5A3C96E1 [31:0] pattern bit ``k`` for marker LLR ``k``
+0x007     ``END_PATTERN``     RW     0xA5C3691E [31:0]
+0x008-00B ``PROFILE_SCALE``   RW     4          [3:0] scale ``s`` of profile 0 to 3
+0x00C     ``BURSTS_FOUND``    RO     0          [31:0] start markers found
+0x00D     ``BURSTS_MISSED``   RO     0          [31:0] grants missed
+0x00E     ``ENDS_MISSED``     RO     0          [31:0] end markers below threshold
+0x00F     ``CODEWORDS``       RO     0          [31:0] codewords dispatched
+0x010     ``FRAMES``          RO     0          [31:0] frame starts seen
+0x011     ``MONITOR_CONTROL`` RW     0          [0] start (write 1 starts a measurement, reads 0)
+0x012     ``MONITOR_SETTLE``  RW     16         [7:0] cycles from enable to gate
+0x013     ``MONITOR_WINDOW``  RW     100        [15:0] gate window ``N`` in ``clk_core`` cycles
+0x014     ``MONITOR_RESULT``  RO     0          [15:0] count, [31] valid
+0x100-1FF map bank 0          RW     -          grant words (3.1)
+0x200-2FF map bank 1          RW     -          grant words (3.1)
+========= =================== ====== ========== =================================================
 
 The scale ``s`` multiplies each LLR by ``s/4``: the scaled LLR is
 ``floor(llr * s / 4)``, saturated to -8 and +7. A scale of 4 passes LLRs

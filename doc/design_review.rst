@@ -1,0 +1,72 @@
+.. =====================================================================
+.. design_review.rst   review findings and the tests that cover them
+.. =====================================================================
+
+==============================
+Stompbox-FEC design review
+==============================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and saw only the requirements and the plan. Each finding below was
+checked against the plan and the plan was corrected. No requirement was
+eased. The test names are runs of the top-level testbench
+(``tb/stompbox_fec_tb.sv``, ``+test=NAME``) unless another bench or a flow
+run is named.
+
+==== ======== ===================================================== ========================================================= =====================================================
+ID   Severity Failing case                                          Fix                                                       Covered by
+==== ======== ===================================================== ========================================================= =====================================================
+R1   high     A long codeword to lane 0 followed by short bursts     The two banks of a lane form one circular store of 2048   ``workload`` (long codeword followed by eight or more
+              finds both banks taken under strict ping-pong. The     words. A codeword takes the next ``ceil(L/16)``           short bursts, and long codewords to one lane with
+              FIFO fills and ``dm_ready`` falls for about 500        addresses, is written once its region is read out and     minimum codewords between) with ``dm_ready`` checked;
+              cycles.                                                read once written in full.                                lane unit bench ``long_shorts``
+R2   high     The first grant of a frame is fetched only after the   Writing the switch hands the other bank to the aligner    ``bank_switch`` (grant on a frame's first word across
+              frame's marker words have passed, so it is missed.     at once, and it fetches the frame's first two grants      several switches, access in the pending window)
+                                                                     before the frame starts.
+R3   high     A registered ``decN_ready`` loses or repeats a word    ``decN_ready`` enables the lane's two-entry output        ``ready_drops`` (two seeds, single-cycle and long drops
+              when the decoder drops ready for one cycle.            buffer directly.                                          on every port); lane unit bench ``ready``
+R4   high     The strip above the map banks must carry two lanes'    The lane buses cross the map banks on Metal5, whose       Top global route, congestion figures in the run record
+              buses, map writes, scan and clocks on too few          straps over the banks are kept few.
+              tracks.
+R5   medium   Two words of one codeword complete with one input      The last word is sent one cycle later beside the next     ``offsets`` (every code, shortened last codeword, every
+              word, so a lane would receive two words in a cycle.    codeword's first word on the next lane.                   start offset), RTL assertion of one word a cycle
+R6   medium   SRAM input hold of up to 1.38 ns fails against a       Each bank's clock hangs on the tree about 1 ns ahead of   Hold at both corners in the lane and top sign-off,
+              flop clocked with the bank.                            its interface flops.                                      bank clock lead from the clock tree report
+R7   medium   A core reset after the core's acknowledge but before   The core reset is synchronized into ``clk_reg`` and       ``reset_sweep`` (core reset swept across the
+              ``reg_ack`` rises acknowledges an undone access.       cancels an acknowledge not yet on ``reg_ack``.            acknowledge, for a write and a read); register bridge
+                                                                                                                               unit bench
+R8   medium   The monitor's ``VSS`` pin had no strap.                A ``VSS`` TopMetal2 strap runs over the monitor beside    Top ``grid``, ``macros`` and ``lvs`` checks
+                                                                     ``VDD_MON``.
+R9   low      The 13-cycle table followed the marker's last word,    The table follows the first data word with one spare      RTL assertions at both levels in every run; ``offsets``
+              which is never written.                                cycle.                                                    (start marker ending at every offset)
+==== ======== ===================================================== ========================================================= =====================================================
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan and the requirements gave the cases below.
+Each was settled in the specification before the RTL was written.
+
+==== ======== ===================================================== ========================================================= =====================================================
+ID   Severity Failing case                                          Fix                                                       Covered by
+==== ======== ===================================================== ========================================================= =====================================================
+S1   high     A long codeword lying half in each bank is written in  The bank is the store address's lowest bit, and the       ``workload`` (repeated long codeword to one lane and
+              deinterleaved order, which can alternate between the   deinterleaving order keeps pairs of offsets together, so  70-word shorts to the others); lane unit bench
+              banks and take the reader's bank half the time. The    both the write and the read order alternate between the   ``long_shorts``
+              reader falls behind and the input stalls.              banks and one wait puts them in opposite banks.
+S2   high     A core reset that clears ``reg_ack`` directly can      The core reset is synchronized into ``clk_reg``. It       ``reset_sweep``; register bridge unit bench
+              drop it inside the requester's setup window, or        cancels only an acknowledge not yet on ``reg_ack``, and
+              replay a finished access after the reset.              once raised, ``reg_ack`` stays until ``reg_req`` falls.
+S3   high     A map access waiting for a pending switch blocks the   A map access to a bank that the aligner holds is          ``bank_switch`` (access in the pending window with no
+              register port until a frame start, which may never     acknowledged at once without reaching the bank, reads 0   traffic behind it)
+              come.                                                  and sets a sticky status bit.
+S4   medium   A switch written just before a frame start takes       The switch takes effect at the first frame start          ``bank_switch`` (switch written just before a frame
+              effect before the new bank's grants can be fetched.    accepted 8 or more cycles after the write, by which time  start)
+                                                                     the first two grants are fetched.
+S5   medium   After a ``clk_reg`` reset a held ``reg_req`` either    A request high after the reset is a new access and is     ``resets``; register bridge unit bench
+              repeats its access or hangs.                           performed. ``BANK_SELECT`` carries the wanted bank, so a
+                                                                     repeated switch write changes nothing.
+==== ======== ===================================================== ========================================================= =====================================================
