@@ -56,15 +56,23 @@ foreach row [$block getRows] {
 if {$row_area <= 0} {
     fail "no placement rows"
 } else {
-    set measured [expr {$cell_area / $row_area}]
-    set text [format "utilization %.4f against %.2f (cells %.0f um2, rows %.0f um2)" $measured $utilization $cell_area $row_area]
-    if {abs($measured - $utilization) > 0.015} { fail $text } else { pass $text }
+    puts [format "info  utilization %.4f (cells %.0f um2, rows %.0f um2)" \
+        [expr {$cell_area / $row_area}] $cell_area $row_area]
 }
+
+# ---------------------------------------------------------------------
+# Outline width
+# ---------------------------------------------------------------------
+set die        [$block getDieArea]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set width      [um [expr {[$die xMax] - [$die xMin]}]]
+set expected   [expr {floor($lane_die_width / $site_width) * $site_width}]
+set text [format "die width %.2f um against %.2f um" $width $expected]
+if {abs($width - $expected) > 0.005} { fail $text } else { pass $text }
 
 # ---------------------------------------------------------------------
 # Bank column
 # ---------------------------------------------------------------------
-set die  [$block getDieArea]
 if {[llength $banks] != 2} {
     fail "[llength $banks] banks placed, two expected"
 }

@@ -44,10 +44,10 @@ set row_height  [ord::dbu_to_microns [$site getHeight]]
 
 set column_height [expr {2 * $bank_height + $bank_gap}]
 set core_height   [expr {ceil($column_height / $row_height) * $row_height}]
-set logic_width   [expr {ceil($cell_area / $utilization / $core_height / $site_width) * $site_width}]
-set core_width    [expr {ceil(($logic_width + $bank_halo + $bank_width) / $site_width) * $site_width}]
-set die_width     [expr {$core_width + 2 * $core_margin_x}]
+set die_width     [expr {floor($lane_die_width / $site_width) * $site_width}]
 set die_height    [expr {$core_height + 2 * $core_margin_y}]
+set core_width    [expr {$die_width - 2 * $core_margin_x}]
+set logic_width   [expr {$core_width - $bank_halo - $bank_width}]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

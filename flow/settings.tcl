@@ -24,7 +24,11 @@ set slow_libs   [list \
 # Floorplan
 # ---------------------------------------------------------------------
 set site_name          CoreSite
-set utilization        0.53
+
+# The top's 1.6:1 outline sets the lane width: four lanes in a row along its
+# north edge need about 700 um each, more than the cells at 53% would take.
+# The floorplan rounds it down to the site grid.
+set lane_die_width     700.0
 set core_margin_x      3.84
 set core_margin_y      3.78
 set bank_orientation   R270
