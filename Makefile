@@ -34,6 +34,7 @@ LANE_RTL    := $(sort $(wildcard rtl/lane/*.sv)) \
 LANE_SDC    := constraints/fec_lane_func.sdc
 LANE_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist
 LANE_FLOW   := flow/settings.tcl flow/load.tcl $(LANE_SDC)
+LANE_SHIFT_SDC := constraints/fec_lane_shift.sdc
 
 synth-lane:     $(LANE_DIR)/synth.v
 floorplan-lane: $(LANE_DIR)/floorplan.odb
@@ -41,6 +42,7 @@ scan-lane:      $(LANE_DIR)/scan.odb
 grid-lane:      $(LANE_DIR)/grid.odb
 global-lane:    $(LANE_DIR)/global.odb
 place-lane:     $(LANE_DIR)/placed.odb
+cts-lane:       $(LANE_DIR)/cts.odb
 
 $(LANE_DIR)/synth.v: $(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl)
 	@mkdir -p $(LANE_DIR)/reports
@@ -71,9 +73,8 @@ picture-lane: $(LANE_DIR)/placed.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit \
 	    flow/picture.tcl > $(LANE_DIR)/picture.log 2>&1
 
-# Later stages
-cts-lane route-lane finish-lane: place-lane
-	@echo "$@: this stage has no script yet" >&2; exit 1
+$(LANE_DIR)/cts.odb: $(call stamp,$(LANE_DIR)/placed.odb $(LANE_FLOW) $(LANE_SHIFT_SDC) flow/cts.tcl)
+	$(call layout,flow/cts.tcl,$(LANE_DIR)/cts.log)
 
 clean-lane:
 	rm -rf $(LANE_DIR) $(STAMPS)/$(LANE_DIR)

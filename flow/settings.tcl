@@ -19,6 +19,13 @@ set macro_lefs  [list $kit/sg13g2_sram/lef/$bank_master.lef]
 set slow_libs   [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib]
+set typ_libs    [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/${bank_master}_typ_1p20V_25C.lib]
+set fast_libs   [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${bank_master}_fast_1p32V_m55C.lib]
+set shift_sdc_file constraints/fec_lane_shift.sdc
 
 # ---------------------------------------------------------------------
 # Floorplan
@@ -61,6 +68,25 @@ set metal5_offset      38.89
 set topmetal1_width    2.20
 set topmetal1_pitch    75.60
 set topmetal1_offset   13.60
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree's clusters too.
+set clock_root_buffer  sg13g2_buf_16
+set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_skew_limit   0.15
+set bank_clock_buffer  sg13g2_buf_8
+set bank_clock_lead    1.0
+set bank_clock_step    0.15
+set clock_delay_cell   sg13g2_buf_4
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
+set setup_margin       0.10
+set hold_margin        0.05
 
 # ---------------------------------------------------------------------
 # Placement and routing
