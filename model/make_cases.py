@@ -535,8 +535,10 @@ def case_markers():
     segment = Segment(rng, config, lead_words=40)
 
     plan = [Burst(0, short_size(rng), 0x5000)]
+    # empty grant between two bursts
+    plan.append(Burst(plan[-1].end + 20, 0, 0x5008, content=False))
     # start marker one below the threshold, then exactly at it
-    plan.append(Burst(plan[-1].end + 40, short_size(rng), 0x5001, start_score=127))
+    plan.append(Burst(plan[-1].start + 20, short_size(rng), 0x5001, start_score=127))
     plan.append(Burst(plan[-1].end + 3, short_size(rng), 0x5002, start_score=128))
     # end marker one below the threshold, then exactly at it
     plan.append(Burst(plan[-1].end, short_size(rng), 0x5003, end_score=79))
@@ -546,8 +548,7 @@ def case_markers():
     plan.append(host)
     plan.append(Burst(host.start + 300, short_size(rng), 0x5006, content=False))
     plan.append(Burst(host.end - 16, short_size(rng), 0x5007, content=False))
-    # empty grant, then a burst right behind the host
-    plan.append(Burst(host.end, 0, 0x5008, content=False))
+    # burst right behind the host
     plan.append(Burst(host.end, short_size(rng), 0x5009))
     # inverted start marker
     plan.append(Burst(plan[-1].end + 40, short_size(rng), 0x500A, start_score=-200))
