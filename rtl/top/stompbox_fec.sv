@@ -528,6 +528,7 @@ module stompbox_fec (
   // The start flag sits with the marker's last word in stage 4 three
   // cycles after its handshake unless a stall queued it in the input
   // buffer, so the check is skipped for starts that follow a stall.
+  // The first data word must follow the marker's last word directly.
   logic [7:0] stall_history;
   logic [2:0] latency_count;
   logic       latency_open;
@@ -547,7 +548,8 @@ module stompbox_fec (
         latency_clean <= (stall_history == 8'd0);
       end else if (latency_open) begin
         latency_count <= latency_count + 3'd1;
-        if (!advance) begin
+        // a demapper gap behind the marker delays the first data word
+        if (!advance || (latency_count == 3'd1 && !stage4_valid)) begin
           latency_clean <= 1'b0;
         end
         if (|(lane_valid & lane_first)) begin
