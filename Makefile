@@ -81,3 +81,6 @@ clean-lane:
 
 # Top level stages
 -include flow/top/top.mk
+
+# Continuous integration
+-include ci.mk
