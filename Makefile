@@ -6,7 +6,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 .PHONY: all synth-lane floorplan-lane scan-lane grid-lane global-lane place-lane \
-        check-lane picture-lane cts-lane route-lane finish-lane clean-lane FORCE
+        check-lane picture-lane cts-lane route-lane eco-lane finish-lane \
+        views-lane clean-lane FORCE
 .DELETE_ON_ERROR:
 
 all: place-lane
@@ -43,6 +44,9 @@ grid-lane:      $(LANE_DIR)/grid.odb
 global-lane:    $(LANE_DIR)/global.odb
 place-lane:     $(LANE_DIR)/placed.odb
 cts-lane:       $(LANE_DIR)/cts.odb
+route-lane:     $(LANE_DIR)/routed.odb
+eco-lane:       $(LANE_DIR)/eco.odb
+finish-lane:    $(LANE_DIR)/final.gds
 
 $(LANE_DIR)/synth.v: $(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl)
 	@mkdir -p $(LANE_DIR)/reports
@@ -73,8 +77,37 @@ picture-lane: $(LANE_DIR)/placed.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit \
 	    flow/picture.tcl > $(LANE_DIR)/picture.log 2>&1
 
-$(LANE_DIR)/cts.odb: $(call stamp,$(LANE_DIR)/placed.odb $(LANE_FLOW) $(LANE_SHIFT_SDC) flow/cts.tcl)
+$(LANE_DIR)/cts.odb: $(call stamp,$(LANE_DIR)/placed.odb $(LANE_FLOW) $(LANE_SHIFT_SDC) flow/cts.tcl flow/bank_clock.tcl)
 	$(call layout,flow/cts.tcl,$(LANE_DIR)/cts.log)
+
+$(LANE_DIR)/groute.odb: $(call stamp,$(LANE_DIR)/cts.odb $(LANE_FLOW) $(LANE_SHIFT_SDC) flow/global_route.tcl)
+	$(call layout,flow/global_route.tcl,$(LANE_DIR)/global_route.log)
+
+$(LANE_DIR)/routed.odb: $(call stamp,$(LANE_DIR)/groute.odb $(LANE_FLOW) $(LANE_SHIFT_SDC) flow/detail_route.tcl)
+	$(call layout,flow/detail_route.tcl,$(LANE_DIR)/detail_route.log)
+
+$(LANE_DIR)/eco.odb: $(call stamp,$(LANE_DIR)/routed.odb $(LANE_FLOW) $(LANE_SHIFT_SDC) flow/eco.tcl)
+	$(call layout,flow/eco.tcl,$(LANE_DIR)/eco.log)
+
+$(LANE_DIR)/final.odb: $(call stamp,$(LANE_DIR)/eco.odb $(LANE_FLOW) $(LANE_SHIFT_SDC) flow/finish.tcl flow/bank_clock.tcl)
+	$(call layout,flow/finish.tcl,$(LANE_DIR)/finish.log)
+
+# The kit's cell and bank layouts replace their LEF views in the stream.
+LANE_GDS_INPUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(LANE_MACROS).gds
+LANE_LEFS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(LANE_MACROS).lef
+comma := ,
+space := $(subst ,, )
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/stream_gds.py
+	klayout -b -r flow/stream_gds.py \
+	    -rd def_file=$(LANE_DIR)/final.def -rd gds_file=$@ -rd top=fec_lane \
+	    -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lef_files=$(subst $(space),$(comma),$(strip $(LANE_LEFS))) \
+	    -rd cell_gds_files=$(subst $(space),$(comma),$(strip $(LANE_GDS_INPUTS))) \
+	    > $(LANE_DIR)/stream_gds.log 2>&1
 
 clean-lane:
 	rm -rf $(LANE_DIR) $(STAMPS)/$(LANE_DIR)
@@ -84,3 +117,6 @@ clean-lane:
 
 # Continuous integration
 -include ci.mk
+
+# Own verification scripts
+-include scripts.mk
