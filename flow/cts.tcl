@@ -5,6 +5,7 @@
 set stage_input   build/fec_lane/placed.odb
 set stage_corners {slow fast}
 source flow/load.tcl
+source flow/bank_clock.tcl
 read_scenes
 read_constraints
 
@@ -22,12 +23,9 @@ buffer_ports -inputs -outputs
 # ---------------------------------------------------------------------
 # The banks join the tree ahead of its registers once the register tree
 # stands, so they must not be balanced with the registers.
-set banks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $bank_master} {
-        lappend banks $inst
-        [$inst findITerm A_CLK] disconnect
-    }
+set banks [codeword_banks $block]
+foreach bank $banks {
+    [$bank findITerm A_CLK] disconnect
 }
 
 # ---------------------------------------------------------------------
@@ -40,70 +38,9 @@ clock_tree_synthesis \
     -max_skew $clock_skew_limit
 
 # ---------------------------------------------------------------------
-# Bank interface flops
+# Bank clock pins and their interface flops
 # ---------------------------------------------------------------------
-# Flops that drive a bank input or capture a bank output, traced through
-# the buffers that repair may have put between them. The database escapes
-# the brackets in names that the timer gives bare.
-proc is_buffer {inst} {
-    regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
-}
-
-set interface {}
-foreach bank $banks {
-    foreach iterm [$bank getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set frontier [list $net]
-        while {[llength $frontier]} {
-            set net [lindex $frontier 0]
-            set frontier [lrange $frontier 1 end]
-            foreach other [$net getITerms] {
-                set inst [$other getInst]
-                if {$inst eq $bank || [$other isOutputSignal] == [$iterm isOutputSignal]} {
-                    continue
-                }
-                if {[is_buffer $inst]} {
-                    set pin [$inst findITerm [expr {[$iterm isOutputSignal] ? "X" : "A"}]]
-                    lappend frontier [$pin getNet]
-                } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
-                    dict set interface [string map {\\ {}} [$inst getName]] 1
-                }
-            }
-        }
-    }
-}
-puts "bank interface flops: [dict size $interface]"
-
-# ---------------------------------------------------------------------
-# Clock arrival at the slow corner
-# ---------------------------------------------------------------------
-proc rise_arrival {pin {scene func_slow}} {
-    with_output_to_variable text {
-        report_arrival -scene $scene -digits 4 $pin
-    }
-    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
-proc mean_arrival {pins {scene func_slow}} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [rise_arrival $pin $scene]}]
-    }
-    expr {$total / [llength $pins]}
-}
-
-set interface_pins {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"] {
-    if {[dict exists $interface [get_name [get_cells -of_objects $pin]]]} {
-        lappend interface_pins $pin
-    }
-}
+set interface_pins [interface_clock_pins $banks]
 set bank_pins [lmap bank $banks {get_pins [$bank getName]/A_CLK}]
 
 # ---------------------------------------------------------------------
@@ -180,23 +117,8 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------
 # Clock and timing reports
 # ---------------------------------------------------------------------
-set register_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"]
-set report [open $report_dir/cts_clock.rpt w]
-puts $report [format "%-10s %8s %10s %8s %10s %10s %10s %8s" \
-    scene banks interface lead "tree min" "tree max" "tree mean" skew]
-foreach scene {func_slow func_fast} {
-    set bank_arrival [mean_arrival $bank_pins $scene]
-    set flop_arrival [mean_arrival $interface_pins $scene]
-    set arrivals [lmap pin $register_pins {rise_arrival $pin $scene}]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest   [tcl::mathfunc::max {*}$arrivals]
-    puts $report [format "%-10s %8.3f %10.3f %8.3f %10.3f %10.3f %10.3f %8.3f" \
-        $scene $bank_arrival $flop_arrival [expr {$flop_arrival - $bank_arrival}] \
-        $earliest $latest [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {$latest - $earliest}]]
-}
-puts $report "[llength $interface_pins] interface flops, [llength $register_pins] registers, $stages delay cells at the tree's head"
-close $report
-puts [exec cat $report_dir/cts_clock.rpt]
+report_bank_clock $report_dir/cts_clock.rpt $bank_pins $interface_pins
+puts "delay cells at the head of the register tree: $stages"
 
 report_clock_latency -digits 3                  > $report_dir/cts_latency.rpt
 report_clock_skew -digits 3                    >> $report_dir/cts_latency.rpt

@@ -86,7 +86,7 @@ set clock_delay_cell   sg13g2_buf_4
 # Repair
 # ---------------------------------------------------------------------
 set setup_margin       0.10
-set hold_margin        0.05
+set hold_margin        0.10
 
 # ---------------------------------------------------------------------
 # Placement and routing
@@ -94,6 +94,12 @@ set hold_margin        0.05
 set signal_layers      Metal2-Metal5
 set clock_layers       Metal3-Metal5
 set place_density      0.60
+set diode_cell         sg13g2_antennanp
+set antenna_margin     10
+set route_adjust_metal2 0.65
+set route_adjust_metal3 0.50
+set route_adjust_upper  0.15
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set dont_use_cells {
     sg13g2_lgcp_1
     sg13g2_dfrbp_2
