@@ -109,6 +109,17 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/stream_gds.py
 	    -rd cell_gds_files=$(subst $(space),$(comma),$(strip $(LANE_GDS_INPUTS))) \
 	    > $(LANE_DIR)/stream_gds.log 2>&1
 
+# Timing views, one corner a session, and the abstract with the slow one
+LANE_VIEWS := $(LANE_DIR)/views/fec_lane_slow_1p08V_125C.lib \
+              $(LANE_DIR)/views/fec_lane_typ_1p20V_25C.lib \
+              $(LANE_DIR)/views/fec_lane_fast_1p32V_m40C.lib
+
+views-lane: $(LANE_VIEWS)
+
+$(LANE_DIR)/views/fec_lane_%.lib: $(call stamp,$(LANE_DIR)/final.odb $(LANE_FLOW) flow/views.tcl)
+	VIEW_CORNER=$(firstword $(subst _, ,$*)) \
+	    $(call layout,flow/views.tcl,$(LANE_DIR)/views_$(firstword $(subst _, ,$*)).log)
+
 clean-lane:
 	rm -rf $(LANE_DIR) $(STAMPS)/$(LANE_DIR)
 

@@ -27,6 +27,13 @@ set fast_libs   [list \
     $kit/sg13g2_sram/lib/${bank_master}_fast_1p32V_m55C.lib]
 set shift_sdc_file constraints/fec_lane_shift.sdc
 
+# Names of the lane's timing views, after the cell library's corners
+set view_corners {
+    slow slow_1p08V_125C
+    typ  typ_1p20V_25C
+    fast fast_1p32V_m40C
+}
+
 # ---------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------
