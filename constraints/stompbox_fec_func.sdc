@@ -1,0 +1,141 @@
+# =====================================================================
+# stompbox_fec_func.sdc   top level, functional mode
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------
+create_clock -name clk_core -period 10.0 [get_ports clk_core]
+create_clock -name clk_reg  -period 20.0 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 0.30 [get_clocks clk_core]
+set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.60 [get_clocks clk_reg]
+set_clock_uncertainty -hold  0.05 [get_clocks clk_reg]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ---------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------
+# Functional mode holds the scan enable low so that only capture paths are timed.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode takes every reset through its synchronizer and opens the monitor inputs.
+set_case_analysis 0 [get_ports test_mode]
+
+# ---------------------------------------------------------------------
+# Port environment
+# ---------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set reg_outside  [at_mean_arrival clk_reg]
+
+# ---------------------------------------------------------------------
+# clk_core: demapper port
+# ---------------------------------------------------------------------
+set demapper_in [get_ports {dm_valid dm_llr[*] dm_side[*]}]
+set_input_delay  {*}$core_outside -max 4.00 $demapper_in
+set_input_delay  {*}$core_outside -min 0.00 $demapper_in
+set_output_delay {*}$core_outside -max 4.00 [get_ports dm_ready]
+set_output_delay {*}$core_outside -min 0.00 [get_ports dm_ready]
+
+# ---------------------------------------------------------------------
+# clk_core: decoder ports
+# ---------------------------------------------------------------------
+set decoder_out [get_ports {dec*_valid dec*_last dec*_data[*] dec*_desc[*]}]
+set_output_delay {*}$core_outside -max 4.50 $decoder_out
+set_output_delay {*}$core_outside -min 0.00 $decoder_out
+set_input_delay  {*}$core_outside -max 4.50 [get_ports dec*_ready]
+set_input_delay  {*}$core_outside -min 0.00 [get_ports dec*_ready]
+
+# ---------------------------------------------------------------------
+# clk_core: scan chains 0 to 3 and the lane chains
+# ---------------------------------------------------------------------
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[1?] scan_in[2?]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[1?] scan_out[2?]}]
+set_input_delay  {*}$core_outside -max 4.00 $core_scan_in
+set_input_delay  {*}$core_outside -min 0.00 $core_scan_in
+set_output_delay {*}$core_outside -max 4.00 $core_scan_out
+set_output_delay {*}$core_outside -min 0.00 $core_scan_out
+
+# ---------------------------------------------------------------------
+# clk_reg: register port
+# ---------------------------------------------------------------------
+set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$reg_outside -max 10.00 $register_in
+set_input_delay  {*}$reg_outside -min 0.00  $register_in
+set register_out [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -max 10.00 $register_out
+set_output_delay {*}$reg_outside -min 0.00  $register_out
+
+# ---------------------------------------------------------------------
+# clk_reg: scan chain 4
+# ---------------------------------------------------------------------
+set_input_delay  {*}$reg_outside -max 8.00 [get_ports {scan_in[4]}]
+set_input_delay  {*}$reg_outside -min 0.00 [get_ports {scan_in[4]}]
+set_output_delay {*}$reg_outside -max 8.00 [get_ports {scan_out[4]}]
+set_output_delay {*}$reg_outside -min 0.00 [get_ports {scan_out[4]}]
+
+# ---------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------
+# Both resets are released asynchronously into two-flop synchronizers, in
+# the top and in each lane, so their paths are bounded by 10 ns.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# The release is resynchronized, so removal at the synchronizers is not timed.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# ---------------------------------------------------------------------
+# Crossings: register bridge
+# ---------------------------------------------------------------------
+# The request level enters clk_core through a two-flop synchronizer, so its
+# path is bounded by 10 ns instead of an edge relation.
+set_max_delay 10.0 -ignore_clock_latency \
+    -from [get_cells u_bridge.request_level*] -to [get_cells u_bridge.u_request_sync.stage1*]
+# Metastability at the request synchronizer is resolved by its second stage, so hold is not timed.
+set_false_path -hold \
+    -from [get_cells u_bridge.request_level*] -to [get_cells u_bridge.u_request_sync.stage1*]
+
+# The acknowledge level enters clk_reg through a two-flop synchronizer, so
+# its path is bounded by 10 ns instead of an edge relation.
+set_max_delay 10.0 -ignore_clock_latency \
+    -from [get_cells u_bridge.acknowledge_level*] -to [get_cells u_bridge.u_acknowledge_sync.stage1*]
+# Metastability at the acknowledge synchronizer is resolved by its second stage, so hold is not timed.
+set_false_path -hold \
+    -from [get_cells u_bridge.acknowledge_level*] -to [get_cells u_bridge.u_acknowledge_sync.stage1*]
+
+# The command is held in clk_reg from before the request is raised until
+# after the acknowledge is seen, so clk_core samples it stable at least two
+# core cycles after it changed. The bound keeps it under 10 ns.
+set_max_delay 10.0 -ignore_clock_latency \
+    -from [get_cells u_bridge.command_*] -to [get_cells {u_bridge.access_we* u_bridge.access_address* u_bridge.access_wdata*}]
+# The held command does not change while clk_core samples it, so hold is not timed.
+set_false_path -hold \
+    -from [get_cells u_bridge.command_*] -to [get_cells {u_bridge.access_we* u_bridge.access_address* u_bridge.access_wdata*}]
+
+# The read data is held in clk_core from before the acknowledge is raised
+# until the next access, so clk_reg samples it stable two register cycles
+# after it changed. The bound keeps it under 10 ns.
+set_max_delay 10.0 -ignore_clock_latency \
+    -from [get_cells u_bridge.read_hold*] -to [get_cells u_bridge.reg_rdata*]
+# The held read data does not change while clk_reg samples it, so hold is not timed.
+set_false_path -hold \
+    -from [get_cells u_bridge.read_hold*] -to [get_cells u_bridge.reg_rdata*]
+
+# ---------------------------------------------------------------------
+# Crossings: process monitor
+# ---------------------------------------------------------------------
+# done and count come from the monitor's own oscillator domain. done enters
+# clk_core through a two-flop synchronizer and count is read only while done
+# is high, so both are bounded by 10 ns instead of an edge relation.
+set_max_delay 10.0 -ignore_clock_latency -through [get_pins {u_monitor/done u_monitor/count[*]}]
+# done is resynchronized and count is quasi-static when read, so hold is not timed.
+set_false_path -hold -through [get_pins {u_monitor/done u_monitor/count[*]}]
