@@ -1,0 +1,38 @@
+# =====================================================================
+# detail_place.tcl   repair, legal placement and placed timing
+# =====================================================================
+
+set stage_input build/stompbox_fec/global.odb
+source flow/top/load.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# ---------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db  $build_dir/placed.odb
+write_def $build_dir/placed.def
+
+# ---------------------------------------------------------------------
+# Placed timing at the slow corner
+# ---------------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/placed_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_electrical.rpt
+report_design_area > $report_dir/placed_area.rpt
+report_worst_slack -max -digits 3  > $report_dir/placed_summary.rpt
+report_tns -digits 3              >> $report_dir/placed_summary.rpt
+report_worst_slack -min -digits 3 >> $report_dir/placed_summary.rpt
+report_checks -path_delay max -format end -group_path_count 1 >> $report_dir/placed_summary.rpt
+puts [exec cat $report_dir/placed_summary.rpt $report_dir/placed_area.rpt]

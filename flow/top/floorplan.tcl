@@ -1,0 +1,126 @@
+# =====================================================================
+# floorplan.tcl   top outline, lane row, south band and pins
+# =====================================================================
+
+source flow/top/load.tcl
+read_verilog $build_dir/synth.v
+link_design $design
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+proc um {value} { ord::dbu_to_microns $value }
+proc dbu {value} { ord::microns_to_dbu $value }
+
+# ---------------------------------------------------------------------
+# Cell area with scan flops
+# ---------------------------------------------------------------------
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set name [$master getName]
+    if {[dict exists $scan_twins $name]} {
+        set master [$db findMaster [dict get $scan_twins $name]]
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# ---------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------
+# The lane row sets the height above the band, and the band is as high as
+# the top cells at the target utilization need, once the die is 1.6 times as
+# wide as it is high. Map banks and the monitor keep-out come off the band.
+set lane    [$db findMaster $lane_master]
+set map     [$db findMaster $map_master]
+set monitor [$db findMaster $monitor_master]
+set lane_width     [um [$lane getWidth]]
+set lane_height    [um [$lane getHeight]]
+set map_width      [um [$map getWidth]]
+set map_height     [um [$map getHeight]]
+set monitor_width  [um [$monitor getWidth]]
+set monitor_height [um [$monitor getHeight]]
+foreach lib [$db getLibs] {
+    if {[$lib findSite $site_name] ne "NULL"} {
+        set site [$lib findSite $site_name]
+    }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+set map_keepout     [expr {2 * ($map_width + 2 * $map_halo) * ($map_height + $map_halo) + $map_gap * ($map_height + $map_halo)}]
+set monitor_keepout [expr {($monitor_width + $monitor_halo) * ($monitor_height + $monitor_halo)}]
+set band_area       [expr {$cell_area / $utilization + $map_keepout + $monitor_keepout}]
+
+# aspect * (lane_height + lane_halo + band + 2 margin_y) - 2 margin_x = core width
+# core width * band = band area
+set a $aspect_ratio
+set b [expr {$aspect_ratio * ($lane_height + $lane_halo + 2 * $core_margin_y) - 2 * $core_margin_x}]
+set c [expr {-$band_area}]
+set band_exact  [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set band_height [expr {ceil($band_exact / $row_height) * $row_height}]
+set core_height [expr {$band_height + $lane_halo + $lane_height}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+set die_width   [expr {ceil($aspect_ratio * $die_height / $site_width) * $site_width}]
+set core_width  [expr {$die_width - 2 * $core_margin_x}]
+set derived_lane_width [expr {($core_width - 3 * $lane_channel) / 4}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$core_margin_y + $core_height}]]
+
+# Tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+
+# ---------------------------------------------------------------------
+# Lanes, map banks, monitor and pins
+# ---------------------------------------------------------------------
+source flow/top/place_macros.tcl
+cut_rows -halo_width_x $map_halo -halo_width_y $map_halo
+
+# Rows beside the lanes are removed, so that the channels stay free for the
+# lane buses and the clock and all top cells stand in the band.
+set band_top [dbu [expr {$core_margin_y + $band_height}]]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] >= $band_top} {
+        odb::dbRow_destroy $row
+    }
+}
+source flow/top/monitor_keepout.tcl
+source flow/top/place_pins.tcl
+
+# ---------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+set report [open $report_dir/floorplan.rpt w]
+puts $report [format "%-32s %12.2f um2" "cell area with scan flops" $cell_area]
+puts $report [format "%-32s %12.2f um2" "map bank keep-out"          $map_keepout]
+puts $report [format "%-32s %12.2f um2" "monitor keep-out"           $monitor_keepout]
+puts $report [format "%-32s %12.2f um"  "lane height"                $lane_height]
+puts $report [format "%-32s %12.2f um"  "band height"                $band_height]
+puts $report [format "%-32s %12.2f um"  "die height"                 $die_height]
+puts $report [format "%-32s %12.2f um"  "die width"                  $die_width]
+puts $report [format "%-32s %12.4f"     "aspect ratio"               [expr {$die_width / $die_height}]]
+puts $report [format "%-32s %12.2f um"  "lane width, derived"        $derived_lane_width]
+puts $report [format "%-32s %12.2f um"  "lane width, abstract"       $lane_width]
+puts $report [format "%-32s %12.2f um"  "lane channel"               $lane_channel]
+puts $report [format "%-32s %12.2f um"  "lane row end gap"           $row_end_gap]
+puts $report [format "%-32s %12.2f um2" "placeable area"             $row_area]
+puts $report [format "%-32s %12.4f"     "utilization"                [expr {$cell_area / $row_area}]]
+close $report
+puts [exec cat $report_dir/floorplan.rpt]
+
+write_db $build_dir/floorplan.odb
