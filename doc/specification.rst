@@ -481,3 +481,73 @@ Every signal port is driven by a ``sg13g2_buf_4`` and every output carries
 10 fF. The layout flow through placement is timed with the functional
 constraints, and the shift constraints are applied from the clock tree on,
 where hold on the scan paths is repaired.
+
+10 Floorplan
+============
+
+The top level is a 1.6:1 rectangle. The four lanes stand R0 in a row along
+the north core edge, lane 0 to the west, with 20.16 um channels (20 um on
+the 0.48 um site grid). The band below them holds the top logic, the two
+map banks and the process monitor. Its utilization is 53%, counted as the
+standard-cell area of the synthesized netlist with scan flops over the
+band's placeable area, which is the core less the lanes, the map banks, the
+halos and the monitor keep-out.
+
+The outline is derived from the top down. With ``H`` the lane height, ``h``
+the band height, ``m`` the core margins and ``A`` the band area that the
+cells at 53%, the map banks with their halos and the monitor keep-out
+need, the die height is ``H + 10.08 + h + 2 my``, where 10.08 um is the
+halo between the lanes and the band, and the die width is 1.6 times the die
+height. The band then follows from ``(die width - 2 mx) h = A``, which is
+solved for ``h`` and rounded up to whole rows. The lane width that fills
+the row is the core width less three channels, divided by four.
+
+The following table gives the figures of the first synthesis.
+
+================================= ============ ==========================================
+Figure                            Value        Source
+================================= ============ ==========================================
+Top cell area with scan flops     289,722 um2  netlist, flops counted as scan flops
+Map bank keep-out                 115,170 um2  two banks with 10.08 um halos
+Monitor keep-out                  15,400 um2   120 x 90 um with a 20 um halo
+Lane height                       1583.82 um   the lane's abstract (its SRAM column)
+Band height                       234.36 um    62 rows
+Core margins ``mx``, ``my``       3.84, 3.78 um
+Die width                         2937.60 um   aspect ratio 1.6002
+Die height                        1835.82 um
+Lane width, derived               717.36 um    lane target
+Lane width, present abstract      699.84 um
+Band utilization                  0.5297
+================================= ============ ==========================================
+
+A lane of the derived width is wider than its own 53% figure needs,
+because its height is set by its SRAM column. The lane is built to the
+derived width so that the row fills the die. Until it is, the lanes keep
+their 20.16 um channels and the difference (35.04 um) is left at both ends
+of the row, where no rows are made.
+
+The map banks stand side by side on the south core edge, mirrored (MX) so
+that their pins face north towards the aligner, and end just west of the
+die middle. The demapper pins are on the west edge within the band, each
+decoder port stands on the north edge directly above its lane's own pins,
+and ``clk_core`` is at the middle of the south edge with the other clock,
+reset and test pins east of it. The register port pins follow on the south
+edge between them and the monitor.
+
+The process monitor stands in the southeast core corner with its pins
+facing west. Its 20 um halo is a hard placement blockage, and Metal1 to
+TopMetal1 are obstructed over it, except on Metal2 and Metal3 in a window
+4 um beyond its signal pins. Routing of other nets through that window is
+not prevented. The flop that drives ``gate`` stands in the row facing the
+``gate`` pin, just west of the halo.
+
+The power grid uses Metal1 rails and TopMetal1 straps in the band, and
+TopMetal2 straps over the whole die that are the block's ``VDD`` and
+``VSS`` pins and join the lanes' TopMetal1 supply pins. The first TopMetal2
+pair puts ``VSS`` over the monitor, where it joins the monitor's ``VSS``
+pin, and ``VDD`` just north of the halo, so that no core ``VDD`` strap
+crosses the monitor. Its own ``VDD_MON`` strap runs on TopMetal2 from the
+monitor to the east die edge, where it is the block's ``VDD_MON`` pin. Each
+map bank has two pairs of Metal5 stripes, one over its array supply pins
+and one over its periphery supply pins, which rise to the band's TopMetal1
+straps.
