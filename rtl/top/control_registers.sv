@@ -81,8 +81,12 @@ module control_registers (
   assign map_address = (access_address[11:8] == 4'h1) | (access_address[11:8] == 4'h2);
   assign map_bank    = access_address[9];
 
-  assign bank_held[0] = switch_pending | (active_bank == 1'b0);
-  assign bank_held[1] = switch_pending | (active_bank == 1'b1);
+  // The aligner reads the wanted bank in the cycle of the switch request,
+  // before switch_pending rises, so both banks are held in that cycle too.
+  // No port access can fall in it, as it follows the access that wrote
+  // BANK_SELECT.
+  assign bank_held[0] = switch_pending | bank_select_write | (active_bank == 1'b0);
+  assign bank_held[1] = switch_pending | bank_select_write | (active_bank == 1'b1);
 
   assign map_refused = map_address & bank_held[map_bank];
 
