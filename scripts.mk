@@ -24,3 +24,22 @@ utilization:
 	        > $(SCRIPTS_DIR)/utilization_$$level.log 2>&1 || status=1; \
 	    grep -E '^(FIGURE|FAIL|pass|info) ' $(SCRIPTS_DIR)/utilization_$$level.log || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------
+# Flat timing across both levels
+# ---------------------------------------------------------------------
+# FLAT_SCOPE=fec_lane times the lane alone, while the top is not routed.
+FLAT_SCOPE ?= stompbox_fec
+FLAT_DIR    = $(SCRIPTS_DIR)/flat_timing/$(FLAT_SCOPE)
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	    log=$(FLAT_DIR)/$${mode}_$$corner.log; rm -f $$log; \
+	    SCOPE=$(FLAT_SCOPE) MODE=$$mode CORNER=$$corner OUT=$(FLAT_DIR) \
+	        timeout 1800 $(call check_layout,scripts/flat_timing.tcl,$$log) > /dev/null 2>&1 || status=1; \
+	    grep -sE '^(FIGURE|FAIL|pass|info) ' $$log || { echo "FAIL  $$mode $$corner gave no result ($$log)"; status=1; }; \
+	done; done; \
+	cat $(FLAT_DIR)/*.log | awk '/^FIGURE flat_/ {n++; if (n == 1 || $$3 < worst) worst = $$3} \
+	    END {if (n) printf "FIGURE flat_slack_ns %.3f\n", worst}'; \
+	exit $$status
