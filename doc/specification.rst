@@ -38,7 +38,7 @@ Dispatcher          ``lane_dispatcher``    top     round-robin codeword dispatch
 Register bridge     ``register_bridge``    top     four-phase handshake into ``clk_core``
 Control registers   ``control_registers``  top     configuration, map access, status
 Monitor control     ``monitor_control``    top     process monitor measurement sequence
-Input FIFO          ``lane_input_fifo``    lane    input queue, 16 entries
+Input FIFO          ``lane_input_fifo``    lane    input queue of ``FIFO_DEPTH`` words
 Deinterleaver       ``deinterleaver``      lane    circular store over two banks, write side
 Scaler              ``llr_scaler``         lane    profile scaling of read LLRs
 Output stage        ``lane_output``        lane    read sequencing, decoder port
@@ -70,9 +70,13 @@ A word whose sideband is all zero (symbol 0, subcarrier 0) is the first
 word of a frame. The block counts accepted words from the frame's first
 word, which has word position 0. The LLR position of LLR ``j`` in the word
 at word position ``w`` is ``16w + j``. Positions are 20 bits wide, so a
-frame holds at most 65,536 words. Until the first frame start after reset,
-or after the run bit of ``CONTROL`` is set, no grant is processed and every
-word is dropped.
+frame holds at most 65,536 words.
+
+Grants are processed from the first frame start at which the run bit of
+``CONTROL`` is set, and every word outside a processed burst is dropped.
+Clearing run stops new grants. A burst that has started still finishes its
+codewords, and a start marker that is already being correlated is still
+declared. Processing restarts at the next frame start with run set.
 
 2.3 Codes
 ---------
@@ -163,13 +167,22 @@ signed 10-bit ``START_THRESHOLD``, and the burst starts. Otherwise the burst
 is missed: ``BURSTS_MISSED`` counts it, its data is dropped and the next
 grant is searched. A grant whose start marker begins before the current
 burst's end marker has ended, or before the position of the word being
-correlated when the grant comes up, is also missed. An end marker is checked
+correlated when the grant comes up, is also missed. So is a grant whose
+start marker begins before the previous grant has been declared found or
+missed, since the two markers overlap. A frame start while a start marker is
+partly correlated abandons that grant, and the grant counts as missed. When
+several grants are missed in one cycle, ``BURSTS_MISSED`` counts each of
+them, one a cycle in the cycles that follow. An end marker is checked
 against ``END_THRESHOLD``. A failed end check counts in ``ENDS_MISSED`` and
 changes nothing else, since the burst's codewords are already on their way.
 
 The correlator keeps one accumulator for the current burst's end marker and
 one for the next grant's start marker, so one word can carry the end of one
 burst and the start of the next.
+
+A write to ``START_PATTERN`` or ``END_PATTERN`` applies to the marker words
+correlated from the cycle after the register takes the new value. A marker
+in progress is then correlated partly with each pattern.
 
 4.2 Codeword cutting
 --------------------
@@ -210,11 +223,15 @@ start, whole codewords only. Each lane bus carries at most one word a cycle.
 The dispatcher keeps a credit counter for each lane, which counts the free
 entries of that lane's input FIFO. A word is sent only against a credit. When
 the next word's lane has no credit the top pipeline stalls, and ``dm_ready``
-falls once the skid buffer fills.
+falls once the skid buffer fills. ``CODEWORDS`` counts a codeword in the cycle
+in which its first word is dispatched.
 
-After its reset ends, a lane waits 4 cycles and then returns one
-``in_credit`` pulse a cycle for each FIFO entry. It then returns one pulse
-for each entry freed. The dispatcher's counters start at zero.
+The lane's input FIFO holds ``FIFO_DEPTH`` = 20 words. Depths of 8 to 20 are
+accepted, and 20 brings the lane nearest its cell estimate. After the lane's
+synchronized reset releases, ``in_credit`` stays low for 4 cycles. The first
+pulse comes in the fifth cycle, and ``FIFO_DEPTH`` pulses follow in a row.
+The lane then returns one pulse for each entry freed. The dispatcher's
+counters start at zero.
 
 4.5 Start latency
 -----------------
@@ -264,6 +281,11 @@ Signal         Width Meaning
 ``in_credit``  1     lane to top: one FIFO entry is free
 ============== ===== ======================================================
 
+The lane takes a codeword's descriptor and scale from its first word and
+ignores ``in_desc`` and ``in_scale`` on the other words. The top produces
+only lengths from 281 to 16200 LLRs, and the lane's behaviour for any other
+length is undefined.
+
 5.2 Deinterleaving
 ------------------
 
@@ -293,13 +315,17 @@ from address 0 after reset. Channel word ``i`` is written at address
 ``(base + p(i)) mod 2048``.
 
 A codeword's first word is written only once no unread word remains in its
-``W`` addresses. A codeword is read only once it has been written in full.
+``W`` addresses. A codeword is read only once it has been written in full,
+and its read-out may start in the cycle after its last word enters the bank
+input registers.
 When the writer and the reader need the same bank in one cycle, the write
 goes first and the read waits one cycle. Because both orders alternate, the
 reader then runs in the other bank until a stall puts the two in step again.
 
-A lane keeps the descriptors and scales of at most 8 codewords that are
-written or being written and not yet read out. A ninth codeword waits in the
+A lane keeps the descriptors and scales of at most 8 codewords. The limit
+counts the codewords that have started into the store and have not yet been
+taken by the reader. The codeword being read holds its descriptor in the
+reader's registers and does not count. A further codeword waits in the
 input FIFO.
 
 5.4 Output
@@ -324,7 +350,8 @@ The register port is a four-phase handshake on ``clk_reg``. The requester
 raises ``reg_req`` with ``reg_we``, ``reg_addr`` (a word address) and, for a
 write, ``reg_wdata``, and holds them until ``reg_ack`` is high. The block
 raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until
-``reg_req`` falls. The requester may raise ``reg_req`` again once
+``reg_req`` falls. After a write ``reg_rdata`` is 0, and a read returns
+only its own data. The requester may raise ``reg_req`` again once
 ``reg_ack`` has fallen.
 
 6.2 Register map
@@ -372,9 +399,13 @@ changes nothing. Writing it with the other bank starts a switch: the aligner
 takes the other bank at once and fetches its first two grants within 8
 ``clk_core`` cycles of the write, and ``STATUS[0]`` shows the switch as
 pending. The switch takes effect at the first frame start whose first word is
-accepted 8 or more cycles after the write; the old bank then returns to the
-register port. While a switch is pending, further writes to ``BANK_SELECT``
-are ignored.
+accepted 8 or more cycles after the write, and the old bank then returns to
+the register port. A frame whose first word is accepted less than 8 cycles
+after the write keeps the old bank and its prefetched grants, and the switch
+takes effect at the following frame start.
+
+``BANK_SELECT`` reads back the last value accepted. A write during a pending
+switch changes nothing.
 
 A map access to a bank that the aligner holds (the active bank, or either
 bank while a switch is pending) is acknowledged at once without reaching the
@@ -404,10 +435,12 @@ A reset of one domain alone leaves the other running.
   the reset. An acknowledge already on ``reg_ack`` stays high until
   ``reg_req`` falls, and no new access starts before then.
 * While the ``clk_reg`` logic is in reset, ``reg_ack`` is low, and the core
-  side drops any half-done handshake without a second access. A ``reg_req``
-  that is high when the reset ends is a new access and is performed. A repeated
-  ``BANK_SELECT`` write changes nothing, so a switch repeated this way is
-  harmless.
+  side drops any half-done handshake without a second access. After the
+  reset the bridge waits 3 ``clk_reg`` cycles before it starts a new
+  request, so that a late acknowledge of the old access cannot complete the
+  new one. A ``reg_req`` that is high when the reset ends is a new access
+  and is performed. A repeated ``BANK_SELECT`` write changes nothing, so a
+  switch repeated this way is harmless.
 
 8 Process monitor
 =================
@@ -430,6 +463,12 @@ width at the pin differs from ``N`` times 10 ns only by the difference of
 its rising and falling arrival times, which must stay within 150 ps at the
 slow and fast corners. In ``test_mode`` both inputs of the monitor are held
 low.
+
+A start while a measurement runs, or with ``MONITOR_WINDOW`` at 0, is
+ignored. A measurement runs from its start until ``done`` has fallen again,
+which ``STATUS[3]`` shows. The valid bit of ``MONITOR_RESULT`` clears at
+each accepted start. ``MONITOR_SETTLE`` and ``MONITOR_WINDOW`` are read when
+they are used, so they are written before the start.
 
 9 Lane port budgets
 ===================
@@ -504,21 +543,21 @@ the row is the core width less three channels, divided by four.
 
 The following table gives the figures of the first synthesis.
 
-================================= ============ ==========================================
-Figure                            Value        Source
-================================= ============ ==========================================
-Top cell area with scan flops     289,722 um2  netlist, flops counted as scan flops
-Map bank keep-out                 115,170 um2  two banks with 10.08 um halos
-Monitor keep-out                  15,400 um2   120 x 90 um with a 20 um halo
-Lane height                       1583.82 um   the lane's abstract (its SRAM column)
-Band height                       234.36 um    62 rows
+================================= ============= ==========================================
+Figure                            Value         Source
+================================= ============= ==========================================
+Top cell area with scan flops     289,722 um2   netlist, flops counted as scan flops
+Map bank keep-out                 115,170 um2   two banks with 10.08 um halos
+Monitor keep-out                  15,400 um2    120 x 90 um with a 20 um halo
+Lane height                       1583.82 um    the lane's abstract (its SRAM column)
+Band height                       234.36 um     62 rows
 Core margins ``mx``, ``my``       3.84, 3.78 um
-Die width                         2937.60 um   aspect ratio 1.6002
+Die width                         2937.60 um    aspect ratio 1.6002
 Die height                        1835.82 um
-Lane width, derived               717.36 um    lane target
+Lane width, derived               717.36 um     lane target
 Lane width, present abstract      699.84 um
 Band utilization                  0.5297
-================================= ============ ==========================================
+================================= ============= ==========================================
 
 A lane of the derived width is wider than its own 53% figure needs,
 because its height is set by its SRAM column. The lane is built to the
