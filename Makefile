@@ -95,9 +95,9 @@ $(LANE_DIR)/final.odb: $(call stamp,$(LANE_DIR)/eco.odb $(LANE_FLOW) $(LANE_SHIF
 # The kit's cell and bank layouts replace their LEF views in the stream.
 LANE_GDS_INPUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(LANE_MACROS).gds
-LANE_LEFS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
-                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(LANE_MACROS).lef
+LANE_LEFS       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(LANE_MACROS).lef
 comma := ,
 space := $(subst ,, )
 

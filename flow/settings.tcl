@@ -12,10 +12,12 @@ set sdc_file    constraints/fec_lane_func.sdc
 
 set kit         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's LEF views are the ones that sign-off reads the layout with,
+# so the layout takes its via rules from them too.
+set tech_lef    $platform/lef/sg13g2_tech.lef
+set cell_lef    $platform/lef/sg13g2_stdcell.lef
 set bank_master RM_IHPSG13_1P_1024x64_c2_bm_bist
-set macro_lefs  [list $kit/sg13g2_sram/lef/$bank_master.lef]
+set macro_lefs  [list $platform/lef/$bank_master.lef]
 set slow_libs   [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib]

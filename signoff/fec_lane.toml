@@ -1,0 +1,87 @@
+# =====================================================================
+# fec_lane.toml   sign-off configuration of the lane partition
+# =====================================================================
+
+include = "signoff/fec_lane.limits.toml"
+design  = "designs/fec_lane.json"
+
+[files]
+synth = "build/fec_lane/synth.v"
+def   = "build/fec_lane/final.def"
+gds   = "build/fec_lane/final.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fec_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fec_lane_shift.sdc"]
+
+# ---------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name      = "in_*"
+input_ns  = [0.20, 3.00]
+output_ns = [0.00, 6.00]
+
+[[timing.port]]
+name      = "dec_*"
+input_ns  = [0.00, 4.80]
+output_ns = [0.00, 4.80]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.00, 4.00]
+output_ns = [0.00, 4.00]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.00, 10.00]
+output_ns = [0.00, 10.00]
+
+[[timing.port]]
+name      = "rst_core_n"
+modes     = ["shift"]
+input_ns  = [0.00, 10.00]
+
+# ---------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched by location after the first global placement"
+
+# ---------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through the lane's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "in test_mode the synchronized reset follows its port directly, so shift drives every flop reset from the port and times it as an input"
