@@ -61,3 +61,12 @@ pulsewidth:
 	    if (n == 1 || ($$3 < 0 ? -$$3 : $$3) > worst) worst = ($$3 < 0 ? -$$3 : $$3)} \
 	    END {if (n) printf "FIGURE %s %.1f\n", name, worst}'; \
 	exit $$status
+
+# ---------------------------------------------------------------------
+# Scan shift simulation
+# ---------------------------------------------------------------------
+scanshift-lane:
+	@scripts/scanshift.sh fec_lane $(SCRIPTS_DIR)/scanshift/fec_lane $(SCRIPT_THREADS)
+
+scanshift-top:
+	@scripts/scanshift.sh stompbox_fec $(SCRIPTS_DIR)/scanshift/stompbox_fec $(SCRIPT_THREADS)
