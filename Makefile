@@ -73,9 +73,11 @@ check-lane: $(LANE_DIR)/global.odb
 	openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/check_floorplan.tcl \
 	    2>&1 | tee $(LANE_DIR)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-picture-lane: $(LANE_DIR)/placed.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit \
-	    flow/picture.tcl > $(LANE_DIR)/picture.log 2>&1
+picture-lane: $(LANE_DIR)/placed.odb $(LANE_DIR)/final.odb
+	PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
+	    -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(LANE_DIR)/picture.log 2>&1
+	PICTURE_STAGE=routed QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
+	    -threads $(LAYOUT_THREADS) -exit flow/picture.tcl >> $(LANE_DIR)/picture.log 2>&1
 
 $(LANE_DIR)/cts.odb: $(call stamp,$(LANE_DIR)/placed.odb $(LANE_FLOW) $(LANE_SHIFT_SDC) flow/cts.tcl flow/bank_clock.tcl)
 	$(call layout,flow/cts.tcl,$(LANE_DIR)/cts.log)
