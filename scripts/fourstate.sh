@@ -2,7 +2,6 @@
 # =====================================================================
 # fourstate.sh   four-state simulation of the top from reset
 # =====================================================================
-# Usage: fourstate.sh WORK_DIR SIMULATOR [OPTION...]
 
 set -uo pipefail
 

@@ -2,7 +2,6 @@
 # =====================================================================
 # scanshift.sh   scan shift simulation of a stitched netlist
 # =====================================================================
-# Usage: scanshift.sh LEVEL WORK_DIR THREADS
 
 set -uo pipefail
 
