@@ -470,8 +470,11 @@ which ``STATUS[3]`` shows. The valid bit of ``MONITOR_RESULT`` clears at
 each accepted start. ``MONITOR_SETTLE`` and ``MONITOR_WINDOW`` are read when
 they are used, so they are written before the start.
 
-9 Lane port budgets
-===================
+9 Lane partition
+================
+
+9.1 Port budgets
+----------------
 
 The lane's port budgets follow from the floorplan of the top, where the
 dispatcher sits near the middle of the die and drives each lane bus over up
@@ -520,6 +523,54 @@ Every signal port is driven by a ``sg13g2_buf_4`` and every output carries
 10 fF. The layout flow through placement is timed with the functional
 constraints, and the shift constraints are applied from the clock tree on,
 where hold on the scan paths is repaired.
+
+9.2 Outline
+-----------
+
+The lane is as high as the column of its two codeword banks, which are
+turned by 90 degrees and stacked along the east core edge with their pins
+facing west. Its width is set by the top instead of by its own cells. Four
+lanes in a row must span the top's 1.6:1 outline, which gives each lane
+about 700 um, while its cells at 53% would need about 640 um. The width is
+one setting of the layout flow, rounded down to the 0.48 um site grid, and
+it follows the top's final figure. The lane's utilization is therefore
+reported as measured and is not held to 53%. Utilization is counted as in
+the top's floorplan, with scan flops and over the placeable rows.
+
+The following table gives the outline of the present layout.
+
+=============================== ============= ===============================
+Figure                          Value         Source
+=============================== ============= ===============================
+Die width                       699.84 um     700 um on the site grid
+Die height                      1583.82 um    bank column, whole rows
+Core margins                    3.84, 3.78 um
+Logic column width              345.62 um     core less banks and halo
+Cell area with scan flops       237,670 um2   synthesized netlist
+Placeable area                  544,755 um2   rows outside the bank halos
+Utilization at the floorplan    43.6%         measured
+=============================== ============= ===============================
+
+9.3 Clock tree
+--------------
+
+The lane's tree is built from ``clk_core`` in clusters of at most 8 sinks,
+because the cell library's fanout limit of 8 binds clock nets too, and its
+register skew is held to 0.15 ns. The banks' clock pins are taken off the
+net before the register tree is built. Each bank is then fed from the clock
+port through a buffer at the port and one beside the bank, and delay cells
+at the head of the register tree are added until the bank's interface flops
+(those that drive a bank input or capture a bank output) trail the bank's
+clock pin by 1.0 ns at the slow corner, counted from the mean of their rising
+arrivals. The lead covers the bank's input hold time of up to 1.38 ns
+(``A_ADDR``) and gives the same time back to the 7.44 ns read path. At the
+fast corner the lead shrinks to about 0.43 ns against a hold time of 0.64 ns,
+and hold repair covers the rest. ``scan_en`` is given a buffer tree by the
+same fanout limit.
+
+The lane's timing views carry the register tree as their longest clock path
+and the banks' early clock as their shortest. The top's tree is balanced to
+the former.
 
 10 Floorplan
 ============
