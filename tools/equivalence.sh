@@ -77,4 +77,7 @@ cp -r "$stages" "$inputs/stages"
 # ---------------------------------------------------------------------
 # Only exit 0 is a proof, since a real difference can also end as no answer.
 cd "$folder"
-eqcheck --config in/job.yaml
+status=0
+eqcheck --config in/job.yaml > proof.log 2>&1 || status=$?
+grep -E 'Verdict|Found difference|diagnosis' proof.log || tail -n 5 proof.log
+exit $status

@@ -5,6 +5,9 @@
 SYNTH_THREADS  := 4
 LAYOUT_THREADS := 8
 
+# Commands that the flow needs from the machine
+TOOL_COMMANDS  := gatesyn laypnr poppy eqcheck
+
 # ---------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------
