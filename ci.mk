@@ -8,8 +8,23 @@ CI_THREADS := 4
 ci_comma := ,
 ci_space := $(subst ,, )
 
-.PHONY: ci ci-function-fec_lane ci-function-stompbox_fec ci-placed ci-equivalence \
+.PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec ci-placed ci-equivalence \
         ci-early-fec_lane ci-early-stompbox_fec
+
+# ---------------------------------------------------------------------
+# Installed tools and kit
+# ---------------------------------------------------------------------
+# These come with the machine and no package provides them, so CI stops at
+# once when one is missing.
+CI_COMMANDS := $(TOOL_COMMANDS) signoff openroad yosys verilator klayout
+CI_FOLDERS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref $(FLOW_HOME)/platforms/ihp-sg13g2
+
+ci-installed:
+	@test -n "$(TOOL_COMMANDS)" || { echo "ci: the tool commands are not listed" >&2; exit 1; }
+	@absent=""; \
+	for command in $(CI_COMMANDS); do command -v $$command > /dev/null || absent="$$absent $$command"; done; \
+	for folder in $(CI_FOLDERS); do test -d $$folder || absent="$$absent $$folder"; done; \
+	if [ -n "$$absent" ]; then echo "ci: missing from this machine:$$absent" >&2; exit 1; fi
 
 # ---------------------------------------------------------------------
 # Steps
@@ -91,11 +106,7 @@ CI_LANE_LIBRARY := $(CI_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 
 ci-equivalence: ci-placed
 	tools/equivalence.sh fec_lane $(CI_LANE_NETLIST) $(CI_DIR)/equivalence $(LANE_DIR)/reports/stages \
-	    "$(CI_LANE_LIBRARY)" $(CI_THREADS) $(LANE_RTL) \
-	    > $(CI_DIR)/equivalence.log 2>&1; \
-	status=$$?; \
-	grep -E 'Verdict|Found difference|diagnosis' $(CI_DIR)/equivalence.log || tail -n 5 $(CI_DIR)/equivalence.log; \
-	test $$status -eq 0
+	    "$(CI_LANE_LIBRARY)" $(CI_THREADS) $(LANE_RTL)
 
 # ---------------------------------------------------------------------
 # Early sign-off of both levels
