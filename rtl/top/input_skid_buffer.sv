@@ -17,47 +17,48 @@ module input_skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] entry [2];
-  logic             write_pointer;
-  logic             read_pointer;
-  logic [1:0]       count;
+  // The output entry is read straight from its register, because its word
+  // and frame flag feed the whole of stage 2. The skid entry catches the
+  // word that arrives while the output entry waits.
+  logic [WIDTH-1:0] skid_data;
+  logic             skid_valid;
   logic             push;
   logic             pop;
-  logic [1:0]       count_next;
+  logic             load_output;
+  logic             load_skid;
+  logic             output_next;
+  logic             skid_next;
 
-  assign push       = in_valid & in_ready;
-  assign pop        = advance & (count != 2'd0);
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign push        = in_valid & in_ready;
+  assign pop         = advance & out_valid;
+  assign load_output = (pop & skid_valid) | (push & (!out_valid | pop));
+  assign load_skid   = push & out_valid & !pop;
+  assign output_next = skid_valid | push | (out_valid & !pop);
+  assign skid_next   = (skid_valid & !pop) | load_skid;
 
   // entry storage
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= in_data;
+    if (load_output) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+    if (load_skid) begin
+      skid_data <= in_data;
     end
   end
 
-  // pointers and ready
+  // occupancy and ready
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      count         <= 2'd0;
-      in_ready      <= 1'b0;
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= ~write_pointer;
-      end
-      if (pop) begin
-        read_pointer <= ~read_pointer;
-      end
-      count    <= count_next;
-      in_ready <= (count_next != 2'd2);
-      assert (!(push && count == 2'd2))
+      out_valid  <= output_next;
+      skid_valid <= skid_next;
+      in_ready   <= !skid_next;
+      assert (!(push && skid_valid))
         else $error("input_skid_buffer: push into a full buffer");
     end
   end
-
-  assign out_valid = (count != 2'd0);
-  assign out_data  = entry[read_pointer];
 
 endmodule
