@@ -33,8 +33,10 @@ module burst_aligner (
   // grant at the head of the queue
   output logic        head_valid,
   output logic        head_empty,
-  output logic [19:0] head_start,
-  output logic [47:0] head_window,
+  output logic [3:0]  head_offset,
+  output logic [31:0] head_window,
+  output logic        head_at_word,
+  output logic        head_passed,
   input  logic        head_pop,
   input  logic        head_take,
 
@@ -138,8 +140,9 @@ module burst_aligner (
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic logic [47:0] align_pattern(input logic [31:0] pattern, input logic [3:0] offset);
-    return {16'd0, pattern} << offset;
+  // pattern bit k moves to LLR position k + offset, modulo 32
+  function automatic logic [31:0] rotate_pattern(input logic [31:0] pattern, input logic [3:0] offset);
+    return 32'({pattern, pattern} >> (6'd32 - {2'b00, offset}));
   endfunction
 
   // =====================================================================
@@ -147,14 +150,18 @@ module burst_aligner (
   // =====================================================================
 
   logic       frame_take;
+  logic       step2;
   logic       switch_request;
+  logic       use_switch;
   logic [3:0] switch_age;
-  logic       reload_from_next;
   logic       running;
 
-  assign frame_take       = advance & word_valid & word_first;
-  assign switch_request   = bank_select_write & !switch_pending & (bank_select_value != active_bank);
-  assign reload_from_next = !switch_pending | word_armed;
+  assign frame_take     = advance & word_valid & word_first;
+  assign step2          = advance & word_valid;
+  assign switch_request = bank_select_write & !switch_pending & (bank_select_value != active_bank);
+
+  // a frame word accepted 8 or more cycles after the switch request takes the new bank
+  assign use_switch = switch_pending & word_armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,7 +177,7 @@ module burst_aligner (
         switch_pending <= 1'b1;
         switch_age     <= 4'd1;
         switch_armed   <= 1'b0;
-      end else if (frame_take && switch_pending && word_armed) begin
+      end else if (frame_take && use_switch) begin
         active_bank    <= ~active_bank;
         switch_pending <= 1'b0;
         switch_armed   <= 1'b0;
@@ -188,13 +195,26 @@ module burst_aligner (
     end
   end
 
+  // word position of the stage 2 word within its frame
+  logic [15:0] word_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_position <= 16'd0;
+    end else if (step2) begin
+      word_position <= (word_first ? 16'd0 : word_position) + 16'd1;
+    end
+  end
+
   // =====================================================================
   // Map reads
   // =====================================================================
 
-  // next frame grants: four reads after reset and after each switch
-  logic       next_bank;
-  logic [2:0] next_reads_left;
+  // frame head grants: four reads after reset into the next frame set,
+  // four after each switch request into the switch set
+  logic       head_bank;
+  logic       head_to_switch;
+  logic [2:0] head_reads_left;
 
   // queue grants: two reads each
   logic [6:0] fetch_index;
@@ -203,15 +223,15 @@ module burst_aligner (
   logic [1:0] fetch_inflight;
   logic       list_closed;
 
-  logic       issue_next;
+  logic       issue_head;
   logic       issue_queue;
   logic       issue_queue_first;
   logic [1:0] queue_count;
 
-  assign issue_next        = (next_reads_left != 3'd0);
+  assign issue_head        = (head_reads_left != 3'd0);
   assign issue_queue_first = !fetch_second & running & !fetch_done & !frame_take
                            & ({1'b0, queue_count} + {1'b0, fetch_inflight} < 3'd2);
-  assign issue_queue       = !switch_request & !issue_next & !frame_take
+  assign issue_queue       = !switch_request & !issue_head & !frame_take
                            & (fetch_second | issue_queue_first);
 
   always_comb begin
@@ -222,59 +242,28 @@ module burst_aligner (
       map_read_valid   = 1'b1;
       map_read_bank    = bank_select_value;
       map_read_address = 8'd0;
-    end else if (issue_next) begin
+    end else if (issue_head) begin
       map_read_valid   = 1'b1;
-      map_read_bank    = next_bank;
-      map_read_address = {6'd0, 2'(3'd4 - next_reads_left)};
+      map_read_bank    = head_bank;
+      map_read_address = {6'd0, 2'(3'd4 - head_reads_left)};
     end else if (issue_queue) begin
       map_read_valid   = 1'b1;
     end
   end
 
-  // read tags follow the fixed latency of the map read port
-  logic [2:0] tag_valid;
-  logic [2:0] tag_next;
-  logic [2:0] tag_slot;
-  logic [2:0] tag_word;
-  logic       issue_valid;
-  logic       issue_to_next;
-  logic       issue_slot;
-  logic       issue_word;
-
-  assign issue_valid   = map_read_valid;
-  assign issue_to_next = switch_request | issue_next;
-  assign issue_slot    = switch_request ? 1'b0 : (3'd4 - next_reads_left >= 3'd2);
-  assign issue_word    = switch_request ? 1'b0 : (issue_next ? next_reads_left[0] : fetch_second);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_valid <= 3'b000;
-      tag_next  <= 3'b000;
-      tag_slot  <= 3'b000;
-      tag_word  <= 3'b000;
-    end else begin
-      tag_valid <= {tag_valid[1:0], issue_valid};
-      tag_next  <= {tag_next[1:0],  issue_to_next};
-      tag_slot  <= {tag_slot[1:0],  issue_slot};
-      tag_word  <= {tag_word[1:0],  issue_word};
-      // a frame start cancels queue reads of the old frame
-      if (frame_take) begin
-        tag_valid <= {tag_valid[1:0] & tag_next[1:0], issue_valid & issue_to_next};
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_bank       <= 1'b0;
-      next_reads_left <= 3'd4;
+      head_bank       <= 1'b0;
+      head_to_switch  <= 1'b0;
+      head_reads_left <= 3'd4;
       fetch_second    <= 1'b0;
     end else begin
       if (switch_request) begin
-        next_bank       <= bank_select_value;
-        next_reads_left <= 3'd3;
-      end else if (issue_next) begin
-        next_reads_left <= next_reads_left - 3'd1;
+        head_bank       <= bank_select_value;
+        head_to_switch  <= 1'b1;
+        head_reads_left <= 3'd3;
+      end else if (issue_head) begin
+        head_reads_left <= head_reads_left - 3'd1;
       end
       if (frame_take) begin
         fetch_second <= 1'b0;
@@ -284,126 +273,333 @@ module burst_aligner (
     end
   end
 
-  // assemble grant words
-  logic [31:0] queue_word0;
-  logic [31:0] next_word0;
-  logic        raw_valid;
-  logic        raw_next;
-  logic        raw_slot;
-  logic [31:0] raw_word0;
-  logic [31:0] raw_word1;
-  logic        arrive;
-  logic        arrive_next;
+  // read tags follow the fixed latency of the map read port
+  logic [2:0] tag_valid;
+  logic [2:0] tag_head;
+  logic [2:0] tag_switch;
+  logic [2:0] tag_slot;
+  logic [2:0] tag_word;
+  logic       issue_to_head;
+  logic       issue_to_switch;
+  logic       issue_slot;
+  logic       issue_word;
 
-  assign arrive      = tag_valid[2];
-  assign arrive_next = tag_next[2];
+  assign issue_to_head   = switch_request | issue_head;
+  assign issue_to_switch = switch_request | head_to_switch;
+  assign issue_slot      = !switch_request & (3'd4 - head_reads_left >= 3'd2);
+  assign issue_word      = switch_request ? 1'b0 : (issue_head ? head_reads_left[0] : fetch_second);
 
-  always_ff @(posedge clk) begin
-    if (arrive && !tag_word[2] && arrive_next) begin
-      next_word0 <= map_read_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid  <= 3'b000;
+      tag_head   <= 3'b000;
+      tag_switch <= 3'b000;
+      tag_slot   <= 3'b000;
+      tag_word   <= 3'b000;
+    end else begin
+      tag_valid  <= {tag_valid[1:0],  map_read_valid};
+      tag_head   <= {tag_head[1:0],   issue_to_head};
+      tag_switch <= {tag_switch[1:0], issue_to_switch};
+      tag_slot   <= {tag_slot[1:0],   issue_slot};
+      tag_word   <= {tag_word[1:0],   issue_word};
+      // a frame start cancels queue reads of the old frame
+      if (frame_take) begin
+        tag_valid <= {tag_valid[1:0] & tag_head[1:0], map_read_valid & issue_to_head};
+      end
     end
-    if (arrive && !tag_word[2] && !arrive_next) begin
+  end
+
+  // =====================================================================
+  // Fetched grant
+  // =====================================================================
+
+  logic        arrive;
+  logic [31:0] queue_word0;
+  logic [31:0] head_word0;
+  logic [31:0] arrive_word0;
+
+  assign arrive       = tag_valid[2];
+  assign arrive_word0 = tag_head[2] ? head_word0 : queue_word0;
+
+  grant_t      fetched;
+  logic        fetched_valid;
+  logic        fetched_head;
+  logic        fetched_switch;
+  logic        fetched_slot;
+
+  // The first cut is built as the second word arrives, so that a grant
+  // enters the queue from registers alone.
+  always_ff @(posedge clk) begin
+    if (arrive && !tag_word[2] && tag_head[2]) begin
+      head_word0 <= map_read_data;
+    end
+    if (arrive && !tag_word[2] && !tag_head[2]) begin
       queue_word0 <= map_read_data;
     end
     if (arrive && tag_word[2]) begin
-      raw_word0 <= arrive_next ? next_word0 : queue_word0;
-      raw_word1 <= map_read_data;
-      raw_next  <= arrive_next;
-      raw_slot  <= tag_slot[2];
+      fetched        <= make_grant(arrive_word0, map_read_data);
+      fetched_head   <= tag_head[2];
+      fetched_switch <= tag_switch[2];
+      fetched_slot   <= tag_slot[2];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raw_valid <= 1'b0;
+      fetched_valid <= 1'b0;
     end else begin
-      raw_valid <= arrive & tag_word[2];
-      if (frame_take && !(arrive && tag_word[2] && arrive_next)) begin
-        raw_valid <= 1'b0;
+      fetched_valid <= arrive & tag_word[2];
+      if (frame_take && !(arrive && tag_word[2] && tag_head[2])) begin
+        fetched_valid <= 1'b0;
       end
     end
   end
 
-  grant_t raw_grant;
-  logic   push_queue;
-  logic   push_next;
+  logic push_queue;
+  logic push_next;
+  logic push_switch;
 
-  assign raw_grant  = make_grant(raw_word0, raw_word1);
-  assign push_queue = raw_valid & !raw_next & !frame_take;
-  assign push_next  = raw_valid & raw_next;
+  assign push_queue  = fetched_valid & !fetched_head & !frame_take;
+  assign push_next   = fetched_valid & fetched_head & !fetched_switch;
+  assign push_switch = fetched_valid & fetched_head & fetched_switch;
 
   // =====================================================================
-  // Grant queue and next frame grants
+  // Frame head grants
   // =====================================================================
 
-  grant_t queue0;
-  grant_t queue1;
-  logic   queue0_valid;
-  logic   queue1_valid;
-  grant_t next0;
-  grant_t next1;
-  logic   next0_valid;
-  logic   next1_valid;
-  logic [47:0] queue0_window;
-  logic [47:0] next0_window;
+  // The next frame set holds the first two grants of the active bank and
+  // the switch set those of the wanted bank. A switch request refills only
+  // the switch set, so a frame that starts before the switch takes effect
+  // still finds the old bank's first grants ready.
+  grant_t      next0;
+  grant_t      next1;
+  logic        next0_valid;
+  logic        next1_valid;
+  grant_t      switch0;
+  grant_t      switch1;
+  logic        switch0_valid;
+  logic        switch1_valid;
+  logic        switch_taken;
+
+  assign switch_taken = frame_take & use_switch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next0_valid   <= 1'b0;
+      next1_valid   <= 1'b0;
+      switch0_valid <= 1'b0;
+      switch1_valid <= 1'b0;
+    end else begin
+      if (switch_taken) begin
+        next0_valid <= switch0_valid;
+        next1_valid <= switch1_valid;
+      end else if (push_next && !fetched_slot) begin
+        next0_valid <= 1'b1;
+      end else if (push_next && fetched_slot) begin
+        next1_valid <= 1'b1;
+      end
+
+      if (switch_request || switch_taken) begin
+        switch0_valid <= 1'b0;
+        switch1_valid <= 1'b0;
+      end else if (push_switch && !fetched_slot) begin
+        switch0_valid <= 1'b1;
+      end else if (push_switch && fetched_slot) begin
+        switch1_valid <= 1'b1;
+      end
+
+      assert (!switch_taken || (switch0_valid && (switch1_valid || switch0.last)))
+        else $error("burst_aligner: switch took effect before its head grants arrived");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (switch_taken) begin
+      next0 <= switch0;
+      next1 <= switch1;
+    end
+    if (push_next && !fetched_slot) begin
+      next0 <= fetched;
+    end
+    if (push_next && fetched_slot) begin
+      next1 <= fetched;
+    end
+    if (push_switch && !fetched_slot) begin
+      switch0 <= fetched;
+    end
+    if (push_switch && fetched_slot) begin
+      switch1 <= fetched;
+    end
+  end
+
+  // set that the frame word takes
+  grant_t      frame0;
+  grant_t      frame1;
+  logic        frame0_valid;
+  logic        frame1_valid;
+
+  assign frame0       = use_switch ? switch0       : next0;
+  assign frame1       = use_switch ? switch1       : next1;
+  assign frame0_valid = use_switch ? switch0_valid : next0_valid;
+  assign frame1_valid = use_switch ? switch1_valid : next1_valid;
+
+  // =====================================================================
+  // Pattern windows
+  // =====================================================================
+
+  // Every grant that can become the head next cycle has its window rotated
+  // from registers, so that a pop or a frame start only selects one. The
+  // windows of the two first grants of a frame are registered, because
+  // the frame word correlates against them at once.
+  logic [31:0] next0_window;
+  logic [31:0] switch0_window;
+  logic [31:0] frame0_window;
+  logic [31:0] frame1_window;
+  logic [31:0] fetched_window;
+  logic [31:0] queue0_refresh;
+  logic [31:0] queue1_refresh;
+
+  always_ff @(posedge clk) begin
+    if (switch_taken) begin
+      next0_window <= switch0_window;
+    end else if (push_next && !fetched_slot) begin
+      next0_window <= fetched_window;
+    end else begin
+      next0_window <= rotate_pattern(cfg_start_pattern, next0.start[3:0]);
+    end
+
+    if (push_switch && !fetched_slot) begin
+      switch0_window <= fetched_window;
+    end else begin
+      switch0_window <= rotate_pattern(cfg_start_pattern, switch0.start[3:0]);
+    end
+  end
+
+  assign frame0_window  = use_switch ? switch0_window : next0_window;
+  assign frame1_window  = rotate_pattern(cfg_start_pattern, frame1.start[3:0]);
+  assign fetched_window = rotate_pattern(cfg_start_pattern, fetched.start[3:0]);
+
+  // =====================================================================
+  // Grant queue
+  // =====================================================================
+
+  // Each queued grant keeps its word distance to the stage 2 word
+  // (start word less word position), so that the head's position
+  // checks read a register and do not wait for the stall.
+  grant_t             queue0;
+  grant_t             queue1;
+  logic               queue0_valid;
+  logic               queue1_valid;
+  logic [31:0]        queue0_window;
+  logic signed [16:0] queue0_gap;
+  logic signed [16:0] queue1_gap;
 
   assign queue_count = {1'b0, queue0_valid} + {1'b0, queue1_valid};
 
   // head seen by the correlator
   always_comb begin
     if (word_valid && word_first) begin
-      head_valid  = cfg_run & reload_from_next & next0_valid;
-      head_empty  = next0.empty;
-      head_start  = next0.start;
-      head_window = next0_window;
+      head_valid   = cfg_run & frame0_valid;
+      head_empty   = frame0.empty;
+      head_offset  = frame0.start[3:0];
+      head_window  = frame0_window;
+      head_at_word = (frame0.start[19:4] == 16'd0);
+      head_passed  = 1'b0;
     end else begin
-      head_valid  = running & queue0_valid;
-      head_empty  = queue0.empty;
-      head_start  = queue0.start;
-      head_window = queue0_window;
+      head_valid   = running & queue0_valid;
+      head_empty   = queue0.empty;
+      head_offset  = queue0.start[3:0];
+      head_window  = queue0_window;
+      head_at_word = (queue0_gap == 17'sd0);
+      head_passed  = queue0_gap[16];
     end
   end
 
+  // distances after this cycle's step, ready before the stall is known
+  logic signed [16:0] queue0_gap_held;
+  logic signed [16:0] queue1_gap_held;
+  logic signed [16:0] queue0_gap_less;
+  logic signed [16:0] queue1_gap_less;
+  logic signed [16:0] frame0_gap;
+  logic signed [16:0] frame1_gap;
+  logic signed [16:0] fetched_gap_held;
+  logic signed [16:0] fetched_gap_less;
+
+  // a passed grant stays passed
+  assign queue0_gap_held  = queue0_gap;
+  assign queue1_gap_held  = queue1_gap;
+  assign queue0_gap_less  = queue0_gap[16] ? queue0_gap : queue0_gap - 17'sd1;
+  assign queue1_gap_less  = queue1_gap[16] ? queue1_gap : queue1_gap - 17'sd1;
+  assign frame0_gap       = $signed({1'b0, frame0.start[19:4]}) - 17'sd1;
+  assign frame1_gap       = $signed({1'b0, frame1.start[19:4]}) - 17'sd1;
+  assign fetched_gap_held = $signed({1'b0, fetched.start[19:4]}) - $signed({1'b0, word_position});
+  assign fetched_gap_less = $signed({1'b0, fetched.start[19:4]}) + $signed({1'b1, ~word_position});
+  assign queue0_refresh   = rotate_pattern(cfg_start_pattern, queue0.start[3:0]);
+  assign queue1_refresh   = rotate_pattern(cfg_start_pattern, queue1.start[3:0]);
+
   // queue update
-  grant_t base0;
-  grant_t base1;
-  logic   base0_valid;
-  logic   base1_valid;
-  grant_t after0;
-  grant_t after1;
-  logic   after0_valid;
-  logic   after1_valid;
-  logic   keep_record;
+  grant_t             base0;
+  grant_t             base1;
+  logic               base0_valid;
+  logic               base1_valid;
+  logic [31:0]        base0_window;
+  logic [31:0]        base1_window;
+  logic signed [16:0] base0_gap;
+  logic signed [16:0] base1_gap;
+  grant_t             after0;
+  grant_t             after1;
+  logic               after0_valid;
+  logic               after1_valid;
+  logic [31:0]        after0_window;
+  logic signed [16:0] after0_gap;
+  logic signed [16:0] after1_gap;
+  logic               keep_record;
 
   always_comb begin
-    base0       = queue0;
-    base1       = queue1;
-    base0_valid = queue0_valid;
-    base1_valid = queue1_valid;
+    base0        = queue0;
+    base1        = queue1;
+    base0_valid  = queue0_valid;
+    base1_valid  = queue1_valid;
+    base0_window = queue0_refresh;
+    base1_window = queue1_refresh;
+    base0_gap    = step2 ? queue0_gap_less : queue0_gap_held;
+    base1_gap    = step2 ? queue1_gap_less : queue1_gap_held;
     if (frame_take) begin
-      base0       = next0;
-      base1       = next1;
-      base0_valid = reload_from_next & next0_valid;
-      base1_valid = reload_from_next & next1_valid & !next0.last;
+      base0        = frame0;
+      base1        = frame1;
+      base0_valid  = frame0_valid;
+      base1_valid  = frame1_valid & !frame0.last;
+      base0_window = frame0_window;
+      base1_window = frame1_window;
+      base0_gap    = frame0_gap;
+      base1_gap    = frame1_gap;
     end
 
-    after0       = base0;
-    after1       = base1;
-    after0_valid = base0_valid;
-    after1_valid = base1_valid;
+    after0        = base0;
+    after1        = base1;
+    after0_valid  = base0_valid;
+    after1_valid  = base1_valid;
+    after0_window = base0_window;
+    after0_gap    = base0_gap;
+    after1_gap    = base1_gap;
     if (head_pop) begin
-      after0       = base1;
-      after0_valid = base1_valid;
-      after1_valid = 1'b0;
+      after0        = base1;
+      after0_valid  = base1_valid;
+      after0_window = base1_window;
+      after0_gap    = base1_gap;
+      after1_valid  = 1'b0;
     end
 
     keep_record = push_queue & !list_closed;
     if (keep_record && !after0_valid) begin
-      after0       = raw_grant;
-      after0_valid = 1'b1;
+      after0        = fetched;
+      after0_valid  = 1'b1;
+      after0_window = fetched_window;
+      after0_gap    = step2 ? fetched_gap_less : fetched_gap_held;
     end else if (keep_record) begin
-      after1       = raw_grant;
-      after1_valid = 1'b1;
+      after1        = fetched;
+      after1_valid  = 1'b1;
+      after1_gap    = step2 ? fetched_gap_less : fetched_gap_held;
     end
   end
 
@@ -411,8 +607,6 @@ module burst_aligner (
     if (!rst_n) begin
       queue0_valid   <= 1'b0;
       queue1_valid   <= 1'b0;
-      next0_valid    <= 1'b0;
-      next1_valid    <= 1'b0;
       fetch_index    <= 7'd0;
       fetch_done     <= 1'b0;
       fetch_inflight <= 2'd0;
@@ -421,26 +615,11 @@ module burst_aligner (
       queue0_valid <= after0_valid;
       queue1_valid <= after1_valid;
 
-      if (switch_request) begin
-        next0_valid <= 1'b0;
-        next1_valid <= 1'b0;
-      end else if (push_next && !raw_slot) begin
-        next0_valid <= 1'b1;
-      end else if (push_next && raw_slot) begin
-        next1_valid <= 1'b1;
-      end
-
       if (frame_take) begin
         fetch_inflight <= 2'd0;
-        if (reload_from_next) begin
-          fetch_index <= 7'd2;
-          list_closed <= next0.last | next1.last;
-          fetch_done  <= next0.last | next1.last;
-        end else begin
-          fetch_index <= 7'd0;
-          list_closed <= 1'b0;
-          fetch_done  <= 1'b0;
-        end
+        fetch_index    <= 7'd2;
+        list_closed    <= frame0.last | frame1.last;
+        fetch_done     <= frame0.last | frame1.last;
       end else begin
         fetch_inflight <= fetch_inflight + {1'b0, issue_queue & !fetch_second}
                         - {1'b0, push_queue};
@@ -450,7 +629,7 @@ module burst_aligner (
             fetch_done <= 1'b1;
           end
         end
-        if (keep_record && raw_grant.last) begin
+        if (keep_record && fetched.last) begin
           list_closed <= 1'b1;
           fetch_done  <= 1'b1;
         end
@@ -459,16 +638,11 @@ module burst_aligner (
   end
 
   always_ff @(posedge clk) begin
-    queue0 <= after0;
-    queue1 <= after1;
-    if (push_next && !raw_slot) begin
-      next0 <= raw_grant;
-    end
-    if (push_next && raw_slot) begin
-      next1 <= raw_grant;
-    end
-    queue0_window <= align_pattern(cfg_start_pattern, after0.start[3:0]);
-    next0_window  <= align_pattern(cfg_start_pattern, next0.start[3:0]);
+    queue0        <= after0;
+    queue1        <= after1;
+    queue0_window <= after0_window;
+    queue0_gap    <= after0_gap;
+    queue1_gap    <= after1_gap;
   end
 
   // =====================================================================
@@ -493,10 +667,14 @@ module burst_aligner (
   end
 
   // coded length of the burst by repeated subtraction
+  // Each step's codeword length is registered before it is added, so the
+  // cutting rule and the sum take one cycle each.
   logic        length_busy;
   logic [19:0] length_sum;
   logic [18:0] length_rest;
-  // the last step of the sum leaves no rest and no code
+  logic        length_step_valid;
+  logic [13:0] length_step;
+  // the code of each step is not needed for the sum
   /* verilator lint_off UNUSEDSIGNAL */
   cut_t        length_cut;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -510,19 +688,28 @@ module burst_aligner (
       length_busy        <= 1'b0;
       length_sum         <= 20'd0;
       length_rest        <= 19'd0;
+      length_step_valid  <= 1'b0;
+      length_step        <= 14'd0;
       burst_length_valid <= 1'b0;
     end else begin
       burst_length_valid <= 1'b0;
+      length_step_valid  <= 1'b0;
       if (burst_start) begin
         length_busy <= 1'b1;
         length_sum  <= {6'd0, candidate.first_length};
         length_rest <= candidate.first_rest;
-      end else if (length_busy && length_cut.exists) begin
-        length_sum  <= length_sum + {6'd0, length_cut.length};
-        length_rest <= length_cut.rest;
-      end else if (length_busy) begin
-        length_busy        <= 1'b0;
-        burst_length_valid <= 1'b1;
+      end else begin
+        if (length_step_valid) begin
+          length_sum <= length_sum + {6'd0, length_step};
+        end
+        if (length_busy && length_cut.exists) begin
+          length_rest       <= length_cut.rest;
+          length_step       <= length_cut.length;
+          length_step_valid <= 1'b1;
+        end else if (length_busy) begin
+          length_busy        <= 1'b0;
+          burst_length_valid <= 1'b1;
+        end
       end
     end
   end

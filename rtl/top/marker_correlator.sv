@@ -20,8 +20,10 @@ module marker_correlator (
   // grant at the head of the queue
   input  logic        head_valid,
   input  logic        head_empty,
-  input  logic [19:0] head_start,
-  input  logic [47:0] head_window,
+  input  logic [3:0]  head_offset,
+  input  logic [31:0] head_window,
+  input  logic        head_at_word,
+  input  logic        head_passed,
   output logic        head_pop,
   output logic        head_take,
 
@@ -70,6 +72,11 @@ module marker_correlator (
     return sum;
   endfunction
 
+  // pattern bit k moves to LLR position k + offset, modulo 32
+  function automatic logic [31:0] rotate_pattern(input logic [31:0] pattern, input logic [3:0] offset);
+    return 32'({pattern, pattern} >> (6'd32 - {2'b00, offset}));
+  endfunction
+
   function automatic logic [15:0] mask_from(input logic [3:0] offset);
     logic [15:0] mask;
     for (int j = 0; j < 16; j++) begin
@@ -84,11 +91,6 @@ module marker_correlator (
 
   logic        step2;
   logic        frame_word;
-  logic [15:0] next_position;
-  logic [15:0] head_word;
-  logic [3:0]  head_offset;
-  logic        head_at_word;
-  logic        head_passed;
 
   logic        marker_active;
   logic [1:0]  marker_index;
@@ -114,13 +116,8 @@ module marker_correlator (
   logic        abandon;
   logic        take;
 
-  assign step2       = advance & word_valid;
-  assign frame_word  = word_valid & word_first;
-  assign head_word   = head_start[19:4];
-  assign head_offset = head_start[3:0];
-
-  assign head_at_word = frame_word ? (head_word == 16'd0) : (next_position == head_word);
-  assign head_passed  = !frame_word && (next_position > head_word);
+  assign step2      = advance & word_valid;
+  assign frame_word = word_valid & word_first;
 
   // a frame start abandons a marker in progress
   assign marker_live = marker_active & !frame_word;
@@ -150,7 +147,7 @@ module marker_correlator (
 
   always_comb begin
     if (marker_live && marker_index == 2'd2) begin
-      start_negate = head_window[47:32];
+      start_negate = head_window[15:0];
       start_member = ~mask_from(head_offset);
     end else if (marker_live) begin
       start_negate = head_window[31:16];
@@ -162,13 +159,13 @@ module marker_correlator (
   end
 
   // end marker window slice
-  logic [47:0] end_window;
+  logic [31:0] end_window;
   logic [15:0] end_negate;
   logic [15:0] end_member;
 
   always_comb begin
     if (end_zone2) begin
-      end_negate = end_window[47:32];
+      end_negate = end_window[15:0];
       end_member = ~mask_from(end_offset);
     end else if (end_zone1) begin
       end_negate = end_window[31:16];
@@ -195,14 +192,10 @@ module marker_correlator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_position <= 16'd0;
       marker_active <= 1'b0;
       marker_index  <= 2'd0;
       take_offset   <= 4'd0;
     end else begin
-      if (step2) begin
-        next_position <= (frame_word ? 16'd0 : next_position) + 16'd1;
-      end
       if (begin_marker) begin
         marker_active <= 1'b1;
         marker_index  <= 2'd1;
@@ -324,28 +317,79 @@ module marker_correlator (
   // =====================================================================
 
   // distance from LLR 0 of the next stage 2 word to the end marker
+  // The zone checks are formed from registers, and the start decision and
+  // the stall only choose between them: a word's step subtracts 16, which
+  // moves the upper bits down by one. The coded length is added in one
+  // cycle and the distance is taken as known in the next, so that the
+  // adder does not feed the zone checks.
   logic signed [21:0] start_distance;
+  logic signed [21:0] start_less;
+  logic signed [21:0] end_less;
+  logic signed [21:0] grown_distance;
+  logic signed [21:0] grown_less;
   logic signed [21:0] distance_next;
+  logic               grow;
+  logic               held_step;
+  logic               known_pending;
   logic               region_next;
   logic               known_next;
 
   assign start_distance = (take_offset == 4'd0) ? 22'sd0 : (22'($signed({1'b0, take_offset})) - 22'sd16);
+  assign start_less     = start_distance - 22'sd16;
+  assign end_less       = end_distance - 22'sd16;
+  assign grown_distance = end_distance + 22'($signed({2'b00, burst_length}));
+  assign grown_less     = end_less + 22'($signed({2'b00, burst_length}));
+  assign grow           = burst_length_valid & region_active;
+  assign held_step      = step2 & region_active;
 
   always_comb begin
-    distance_next = end_distance;
-    region_next   = region_active;
-    known_next    = end_known;
     if (found) begin
-      distance_next = start_distance - (step2 ? 22'sd16 : 22'sd0);
-      region_next   = 1'b1;
-      known_next    = 1'b0;
+      distance_next = step2 ? start_less : start_distance;
+    end else if (grow) begin
+      distance_next = held_step ? grown_less : grown_distance;
     end else begin
-      if (step2 && region_active) begin
-        distance_next = distance_next - 22'sd16;
-      end
-      if (burst_length_valid && region_active) begin
-        distance_next = distance_next + 22'($signed({2'b00, burst_length}));
-        known_next    = 1'b1;
+      distance_next = held_step ? end_less : end_distance;
+    end
+  end
+
+  // upper bits of each distance against the zone values
+  typedef struct packed {
+    logic plus1;
+    logic zero;
+    logic minus1;
+    logic minus2;
+    logic offset;
+  } zone_t;
+
+  function automatic zone_t zone_of(input logic [21:0] distance);
+    zone_t zone;
+    zone.plus1  = (distance[21:4] == 18'h00001);
+    zone.zero   = (distance[21:4] == 18'h00000);
+    zone.minus1 = (distance[21:4] == 18'h3FFFF);
+    zone.minus2 = (distance[21:4] == 18'h3FFFE);
+    zone.offset = (distance[3:0] != 4'd0);
+    return zone;
+  endfunction
+
+  zone_t start_zone;
+  zone_t end_zone;
+  zone_t base_zone;
+  logic  base_step;
+
+  assign start_zone = zone_of(start_distance);
+  assign end_zone   = zone_of(end_distance);
+  assign base_zone  = found ? start_zone : end_zone;
+  assign base_step  = found ? step2 : held_step;
+
+  always_comb begin
+    region_next = region_active;
+    known_next  = end_known;
+    if (found) begin
+      region_next = 1'b1;
+      known_next  = 1'b0;
+    end else begin
+      if (known_pending && region_active) begin
+        known_next = 1'b1;
       end
       if (step2 && end_last_word) begin
         region_next = 1'b0;
@@ -357,6 +401,7 @@ module marker_correlator (
     if (!rst_n) begin
       declare_pending <= 1'b0;
       region_active   <= 1'b0;
+      known_pending   <= 1'b0;
       end_known       <= 1'b0;
       end_distance    <= 22'sd0;
       end_zone0       <= 1'b0;
@@ -369,17 +414,18 @@ module marker_correlator (
         declare_pending <= 1'b0;
       end
       region_active <= region_next;
+      known_pending <= grow & !found;
       end_known     <= known_next;
       end_distance  <= distance_next;
-      end_zone0     <= (distance_next[21:4] == 18'h00000);
-      end_zone1     <= (distance_next[21:4] == 18'h3FFFF);
-      end_zone2     <= (distance_next[21:4] == 18'h3FFFE) && (distance_next[3:0] != 4'd0);
+      end_zone0     <= base_step ? base_zone.plus1 : base_zone.zero;
+      end_zone1     <= base_step ? base_zone.zero : base_zone.minus1;
+      end_zone2     <= (base_step ? base_zone.minus1 : base_zone.minus2) & base_zone.offset;
     end
   end
 
   // end pattern aligned to the end marker offset
   always_ff @(posedge clk) begin
-    end_window <= {16'd0, cfg_end_pattern} << end_distance[3:0];
+    end_window <= rotate_pattern(cfg_end_pattern, end_distance[3:0]);
   end
 
   // =====================================================================

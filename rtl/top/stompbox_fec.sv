@@ -232,8 +232,10 @@ module stompbox_fec (
 
   logic        head_valid;
   logic        head_empty;
-  logic [19:0] head_start;
-  logic [47:0] head_window;
+  logic [3:0]  head_offset;
+  logic [31:0] head_window;
+  logic        head_at_word;
+  logic        head_passed;
   logic        head_pop;
   logic        head_take;
   logic [19:0] burst_length;
@@ -254,8 +256,10 @@ module stompbox_fec (
     .word_data           (input_word[63:0]),
     .head_valid          (head_valid),
     .head_empty          (head_empty),
-    .head_start          (head_start),
+    .head_offset         (head_offset),
     .head_window         (head_window),
+    .head_at_word        (head_at_word),
+    .head_passed         (head_passed),
     .head_pop            (head_pop),
     .head_take           (head_take),
     .burst_length        (burst_length),
@@ -310,8 +314,10 @@ module stompbox_fec (
     .word_armed         (input_word[65]),
     .head_valid         (head_valid),
     .head_empty         (head_empty),
-    .head_start         (head_start),
+    .head_offset        (head_offset),
     .head_window        (head_window),
+    .head_at_word       (head_at_word),
+    .head_passed        (head_passed),
     .head_pop           (head_pop),
     .head_take          (head_take),
     .burst_length       (burst_length),
