@@ -139,6 +139,8 @@ module lane_dispatcher (
         end
         assert (!(send[n] && credit_count[n] == 5'd0))
           else $error("lane_dispatcher: lane %0d word sent without a credit", n);
+        assert (!(credit_return[n] && !send[n] && credit_count[n] == 5'd31))
+          else $error("lane_dispatcher: lane %0d credit counter overflow", n);
         assert (!(send[n] && !take_main[n]) || (late_valid && late_lane == 2'(n)))
           else $error("lane_dispatcher: lane %0d request without a word", n);
       end

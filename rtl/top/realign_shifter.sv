@@ -72,6 +72,16 @@ module realign_shifter (
 
   assign late_data = (previous >> {late_rotation, 2'b00}) & count_mask(late_count);
 
+  // lane requests, decoded with their valid bits so that an idle lane
+  // field never reaches the stall
+  logic [3:0] request_next;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      request_next[n] = (main_valid && main_lane == 2'(n)) || (late_valid && late_lane == 2'(n));
+    end
+  end
+
   // stage 6 registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,7 +91,7 @@ module realign_shifter (
     end else if (advance) begin
       out_main_valid <= main_valid;
       out_late_valid <= late_valid;
-      lane_request   <= ({3'd0, main_valid} << main_lane) | ({3'd0, late_valid} << late_lane);
+      lane_request   <= request_next;
       assert (!(main_valid && late_valid && main_lane == late_lane))
         else $error("realign_shifter: two words for lane %0d in one cycle", main_lane);
     end
