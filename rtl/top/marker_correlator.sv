@@ -317,17 +317,15 @@ module marker_correlator (
   // =====================================================================
 
   // distance from LLR 0 of the next stage 2 word to the end marker
-  // The zone checks are formed from registers, and the start decision and
-  // the stall only choose between them: a word's step subtracts 16, which
-  // moves the upper bits down by one. The coded length is added in one
-  // cycle and the distance is taken as known in the next, so that the
-  // adder does not feed the zone checks.
+  // A word's step is applied to the stored distance one cycle late, so
+  // that no sum waits for the stall: the distance is end_distance less 16
+  // when end_step is set. The zone checks compare the stored upper bits
+  // with the values that the pending and the new step reach, and the
+  // stall only chooses between them. The coded length is added in one
+  // cycle and the distance is taken as known in the next.
   logic signed [21:0] start_distance;
-  logic signed [21:0] start_less;
-  logic signed [21:0] end_less;
-  logic signed [21:0] grown_distance;
-  logic signed [21:0] grown_less;
-  logic signed [21:0] distance_next;
+  logic signed [21:0] end_stepped;
+  logic               end_step;
   logic               grow;
   logic               held_step;
   logic               known_pending;
@@ -335,51 +333,47 @@ module marker_correlator (
   logic               known_next;
 
   assign start_distance = (take_offset == 4'd0) ? 22'sd0 : (22'($signed({1'b0, take_offset})) - 22'sd16);
-  assign start_less     = start_distance - 22'sd16;
-  assign end_less       = end_distance - 22'sd16;
-  assign grown_distance = end_distance + 22'($signed({2'b00, burst_length}));
-  assign grown_less     = end_less + 22'($signed({2'b00, burst_length}));
+  assign end_stepped    = end_step ? end_distance - 22'sd16 : end_distance;
   assign grow           = burst_length_valid & region_active;
   assign held_step      = step2 & region_active;
 
-  always_comb begin
-    if (found) begin
-      distance_next = step2 ? start_less : start_distance;
-    end else if (grow) begin
-      distance_next = held_step ? grown_less : grown_distance;
-    end else begin
-      distance_next = held_step ? end_less : end_distance;
-    end
-  end
+  // upper bits of the stored distances against the zone values
+  logic start_zero;
+  logic start_minus1;
+  logic start_minus2;
+  logic start_offset;
+  logic end_plus2;
+  logic end_plus1;
+  logic end_zero;
+  logic end_minus1;
+  logic end_minus2;
+  logic end_offset_set;
 
-  // upper bits of each distance against the zone values
-  typedef struct packed {
-    logic plus1;
-    logic zero;
-    logic minus1;
-    logic minus2;
-    logic offset;
-  } zone_t;
+  assign start_zero     = (start_distance[21:4] == 18'h00000);
+  assign start_minus1   = (start_distance[21:4] == 18'h3FFFF);
+  assign start_minus2   = (start_distance[21:4] == 18'h3FFFE);
+  assign start_offset   = (start_distance[3:0] != 4'd0);
+  assign end_plus2      = (end_distance[21:4] == 18'h00002);
+  assign end_plus1      = (end_distance[21:4] == 18'h00001);
+  assign end_zero       = (end_distance[21:4] == 18'h00000);
+  assign end_minus1     = (end_distance[21:4] == 18'h3FFFF);
+  assign end_minus2     = (end_distance[21:4] == 18'h3FFFE);
+  assign end_offset_set = (end_distance[3:0] != 4'd0);
 
-  function automatic zone_t zone_of(input logic [21:0] distance);
-    zone_t zone;
-    zone.plus1  = (distance[21:4] == 18'h00001);
-    zone.zero   = (distance[21:4] == 18'h00000);
-    zone.minus1 = (distance[21:4] == 18'h3FFFF);
-    zone.minus2 = (distance[21:4] == 18'h3FFFE);
-    zone.offset = (distance[3:0] != 4'd0);
-    return zone;
-  endfunction
+  // zones after this cycle: held, or one step further
+  logic zone0_held;
+  logic zone1_held;
+  logic zone2_held;
+  logic zone0_step;
+  logic zone1_step;
+  logic zone2_step;
 
-  zone_t start_zone;
-  zone_t end_zone;
-  zone_t base_zone;
-  logic  base_step;
-
-  assign start_zone = zone_of(start_distance);
-  assign end_zone   = zone_of(end_distance);
-  assign base_zone  = found ? start_zone : end_zone;
-  assign base_step  = found ? step2 : held_step;
+  assign zone0_held = end_step ? end_plus1  : end_zero;
+  assign zone1_held = end_step ? end_zero   : end_minus1;
+  assign zone2_held = end_step ? end_minus1 : end_minus2;
+  assign zone0_step = end_step ? end_plus2  : end_plus1;
+  assign zone1_step = end_step ? end_plus1  : end_zero;
+  assign zone2_step = end_step ? end_zero   : end_minus1;
 
   always_comb begin
     region_next = region_active;
@@ -404,6 +398,7 @@ module marker_correlator (
       known_pending   <= 1'b0;
       end_known       <= 1'b0;
       end_distance    <= 22'sd0;
+      end_step        <= 1'b0;
       end_zone0       <= 1'b0;
       end_zone1       <= 1'b0;
       end_zone2       <= 1'b0;
@@ -416,10 +411,20 @@ module marker_correlator (
       region_active <= region_next;
       known_pending <= grow & !found;
       end_known     <= known_next;
-      end_distance  <= distance_next;
-      end_zone0     <= base_step ? base_zone.plus1 : base_zone.zero;
-      end_zone1     <= base_step ? base_zone.zero : base_zone.minus1;
-      end_zone2     <= (base_step ? base_zone.minus1 : base_zone.minus2) & base_zone.offset;
+
+      if (found) begin
+        end_distance <= start_distance;
+        end_step     <= step2;
+        end_zone0    <= step2 ? 1'b0 : start_zero;
+        end_zone1    <= step2 ? start_zero : start_minus1;
+        end_zone2    <= (step2 ? start_minus1 : start_minus2) & start_offset;
+      end else begin
+        end_distance <= grow ? end_stepped + 22'($signed({2'b00, burst_length})) : end_stepped;
+        end_step     <= held_step;
+        end_zone0    <= held_step ? zone0_step : zone0_held;
+        end_zone1    <= held_step ? zone1_step : zone1_held;
+        end_zone2    <= (held_step ? zone2_step : zone2_held) & end_offset_set;
+      end
     end
   end
 
