@@ -59,8 +59,9 @@ set_input_delay  {*}$core_outside -min 0.00 [get_ports dec*_ready]
 # ---------------------------------------------------------------------
 # clk_core: scan chains 0 to 3 and the lane chains
 # ---------------------------------------------------------------------
-set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[1?] scan_in[2?]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[1?] scan_out[2?]}]
+set core_chains {0 1 2 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24}
+set core_scan_in  [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
+set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
 set_input_delay  {*}$core_outside -max 10.00 $core_scan_in
 set_input_delay  {*}$core_outside -min 0.00 $core_scan_in
 set_output_delay {*}$core_outside -max 10.00 $core_scan_out

@@ -29,6 +29,42 @@ name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
 
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.00, 4.00]
+output_ns = [0.00, 4.00]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.00, 10.00]
+output_ns = [0.00, 10.00]
+
+# Shift keeps the functional budgets and times the resets as inputs.
+[[timing.port]]
+name      = "dm_*"
+modes     = ["shift"]
+input_ns  = [0.00, 4.00]
+output_ns = [0.00, 4.00]
+
+[[timing.port]]
+name      = "dec*"
+modes     = ["shift"]
+input_ns  = [0.00, 4.50]
+output_ns = [0.00, 4.50]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.00, 10.00]
+output_ns = [0.00, 10.00]
+
+[[timing.port]]
+name      = "rst_*"
+modes     = ["shift"]
+input_ns  = [0.00, 10.00]
+
 # ---------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------
