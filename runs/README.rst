@@ -24,4 +24,6 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``lane_placed.rst`` 53 %     detail placement +1.245 0.000 -0.689 -        -     -
 ``lane_placed.rst`` 700 um   global route     +1.818 0.000 +0.100 0        -     -
 ``top_placed.rst``           global route     +1.494 0.000 -0.560 1010     -     -
+``lane_routed.rst`` flow     routed, ECO      +2.048 0.000 +0.121 0        0     -
+``lane_routed.rst`` sign-off GDS              +2.060 0.000 +0.120 0        0     270,415
 ============================ ================ ====== ===== ====== ======== ===== =========

@@ -62,6 +62,10 @@ input_ns  = [0.00, 10.00]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# The lane is tested inside the top's bench, whose map banks need their model.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
