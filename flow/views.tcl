@@ -18,7 +18,7 @@ file mkdir $views_dir
 # so the views are timed from a run-time copy of the functional SDC without
 # set_driving_cell.
 set source [open $sdc_file]
-set copy   [open $views_dir/fec_lane_views.sdc w]
+set copy   [open $views_dir/fec_lane_views_$stage_corners.sdc w]
 foreach line [split [read $source] \n] {
     if {![regexp {^\s*set_driving_cell\y} $line]} {
         puts $copy $line
@@ -28,7 +28,7 @@ close $source
 close $copy
 
 set ::clock_tree_built 1
-read_sdc $views_dir/fec_lane_views.sdc
+read_sdc $views_dir/fec_lane_views_$stage_corners.sdc
 source $platform/setRC.tcl
 read_spef $build_dir/final.spef
 
