@@ -66,6 +66,10 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[[macro]]
+name  = "process_monitor"
+model = ["tb/models/process_monitor_model.sv"]
+
 # ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
