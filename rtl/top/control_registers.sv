@@ -238,8 +238,13 @@ module control_registers (
         bank_select_value <= access_wdata[0];
       end
 
-      if (write_profile_scale) begin
-        cfg_profile_scale[4 * access_address[1:0] +: 4] <= access_wdata[3:0];
+      // Each scale has its own decode. Synthesis turns a part-select
+      // written at a variable index into a shift by a negative amount,
+      // which loads zero when that reading is simulated.
+      for (int profile = 0; profile < 4; profile++) begin
+        if (write_profile_scale && access_address[1:0] == 2'(profile)) begin
+          cfg_profile_scale[4*profile +: 4] <= access_wdata[3:0];
+        end
       end
     end
   end
