@@ -274,15 +274,17 @@ module lane_output #(
       spare_valid <= 1'b0;
       spare_last  <= 1'b0;
     end else begin
+      // The head entry is unwritten until its first word, so its last flag
+      // is loaded only with a pop.
       if (out_load) begin
         dec_valid <= spare_valid || prefetch_pop;
-        dec_last  <= spare_valid ? spare_last : pop_last;
+        dec_last  <= spare_valid ? spare_last : prefetch_pop && pop_last;
       end
       if (spare_valid) begin
         spare_valid <= !out_load;
       end else begin
         spare_valid <= prefetch_pop && !out_load;
-        spare_last  <= pop_last;
+        spare_last  <= prefetch_pop && pop_last;
       end
     end
   end
