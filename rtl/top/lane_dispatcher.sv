@@ -73,30 +73,41 @@ module lane_dispatcher (
     end
   end
 
+  // The lanes capture the flags and the descriptor in every cycle and
+  // check the codeword length before the word is valid, so these start
+  // from reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_valid     <= 4'd0;
-      event_codeword <= 1'b0;
+      lane_valid      <= 4'd0;
+      lane_first      <= 4'd0;
+      lane_last       <= 4'd0;
+      lane_descriptor <= '0;
+      event_codeword  <= 1'b0;
     end else begin
       lane_valid     <= send;
       event_codeword <= advance & main_valid & main_first;
+      for (int n = 0; n < 4; n++) begin
+        if (send[n] && take_main[n]) begin
+          lane_first[n]      <= main_first;
+          lane_last[n]       <= main_last;
+          lane_descriptor[n] <= main_descriptor;
+        end else if (send[n]) begin
+          lane_first[n]      <= 1'b0;
+          lane_last[n]       <= 1'b1;
+          lane_descriptor[n] <= late_descriptor;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
       if (send[n] && take_main[n]) begin
-        lane_first[n]      <= main_first;
-        lane_last[n]       <= main_last;
-        lane_data[n]       <= main_data;
-        lane_descriptor[n] <= main_descriptor;
-        lane_scale[n]      <= main_scale;
+        lane_data[n]  <= main_data;
+        lane_scale[n] <= main_scale;
       end else if (send[n]) begin
-        lane_first[n]      <= 1'b0;
-        lane_last[n]       <= 1'b1;
-        lane_data[n]       <= late_data;
-        lane_descriptor[n] <= late_descriptor;
-        lane_scale[n]      <= late_scale;
+        lane_data[n]  <= late_data;
+        lane_scale[n] <= late_scale;
       end
     end
   end
