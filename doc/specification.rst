@@ -72,11 +72,11 @@ word, which has word position 0. The LLR position of LLR ``j`` in the word
 at word position ``w`` is ``16w + j``. Positions are 20 bits wide, so a
 frame holds at most 65,536 words.
 
-Grants are processed from the first frame start at which the run bit of
-``CONTROL`` is set, and every word outside a processed burst is dropped.
-Clearing run stops new grants. A burst that has started still finishes its
-codewords, and a start marker that is already being correlated is still
-declared. Processing restarts at the next frame start with run set.
+Grants are processed from the first frame start after the run bit of
+``CONTROL`` is set (6.3), and every word outside a processed burst is
+dropped. Clearing run stops new grants. A burst that has started still
+finishes its codewords, and a start marker that is already being correlated
+is still declared. Processing restarts when run is set again.
 
 2.3 Codes
 ---------
@@ -395,14 +395,23 @@ unchanged.
 
 The aligner reads the active bank, and the register port reaches the other
 one. ``BANK_SELECT`` holds the wanted bank. Writing it with the active bank
-changes nothing. Writing it with the other bank starts a switch: the aligner
-takes the other bank at once and fetches its first two grants within 8
-``clk_core`` cycles of the write, and ``STATUS[0]`` shows the switch as
-pending. The switch takes effect at the first frame start whose first word is
-accepted 8 or more cycles after the write, and the old bank then returns to
-the register port. A frame whose first word is accepted less than 8 cycles
-after the write keeps the old bank and its prefetched grants, and the switch
+changes nothing. Writing it with the other bank starts a switch, whose
+cycle 0 is the cycle in which the core applies the write (``control_registers``
+pulses ``bank_select_write``). The aligner takes the other bank at once and
+has fetched its first two grants by cycle 8, and ``STATUS[0]`` shows the
+switch as pending. The switch takes effect at the
+first frame start whose first word is accepted in cycle 8 or later, and the
+old bank then returns to the register port. A frame whose first word is
+accepted earlier keeps the old bank and its prefetched grants, and the switch
 takes effect at the following frame start.
+
+After reset no grant is fetched. Setting run fetches the first two grants of
+the bank that the next frame takes, which is the wanted bank while a switch
+is pending. Cycle 0 is then the first cycle in which ``CONTROL`` holds run,
+for a pending switch as well, and frame starts are processed from the first
+one whose first word is accepted in cycle 8 or later. Grants fetched while
+run is 0 are never used, so software loads a map and switches to it before
+it sets run.
 
 ``BANK_SELECT`` reads back the last value accepted. A write during a pending
 switch changes nothing.

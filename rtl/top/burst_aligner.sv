@@ -18,6 +18,7 @@ module burst_aligner (
   output logic        active_bank,
   output logic        switch_pending,
   output logic        switch_armed,
+  output logic        run_armed,
 
   // map read port
   output logic        map_read_valid,
@@ -29,6 +30,7 @@ module burst_aligner (
   input  logic        word_valid,
   input  logic        word_first,
   input  logic        word_armed,
+  input  logic        word_run_armed,
 
   // grant at the head of the queue
   output logic        head_valid,
@@ -150,18 +152,29 @@ module burst_aligner (
   // =====================================================================
 
   logic       frame_take;
+  logic       frame_run;
   logic       step2;
   logic       switch_request;
   logic       use_switch;
+  logic       switch_taken;
   logic [3:0] switch_age;
+  logic       run_previous;
+  logic       run_rise;
+  logic [3:0] run_age;
   logic       running;
 
   assign frame_take     = advance & word_valid & word_first;
   assign step2          = advance & word_valid;
   assign switch_request = bank_select_write & !switch_pending & (bank_select_value != active_bank);
+  assign run_rise       = cfg_run & !run_previous;
 
-  // a frame word accepted 8 or more cycles after the switch request takes the new bank
-  assign use_switch = switch_pending & word_armed;
+  // Cycle 0 is the cycle of the bank_select_write pulse or the first one
+  // with cfg_run high. The head reads go out in cycles 0 to 3, both grants
+  // are in their set by cycle 8, and words accepted from cycle 8 on are
+  // armed.
+  assign use_switch   = switch_pending & word_armed;
+  assign switch_taken = frame_take & use_switch;
+  assign frame_run    = cfg_run & word_run_armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,15 +182,21 @@ module burst_aligner (
       switch_pending <= 1'b0;
       switch_age     <= 4'd0;
       switch_armed   <= 1'b0;
+      run_previous   <= 1'b0;
+      run_age        <= 4'd0;
+      run_armed      <= 1'b0;
       running        <= 1'b0;
       event_frame    <= 1'b0;
     end else begin
-      event_frame <= frame_take;
-      if (switch_request) begin
+      event_frame  <= frame_take;
+      run_previous <= cfg_run;
+
+      // a rise of run refetches the pending switch's grants too
+      if (switch_request || (run_rise && switch_pending && !switch_taken)) begin
         switch_pending <= 1'b1;
         switch_age     <= 4'd1;
         switch_armed   <= 1'b0;
-      end else if (frame_take && use_switch) begin
+      end else if (switch_taken) begin
         active_bank    <= ~active_bank;
         switch_pending <= 1'b0;
         switch_armed   <= 1'b0;
@@ -187,10 +206,24 @@ module burst_aligner (
         end
         switch_armed <= (switch_age >= 4'd7);
       end
+
+      if (!cfg_run) begin
+        run_age   <= 4'd0;
+        run_armed <= 1'b0;
+      end else if (run_rise) begin
+        run_age   <= 4'd1;
+        run_armed <= 1'b0;
+      end else begin
+        if (run_age != 4'd8) begin
+          run_age <= run_age + 4'd1;
+        end
+        run_armed <= (run_age >= 4'd7);
+      end
+
       if (!cfg_run) begin
         running <= 1'b0;
       end else if (frame_take) begin
-        running <= 1'b1;
+        running <= word_run_armed;
       end
     end
   end
@@ -210,8 +243,13 @@ module burst_aligner (
   // Map reads
   // =====================================================================
 
-  // frame head grants: four reads after reset into the next frame set,
-  // four after each switch request into the switch set
+  // Frame head grants: four reads into the switch set from each switch
+  // request, and four from each rise of run into the set that the next
+  // frame takes. Nothing is fetched from reset, as the active bank has
+  // not been written yet.
+  logic       head_start;
+  logic       start_bank;
+  logic       start_to_switch;
   logic       head_bank;
   logic       head_to_switch;
   logic [2:0] head_reads_left;
@@ -228,19 +266,22 @@ module burst_aligner (
   logic       issue_queue_first;
   logic [1:0] queue_count;
 
+  assign head_start        = switch_request | run_rise;
+  assign start_bank        = (switch_request | switch_pending) ? bank_select_value : active_bank;
+  assign start_to_switch   = switch_request | (switch_pending & !switch_taken);
   assign issue_head        = (head_reads_left != 3'd0);
   assign issue_queue_first = !fetch_second & running & !fetch_done & !frame_take
                            & ({1'b0, queue_count} + {1'b0, fetch_inflight} < 3'd2);
-  assign issue_queue       = !switch_request & !issue_head & !frame_take
+  assign issue_queue       = !head_start & !issue_head & !frame_take
                            & (fetch_second | issue_queue_first);
 
   always_comb begin
     map_read_valid   = 1'b0;
     map_read_bank    = active_bank;
     map_read_address = {fetch_index, fetch_second};
-    if (switch_request) begin
+    if (head_start) begin
       map_read_valid   = 1'b1;
-      map_read_bank    = bank_select_value;
+      map_read_bank    = start_bank;
       map_read_address = 8'd0;
     end else if (issue_head) begin
       map_read_valid   = 1'b1;
@@ -255,12 +296,12 @@ module burst_aligner (
     if (!rst_n) begin
       head_bank       <= 1'b0;
       head_to_switch  <= 1'b0;
-      head_reads_left <= 3'd4;
+      head_reads_left <= 3'd0;
       fetch_second    <= 1'b0;
     end else begin
-      if (switch_request) begin
-        head_bank       <= bank_select_value;
-        head_to_switch  <= 1'b1;
+      if (head_start) begin
+        head_bank       <= start_bank;
+        head_to_switch  <= start_to_switch;
         head_reads_left <= 3'd3;
       end else if (issue_head) begin
         head_reads_left <= head_reads_left - 3'd1;
@@ -284,10 +325,10 @@ module burst_aligner (
   logic       issue_slot;
   logic       issue_word;
 
-  assign issue_to_head   = switch_request | issue_head;
-  assign issue_to_switch = switch_request | head_to_switch;
-  assign issue_slot      = !switch_request & (3'd4 - head_reads_left >= 3'd2);
-  assign issue_word      = switch_request ? 1'b0 : (issue_head ? head_reads_left[0] : fetch_second);
+  assign issue_to_head   = head_start | issue_head;
+  assign issue_to_switch = head_start ? start_to_switch : head_to_switch;
+  assign issue_slot      = !head_start & (3'd4 - head_reads_left >= 3'd2);
+  assign issue_word      = head_start ? 1'b0 : (issue_head ? head_reads_left[0] : fetch_second);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -379,9 +420,6 @@ module burst_aligner (
   grant_t      switch1;
   logic        switch0_valid;
   logic        switch1_valid;
-  logic        switch_taken;
-
-  assign switch_taken = frame_take & use_switch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,7 +428,11 @@ module burst_aligner (
       switch0_valid <= 1'b0;
       switch1_valid <= 1'b0;
     end else begin
-      if (switch_taken) begin
+      // a rise of run drops the grants fetched while run was low
+      if (run_rise) begin
+        next0_valid <= 1'b0;
+        next1_valid <= 1'b0;
+      end else if (switch_taken) begin
         next0_valid <= switch0_valid;
         next1_valid <= switch1_valid;
       end else if (push_next && !fetched_slot) begin
@@ -399,7 +441,7 @@ module burst_aligner (
         next1_valid <= 1'b1;
       end
 
-      if (switch_request || switch_taken) begin
+      if (switch_request || switch_taken || run_rise) begin
         switch0_valid <= 1'b0;
         switch1_valid <= 1'b0;
       end else if (push_switch && !fetched_slot) begin
@@ -496,10 +538,15 @@ module burst_aligner (
 
   assign queue_count = {1'b0, queue0_valid} + {1'b0, queue1_valid};
 
+  // the flags of a grant that was never fetched are not read
+  logic frame_last;
+
+  assign frame_last = (frame0_valid & frame0.last) | (frame1_valid & frame1.last);
+
   // head seen by the correlator
   always_comb begin
     if (word_valid && word_first) begin
-      head_valid   = cfg_run & frame0_valid;
+      head_valid   = frame_run & frame0_valid;
       head_empty   = frame0.empty;
       head_offset  = frame0.start[3:0];
       head_window  = frame0_window;
@@ -568,7 +615,7 @@ module burst_aligner (
       base0        = frame0;
       base1        = frame1;
       base0_valid  = frame0_valid;
-      base1_valid  = frame1_valid & !frame0.last;
+      base1_valid  = frame1_valid & !(frame0_valid & frame0.last);
       base0_window = frame0_window;
       base1_window = frame1_window;
       base0_gap    = frame0_gap;
@@ -618,8 +665,8 @@ module burst_aligner (
       if (frame_take) begin
         fetch_inflight <= 2'd0;
         fetch_index    <= 7'd2;
-        list_closed    <= frame0.last | frame1.last;
-        fetch_done     <= frame0.last | frame1.last;
+        list_closed    <= frame_last;
+        fetch_done     <= frame_last;
       end else begin
         fetch_inflight <= fetch_inflight + {1'b0, issue_queue & !fetch_second}
                         - {1'b0, push_queue};

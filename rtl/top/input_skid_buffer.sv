@@ -3,7 +3,7 @@
 // =====================================================================
 
 module input_skid_buffer #(
-  parameter int WIDTH = 66
+  parameter int WIDTH = 67
 ) (
   input  logic             clk,
   input  logic             rst_n,

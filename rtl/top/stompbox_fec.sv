@@ -206,20 +206,21 @@ module stompbox_fec (
 
   logic        advance;
   logic        switch_armed;
+  logic        run_armed;
   logic        frame_first;
   logic        input_valid;
-  logic [65:0] input_word;
+  logic [66:0] input_word;
 
   // a sideband of all zeros marks the first word of a frame
   assign frame_first = (dm_side == 24'd0);
 
   input_skid_buffer #(
-    .WIDTH (66)
+    .WIDTH (67)
   ) u_input (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
     .in_valid  (dm_valid),
-    .in_data   ({switch_armed, frame_first, dm_llr}),
+    .in_data   ({run_armed, switch_armed, frame_first, dm_llr}),
     .in_ready  (dm_ready),
     .advance   (advance),
     .out_valid (input_valid),
@@ -305,6 +306,7 @@ module stompbox_fec (
     .active_bank        (active_bank),
     .switch_pending     (switch_pending),
     .switch_armed       (switch_armed),
+    .run_armed          (run_armed),
     .map_read_valid     (map_read_valid),
     .map_read_bank      (map_read_bank),
     .map_read_address   (map_read_address),
@@ -312,6 +314,7 @@ module stompbox_fec (
     .word_valid         (input_valid),
     .word_first         (input_word[64]),
     .word_armed         (input_word[65]),
+    .word_run_armed     (input_word[66]),
     .head_valid         (head_valid),
     .head_empty         (head_empty),
     .head_offset        (head_offset),
