@@ -64,6 +64,9 @@ OP_CORE_RESET_SWEEP = 0x09
 OP_REG_RESET_ACCESS = 0x0A
 OP_WAIT_DRAIN       = 0x0B
 OP_READ_RANGE       = 0x0C
+OP_HOLD_PORTS       = 0x0D
+OP_WAIT_STALL       = 0x0E
+OP_EXPECT_FLOW      = 0x0F
 OP_END              = 0xFF
 
 # settings word flags
@@ -139,6 +142,7 @@ class Segment:
         self.loads = {}
         self.switches = {}
         self.waits = {}
+        self.pauses = {}
         self.gaps = None
         self.words = []
 
@@ -254,6 +258,15 @@ class Case:
     def reg_reset(self, cycles):
         self.command(OP_REG_RESET, a=cycles)
 
+    def hold_ports(self, *ports):
+        self.command(OP_HOLD_PORTS, a=sum(1 << (port % model.LANES) for port in ports))
+
+    def wait_stall(self, cycles=200, limit=40000):
+        self.command(OP_WAIT_STALL, a=cycles, c=limit)
+
+    def expect_flow(self, required):
+        self.command(OP_EXPECT_FLOW, a=int(required))
+
     def wait_drain(self, limit=60000):
         self.command(OP_WAIT_DRAIN, a=len(self.inputs), c=limit)
 
@@ -315,6 +328,8 @@ class Case:
                 frame = frame_first.index(index)
                 if frame in segment.waits:
                     wait_mark, word_gap = segment.waits[frame]
+            if index in segment.pauses:
+                wait_mark, word_gap = segment.pauses[index]
             self.inputs.append((llr_word, side, wait_mark, word_gap))
 
         result = model.run(segment.words, segment.config, segment.loads, segment.switches)
@@ -522,8 +537,82 @@ def case_ready_drops():
     length = frame_length(plan)
     segment.add_frame(length, plan)
     segment.add_frame(length, plan)
+    base = len(case.inputs)
+
+    # frame 2: one lane gets every fourth codeword, first three longs and
+    # then minimum shorts, so that a held port fills its store, its
+    # descriptor queue and its input FIFO
+    before = 2 * sum(len(model.cut_burst(8 * burst.size)) for burst in plan)
+    port = before % model.LANES
+    long_ids = []
+    specs = []
+    for index in range(68):
+        if index < 12 and index % 4 == 0:
+            long_ids.append(rng.getrandbits(16))
+            specs.append(dict(size=1800, burst_id=long_ids[-1], profile=rng.randrange(4)))
+        else:
+            specs.append(dict(size=rng.randint(1, 4), burst_id=rng.getrandbits(16),
+                              profile=rng.randrange(4)))
+    stall_plan = chain(0, specs)
+
+    # then, after a pause, exactly nine codewords for the last lane: one in
+    # its reader and eight in its queue (a long and seven shorts), with none
+    # waiting behind them; after the next pause that lane gets a medium
+    # while it reads the long, which its queue has room for
+    pauses = []
+    for count, sizes in ((36, {7: 1800}), (7, {3: 120})):
+        pauses.append((stall_plan[-1].end + 15) // 16 + 1)
+        specs = [dict(size=sizes.get(index, rng.randint(1, 4)), burst_id=rng.getrandbits(16),
+                      profile=rng.randrange(4)) for index in range(count)]
+        stall_plan += chain(16 * pauses[-1] + 16, specs)
+    flow_end = (stall_plan[-1].end + 15) // 16
+    assert len(stall_plan) <= 128
+
+    segment.add_frame(frame_length(stall_plan), stall_plan)
+    first_word = [base + segment.frame_base(f) for f in range(3)]
+
     first = case.configure(segment)
+    case.wait_input(first_word[1] + 60)
+    case.poll(STATUS, STATUS_ACTIVE, STATUS_PENDING | STATUS_ACTIVE)
+    case.load_map(0, stall_plan)
+    case.write(BANK_SELECT, 0)
+    segment.waits[2] = (case.mark(), 50)
+    case.switch_map(segment, 2, 0, stall_plan)
+
+    # one port held until the input stalls, then two, then one
+    case.hold_ports(port)
+    case.wait_stall()
+    case.wait_reg(500)
+    case.hold_ports(port + 1, port + 2)
+    case.wait_stall()
+    case.wait_reg(300)
+    case.hold_ports(port + 2)
+    case.wait_stall()
+    case.wait_reg(300)
+    case.hold_ports()
+
+    # the last lane's queue filled to its limit and released
+    case.wait_input(first_word[2] + pauses[0])
+    case.wait_reg(1500)
+    case.hold_ports(port + 3)
+    segment.pauses[segment.frame_base(2) + pauses[0]] = (case.mark(), 0)
+    case.wait_input(first_word[2] + pauses[1])
+    case.wait_reg(300)
+    case.hold_ports()
+    case.wait_reg(20)
+    case.expect_flow(True)
+    segment.pauses[segment.frame_base(2) + pauses[1]] = (case.mark(), 0)
+    case.wait_input(first_word[2] + flow_end)
+    case.expect_flow(False)
+
     _, result = case.add_segment(segment, first)
+    for _, grant, burst in result.bursts:
+        if grant.burst_id in long_ids:
+            assert burst[0][0] == port, "long codeword on another lane"
+    lanes = [lane for _, _, burst in result.bursts for lane, _ in burst]
+    assert lanes[-111:][71::4] == [(port + 3) % model.LANES] * 10
+    assert [len(codeword.words) for _, _, burst in result.bursts[-111:][75::32]
+            for _, codeword in burst] == [1013, 117]
     finish(case, result)
 
 
@@ -777,7 +866,6 @@ def case_resets():
     case.add_segment(before, first)
     middle = base + len(before.words) * 2 // 3
 
-    after = traffic(0x8100, random_pattern(rng))
     case.wait_input(middle)
     case.core_reset(12, len(case.inputs))
     case.read(ID, ID_VALUE)
@@ -785,6 +873,21 @@ def case_resets():
     case.read(START_PATTERN, model.DEFAULTS["start_pattern"])
     case.read(BURSTS_FOUND, 0)
     case.read(FRAMES, 0)
+
+    # core reset swept over the last words of a lane 0 codeword on their way
+    # into its banks; the next lane 0 codeword is interleaved and read in full
+    for step in range(12):
+        segment = Segment(rng, {"scales": [4, 4, 7, 2]})
+        specs = [dict(size=rng.randint(60, 105), burst_id=rng.getrandbits(16),
+                      profile=rng.randrange(4)) for _ in range(5)]
+        plan = chain(0, specs)
+        segment.add_frame(frame_length(plan), plan)
+        first = case.configure(segment)
+        start, _ = case.add_segment(segment, first)
+        case.wait_input(start + (plan[4].end - 33) // 16 + step)
+        case.core_reset(3 + step % 4, len(case.inputs))
+
+    after = traffic(0x8100, random_pattern(rng))
     base = len(case.inputs)
     first = case.configure(after)
 
