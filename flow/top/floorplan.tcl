@@ -56,14 +56,17 @@ set map_keepout     [expr {2 * ($map_width + 2 * $map_halo) * ($map_height + $ma
 set monitor_keepout [expr {($monitor_width + $monitor_halo) * ($monitor_height + $monitor_halo)}]
 set band_area       [expr {$cell_area / $utilization + $map_keepout + $monitor_keepout}]
 
-# aspect * (lane_height + lane_halo + band + 2 margin_y) - 2 margin_x = core width
+# Rows above the lanes hold the decoder ports' buffers, one row clear of
+# the lanes' edge.
+# aspect * (port strip + lane_height + lane_halo + band + 2 margin_y) - 2 margin_x = core width
 # core width * band = band area
+set port_strip [expr {($port_rows + 1) * $row_height}]
 set a $aspect_ratio
-set b [expr {$aspect_ratio * ($lane_height + $lane_halo + 2 * $core_margin_y) - 2 * $core_margin_x}]
+set b [expr {$aspect_ratio * ($port_strip + $lane_height + $lane_halo + 2 * $core_margin_y) - 2 * $core_margin_x}]
 set c [expr {-$band_area}]
 set band_exact  [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set band_height [expr {ceil($band_exact / $row_height) * $row_height}]
-set core_height [expr {$band_height + $lane_halo + $lane_height}]
+set core_height [expr {$band_height + $lane_halo + $lane_height + $port_strip}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 set die_width   [expr {ceil($aspect_ratio * $die_height / $site_width) * $site_width}]
 set core_width  [expr {$die_width - 2 * $core_margin_x}]
@@ -87,12 +90,20 @@ source flow/top/place_macros.tcl
 cut_rows -halo_width_x $map_halo -halo_width_y $map_halo
 
 # Rows beside the lanes are removed, so that the channels stay free for the
-# lane buses and the clock and all top cells stand in the band.
+# lane buses and the clock. All top cells stand in the band, but for the
+# decoder ports' buffers in the row above the lanes.
 set band_top [dbu [expr {$core_margin_y + $band_height}]]
 foreach row [$block getRows] {
     if {[[$row getBBox] yMin] >= $band_top} {
         odb::dbRow_destroy $row
     }
+}
+set core_box [$block getCoreArea]
+set site_count [expr {[$core_box dx] / [$site getWidth]}]
+for {set index 0} {$index < $port_rows} {incr index} {
+    set row_y [dbu [expr {$core_margin_y + $core_height - ($port_rows - $index) * $row_height}]]
+    odb::dbRow_create $block port_row_$index $site [$core_box xMin] $row_y \
+        [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $site_count [$site getWidth]
 }
 source flow/top/monitor_keepout.tcl
 source flow/top/place_pins.tcl

@@ -1,32 +1,116 @@
 # =====================================================================
-# global_route.tcl   band routing demand of the placed top
+# global_route.tcl   lane pin diodes, global route, repair and antennas
 # =====================================================================
 
-set stage_input build/stompbox_fec/placed.odb
+set stage_input   build/stompbox_fec/cts.odb
+set stage_corners {slow fast}
+set stage_scenes  1
 source flow/top/load.tcl
+source flow/top/clock_report.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set db    [ord::get_db]
+set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------
-# Capacity
+# Lane pin diodes
 # ---------------------------------------------------------------------
-# Metal2 and Metal3 keep room for pin access and the detailed router.
-set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.50
-set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+# The lane's abstract carries no antenna values, so the router cannot see
+# the gates behind its inputs or the diffusion behind its outputs. Each lane
+# input and each gate that a lane drives therefore gets a diode beside it.
+# The decoder port buffers stand right above their lane pins, where a few
+# microns of wire collect no charge worth a diode, and the port row has no
+# room for one, so gates that close to the pin go without.
+set diode_master [$db findMaster $diode_cell]
+set diodes 0
+proc place_diode {iterm} {
+    global block diode_master diodes
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master "lane_diode_$diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
+    incr diodes
+}
+foreach lane [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $lane_master ? $inst : [continue]}}] {
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            place_diode $iterm
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [$load getInst] eq $lane || [[[$load getInst] getMaster] isBlock]} {
+                continue
+            }
+            lassign [$load getAvgXY] found load_x load_y
+            if {abs($load_x - $pin_x) + abs($load_y - $pin_y) > [ord::microns_to_dbu $diode_reach]} {
+                place_diode $load
+            }
+        }
+    }
+}
+puts "lane pin diodes: $diodes"
+detailed_placement
+global_connect
 
 # ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------
-global_route -allow_congestion -verbose \
-    -congestion_report_file $report_dir/congestion.rpt
+# Metal2 and Metal3 carry most pin access, so they are held back most.
+set_global_routing_layer_adjustment Metal2    $route_adjust_metal2
+set_global_routing_layer_adjustment Metal3    $route_adjust_metal3
+set_global_routing_layer_adjustment Metal4    $route_adjust_upper
+set_global_routing_layer_adjustment Metal5    $route_adjust_upper
+set_global_routing_layer_adjustment TopMetal1 $route_adjust_upper
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
+# ---------------------------------------------------------------------
+# Repair on routed wires
+# ---------------------------------------------------------------------
+# Timing repair runs only where the routed wires broke a margin: on ends
+# that still meet it, it pads and rebuffers for little gain and fills the
+# port row with delay cells.
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3  > $report_dir/routed_summary.rpt
-report_tns -digits 3              >> $report_dir/routed_summary.rpt
-report_worst_slack -min -digits 3 >> $report_dir/routed_summary.rpt
-puts [exec cat $report_dir/routed_summary.rpt]
+global_route -start_incremental
+repair_design
+if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
-write_guides $build_dir/global_route.guide
+# ---------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $report_dir/antenna_global.rpt
+
+# ---------------------------------------------------------------------
+# Timing on global routes
+# ---------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_top_clock $report_dir/global_route_tree.rpt
+report_monitor_gate $report_dir/global_route_monitor_gate.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/global_route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/global_route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.rpt
+report_design_area                  > $report_dir/global_route_area.rpt
+report_worst_slack -max -digits 3   > $report_dir/global_route_summary.rpt
+report_tns -digits 3               >> $report_dir/global_route_summary.rpt
+report_worst_slack -min -digits 3  >> $report_dir/global_route_summary.rpt
+puts [exec cat $report_dir/global_route_summary.rpt $report_dir/global_route_area.rpt]
+
+write_db  $build_dir/groute.odb

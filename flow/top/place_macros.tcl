@@ -27,9 +27,9 @@ set die_middle [expr {$die_width / 2}]
 # ---------------------------------------------------------------------
 # Lane row
 # ---------------------------------------------------------------------
-# Lanes stand R0 from west to east in lane order against the north core
-# edge. A lane narrower than the derived width leaves the difference at both
-# ends of the row, so that the channels keep their width.
+# Lanes stand R0 from west to east in lane order under the port row at the
+# north core edge. A lane narrower than the derived width leaves the
+# difference at both ends of the row, so that the channels keep their width.
 set lanes [instances_of $block $lane_master]
 if {[llength $lanes] != 4} {
     error "expected four lanes, found [llength $lanes]"
@@ -39,7 +39,7 @@ if {$row_end_gap < 0} {
     error "lane row needs [expr {4 * $lane_width + 3 * $lane_channel}] um, the core has $core_width um"
 }
 set x [expr {$core_west + floor($row_end_gap / $site_width) * $site_width}]
-set lane_south [expr {$core_north - $lane_height}]
+set lane_south [expr {$core_north - $port_strip - $lane_height}]
 foreach inst $lanes {
     place_fixed $inst $x $lane_south R0
     set x [expr {$x + $lane_width + $lane_channel}]

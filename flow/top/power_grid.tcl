@@ -34,15 +34,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_MON
 # run over the whole die and are the block's VDD and VSS pins. The first
 # pair puts VSS over the monitor, where it joins the monitor's VSS pin, and
 # VDD just north of the monitor halo, so that no core VDD strap crosses it.
+# The lanes' own TopMetal1 straps join the TopMetal2 straps over them, and
+# these reach the band's grid only through a VDD and VSS pair of TopMetal1
+# straps up the middle of each channel between the lanes. The band's own
+# straps are spaced at a twelfth of the lane pitch and placed so that each
+# channel falls midway between two of them.
+set lane_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] \
+    {expr {[[$inst getMaster] getName] eq $lane_master ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] : [continue]}}]]
+set lane_pitch     [ord::dbu_to_microns [expr {[lindex $lane_boxes 1 0] - [lindex $lane_boxes 0 0]}]]
+set channel_middle [ord::dbu_to_microns [expr {([lindex $lane_boxes 0 1] + [lindex $lane_boxes 1 0]) / 2}]]
+set core_west      [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set topmetal1_pitch [expr {$lane_pitch / $topmetal1_lane_straps}]
+proc on_grid {value} { expr {round($value / 0.005) * 0.005} }
+set topmetal1_offset [on_grid [expr {fmod($channel_middle - $core_west - $topmetal1_pitch / 4 - $topmetal1_width / 2 + $lane_pitch, $topmetal1_pitch)}]]
+set channel_offset   [on_grid [expr {$channel_middle - $core_west - $topmetal1_width - $channel_strap_gap / 2}]]
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
     -offset $topmetal1_offset -nets {VDD VSS}
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $lane_pitch \
+    -offset $channel_offset -spacing $channel_strap_gap -nets {VDD VSS} -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $topmetal2_pitch \
     -offset $topmetal2_offset -spacing $topmetal2_spacing \
     -nets {VSS VDD} -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+puts [format "band TopMetal1 straps every %.3f um from %.3f um, channel pairs every %.3f um from %.3f um" \
+    $topmetal1_pitch $topmetal1_offset $lane_pitch $channel_offset]
 
 # ---------------------------------------------------------------------
 # Lane grid

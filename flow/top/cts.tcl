@@ -1,0 +1,150 @@
+# =====================================================================
+# cts.tcl   top clock trees with leading map bank clocks, and repair
+# =====================================================================
+
+set stage_input   build/stompbox_fec/placed.odb
+set stage_corners {slow fast}
+source flow/top/load.tcl
+source flow/top/clock_report.tcl
+read_scenes
+read_constraints
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------
+buffer_ports -inputs -outputs
+
+# The decoder ports' buffers fill the port row above the lanes, one to a
+# pin, and their paths keep over a nanosecond of setup and 0.1 ns of hold.
+# Repair must not pad or resize them, or the row overflows.
+set decoder_nets [get_nets -of_objects [get_ports dec*]]
+set decoder_buffers [get_cells -of_objects [get_pins -of_objects $decoder_nets -filter "direction == output || direction == input"] -filter "is_hierarchical == false && ref_name =~ sg13g2_buf*"]
+set_dont_touch $decoder_buffers
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $decoder_buffers]]
+puts "decoder port buffers held: [llength $decoder_buffers]"
+
+# ---------------------------------------------------------------------
+# Map bank clock pins off the tree
+# ---------------------------------------------------------------------
+# The banks join the tree ahead of its registers once the register tree
+# stands, so they must not be balanced with the registers.
+set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $map_master ? $inst : [continue]}}]
+foreach bank $banks {
+    [$bank findITerm A_CLK] disconnect
+}
+
+# ---------------------------------------------------------------------
+# Register and lane tree
+# ---------------------------------------------------------------------
+# The lanes' views carry their own tree as insertion delay at the lane clock
+# pin, so the tree reaches those pins that much earlier than the top flops.
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size \
+    -max_skew $clock_skew_limit
+
+# ---------------------------------------------------------------------
+# Map bank clock tap
+# ---------------------------------------------------------------------
+# The banks hang on the clock port through a buffer at the port and one
+# above each bank's clock pin, ahead of the whole register tree.
+set interface_pins [interface_clock_pins $banks]
+set bank_pins [lmap bank $banks {get_pins [$bank getName]/A_CLK}]
+set root_net  [[$block findBTerm clk_core] getNet]
+lassign [[lindex [$root_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+set port_x [ord::dbu_to_microns $port_x]
+set port_y [ord::dbu_to_microns $port_y]
+
+foreach bank $banks {
+    [$bank findITerm A_CLK] connect $root_net
+}
+set clock_cells [insert_buffer -buffer_cell $bank_clock_buffer -load_pins $bank_pins \
+    -location [list $port_x [expr {$port_y + 20.0}]] \
+    -buffer_name bank_clock_root -net_name bank_clock_root]
+foreach bank $banks pin $bank_pins {
+    lassign [[$bank findITerm A_CLK] getAvgXY] found x y
+    lappend clock_cells [insert_buffer -buffer_cell $bank_clock_buffer -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $map_halo + 5.0}]] \
+        -buffer_name bank_clock -net_name bank_clock]
+}
+repair_clock_nets
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------
+# Bank clock lead
+# ---------------------------------------------------------------------
+# The top flops trail the lanes' clock pins by the lanes' own tree, so the
+# register tree is longer than the lead. Delay cells therefore go in ahead
+# of the bank tap until the banks lead their interface flops by the lead.
+set bank_head [list [get_full_name [get_pins -of_objects [lindex $clock_cells 0] -filter "direction == input"]]]
+set lead [expr {[mean_arrival $interface_pins] - [mean_arrival $bank_pins]}]
+set stages 0
+while {$lead > $bank_clock_lead + $bank_clock_step / 2} {
+    set delay [insert_buffer -buffer_cell $clock_delay_cell -load_pins $bank_head \
+        -location [list $port_x [expr {$port_y + 15.0}]] \
+        -buffer_name bank_clock_delay -net_name bank_clock_delay]
+    lappend clock_cells $delay
+    set bank_head [list [get_full_name [get_pins -of_objects $delay -filter "direction == input"]]]
+    estimate_parasitics -placement
+    set lead [expr {[mean_arrival $interface_pins] - [mean_arrival $bank_pins]}]
+    incr stages
+    if {$stages > 12} {
+        error "bank clock lead stays at $lead ns after $stages delay cells"
+    }
+}
+puts [format "bank clock lead %.3f ns at the slow corner after %d delay cells" $lead $stages]
+
+# Repair must leave the hand-made taps as they are.
+set_dont_touch $clock_cells
+
+# The monitor gate flop keeps its cell and place from here on, so that
+# repair leaves the gate pulse's edges as they are.
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins monitor_gate_driver/A]] -filter "direction == output"]]
+
+# ---------------------------------------------------------------------
+# Constraints on the built tree
+# ---------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# ---------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------
+# Clock and timing reports
+# ---------------------------------------------------------------------
+report_top_clock $report_dir/cts_tree.rpt
+report_monitor_gate $report_dir/cts_monitor_gate.rpt
+
+report_clock_latency -digits 3                  > $report_dir/cts_latency.rpt
+report_clock_skew -digits 3                    >> $report_dir/cts_latency.rpt
+report_clock_skew -hold -digits 3              >> $report_dir/cts_latency.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+report_design_area                  > $report_dir/cts_area.rpt
+report_worst_slack -max -digits 3   > $report_dir/cts_summary.rpt
+report_tns -digits 3               >> $report_dir/cts_summary.rpt
+report_worst_slack -min -digits 3  >> $report_dir/cts_summary.rpt
+puts [exec cat $report_dir/cts_summary.rpt $report_dir/cts_area.rpt]
+
+write_db  $build_dir/cts.odb
+write_def $build_dir/cts.def
