@@ -539,15 +539,15 @@ def case_ready_drops():
     segment.add_frame(length, plan)
     base = len(case.inputs)
 
-    # frame 2: one lane gets every fourth codeword, first three longs and
-    # then minimum shorts, so that a held port fills its store, its
-    # descriptor queue and its input FIFO
+    # frame 2: three longs for every lane and then minimum shorts, so that
+    # held ports fill each lane's store and then a lane's descriptor queue,
+    # with the input FIFO full behind them
     before = 2 * sum(len(model.cut_burst(8 * burst.size)) for burst in plan)
     port = before % model.LANES
     long_ids = []
     specs = []
     for index in range(68):
-        if index < 12 and index % 4 == 0:
+        if index < 12:
             long_ids.append(rng.getrandbits(16))
             specs.append(dict(size=1800, burst_id=long_ids[-1], profile=rng.randrange(4)))
         else:
@@ -579,14 +579,16 @@ def case_ready_drops():
     segment.waits[2] = (case.mark(), 50)
     case.switch_map(segment, 2, 0, stall_plan)
 
-    # one port held until the input stalls, then two, then one
-    case.hold_ports(port)
-    case.wait_stall()
-    case.wait_reg(500)
+    # all ports held until the input stalls on a full store, then released
+    # one by one, each time until the next lane stalls the input
+    case.hold_ports(*range(model.LANES))
+    for lane in range(model.LANES):
+        case.wait_stall()
+        case.wait_reg(300)
+        case.hold_ports(*range(port + lane + 1, port + model.LANES))
+
+    # two ports held on shorts until the input stalls
     case.hold_ports(port + 1, port + 2)
-    case.wait_stall()
-    case.wait_reg(300)
-    case.hold_ports(port + 2)
     case.wait_stall()
     case.wait_reg(300)
     case.hold_ports()
@@ -606,9 +608,8 @@ def case_ready_drops():
     case.expect_flow(False)
 
     _, result = case.add_segment(segment, first)
-    for _, grant, burst in result.bursts:
-        if grant.burst_id in long_ids:
-            assert burst[0][0] == port, "long codeword on another lane"
+    assert [lane for _, grant, burst in result.bursts for lane, _ in burst
+            if grant.burst_id in long_ids] == [(port + n) % model.LANES for n in range(12)]
     lanes = [lane for _, _, burst in result.bursts for lane, _ in burst]
     assert lanes[-111:][71::4] == [(port + 3) % model.LANES] * 10
     assert [len(codeword.words) for _, _, burst in result.bursts[-111:][75::32]
@@ -622,6 +623,7 @@ def case_markers():
     config = {"start_threshold": 0x080, "end_threshold": 0x050,
               "start_pattern": random_pattern(rng), "end_pattern": random_pattern(rng)}
     segment = Segment(rng, config, lead_words=40)
+    segment.gaps = lambda rng: rng.choice([0] * 5 + [1, 1, 3])
 
     plan = [Burst(0, short_size(rng), 0x5000)]
     # empty grant between two bursts
@@ -840,6 +842,19 @@ def case_registers():
         case.write(address, 0xFFFFFFFF)
         case.read(address, 0)
 
+    # every writable register still holds its own last value
+    for address, value in ((CONTROL, 1), (BANK_SELECT, 1),
+                           (START_THRESHOLD, config["start_threshold"]),
+                           (END_THRESHOLD, config["end_threshold"]),
+                           (START_PATTERN, config["start_pattern"]),
+                           (END_PATTERN, config["end_pattern"]),
+                           (PROFILE_SCALE + 0, config["scales"][0]),
+                           (PROFILE_SCALE + 1, config["scales"][1]),
+                           (PROFILE_SCALE + 2, config["scales"][2]),
+                           (PROFILE_SCALE + 3, 9),
+                           (MONITOR_SETTLE, 0x21), (MONITOR_WINDOW, 0x1234)):
+        case.read(address, value)
+
     _, result = case.add_segment(segment, first)
     finish(case, result)
 
@@ -944,7 +959,7 @@ def case_monitor():
 
     # two measurements while traffic runs
     case.wait_input(base + 100)
-    for settle, window in ((16, 100), (5, 1000)):
+    for settle, window in ((16, 100), (5, 1000), (0, 300)):
         count = window * 10000 // MONITOR_RING_PS
         case.write(MONITOR_SETTLE, settle)
         case.write(MONITOR_WINDOW, window)
