@@ -126,7 +126,7 @@ set place_density         0.60
 set place_route_target    0.90
 set diode_cell            sg13g2_antennanp
 set route_adjust_metal2   0.65
-set route_adjust_metal3   0.40
+set route_adjust_metal3   0.30
 set route_adjust_upper    0.15
 set antenna_margin        10
 set diode_reach           20.0
