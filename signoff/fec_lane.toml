@@ -68,6 +68,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name  = "process_monitor"
+lef   = "views/process_monitor.lef"
+lib   = { slow = "views/process_monitor_slow_1p08V_125C.lib", typical = "views/process_monitor_typ_1p20V_25C.lib", fast = "views/process_monitor_fast_1p32V_m40C.lib" }
 model = ["tb/models/process_monitor_model.sv"]
 
 # ---------------------------------------------------------------------
