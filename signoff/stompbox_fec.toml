@@ -94,3 +94,45 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# ---------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_level", "u_bridge.acknowledge_level"]
+reason = "the register port's request and acknowledge levels each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.command_write", "u_bridge.command_address", "u_bridge.command_wdata"]
+to     = ["u_bridge.access_we", "u_bridge.access_address", "u_bridge.access_wdata"]
+reason = "the command is held in clk_reg while the request is up, and clk_core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.read_hold"]
+to     = ["u_bridge.reg_rdata"]
+reason = "the read data is held in clk_core until the next access, and clk_reg loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset_core.stage1", "u_reset_core.stage2", "u_bridge.u_core_reset_sync.stage1", "u_bridge.u_core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through two-flop synchronizers in clk_core and, for the acknowledge path, in clk_reg"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_reset_reg.stage1", "u_reset_reg.stage2"]
+modes  = ["func"]
+reason = "the register port's reset is asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_lane*.rst_core_n"]
+modes  = ["func"]
+reason = "each lane releases the core reset through its own two-flop synchronizer, which the lane's sign-off checks"
+
