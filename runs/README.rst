@@ -26,4 +26,10 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``top_placed.rst``           global route     +1.494 0.000 -0.560 1010     -     -
 ``lane_routed.rst`` flow     routed, ECO      +2.048 0.000 +0.121 0        0     -
 ``lane_routed.rst`` sign-off GDS              +2.060 0.000 +0.120 0        0     270,415
+``top_congestion.rst`` strip global route     +1.793 0.000 -0.393 6176     -     -
+``top_congestion.rst`` order global route     +1.880 0.000 -0.560 1830     -     -
+``top_congestion.rst`` lane  global route     +1.663 0.000 -0.558 208      -     -
+``top_routed.rst`` port row  global route     failed -     failed 1982     -     -
+``top_routed.rst`` flow      GDS              +2.071 0.000 +0.049 7        0     358,515
+``top_routed.rst`` sign-off  GDS              +1.931 0.000 +0.055 7        -     358,515
 ============================ ================ ====== ===== ====== ======== ===== =========

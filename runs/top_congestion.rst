@@ -1,0 +1,81 @@
+.. =====================================================================
+.. top_congestion.rst   routing demand of the band over the map banks
+.. =====================================================================
+
+==========================
+Band congestion
+==========================
+
+The first global route of the placed top overflowed on 1010 gcell edges,
+743 of them on Metal3 and 256 on Metal5, over the east map bank near the die
+middle. The banks close Metal1 and Metal3 over their whole area, so every
+horizontal route across them takes Metal5 over the banks or Metal3 and
+Metal5 in the strip above them. A count of the router's guides across
+vertical cuts showed the strip full while Metal5 over the banks carried 4
+to 8 routes in each 7.2 um row, about half of what it can take. The guides
+that reach the strip from the middle of the die are the lane buses of lanes
+0 and 1 and the shifter's outputs::
+
+    net:u_dispatcher.lane_data         2865
+    net:dm_llr[#]                      1293
+    net:u_shifter.out_main_descriptor   915
+
+A census of the placed registers by unit gave the cause. The skid buffer
+sat at x = 2100 um, the correlator at 2580 um and the shifter at 2500 um,
+although the demapper pins are on the west edge, so the demapper data
+crossed the banks eastward and the buses of lanes 0 and 1 crossed them
+back.
+
+2 Attempts
+==========
+
+A density limit of 30% over the strip above the banks pushed its cells to
+the strip's two ends and raised the overflow to 6176 edges. Regions that
+held each unit's registers in data order kept every other cell out of their
+boxes, and the aligner with its logic (about 136,000 um2) could not fit west
+of the die middle. Both were dropped.
+
+The run that stands takes out the synthesis buffers before global
+placement, places for routability with an aim of 90% of capacity, and
+leaves the units to the placer. With the lane at 724.80 um and the channel
+grid, the skid buffer (x = 70 to 125 um), the correlator (250 um) and the
+shifter (400 um) came to the west end in data order, and the demand over
+the banks fell to 208 edges. The clock tree, hold repair and the decoder
+port row then brought new overflow, which section 3 of the routed top's
+record describes. Metal3 was finally given 70% of its capacity for global
+routing, in place of 50% and 60%, because the strip is where Metal3 binds
+and detailed routing of the whole top takes seconds, so the reserve for
+router speed is not needed.
+
+The following table gives each run's figures. Overflow is the count of
+gcell edges over the adjusted capacity after the last global route of the
+run. Slack is from the placed top at the slow corner with ideal clocks, or
+from the routed top on extracted wires where the run reached it.
+
+=================================== ======== ======== =========
+Run                                 Overflow WNS (ns) Hold (ns)
+=================================== ======== ======== =========
+First route (699.84 um lane)        1010     +1.494   -0.560
+Strip held to 30% density           6176     +1.793   -0.393
+Buffers out, routability placement  1830     +1.880   -0.560
+Unit regions, registers only        3732     +1.030   -0.560
+Unit regions with logic             14618    +1.655   +0.202
+Lane at 724.80 um, channel grid     208      +1.663   -0.558
+Global route after the tree         1982     failed   failed
+Decoder buffers held, Metal3 60%    85       +2.625   +0.051
+Outline at 724.92 um lanes          218      +2.192   +0.048
+Metal3 70%                          7        +2.071   +0.049
+=================================== ======== ======== =========
+
+The last run's global route ended with 7 edges one track over the adjusted
+capacity and none short of physical tracks::
+
+    Layer     Resource  Demand  Usage (%)  Max H / Max V / Total Congestion
+    Metal3      167542   70196     41.90%     1 /  0 /  8
+    Metal5      227077  102857     45.30%     1 /  0 /  2
+    Total       645249  227236     35.22%     2 /  1 / 11
+
+Detailed routing of that run ended with no violation. The plan's order of
+the aligner above the banks and the shifter at the die middle was not
+reached: the aligner stands east of the middle and the shifter at the west
+end, and the dispatcher's lane registers spread from x = 290 to 1580 um.
