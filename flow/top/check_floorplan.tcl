@@ -57,24 +57,27 @@ proc overlaps {a b} {
 set aspect [expr {double([$die dx]) / [$die dy]}]
 check {abs($aspect - $aspect_ratio) <= 0.01} [format "die %.2f by %.2f um, aspect ratio %.4f against %.2f" [um [$die dx]] [um [$die dy]] $aspect $aspect_ratio]
 
-# Utilization counts the synthesized cells with their scan twins, so cells
-# that repair added after the floorplan are left out.
+# Utilization counts the synthesized netlist's cells with their scan twins,
+# as the floorplan sizes the band, so cells that the layout later removes
+# or adds are left out.
 if {[catch {open $netlist} channel]} {
     puts "FAIL  cannot read $netlist"
     exit 1
 }
 set netlist_text [read $channel]
 close $channel
-set netlist_cells [dict create]
-foreach {match name} [regexp -all -inline -line {^\s*sg13g2_\w+\s+(\S+)\s*\($} $netlist_text] {
-    dict set netlist_cells [string map {\\ {}} $name] 1
-}
+set db [ord::get_db]
 set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && [dict exists $netlist_cells [string map {\\ {}} [$inst getName]]]} {
-        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+foreach {match master_name} [regexp -all -inline -line {^\s*(sg13g2_\w+)\s+\S+\s*\($} $netlist_text] {
+    if {[dict exists $scan_twins $master_name]} {
+        set master_name [dict get $scan_twins $master_name]
     }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        fail "netlist cell $master_name has no LEF view"
+        continue
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set row_area 0.0
 foreach row [$block getRows] {
@@ -99,7 +102,14 @@ foreach inst $lanes {
     set box [$inst getBBox]
     lappend lane_boxes $box
     check {[$inst getOrient] eq "R0"} "[$inst getName] placed [$inst getOrient], R0 expected"
-    check {[$box yMax] >= [$die yMax] - [ord::microns_to_dbu [expr {$core_margin_y + 3.78}]]} "[$inst getName] ends at y [um [$box yMax]], on the north core edge"
+    set port_rows_above [lmap row [$block getRows] {expr {[[$row getBBox] yMin] > [$box yMin] ? [[$row getBBox] yMin] : [continue]}}]
+    if {[llength $port_rows_above] == 0} {
+        fail "[$inst getName] has no port row above it"
+    } else {
+        set clearance [um [expr {[tcl::mathfunc::min {*}$port_rows_above] - [$box yMax]}]]
+        check {$clearance >= 3.78 && $clearance < 7.56} \
+            [format "%s ends at y %.2f, %.2f um under the port rows" [$inst getName] [um [$box yMax]] $clearance]
+    }
     if {$previous ne ""} {
         set channel [um [expr {[$box xMin] - [$previous xMax]}]]
         check {[$box yMin] == [$previous yMin]} "[$inst getName] stands in the row"

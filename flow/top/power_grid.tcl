@@ -86,6 +86,21 @@ add_pdn_connect -grid map_banks -layers {Metal5 TopMetal1}
 
 pdngen
 
+# The channel straps run to the die's edges, where they would become pins
+# too. The block's supply pins are the TopMetal2 straps alone.
+foreach name {VDD VSS} {
+    foreach pin [[$block findBTerm $name] getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                odb::dbBox_destroy $box
+            }
+        }
+        if {[llength [$pin getBoxes]] == 0} {
+            odb::dbBPin_destroy $pin
+        }
+    }
+}
+
 # ---------------------------------------------------------------------
 # Monitor supply
 # ---------------------------------------------------------------------
