@@ -2,8 +2,10 @@
 # stompbox_fec.toml   sign-off configuration of the top level
 # =====================================================================
 
-include = "signoff/stompbox_fec.limits.toml"
-design  = "designs/stompbox_fec.json"
+include  = "signoff/stompbox_fec.limits.toml"
+design   = "designs/stompbox_fec.json"
+# The top's decks read four lanes' layouts and take several times a lane's.
+patience = 3
 
 [files]
 synth = "build/stompbox_fec/synth.v"
