@@ -456,6 +456,13 @@ def case_workload():
         plan.append(Burst(plan[-1].end, rng.randint(106, 300), next(identity), rng.randrange(4)))
         plan.append(Burst(plan[-1].end, short_size(rng), next(identity), rng.randrange(4)))
 
+    # a long codeword to one lane and a 70-word short to each other lane,
+    # repeated, so that every long codeword of that lane meets the reader
+    for _ in range(6):
+        plan.append(Burst(plan[-1].end, 1800, next(identity), rng.randrange(4)))
+        for _ in range(3):
+            plan.append(Burst(plan[-1].end, 105, next(identity), rng.randrange(4)))
+
     segment.add_frame(frame_length(plan), plan)
     first = case.configure(segment)
     _, result = case.add_segment(segment, first)
