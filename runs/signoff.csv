@@ -1,6 +1,6 @@
 name,figure,value
 fec_lane,bench_coded_mbps,1600
-fec_lane,bench_cycles,16423
+fec_lane,bench_cycles,24913
 fec_lane,cell_area_um2,272107
 fec_lane,core_area_um2,584099
 fec_lane,die_area_um2,1.14795e+06
@@ -9,7 +9,7 @@ fec_lane,exceptions,6
 fec_lane,hold_slack_ns,0.131489
 fec_lane,max_delays_ns,10
 fec_lane,period_ns,10
-fec_lane,power_mw,8.89395
+fec_lane,power_mw,7.03408
 fec_lane,setup_slack_ns,2.00637
 fec_lane,synth_cells,7863
 fec_lane,timed_endpoints,13058
