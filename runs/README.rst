@@ -32,4 +32,5 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``top_routed.rst`` port row  global route     failed -     failed 1982     -     -
 ``top_routed.rst`` flow      GDS              +2.071 0.000 +0.049 7        0     358,515
 ``top_routed.rst`` sign-off  GDS              +1.931 0.000 +0.055 7        -     358,515
+``lane_signoff.rst`` 725 um  GDS, sign-off    +2.006 0.000 +0.131 0        0     272,110
 ============================ ================ ====== ===== ====== ======== ===== =========
