@@ -489,17 +489,15 @@ module burst_aligner (
   // Pattern windows
   // =====================================================================
 
-  // Every grant that can become the head next cycle has its window rotated
-  // from registers, so that a pop or a frame start only selects one. The
-  // windows of the two first grants of a frame are registered, because
-  // the frame word correlates against them at once.
+  // Every grant that can become the head next cycle has its window ready
+  // in a register or rotated from one, so that a pop or a frame start only
+  // selects one. The windows of the two first grants of a frame are
+  // registered, because the frame word correlates against them at once.
   logic [31:0] next0_window;
   logic [31:0] switch0_window;
   logic [31:0] frame0_window;
   logic [31:0] frame1_window;
   logic [31:0] fetched_window;
-  logic [31:0] queue0_refresh;
-  logic [31:0] queue1_refresh;
 
   always_ff @(posedge clk) begin
     if (switch_taken) begin
@@ -525,143 +523,160 @@ module burst_aligner (
   // Grant queue
   // =====================================================================
 
-  // Each queued grant keeps its word distance to the stage 2 word
-  // (start word less word position), so that the head's position
-  // checks read a register and do not wait for the stall.
-  grant_t             queue0;
-  grant_t             queue1;
-  logic               queue0_valid;
-  logic               queue1_valid;
-  logic [31:0]        queue0_window;
-  logic signed [16:0] queue0_gap;
-  logic signed [16:0] queue1_gap;
+  // The queue is a ring of two entries. A pop moves only the front index
+  // and the valid flags, and a fetched grant is written at the back, which
+  // does not depend on the pop. The pop waits for the stall and the marker
+  // search, so it must select no record, window or distance.
+  //
+  // Each entry keeps its word distance to the stage 2 word (start word
+  // less word position), so that the head's position checks read a
+  // register and do not wait for the stall.
+  grant_t             queue_grant [2];
+  logic [31:0]        queue_window [2];
+  logic signed [16:0] queue_gap [2];
+  logic [1:0]         queue_valid;
+  logic               queue_front;
+  logic               queue_back;
 
-  assign queue_count = {1'b0, queue0_valid} + {1'b0, queue1_valid};
+  assign queue_count = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
+  assign queue_back  = queue_valid[queue_front] ? ~queue_front : queue_front;
+
+  // front entry
+  grant_t             front;
+  logic               front_valid;
+  logic [31:0]        front_window;
+  logic               front_passed;
+  logic               front_at_word;
+
+  assign front         = queue_grant[queue_front];
+  assign front_valid   = queue_valid[queue_front];
+  assign front_window  = queue_window[queue_front];
+  assign front_passed  = queue_front ? queue_gap[1][16] : queue_gap[0][16];
+  assign front_at_word = queue_front ? (queue_gap[1] == 17'sd0) : (queue_gap[0] == 17'sd0);
+
+  // first grant of each frame set at the frame word
+  logic next0_at_word;
+  logic switch0_at_word;
+
+  assign next0_at_word   = (next0.start[19:4] == 16'd0);
+  assign switch0_at_word = (switch0.start[19:4] == 16'd0);
 
   // the flags of a grant that was never fetched are not read
   logic frame_last;
 
   assign frame_last = (frame0_valid & frame0.last) | (frame1_valid & frame1.last);
 
-  // head seen by the correlator
+  // Head seen by the correlator. The three sources are selected by flags
+  // decoded from registers, so that the frame word's grant does not wait
+  // for the switch select, which fans out to both frame sets.
+  logic head_from_switch;
+  logic head_from_next;
+  logic head_from_queue;
+
+  assign head_from_switch = word_valid & word_first & switch_pending & word_armed;
+  assign head_from_next   = word_valid & word_first & !(switch_pending & word_armed);
+  assign head_from_queue  = !(word_valid & word_first);
+
   always_comb begin
-    if (word_valid && word_first) begin
-      head_valid   = frame_run & frame0_valid;
-      head_empty   = frame0.empty;
-      head_offset  = frame0.start[3:0];
-      head_window  = frame0_window;
-      head_at_word = (frame0.start[19:4] == 16'd0);
-      head_passed  = 1'b0;
-    end else begin
-      head_valid   = running & queue0_valid;
-      head_empty   = queue0.empty;
-      head_offset  = queue0.start[3:0];
-      head_window  = queue0_window;
-      head_at_word = (queue0_gap == 17'sd0);
-      head_passed  = queue0_gap[16];
-    end
+    head_valid   = (head_from_switch & frame_run & switch0_valid)
+                 | (head_from_next & frame_run & next0_valid)
+                 | (head_from_queue & running & front_valid);
+    head_empty   = (head_from_switch & switch0.empty)
+                 | (head_from_next & next0.empty)
+                 | (head_from_queue & front.empty);
+    head_offset  = ({4{head_from_switch}} & switch0.start[3:0])
+                 | ({4{head_from_next}} & next0.start[3:0])
+                 | ({4{head_from_queue}} & front.start[3:0]);
+    head_window  = ({32{head_from_switch}} & switch0_window)
+                 | ({32{head_from_next}} & next0_window)
+                 | ({32{head_from_queue}} & front_window);
+    head_at_word = (head_from_switch & switch0_at_word)
+                 | (head_from_next & next0_at_word)
+                 | (head_from_queue & front_at_word);
+    head_passed  = head_from_queue & front_passed;
   end
 
-  // distances after this cycle's step, ready before the stall is known
-  logic signed [16:0] queue0_gap_held;
-  logic signed [16:0] queue1_gap_held;
-  logic signed [16:0] queue0_gap_less;
-  logic signed [16:0] queue1_gap_less;
-  logic signed [16:0] frame0_gap;
-  logic signed [16:0] frame1_gap;
+  // frame set as the queue takes it
+  grant_t             frame_grant [2];
+  logic [31:0]        frame_window [2];
+  logic signed [16:0] frame_gap [2];
+  logic [1:0]         frame_kept;
+
+  assign frame_grant[0]  = frame0;
+  assign frame_grant[1]  = frame1;
+  assign frame_window[0] = frame0_window;
+  assign frame_window[1] = frame1_window;
+  assign frame_gap[0]    = $signed({1'b0, frame0.start[19:4]}) - 17'sd1;
+  assign frame_gap[1]    = $signed({1'b0, frame1.start[19:4]}) - 17'sd1;
+  assign frame_kept[0]   = frame0_valid;
+  assign frame_kept[1]   = frame1_valid & !(frame0_valid & frame0.last);
+
+  // A record waits in the fetched register from its second word, so the
+  // entry selects are decoded from registers and only the frame start
+  // depends on the stall.
+  logic               record_ready;
+  logic               keep_record;
   logic signed [16:0] fetched_gap_held;
   logic signed [16:0] fetched_gap_less;
 
-  // a passed grant stays passed
-  assign queue0_gap_held  = queue0_gap;
-  assign queue1_gap_held  = queue1_gap;
-  assign queue0_gap_less  = queue0_gap[16] ? queue0_gap : queue0_gap - 17'sd1;
-  assign queue1_gap_less  = queue1_gap[16] ? queue1_gap : queue1_gap - 17'sd1;
-  assign frame0_gap       = $signed({1'b0, frame0.start[19:4]}) - 17'sd1;
-  assign frame1_gap       = $signed({1'b0, frame1.start[19:4]}) - 17'sd1;
+  assign record_ready     = fetched_valid & !fetched_head & !list_closed;
+  assign keep_record      = record_ready & !frame_take;
   assign fetched_gap_held = $signed({1'b0, fetched.start[19:4]}) - $signed({1'b0, word_position});
   assign fetched_gap_less = $signed({1'b0, fetched.start[19:4]}) + $signed({1'b1, ~word_position});
-  assign queue0_refresh   = rotate_pattern(cfg_start_pattern, queue0.start[3:0]);
-  assign queue1_refresh   = rotate_pattern(cfg_start_pattern, queue1.start[3:0]);
 
-  // queue update
-  grant_t             base0;
-  grant_t             base1;
-  logic               base0_valid;
-  logic               base1_valid;
-  logic [31:0]        base0_window;
-  logic [31:0]        base1_window;
-  logic signed [16:0] base0_gap;
-  logic signed [16:0] base1_gap;
-  grant_t             after0;
-  grant_t             after1;
-  logic               after0_valid;
-  logic               after1_valid;
-  logic [31:0]        after0_window;
-  logic signed [16:0] after0_gap;
-  logic signed [16:0] after1_gap;
-  logic               keep_record;
-
-  always_comb begin
-    base0        = queue0;
-    base1        = queue1;
-    base0_valid  = queue0_valid;
-    base1_valid  = queue1_valid;
-    base0_window = queue0_refresh;
-    base1_window = queue1_refresh;
-    base0_gap    = step2 ? queue0_gap_less : queue0_gap_held;
-    base1_gap    = step2 ? queue1_gap_less : queue1_gap_held;
-    if (frame_take) begin
-      base0        = frame0;
-      base1        = frame1;
-      base0_valid  = frame0_valid;
-      base1_valid  = frame1_valid & !(frame0_valid & frame0.last);
-      base0_window = frame0_window;
-      base1_window = frame1_window;
-      base0_gap    = frame0_gap;
-      base1_gap    = frame1_gap;
-    end
-
-    after0        = base0;
-    after1        = base1;
-    after0_valid  = base0_valid;
-    after1_valid  = base1_valid;
-    after0_window = base0_window;
-    after0_gap    = base0_gap;
-    after1_gap    = base1_gap;
-    if (head_pop) begin
-      after0        = base1;
-      after0_valid  = base1_valid;
-      after0_window = base1_window;
-      after0_gap    = base1_gap;
-      after1_valid  = 1'b0;
-    end
-
-    keep_record = push_queue & !list_closed;
-    if (keep_record && !after0_valid) begin
-      after0        = fetched;
-      after0_valid  = 1'b1;
-      after0_window = fetched_window;
-      after0_gap    = step2 ? fetched_gap_less : fetched_gap_held;
-    end else if (keep_record) begin
-      after1        = fetched;
-      after1_valid  = 1'b1;
-      after1_gap    = step2 ? fetched_gap_less : fetched_gap_held;
+  // records, windows and distances
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (frame_take) begin
+        queue_grant[i]  <= frame_grant[i];
+        queue_window[i] <= frame_window[i];
+        queue_gap[i]    <= frame_gap[i];
+      end else if (record_ready && queue_back == 1'(i)) begin
+        queue_grant[i]  <= fetched;
+        queue_window[i] <= fetched_window;
+        queue_gap[i]    <= step2 ? fetched_gap_less : fetched_gap_held;
+      end else begin
+        queue_window[i] <= rotate_pattern(cfg_start_pattern, queue_grant[i].start[3:0]);
+        // a passed grant stays passed
+        if (step2 && !queue_gap[i][16]) begin
+          queue_gap[i] <= queue_gap[i] - 17'sd1;
+        end
+      end
     end
   end
 
+  // front index and valid flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue0_valid   <= 1'b0;
-      queue1_valid   <= 1'b0;
+      queue_valid <= 2'b00;
+      queue_front <= 1'b0;
+    end else if (frame_take) begin
+      queue_valid <= {frame_kept[1], frame_kept[0] & !head_pop};
+      queue_front <= head_pop;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (keep_record && queue_back == 1'(i)) begin
+          queue_valid[i] <= 1'b1;
+        end else if (head_pop && queue_front == 1'(i)) begin
+          queue_valid[i] <= 1'b0;
+        end
+      end
+      if (head_pop) begin
+        queue_front <= ~queue_front;
+      end
+      assert (!(keep_record && queue_valid == 2'b11))
+        else $error("burst_aligner: grant fetched into a full queue");
+    end
+  end
+
+  // fetch state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       fetch_index    <= 7'd0;
       fetch_done     <= 1'b0;
       fetch_inflight <= 2'd0;
       list_closed    <= 1'b0;
     end else begin
-      queue0_valid <= after0_valid;
-      queue1_valid <= after1_valid;
-
       if (frame_take) begin
         fetch_inflight <= 2'd0;
         fetch_index    <= 7'd2;
@@ -684,14 +699,6 @@ module burst_aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    queue0        <= after0;
-    queue1        <= after1;
-    queue0_window <= after0_window;
-    queue0_gap    <= after0_gap;
-    queue1_gap    <= after1_gap;
-  end
-
   // =====================================================================
   // Burst start precomputation
   // =====================================================================
@@ -706,7 +713,7 @@ module burst_aligner (
 
   always_ff @(posedge clk) begin
     if (head_take) begin
-      candidate <= queue0;
+      candidate <= front;
     end
     start_next      <= cut_step(candidate.first_rest);
     start_remaining <= {1'b0, candidate.first_length} - {11'd0, 4'(5'd16 - {1'b0, candidate.start[3:0]})};
