@@ -5,6 +5,8 @@
 module burst_aligner (
   input  logic        clk,
   input  logic        rst_n,
+  // reset port, read by the checks alone
+  input  logic        rst_async_n,
   input  logic        advance,
 
   // configuration
@@ -450,7 +452,7 @@ module burst_aligner (
         switch1_valid <= 1'b1;
       end
 
-      assert (!switch_taken || (switch0_valid && (switch1_valid || switch0.last)))
+      assert (!rst_async_n || !switch_taken || (switch0_valid && (switch1_valid || switch0.last)))
         else $error("burst_aligner: switch took effect before its head grants arrived");
     end
   end
@@ -664,7 +666,7 @@ module burst_aligner (
       if (head_pop) begin
         queue_front <= ~queue_front;
       end
-      assert (!(keep_record && queue_valid == 2'b11))
+      assert (!rst_async_n || !(keep_record && queue_valid == 2'b11))
         else $error("burst_aligner: grant fetched into a full queue");
     end
   end

@@ -5,6 +5,8 @@
 module lane_dispatcher (
   input  logic             clk,
   input  logic             rst_n,
+  // reset port, read by the checks alone
+  input  logic             rst_async_n,
   output logic             advance,
 
   // stage 6 words
@@ -129,17 +131,17 @@ module lane_dispatcher (
       for (int n = 0; n < 4; n++) begin
         if (lane_valid[n]) begin
           if (lane_first[n]) begin
-            assert (!codeword_open[n])
+            assert (!rst_async_n || !codeword_open[n])
               else $error("lane_dispatcher: lane %0d first word inside a codeword", n);
-            assert (first_lane_expected == 2'(n))
+            assert (!rst_async_n || first_lane_expected == 2'(n))
               else $error("lane_dispatcher: codeword on lane %0d out of turn", n);
             first_lane_expected <= 2'(n + 1);
           end else begin
-            assert (codeword_open[n])
+            assert (!rst_async_n || codeword_open[n])
               else $error("lane_dispatcher: lane %0d word outside a codeword", n);
           end
           if (lane_last[n]) begin
-            assert (codeword_words[n] + 11'd1 == 11'((lane_descriptor[n][29:16] + 14'd15) >> 4))
+            assert (!rst_async_n || codeword_words[n] + 11'd1 == 11'((lane_descriptor[n][29:16] + 14'd15) >> 4))
               else $error("lane_dispatcher: lane %0d codeword of wrong word count", n);
             codeword_open[n]  <= 1'b0;
             codeword_words[n] <= 11'd0;
@@ -148,11 +150,11 @@ module lane_dispatcher (
             codeword_words[n] <= (lane_first[n] ? 11'd0 : codeword_words[n]) + 11'd1;
           end
         end
-        assert (!(send[n] && credit_count[n] == 5'd0))
+        assert (!rst_async_n || !(send[n] && credit_count[n] == 5'd0))
           else $error("lane_dispatcher: lane %0d word sent without a credit", n);
-        assert (!(credit_return[n] && !send[n] && credit_count[n] == 5'd31))
+        assert (!rst_async_n || !(credit_return[n] && !send[n] && credit_count[n] == 5'd31))
           else $error("lane_dispatcher: lane %0d credit counter overflow", n);
-        assert (!(send[n] && !take_main[n]) || (late_valid && late_lane == 2'(n)))
+        assert (!rst_async_n || !(send[n] && !take_main[n]) || (late_valid && late_lane == 2'(n)))
           else $error("lane_dispatcher: lane %0d request without a word", n);
       end
     end

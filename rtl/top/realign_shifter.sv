@@ -5,6 +5,8 @@
 module realign_shifter (
   input  logic        clk,
   input  logic        rst_n,
+  // reset port, read by the checks alone
+  input  logic        rst_async_n,
   input  logic        advance,
 
   // stage 5 word and cut
@@ -92,7 +94,7 @@ module realign_shifter (
       out_main_valid <= main_valid;
       out_late_valid <= late_valid;
       lane_request   <= request_next;
-      assert (!(main_valid && late_valid && main_lane == late_lane))
+      assert (!rst_async_n || !(main_valid && late_valid && main_lane == late_lane))
         else $error("realign_shifter: two words for lane %0d in one cycle", main_lane);
     end
   end

@@ -4,7 +4,11 @@
 
 module stompbox_fec (
   input  logic        clk_core,
+  // The checks read the reset port as well as the synchronized reset,
+  // because the synchronizer holds no known value before the first edge.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_core_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        clk_reg,
   input  logic        rst_reg_n,
   input  logic        scan_en,
@@ -217,14 +221,15 @@ module stompbox_fec (
   input_skid_buffer #(
     .WIDTH (67)
   ) u_input (
-    .clk       (clk_core),
-    .rst_n     (core_reset_n),
-    .in_valid  (dm_valid),
-    .in_data   ({run_armed, switch_armed, frame_first, dm_llr}),
-    .in_ready  (dm_ready),
-    .advance   (advance),
-    .out_valid (input_valid),
-    .out_data  (input_word)
+    .clk         (clk_core),
+    .rst_n       (core_reset_n),
+    .rst_async_n (rst_core_n),
+    .in_valid    (dm_valid),
+    .in_data     ({run_armed, switch_armed, frame_first, dm_llr}),
+    .in_ready    (dm_ready),
+    .advance     (advance),
+    .out_valid   (input_valid),
+    .out_data    (input_word)
   );
 
   // =====================================================================
@@ -297,6 +302,7 @@ module stompbox_fec (
   burst_aligner u_aligner (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
+    .rst_async_n        (rst_core_n),
     .advance            (advance),
     .cfg_run            (cfg_run),
     .cfg_start_pattern  (cfg_start_pattern),
@@ -368,6 +374,7 @@ module stompbox_fec (
   realign_shifter u_shifter (
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
+    .rst_async_n         (rst_core_n),
     .advance             (advance),
     .stage5_valid        (stage5_valid),
     .stage5_data         (stage5_data),
@@ -415,6 +422,7 @@ module stompbox_fec (
   lane_dispatcher u_dispatcher (
     .clk             (clk_core),
     .rst_n           (core_reset_n),
+    .rst_async_n     (rst_core_n),
     .advance         (advance),
     .main_valid      (word_main_valid),
     .main_data       (word_main_data),
@@ -563,10 +571,10 @@ module stompbox_fec (
         end
         if (|(lane_valid & lane_first)) begin
           latency_open <= 1'b0;
-          assert (!latency_clean || latency_count <= 3'd4)
+          assert (!rst_core_n || !latency_clean || latency_count <= 3'd4)
             else $error("stompbox_fec: first codeword word left %0d cycles after the start", latency_count);
         end else begin
-          assert (!latency_clean || latency_count < 3'd4)
+          assert (!rst_core_n || !latency_clean || latency_count < 3'd4)
             else $error("stompbox_fec: first codeword word missed cycle 7");
         end
       end
