@@ -120,11 +120,17 @@ foreach members $chains {
         incr index
     }
 
-    # The port leaves its tie cell for the chain's last flop.
+    # The port leaves its tie cell for the chain's last flop. A tie net that
+    # still feeds other pins keeps them under a name of its own, because a
+    # net that bears the port's name would be joined to the port when the
+    # layout is read back.
     set scan_out_term [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$scan_out_term getNet]
     $scan_out_term disconnect
     $scan_out_term connect $previous
+    if {$tie_net ne "NULL" && [$tie_net getName] eq [$scan_out_term getName]} {
+        $tie_net rename "scan_tie_$chain"
+    }
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
         set loads [lmap iterm [$tie_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         if {![llength $loads]} {
