@@ -5,6 +5,8 @@
 module codeword_bank_port (
   input  logic        clk,
   input  logic        rst_n,
+  // reset port, read by the checks alone
+  input  logic        rst_async_n,
   input  logic        scan_en,
 
   input  logic        write_request,
@@ -93,7 +95,7 @@ module codeword_bank_port (
   // Assertions
   // =====================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_request && read_request))
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n) !(write_request && read_request))
     else $error("bank conflict reached the bank port");
 
 endmodule

@@ -5,6 +5,8 @@
 module deinterleaver (
   input  logic        clk,
   input  logic        rst_n,
+  // reset port, read by the checks alone
+  input  logic        rst_async_n,
   input  logic        scan_en,
 
   input  logic        head_valid,
@@ -221,20 +223,20 @@ module deinterleaver (
   assign store_distance = write_address - read_address;
   assign unread_words   = STORE_WORDS - free_words;
 
-  assert property (@(posedge clk) disable iff (!rst_n) stage_valid |-> {1'b0, store_distance} < unread_words)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n) stage_valid |-> {1'b0, store_distance} < unread_words)
     else $error("write outside the allocated store region");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n)
                    stage_valid |-> {1'b0, store_distance} + {1'b0, write_words} >= unread_words)
     else $error("write into a region holding unread words");
 
-  assert property (@(posedge clk) disable iff (!rst_n) stage_valid |-> {1'b0, stage_offset} < write_words)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n) stage_valid |-> {1'b0, stage_offset} < write_words)
     else $error("deinterleaved offset beyond the codeword");
 
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> {1'b0, codeword_words} <= free_words)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n) start |-> {1'b0, codeword_words} <= free_words)
     else $error("codeword started without a free region");
 
-  assert property (@(posedge clk) disable iff (!rst_n) codeword_written |-> {1'b0, stage_offset} == write_words - 11'd1)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n) codeword_written |-> {1'b0, stage_offset} == write_words - 11'd1)
     else $error("last channel word is not the last offset");
 
 endmodule

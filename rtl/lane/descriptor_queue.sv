@@ -5,6 +5,8 @@
 module descriptor_queue (
   input  logic        clk,
   input  logic        rst_n,
+  // reset port, read by the checks alone
+  input  logic        rst_async_n,
   input  logic        scan_en,
 
   input  logic        push,
@@ -71,10 +73,10 @@ module descriptor_queue (
   // Assertions
   // =====================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full))
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n) !(push && full))
     else $error("descriptor queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 4'd0))
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n) !(pop && count == 4'd0))
     else $error("descriptor queue underflow");
 
 endmodule

@@ -4,7 +4,11 @@
 
 module fec_lane (
   input  logic        clk_core,
+  // The checks read the reset port as well as the synchronized reset,
+  // because the synchronizer holds no known value before the first edge.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_core_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        test_mode,
   input  logic        scan_en,
   // chains are stitched after placement, so the scan inputs have no load here
@@ -146,6 +150,7 @@ module fec_lane (
   deinterleaver u_deinterleaver (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .rst_async_n         (rst_core_n),
     .scan_en             (scan_en),
     .head_valid          (head_valid),
     .head_first          (head_first),
@@ -173,6 +178,7 @@ module fec_lane (
   descriptor_queue u_descriptor_queue (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .rst_async_n     (rst_core_n),
     .scan_en         (scan_en),
     .push            (queue_push),
     .push_descriptor (codeword_descriptor),
@@ -195,6 +201,7 @@ module fec_lane (
   codeword_bank_port u_bank0 (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .rst_async_n   (rst_core_n),
     .scan_en       (scan_en),
     .write_request (write_valid & ~write_address[0]),
     .write_row     (write_address[10:1]),
@@ -208,6 +215,7 @@ module fec_lane (
   codeword_bank_port u_bank1 (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .rst_async_n   (rst_core_n),
     .scan_en       (scan_en),
     .write_request (write_valid & write_address[0]),
     .write_row     (write_address[10:1]),
@@ -225,6 +233,7 @@ module fec_lane (
   lane_output u_output (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .rst_async_n      (rst_core_n),
     .scan_en          (scan_en),
     .codeword_written (codeword_written),
     .write_valid      (write_valid),
@@ -250,10 +259,10 @@ module fec_lane (
   // =====================================================================
 
   // input word lost
-  assert property (@(posedge clk_core) disable iff (!rst_n) input_valid |-> !fifo_full)
+  assert property (@(posedge clk_core) disable iff (!rst_n || !rst_core_n) input_valid |-> !fifo_full)
     else $error("input word arrived without a credit");
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) (input_valid && input_first) |-> !codeword_full)
+  assert property (@(posedge clk_core) disable iff (!rst_n || !rst_core_n) (input_valid && input_first) |-> !codeword_full)
     else $error("codeword start arrived with the start queue full");
 
   // start latency
@@ -261,7 +270,7 @@ module fec_lane (
 
   assign start_candidate = input_valid && input_first && fifo_empty && region_free;
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) $past(start_candidate, 2) |-> write_first)
+  assert property (@(posedge clk_core) disable iff (!rst_n || !rst_core_n) $past(start_candidate, 2) |-> write_first)
     else $error("codeword start missed its bank write cycle");
 
 endmodule

@@ -7,6 +7,8 @@ module lane_output #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  // reset port, read by the checks alone
+  input  logic        rst_async_n,
   input  logic        scan_en,
 
   input  logic        codeword_written,
@@ -318,11 +320,11 @@ module lane_output #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n)
                    (dec_valid && dec_ready) |-> (dec_last == ({port_words, 4'b0000} + 15'd16 >= {1'b0, port_length})))
     else $error("decoder last flag not on the codeword's last word");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(scale_valid && count == ENTRIES && !prefetch_pop))
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n) !(scale_valid && count == ENTRIES && !prefetch_pop))
     else $error("prefetch queue overflow");
 
 endmodule
