@@ -31,6 +31,8 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``top_congestion.rst`` lane  global route     +1.663 0.000 -0.558 208      -     -
 ``top_routed.rst`` port row  global route     failed -     failed 1982     -     -
 ``top_routed.rst`` flow      GDS              +2.071 0.000 +0.049 7        0     358,515
-``top_routed.rst`` sign-off  GDS              +1.931 0.000 +0.055 7        -     358,515
+``top_routed.rst`` partial   GDS              +1.931 0.000 +0.055 7        -     358,515
+``top_routed.rst`` last RTL  GDS              +1.713 0.000 +0.048 1203     0     368,993
+``top_routed.rst`` sign-off  GDS              +1.761 0.000 +0.054 1203     0     368,993
 ``lane_signoff.rst`` 725 um  GDS, sign-off    +2.006 0.000 +0.131 0        0     272,110
 ============================ ================ ====== ===== ====== ======== ===== =========

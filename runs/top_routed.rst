@@ -7,10 +7,12 @@ Routed top
 ==========================
 
 The top was taken from synthesis to GDS on the lane's routed views at
-724.80 um. The die is 2967.84 by 1862.28 um, with a row for the decoder
-ports' buffers above the lanes, and the cells fill 52.6% of the rows. The
-band holds 21,209 cells of 358,515 um2 without fill, 476 of them antenna
-diodes.
+724.80 um. The figures below are those of the last layout, synthesized
+from the RTL with the aligner's two-entry grant ring (334,149 um2 of cells
+with scan flops). The die is 2973.60 by 1866.06 um, with a row for the
+decoder ports' buffers above the lanes, and the cells fill 52.75% of the
+rows. The band holds 21,896 cells of 368,993 um2 without fill, 475 of them
+antenna diodes.
 
 1 Clock tree
 ============
@@ -25,18 +27,19 @@ extracted wires.
 =============================== ============ ============
 Figure                          Slow corner  Fast corner
 =============================== ============ ============
-Top flops, mean arrival         1.912 ns     0.828 ns
-Top flops, skew                 0.127 ns     0.048 ns
-Lane clock pins, mean arrival   0.536 ns     0.240 ns
-Lane registers, mean arrival    1.909 ns     0.859 ns
-Port registers from the mean    0.035 ns     0.015 ns
-Map banks ahead of their flops  1.075 ns     0.467 ns
+Top flops, mean arrival         2.035 ns     0.896 ns
+Top flops, skew                 0.118 ns     0.062 ns
+Lane clock pins, mean arrival   0.573 ns     0.262 ns
+Lane registers, mean arrival    1.936 ns     0.874 ns
+Port registers from the mean    0.029 ns     0.019 ns
+Map banks ahead of their flops  1.052 ns     0.484 ns
 =============================== ============ ============
 
-Sign-off read the tree as 2.049 ns of latency, 0.119 ns of skew, 0.063 ns
-of port register skew and a clock slew of 58 ps, against a limit of 300 ps
-for the port registers. clk_reg has 26 buffers for its 133 flops and 13 ps
-of skew. scan_en reaches the flops through the repair's buffer tree.
+On the layout before the RTL change, sign-off read the tree as 2.049 ns of
+latency, 0.119 ns of skew, 0.063 ns of port register skew and a clock slew
+of 58 ps, against a limit of 300 ps for the port registers. clk_reg has 23
+buffers for its 133 flops and 10 ps of skew. scan_en reaches the flops
+through the repair's buffer tree.
 
 2 Monitor gate
 ==============
@@ -91,10 +94,16 @@ The port buffers and their nets are now held, the hold margin is 0.03 ns,
 and timing repair at global route runs only where a margin is missed. The
 antenna diodes go beside every lane input and every gate that a lane drives
 more than 20 um from the lane pin, which leaves out the port buffers right
-above the lanes. Global routing ended with 7 gcell edges one track over the
-adjusted capacity and none short of tracks. Detailed routing on 8 threads
-ended with no violation and no antenna violation, with 1,599,365 um of wire
-and 173,270 vias. The GDS merges the lanes' GDS, the map banks' and the
+above the lanes. On the layout before the RTL change, global routing ended
+with 7 gcell edges one track over the adjusted capacity. The larger netlist
+brought the strip over the map banks back to 1203 edges over the adjusted
+capacity by 1541 tracks, none short of physical tracks::
+
+    [INFO GRT-9010] 1203 gcell edges exceed the adjusted capacity by 1541 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (979.2, 144.0) (1008.0, 172.8) um: 116% of what detailed routing can fill; 1.5% of the die is above 100%.
+
+Detailed routing on 8 threads still ended with no violation and no
+antenna violation, with 1,673,497 um of wire and 179,598 vias. The GDS merges the lanes' GDS, the map banks' and the
 cells' layouts, and leaves the monitor an empty cell.
 
 4 Timing and sign-off
@@ -105,15 +114,37 @@ The following table gives the figures of the final layout.
 =============================== ============= =============
 Figure                          Flow          Sign-off
 =============================== ============= =============
-Setup WNS, all modes            +2.071 ns     +1.931 ns
+Setup WNS, all modes            +1.713 ns     +1.761 ns
 Setup TNS                       0.000 ns      0.000 ns
-Hold WNS, all modes             +0.049 ns     +0.055 ns
-Flat setup WNS (func, slow)     +1.984 ns
-Flat hold WNS (func, fast)      +0.048 ns
+Hold WNS, all modes             +0.048 ns     +0.054 ns
+Flat setup WNS (func, slow)     +1.761 ns
+Flat hold WNS (func, fast)      +0.047 ns
 =============================== ============= =============
 
-Partial sign-off runs passed slack, electrical, clocks, placement, antenna,
-grid, routing, macros, sdc, constrained and exceptions. Crossings failed on
-89 crossings with no entry and passed once the register port's
-synchronizers, its held command and read data, and the resets were listed.
-drc, lvs, ir and the rest were not run in these partial runs.
+Before the whole run, partial runs passed slack, electrical, clocks,
+placement, antenna, grid, routing, macros, sdc, constrained and
+exceptions. Crossings failed on 89 crossings with no entry and passed once
+the register port's synchronizers, its held command and read data, and the
+resets were listed.
+
+The first whole run, on the layout before the RTL change, failed structure
+and rtl on one net::
+
+    fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0]
+    fail macros: 1 of 762 macro inputs differ from the RTL: u_registers.u_map_bank0.u_macro/A_BIST_DIN[0]
+
+Synthesis drives ``scan_out[0]`` through a buffer from the tie net of the
+map banks' BIST inputs. Taking out the synthesis buffers joined the port to
+that net under the port's name, and the scan stitch then moved the port to
+its chain and left the tie net with the port's name, so that reading the
+DEF back joined them again. The stitch now renames such a net. That run
+was stopped after the RTL changed, and the whole run on the last layout
+gave::
+
+    SIGNOFF OPEN stompbox_fec (not signed off): 29 passed; open: levels
+
+levels stays open because the lane's sign-off predates the RTL that both
+levels read. The run with ``--record`` wrote the top's row of
+``runs/signoff.csv``. It measured 47.9 mW on the workload, a static drop of
+0.15% (1.7 mV), a clock latency of 2.174 ns with 0.173 ns of skew, 0.103 ns
+of port register skew, no DRC or LVS error, and no router violation.
