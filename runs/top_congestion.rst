@@ -65,6 +65,8 @@ Global route after the tree         1982     failed   failed
 Decoder buffers held, Metal3 60%    85       +2.625   +0.051
 Outline at 724.92 um lanes          218      +2.192   +0.048
 Metal3 70%                          7        +2.071   +0.049
+Last RTL, Metal3 70%                1203     +1.713   +0.048
+Last RTL, placement aimed at 80%    1212     +0.662   +0.012
 =================================== ======== ======== =========
 
 The last run's global route ended with 7 edges one track over the adjusted
@@ -75,7 +77,16 @@ capacity and none short of physical tracks::
     Metal5      227077  102857     45.30%     1 /  0 /  2
     Total       645249  227236     35.22%     2 /  1 / 11
 
-Detailed routing of that run ended with no violation. The plan's order of
+Detailed routing of that run ended with no violation. The RTL then grew
+the top's cells by 2.3% (the aligner's two-entry grant ring), and the same
+flow left 1203 edges over the adjusted capacity by 1541 tracks, again in
+the strip over the banks and again with no edge short of physical tracks.
+Detailed routing stayed clean, and that layout is the one signed off.
+Placement aimed at 80% of capacity made it slightly worse and cost 1 ns of
+slack at global route, so the aim stays at 90%. The strip remains the
+limit of this floorplan: Metal5 over the banks is still half used, and
+keeping the lane buses to it needs a per-net layer range, which
+OpenROAD's commands do not give. The plan's order of
 the aligner above the banks and the shifter at the die middle was not
 reached: the aligner stands east of the middle and the shifter at the west
 end, and the dispatcher's lane registers spread from x = 290 to 1580 um.
