@@ -85,8 +85,8 @@ Detailed routing stayed clean, and that layout is the one signed off.
 Placement aimed at 80% of capacity made it slightly worse and cost 1 ns of
 slack at global route, so the aim stays at 90%. The strip remains the
 limit of this floorplan: Metal5 over the banks is still half used, and
-keeping the lane buses to it needs a per-net layer range, which
-OpenROAD's commands do not give. The plan's order of
+keeping the lane buses on it would need a layer range for each net, which
+the flow does not set. The plan's order of
 the aligner above the banks and the shifter at the die middle was not
 reached: the aligner stands east of the middle and the shifter at the west
 end, and the dispatcher's lane registers spread from x = 290 to 1580 um.
