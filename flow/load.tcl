@@ -1,8 +1,17 @@
 # =====================================================================
-# load.tcl   read libraries and the previous stage's database
+# load.tcl   read a level's libraries and previous stage
 # =====================================================================
 
-source flow/settings.tcl
+# A stage script of one level names it in flow_level. The stages that both
+# levels share take it from make as FLOW_LEVEL, and name their input by
+# stage_step within the level's build folder.
+if {![info exists flow_level]} {
+    set flow_level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "lane"}]
+}
+source [dict get {lane flow/settings.tcl top flow/top/settings.tcl} $flow_level]
+if {[info exists stage_step]} {
+    set stage_input $build_dir/$stage_step.odb
+}
 
 read_lef $tech_lef
 read_lef $cell_lef

@@ -1,5 +1,5 @@
 # =====================================================================
-# scan_stitch.tcl   scan chains stitched by placed location
+# scan_stitch.tcl   scan chains by clock and placed location
 # =====================================================================
 
 set db    [ord::get_db]
@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set scan_masters [dict values $scan_twins]
 
 # ---------------------------------------------------------------------
-# Scan flops and their clock source
+# Scan flops by clock port
 # ---------------------------------------------------------------------
 # The clock is traced back through buffers, inverters and clock gates to the
 # port that drives it.
@@ -41,21 +41,20 @@ proc clock_source {iterm} {
     return ""
 }
 
-set flops {}
-set sources {}
+# Each level's chain plan names the clock ports and the chains of each.
+set flops_by_clock [dict create]
+foreach {clock count} $scan_chain_plan {
+    dict set flops_by_clock $clock {}
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
         continue
     }
-    lappend flops $inst
-    dict incr sources [clock_source [$inst findITerm CLK]]
-}
-if {[dict size $sources] != 1 || [dict keys $sources] eq ""} {
-    error "scan flops must share one clock port, found: $sources"
-}
-set flop_count [llength $flops]
-if {$flop_count > $scan_chains * $scan_chain_limit} {
-    error "$flop_count flops exceed $scan_chains chains of $scan_chain_limit"
+    set source [clock_source [$inst findITerm CLK]]
+    if {![dict exists $flops_by_clock $source]} {
+        error "[$inst getName] is clocked from '$source'"
+    }
+    dict lappend flops_by_clock $source $inst
 }
 
 # ---------------------------------------------------------------------
@@ -64,13 +63,29 @@ if {$flop_count > $scan_chains * $scan_chain_limit} {
 # Bands of eight rows are walked in turn, west to east and back, so that each
 # chain link stays short.
 set band_height [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set keyed {}
-foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set band [expr {$y / $band_height}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+proc by_location {flops band_height} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set band [expr {$y / $band_height}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
-set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+# The flops of each clock are shared out in order among its chains.
+set chains {}
+set chain_clocks {}
+foreach {clock count} $scan_chain_plan {
+    set flops [by_location [dict get $flops_by_clock $clock] $band_height]
+    set total [llength $flops]
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * $total / $count}]
+        set last  [expr {($index + 1) * $total / $count - 1}]
+        lappend chains [lrange $flops $first $last]
+        lappend chain_clocks $clock
+    }
+}
 
 # ---------------------------------------------------------------------
 # Stitch
@@ -86,11 +101,12 @@ proc output_net {block inst label} {
 }
 
 set report [open $report_dir/scan_chains.rpt w]
-puts $report [format "%-6s %6s  %-40s %s" chain flops first last]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$chain * $flop_count / $scan_chains}]
-    set last  [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-    set members [lrange $ordered $first $last]
+puts $report [format "%-6s %-9s %6s  %-48s %s" chain clock flops first last]
+set chain 0
+foreach members $chains {
+    if {[llength $members] > $scan_chain_limit} {
+        error "chain $chain holds [llength $members] flops, more than $scan_chain_limit"
+    }
 
     # A chain must not end on a synchronizer's first stage, whose output may
     # still be settling when the chain is unloaded.
@@ -111,11 +127,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr index
     }
 
-    # The port leaves its tie cell for the chain's last flop.
+    # The port leaves its tie cell for the chain's last flop. A tie net that
+    # still feeds other pins keeps them under a name of its own, because a
+    # net that bears the port's name would be joined to the port when the
+    # layout is read back.
     set scan_out_term [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$scan_out_term getNet]
     $scan_out_term disconnect
     $scan_out_term connect $previous
+    if {$tie_net ne "NULL" && [$tie_net getName] eq [$scan_out_term getName]} {
+        $tie_net rename "scan_tie_$chain"
+    }
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
         set loads [lmap iterm [$tie_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         if {![llength $loads]} {
@@ -125,8 +147,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             odb::dbNet_destroy $tie_net
         }
     }
-    puts $report [format "%-6d %6d  %-40s %s" $chain [llength $members] \
+    set clock [lindex $chain_clocks $chain]
+    puts $report [format "%-6d %-9s %6d  %-48s %s" $chain $clock [llength $members] \
         [[lindex $members 0] getName] [[lindex $members end] getName]]
+    incr chain
 }
 close $report
 puts [exec cat $report_dir/scan_chains.rpt]

@@ -2,7 +2,7 @@
 # scan_swap.tcl   replace every flop by its scan twin
 # =====================================================================
 
-set stage_input build/fec_lane/floorplan.odb
+set stage_step floorplan
 source flow/load.tcl
 
 set db    [ord::get_db]

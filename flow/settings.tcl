@@ -60,6 +60,7 @@ set pin_pitch          2.88
 # Scan
 # ---------------------------------------------------------------------
 set scan_chains        5
+set scan_chain_plan    [list clk_core $scan_chains]
 set scan_chain_limit   800
 set scan_twins {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1
@@ -104,6 +105,9 @@ set hold_margin        0.10
 set signal_layers      Metal2-Metal5
 set clock_layers       Metal3-Metal5
 set place_density      0.60
+set picture_placed_width  320
+set picture_placed_height 0
+set picture_routed_width  300
 set diode_cell         sg13g2_antennanp
 set antenna_margin     10
 set route_adjust_metal2 0.65

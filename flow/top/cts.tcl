@@ -4,7 +4,8 @@
 
 set stage_input   build/stompbox_fec/placed.odb
 set stage_corners {slow fast}
-source flow/top/load.tcl
+set flow_level top
+source flow/load.tcl
 source flow/top/clock_report.tcl
 read_scenes
 read_constraints

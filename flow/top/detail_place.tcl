@@ -3,7 +3,8 @@
 # =====================================================================
 
 set stage_input build/stompbox_fec/global.odb
-source flow/top/load.tcl
+set flow_level top
+source flow/load.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -5,7 +5,8 @@
 set stage_input   build/stompbox_fec/groute.odb
 set stage_corners {slow fast}
 set stage_scenes  1
-source flow/top/load.tcl
+set flow_level top
+source flow/load.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -5,7 +5,8 @@
 set stage_input   build/stompbox_fec/routed.odb
 set stage_corners {slow fast}
 set stage_scenes  1
-source flow/top/load.tcl
+set flow_level top
+source flow/load.tcl
 source flow/top/clock_report.tcl
 
 set block [ord::get_db_block]

@@ -2,7 +2,8 @@
 # floorplan.tcl   top outline, lane row, south band and pins
 # =====================================================================
 
-source flow/top/load.tcl
+set flow_level top
+source flow/load.tcl
 read_verilog $build_dir/synth.v
 link_design $design
 read_sdc $sdc_file

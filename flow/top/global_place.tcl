@@ -3,7 +3,8 @@
 # =====================================================================
 
 set stage_input build/stompbox_fec/grid.odb
-source flow/top/load.tcl
+set flow_level top
+source flow/load.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -29,7 +30,7 @@ global_placement -density $place_density -routability_driven \
 # ---------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------
-source flow/top/scan_stitch.tcl
+source flow/scan_stitch.tcl
 isolate_gate_flop
 
 # The stitched chains move the flops little, so one more pass settles them.

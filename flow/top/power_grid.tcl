@@ -3,7 +3,8 @@
 # =====================================================================
 
 set stage_input build/stompbox_fec/scan.odb
-source flow/top/load.tcl
+set flow_level top
+source flow/load.tcl
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -71,6 +71,7 @@ set pin_pitch             2.88
 # Scan
 # ---------------------------------------------------------------------
 set core_scan_chains      4
+set scan_chain_plan       [list clk_core $core_scan_chains clk_reg 1]
 set scan_chain_limit      800
 set scan_twins {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1
@@ -124,6 +125,9 @@ set signal_layers         Metal2-TopMetal1
 set clock_layers          Metal3-TopMetal1
 set place_density         0.60
 set place_route_target    0.90
+set picture_placed_width  1200
+set picture_placed_height 420
+set picture_routed_width  720
 set diode_cell            sg13g2_antennanp
 set route_adjust_metal2   0.65
 set route_adjust_metal3   0.30

@@ -25,7 +25,7 @@ MAP_MASTER := RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # The lane's routed views, written by its own flow
 LANE_VIEW_LEF := $(LANE_DIR)/views/fec_lane.lef
-TOP_FLOW   := flow/top/settings.tcl flow/top/load.tcl $(TOP_SDC) $(LANE_VIEW_LEF) \
+TOP_FLOW   := flow/top/settings.tcl flow/load.tcl $(TOP_SDC) $(LANE_VIEW_LEF) \
               $(LANE_DIR)/views/fec_lane_slow_1p08V_125C.lib $(LANE_DIR)/views/fec_lane_fast_1p32V_m40C.lib
 TOP_LIBS   := $(KIT)/sg13g2_sram/lib/$(MAP_MASTER)_slow_1p08V_125C.lib \
               $(LANE_DIR)/views/fec_lane_slow_1p08V_125C.lib \
@@ -64,13 +64,13 @@ $(TOP_DIR)/synth.v: $(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(LAN
 $(TOP_DIR)/floorplan.odb: $(call stamp,$(TOP_DIR)/synth.v $(TOP_FLOW) flow/top/floorplan.tcl flow/top/place_macros.tcl flow/top/monitor_keepout.tcl flow/top/place_pins.tcl)
 	$(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
 
-$(TOP_DIR)/scan.odb: $(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_FLOW) flow/top/scan_swap.tcl)
-	$(call layout,flow/top/scan_swap.tcl,$(TOP_DIR)/scan_swap.log)
+$(TOP_DIR)/scan.odb: $(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_FLOW) flow/scan_swap.tcl)
+	FLOW_LEVEL=top $(call layout,flow/scan_swap.tcl,$(TOP_DIR)/scan_swap.log)
 
 $(TOP_DIR)/grid.odb: $(call stamp,$(TOP_DIR)/scan.odb $(TOP_FLOW) flow/top/power_grid.tcl)
 	$(call layout,flow/top/power_grid.tcl,$(TOP_DIR)/power_grid.log)
 
-$(TOP_DIR)/global.odb: $(call stamp,$(TOP_DIR)/grid.odb $(TOP_FLOW) flow/top/global_place.tcl flow/top/monitor_gate.tcl flow/top/scan_stitch.tcl)
+$(TOP_DIR)/global.odb: $(call stamp,$(TOP_DIR)/grid.odb $(TOP_FLOW) flow/top/global_place.tcl flow/top/monitor_gate.tcl flow/scan_stitch.tcl)
 	$(call layout,flow/top/global_place.tcl,$(TOP_DIR)/global_place.log)
 
 $(TOP_DIR)/placed.odb: $(call stamp,$(TOP_DIR)/global.odb $(TOP_FLOW) flow/top/detail_place.tcl)
@@ -123,10 +123,10 @@ check-top: $(TOP_DIR)/placed.odb
 	    2>&1 | tee $(TOP_DIR)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 picture-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/final.odb
-	PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
-	    -threads $(LAYOUT_THREADS) -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
-	PICTURE_STAGE=routed QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
-	    -threads $(LAYOUT_THREADS) -exit flow/top/picture.tcl >> $(TOP_DIR)/picture.log 2>&1
+	FLOW_LEVEL=top PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
+	    -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+	FLOW_LEVEL=top PICTURE_STAGE=routed QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
+	    -threads $(LAYOUT_THREADS) -exit flow/picture.tcl >> $(TOP_DIR)/picture.log 2>&1
 
 clean-top:
 	rm -rf $(TOP_DIR) $(STAMPS)/$(TOP_DIR)
