@@ -42,10 +42,10 @@ set view_corners {
 set site_name          CoreSite
 
 # The top's 1.6:1 outline sets the lane width: four lanes in a row along its
-# north edge need 724.92 um each (specification section 10), more than the
+# north edge need 729.36 um each (specification section 10), more than the
 # cells at 53% would take.
 # The floorplan rounds it down to the site grid.
-set lane_die_width     724.92
+set lane_die_width     729.36
 set core_margin_x      3.84
 set core_margin_y      3.78
 set bank_orientation   R270

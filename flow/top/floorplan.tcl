@@ -57,23 +57,23 @@ set map_keepout     [expr {2 * ($map_width + 2 * $map_halo) * ($map_height + $ma
 set monitor_keepout [expr {($monitor_width + $monitor_halo) * ($monitor_height + $monitor_halo)}]
 set band_area       [expr {$cell_area / $utilization + $map_keepout + $monitor_keepout}]
 
-# aspect * (lane_height + lane_halo + band + 2 margin_y) - 2 margin_x = core width
+# Rows above the lanes hold the decoder ports' buffers, one row clear of
+# the lanes' edge. They count in the height like the band, so that the
+# outline keeps its 1.6:1 aspect ratio.
+set port_strip  [expr {($port_rows + 1) * $row_height}]
+
+# aspect * (lane_height + lane_halo + port_strip + band + 2 margin_y) - 2 margin_x = core width
 # core width * band = band area
+set fixed_height [expr {$lane_height + $lane_halo + $port_strip + 2 * $core_margin_y}]
 set a $aspect_ratio
-set b [expr {$aspect_ratio * ($lane_height + $lane_halo + 2 * $core_margin_y) - 2 * $core_margin_x}]
+set b [expr {$aspect_ratio * $fixed_height - 2 * $core_margin_x}]
 set c [expr {-$band_area}]
 set band_exact  [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set band_height [expr {ceil($band_exact / $row_height) * $row_height}]
-set die_width   [expr {ceil($aspect_ratio * ($band_height + $lane_halo + $lane_height + 2 * $core_margin_y) / $site_width) * $site_width}]
+set die_height  [expr {$band_height + $fixed_height}]
+set die_width   [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
 set core_width  [expr {$die_width - 2 * $core_margin_x}]
-
-# Rows above the lanes hold the decoder ports' buffers, one row clear of
-# the lanes' edge. They add to the height alone, so that the derived lane
-# width stays that of the outline without them, and the aspect ratio comes
-# out about 0.4% under 1.6.
-set port_strip  [expr {($port_rows + 1) * $row_height}]
-set core_height [expr {$band_height + $lane_halo + $lane_height + $port_strip}]
-set die_height  [expr {$core_height + 2 * $core_margin_y}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 set derived_lane_width [expr {($core_width - 3 * $lane_channel) / 4}]
 
 initialize_floorplan -site $site_name \
