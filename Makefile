@@ -133,3 +133,16 @@ clean-lane:
 
 # Own verification scripts
 -include scripts.mk
+
+# ---------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------
+# Every level from its sources to GDS, the lane first because the top reads
+# its views and its sign-off verdict, then the project's own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-lane views-lane
+	signoff run signoff/fec_lane.toml
+	$(MAKE) finish-top
+	signoff run signoff/stompbox_fec.toml
+	$(MAKE) fourstate utilization scanshift-lane scanshift-top pulsewidth flat-timing

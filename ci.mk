@@ -70,8 +70,8 @@ ci_survivors = if [ -f $(1)/mutants/mutants.csv ]; then \
 # ---------------------------------------------------------------------
 # Function of both levels
 # ---------------------------------------------------------------------
-# Coverage joins at RTL freeze (CI_COVERAGE = coverage).
-CI_COVERAGE :=
+# Coverage is part of every run since RTL freeze.
+CI_COVERAGE := coverage
 CI_CHECKS   := $(subst $(ci_space),$(ci_comma),$(strip lock design bench mutants $(CI_COVERAGE)))
 
 ci-function-fec_lane ci-function-stompbox_fec: ci-function-%:
