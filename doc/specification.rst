@@ -540,7 +540,7 @@ The lane is as high as the column of its two codeword banks, which are
 turned by 90 degrees and stacked along the east core edge with their pins
 facing west. Its width is set by the top instead of by its own cells. Four
 lanes in a row must span the top's 1.6:1 outline, which gives each lane
-about 700 um, while its cells at 53% would need about 640 um. The width is
+729.36 um (section 10), while its cells at 53% would need about 640 um. The width is
 one setting of the layout flow, rounded down to the 0.48 um site grid, and
 it follows the top's final figure. The lane's utilization is therefore
 reported as measured and is not held to 53%. Utilization is counted as in
@@ -551,13 +551,13 @@ The following table gives the outline of the present layout.
 =============================== ============= ===============================
 Figure                          Value         Source
 =============================== ============= ===============================
-Die width                       699.84 um     700 um on the site grid
+Die width                       729.12 um     729.36 um on the site grid
 Die height                      1583.82 um    bank column, whole rows
 Core margins                    3.84, 3.78 um
-Logic column width              345.62 um     core less banks and halo
-Cell area with scan flops       237,670 um2   synthesized netlist
-Placeable area                  544,755 um2   rows outside the bank halos
-Utilization at the floorplan    43.6%         measured
+Logic column width              374.90 um     core less banks and halo
+Cell area with scan flops       237,714 um2   synthesized netlist
+Placeable area                  590,908 um2   rows outside the bank halos
+Utilization at the floorplan    40.2%         measured
 =============================== ============= ===============================
 
 9.3 Clock tree
@@ -595,35 +595,35 @@ halos and the monitor keep-out.
 The outline is derived from the top down. With ``H`` the lane height, ``h``
 the band height, ``m`` the core margins and ``A`` the band area that the
 cells at 53%, the map banks with their halos and the monitor keep-out
-need, the die height is ``H + 10.08 + h + 2 my``, where 10.08 um is the
-halo between the lanes and the band, and the die width is 1.6 times the die
-height. The band then follows from ``(die width - 2 mx) h = A``, which is
+need, the die height is ``H + 10.08 + p + h + 2 my``, where 10.08 um is the
+halo between the lanes and the band and ``p`` (7.56 um) holds the row of the
+decoder ports' buffers above the lanes with one clear row, and the die width
+is 1.6 times the die height. The band then follows from ``(die width - 2 mx) h = A``, which is
 solved for ``h`` and rounded up to whole rows. The lane width that fills
 the row is the core width less three channels, divided by four.
 
-The following table gives the figures of the first synthesis.
+The following table gives the figures of the signed-off layout.
 
 ================================= ============= ==========================================
 Figure                            Value         Source
 ================================= ============= ==========================================
-Top cell area with scan flops     289,722 um2   netlist, flops counted as scan flops
+Top cell area with scan flops     331,649 um2   netlist, flops counted as scan flops
 Map bank keep-out                 115,170 um2   two banks with 10.08 um halos
 Monitor keep-out                  15,400 um2    120 x 90 um with a 20 um halo
 Lane height                       1583.82 um    the lane's abstract (its SRAM column)
-Band height                       234.36 um     62 rows
+Band height                       257.04 um     68 rows
 Core margins ``mx``, ``my``       3.84, 3.78 um
-Die width                         2937.60 um    aspect ratio 1.6002
-Die height                        1835.82 um
-Lane width, derived               717.36 um     lane target
-Lane width, present abstract      699.84 um
-Band utilization                  0.5297
+Die width                         2985.60 um    aspect ratio 1.5999
+Die height                        1866.06 um
+Lane width, derived               729.36 um     the lane's width setting
+Lane width, abstract              729.12 um     on the 0.48 um site grid
+Band utilization                  0.5210        a whole row above 53%
 ================================= ============= ==========================================
 
 A lane of the derived width is wider than its own 53% figure needs,
 because its height is set by its SRAM column. The lane is built to the
-derived width so that the row fills the die. Until it is, the lanes keep
-their 20.16 um channels and the difference (35.04 um) is left at both ends
-of the row, where no rows are made.
+derived width so that the row fills the die. The band is rounded up to
+whole rows, so its utilization lies just under 53%.
 
 The map banks stand side by side on the south core edge, mirrored (MX) so
 that their pins face north towards the aligner, and end just west of the
@@ -632,6 +632,14 @@ decoder port stands on the north edge directly above its lane's own pins,
 and ``clk_core`` is at the middle of the south edge with the other clock,
 reset and test pins east of it. The register port pins follow on the south
 edge between them and the monitor.
+
+The band's logic is placed by the placer without fences. The plan put the
+aligner above the map banks, but the banks close Metal3 and the strip above
+them carries the lane buses, so the placer puts the aligner east of the
+banks, near the shifter and the dispatcher. Global routing of the band then
+ends with about 1,900 gcell edges over the router's reduced capacity on
+Metal3 and Metal5, by at most 4 tracks, and detailed routing ends without
+violations.
 
 The process monitor stands in the southeast core corner with its pins
 facing west. Its 20 um halo is a hard placement blockage, and Metal1 to
