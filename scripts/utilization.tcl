@@ -11,7 +11,10 @@ switch -- $level {
         exit 1
     }
 }
-set layout  [expr {[info exists ::env(LAYOUT)]  ? $::env(LAYOUT)  : "$build_dir/placed.def"}]
+# The top's flow removes synthesis buffers before global placement, so its
+# floorplan netlist is read from the grid stage, the last one that holds it.
+set stage   [expr {$level eq "stompbox_fec" ? "grid" : "placed"}]
+set layout  [expr {[info exists ::env(LAYOUT)]  ? $::env(LAYOUT)  : "$build_dir/$stage.def"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth.v"}]
 set tolerance 0.015
 
