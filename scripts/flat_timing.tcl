@@ -28,14 +28,27 @@ proc require {path} {
     return $path
 }
 
-# Each level's own SPEF for the corner is taken where one exists.
-proc parasitics {dir corner} {
-    foreach name [list final_$corner.spef final.spef] {
-        if {[file readable $dir/$name]} {
-            return $dir/$name
+# Each level is read as its sign-off run wrote it: the final netlist and the
+# parasitics extracted at the corner's own RC (maximum at slow, minimum at
+# fast). Without a sign-off run, the flow's netlist and nominal SPEF stand in,
+# and the figures say so.
+proc level_files {level flow_dir corner_name} {
+    set signoff_dir build/signoff/$level
+    set netlist $signoff_dir/layout/final.v
+    set spef    $signoff_dir/parasitics/$corner_name.spef
+    if {[file readable $netlist] && [file readable $spef]} {
+        if {[file mtime $spef] < [file mtime $flow_dir/final.def]} {
+            puts "FAIL  the sign-off extraction of $level is older than $flow_dir/final.def: run its sign-off again"
+            exit 1
+        }
+        return [list $netlist $spef signoff]
+    }
+    foreach name [list final_$corner_name.spef final.spef] {
+        if {[file readable $flow_dir/$name] && [file readable $flow_dir/final.v]} {
+            return [list $flow_dir/final.v $flow_dir/$name flow]
         }
     }
-    puts "FAIL  no extracted parasitics in $dir"
+    puts "FAIL  no extracted parasitics for $level at $corner_name"
     exit 1
 }
 
@@ -61,22 +74,26 @@ read_liberty [require views/${monitor_master}_$view_corner.lib]
 # The SDC's port budgets follow the mean clock arrival of the built tree.
 set ::clock_tree_built 1
 
+lassign [level_files fec_lane $lane_dir $view_corner] lane_netlist lane_spef lane_source
 switch -- $scope {
     stompbox_fec {
-        read_verilog [require $top_dir/final.v]
-        read_verilog [require $lane_dir/final.v]
+        lassign [level_files stompbox_fec $top_dir $view_corner] top_netlist top_spef top_source
+        read_verilog $top_netlist
+        read_verilog $lane_netlist
         link_design stompbox_fec
         set sdc [require constraints/stompbox_fec_$mode.sdc]
-        set spefs [list [parasitics $top_dir $corner] {}]
+        set spefs [list $top_spef {}]
         foreach instance $lane_instances {
-            lappend spefs [parasitics $lane_dir $corner] $instance
+            lappend spefs $lane_spef $instance
         }
+        set sources [lsort -unique [list $top_source $lane_source]]
     }
     fec_lane {
-        read_verilog [require $lane_dir/final.v]
+        read_verilog $lane_netlist
         link_design fec_lane
         set sdc [require constraints/fec_lane_$mode.sdc]
-        set spefs [list [parasitics $lane_dir $corner] {}]
+        set spefs [list $lane_spef {}]
+        set sources $lane_source
     }
     default {
         puts "FAIL  SCOPE must be stompbox_fec or fec_lane, not '$scope'"
@@ -99,7 +116,7 @@ read_parasitics $spefs
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_parasitics $spefs
-puts "info  $scope $mode $corner: [join [lsort -unique [lmap {spef instance} $spefs {set spef}]] {, }]"
+puts "info  $scope $mode $corner ([join $sources {, }] extraction): [join [lsort -unique [lmap {spef instance} $spefs {set spef}]] {, }]"
 
 # ---------------------------------------------------------------------
 # Slack

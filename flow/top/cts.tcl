@@ -119,7 +119,17 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Flat timing counts the port budgets from the mean clock arrival over every
+# register, the lanes' too, which lies about 0.1 ns before the top's own
+# mean at the fast corner. The input buffer's registers, which capture the
+# demapper inputs, are therefore repaired against more hold uncertainty, and
+# the constraint's own figure is set back after repair.
+set demapper_clocks [get_pins u_input.*/CLK]
+puts "hold margin for flat timing on [llength $demapper_clocks] demapper input registers"
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $flat_port_margin}] $demapper_clocks
 repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold $hold_uncertainty $demapper_clocks
 
 # ---------------------------------------------------------------------
 # Legal placement

@@ -117,6 +117,8 @@ set clock_delay_cell      sg13g2_buf_4
 # ---------------------------------------------------------------------
 set setup_margin          0.10
 set hold_margin           0.03
+set hold_uncertainty      0.05
+set flat_port_margin      0.15
 
 # ---------------------------------------------------------------------
 # Placement and routing
