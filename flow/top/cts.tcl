@@ -122,14 +122,54 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Flat timing counts the port budgets from the mean clock arrival over every
 # register, the lanes' too, which lies about 0.1 ns before the top's own
-# mean at the fast corner. The input buffer's registers, which capture the
-# demapper inputs, are therefore repaired against more hold uncertainty, and
-# the constraint's own figure is set back after repair.
-set demapper_clocks [get_pins u_input.*/CLK]
-puts "hold margin for flat timing on [llength $demapper_clocks] demapper input registers"
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $flat_port_margin}] $demapper_clocks
+# mean at the fast corner. The registers that capture a top input within a
+# few cells are therefore repaired against more hold uncertainty, and the
+# constraint's own figure is set back after repair.
+proc input_register_clocks {block depth} {
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk_core clk_reg} && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    set registers [dict create]
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst   [$iterm getInst]
+                set master [$inst getMaster]
+                if {![$iterm isInputSignal] || [$master isBlock]} {
+                    continue
+                }
+                if {[$master isSequential]} {
+                    dict set registers [$inst getName] $inst
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    set clocks {}
+    dict for {name inst} $registers {
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+            lappend clocks [sta::db_to_sta_pin $clock]
+        }
+    }
+    return $clocks
+}
+
+set input_clocks [input_register_clocks [ord::get_db_block] 6]
+puts "hold margin for flat timing on [llength $input_clocks] input registers"
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $flat_port_margin}] $input_clocks
 repair_timing -hold -hold_margin $hold_margin
-set_clock_uncertainty -hold $hold_uncertainty $demapper_clocks
+set_clock_uncertainty -hold $hold_uncertainty $input_clocks
 
 # ---------------------------------------------------------------------
 # Legal placement
