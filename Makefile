@@ -116,11 +116,15 @@ LANE_VIEWS := $(LANE_DIR)/views/fec_lane_slow_1p08V_125C.lib \
               $(LANE_DIR)/views/fec_lane_typ_1p20V_25C.lib \
               $(LANE_DIR)/views/fec_lane_fast_1p32V_m40C.lib
 
-views-lane: $(LANE_VIEWS)
+views-lane: $(LANE_VIEWS) $(LANE_DIR)/views/fec_lane.lef
 
 $(LANE_DIR)/views/fec_lane_%.lib: $(call stamp,$(LANE_DIR)/final.odb $(LANE_FLOW) flow/views.tcl)
 	VIEW_CORNER=$(firstword $(subst _, ,$*)) \
 	    $(call layout,flow/views.tcl,$(LANE_DIR)/views_$(firstword $(subst _, ,$*)).log)
+
+# The abstract is written by the slow corner's session.
+$(LANE_DIR)/views/fec_lane.lef: $(LANE_DIR)/views/fec_lane_slow_1p08V_125C.lib
+	@test -f $@ || { echo "views: $@ was not written by the slow corner's session" >&2; exit 1; }
 
 clean-lane:
 	rm -rf $(LANE_DIR) $(STAMPS)/$(LANE_DIR)
