@@ -118,7 +118,7 @@ LANE_VIEWS := $(LANE_DIR)/views/fec_lane_slow_1p08V_125C.lib \
 
 views-lane: $(LANE_VIEWS) $(LANE_DIR)/views/fec_lane.lef
 
-$(LANE_DIR)/views/fec_lane_%.lib: $(call stamp,$(LANE_DIR)/final.odb $(LANE_FLOW) flow/views.tcl)
+$(LANE_VIEWS): $(LANE_DIR)/views/fec_lane_%.lib: $(call stamp,$(LANE_DIR)/final.odb $(LANE_FLOW) flow/views.tcl)
 	VIEW_CORNER=$(firstword $(subst _, ,$*)) \
 	    $(call layout,flow/views.tcl,$(LANE_DIR)/views_$(firstword $(subst _, ,$*)).log)
 
