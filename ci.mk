@@ -118,8 +118,9 @@ ci-early-fec_lane: $(LANE_DIR)/global.odb
 	status=$${PIPESTATUS[0]}; \
 	$(call ci_verdict,$(CI_DIR)/fec_lane.early.log,$$status)
 
-# The top is not placed in CI, so its synthesized netlist is judged.
-ci-early-stompbox_fec: synth-top
+# The top is not placed in CI, so its synthesized netlist is judged, with
+# the lane's views at every corner.
+ci-early-stompbox_fec: synth-top views-lane
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/stompbox_fec.toml -j $(CI_THREADS) --early build/stompbox_fec/synth.v \
 	    --out $(CI_DIR)/stompbox_fec.early 2>&1 | tee $(CI_DIR)/stompbox_fec.early.log; \

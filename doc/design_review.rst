@@ -70,3 +70,35 @@ S5   medium   After a ``clk_reg`` reset a held ``reg_req`` either    A request h
               repeats its access or hangs.                           performed. ``BANK_SELECT`` carries the wanted bank, so a
                                                                      repeated switch write changes nothing.
 ==== ======== ===================================================== ========================================================= =====================================================
+
+3 Results
+=========
+
+The following table gives the outcome of each covering test or run on the
+frozen RTL and the signed-off layouts (``runs/`` names the runs).
+
+==== =========================================================================================
+ID   Outcome
+==== =========================================================================================
+R1   ``workload`` runs at 1600 Mb/s with ``dm_ready`` high throughout; the lane unit bench's
+     ``long_shorts`` shows no input stall.
+R2   ``bank_switch`` passes, with the grant on each new frame's first word found.
+R3   ``ready_drops`` passes on both seeds, with every word once and in order and each offered
+     word held until taken.
+R4   The band's global route ends with about 1,900 gcell edges over the router's reduced
+     capacity on Metal3 and Metal5, by at most 4 tracks, and detailed routing ends with no
+     violation. The congestion runs are in ``runs/top_congestion.rst``. Listed as open.
+R5   ``offsets`` passes, and the one-word-a-cycle assertions never fire.
+R6   Hold passes at both corners in both sign-off runs. At the slow corner the codeword
+     banks lead their interface flops by 0.97 ns and the map banks by 1.11 ns.
+R7   ``reset_sweep`` passes: no ``reg_ack`` for an undone access, none misattributed.
+R8   The top's ``grid``, ``macros`` and ``lvs`` checks pass, and the static drop on
+     ``VDD_MON`` is within its 2% share.
+R9   The start latency assertions (7 cycles to the dispatcher output, 5 more to the bank
+     write) hold in every run.
+S1   ``workload`` passes at 1600 Mb/s with the repeated long and 70-word short traffic.
+S2   ``reset_sweep`` and the register bridge unit bench pass.
+S3   ``bank_switch`` passes: refused accesses read 0, set ``STATUS[2]`` and do not hang.
+S4   ``bank_switch`` passes with a switch written just before a frame start.
+S5   ``resets`` and the register bridge unit bench pass.
+==== =========================================================================================
