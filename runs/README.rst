@@ -34,7 +34,7 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``top_routed.rst`` partial   GDS              +1.931 0.000 +0.055 7        -     358,515
 ``top_routed.rst`` last RTL  GDS              +1.713 0.000 +0.048 1203     0     368,993
 ``top_routed.rst`` sign-off  GDS              +1.761 0.000 +0.054 1203     0     368,993
-``lane_signoff.rst`` 725 um  GDS, sign-off    +2.006 0.000 +0.131 0        0     272,110
+``lane_signoff.rst`` 729 um  GDS, sign-off    +2.006 0.000 +0.131 0        0     271,120
 ``top_signoff.rst`` flow     GDS              +1.843 0.000 +0.026 1318     0     368,570
 ``top_signoff.rst`` sign-off GDS, sign-off    +1.948 0.000 +0.094 1318     0     368,570
 ``top_signoff.rst`` flat     GDS, both levels +1.895 0.000 +0.026 -        -     -
