@@ -684,7 +684,8 @@ def case_bank_switch():
 
     map_b = bursts(crossing_end + 10 * 16 + 3, 5, 0x6100)
     map_c = bursts(0, 6, 0x6200)
-    map_d = bursts(0, 5, 0x6300)
+    # map D: the first grant starts in word 16 of its frame
+    map_d = bursts(16 * 16 + 9, 5, 0x6300)
     length_b = frame_length(map_b, 30)
     length_c = frame_length(map_c, 30)
     length_d = frame_length(map_d, 30)
