@@ -92,9 +92,24 @@ Check                               Result
 4 Open
 ======
 
-The mutant check passed its bars with six top-level survivors and one in
-the lane. Global routing of the band still ends with 1,318 gcell edges
-over the router's adjusted capacity, in the strip between x = 1,000 and
-1,500 um where the shifter's outputs, the aligner's last stage and the
-dispatcher's descriptor buses cross. No edge is short of physical tracks,
-and detailed routing ends with no violation.
+The whole run's mutant check passed its bars with six top-level survivors
+and one in the lane. The bank switch case then gained a switched map whose
+first grant lies in word 16 of its frame, and the testbench drives random
+demapper data between words. Runs of lock, design, bench, mutants and
+coverage on that testbench caught top mutant 30 (28 of 30, 17 of 20 in
+control logic; lane 29 of 30, 20 of 20), and gate-level runs of both
+levels on the signed-off netlists passed (22 of 22 items each). The whole
+runs were not repeated on that testbench. The remaining survivors change
+no port in functional mode: top 4 loads idle data into a register that is
+read only while valid, top 21 and lane 24 lose a reset on flops that are
+clocked to their reset value before the lane's reset is released, top 96
+is masked by flags that imply ``stage3_valid``, top 100 returns the lane's
+start-up credits two cycles earlier, before any word can reach the
+dispatcher, and top 102 changes lane 0's scale only where the lane does
+not read it.
+
+Global routing of the band still ends with 1,318 gcell edges over the
+router's adjusted capacity, in the strip between x = 1,000 and 1,500 um
+where the shifter's outputs, the aligner's last stage and the dispatcher's
+descriptor buses cross. No edge is short of physical tracks, and detailed
+routing ends with no violation.
