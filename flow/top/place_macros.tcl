@@ -48,19 +48,20 @@ foreach inst $lanes {
 # ---------------------------------------------------------------------
 # Map banks
 # ---------------------------------------------------------------------
-# The banks stand side by side on the south core edge under the aligner,
-# mirrored so that their pins face north. They end west of the die middle,
-# where the clock and test pins start.
+# The banks stand side by side in the southwest core corner, mirrored so
+# that their pins face north to the aligner. East of them the band is free
+# over its whole height for the buses that run east to the lanes.
 set banks [instances_of $block $map_master]
 if {[llength $banks] != 2} {
     error "expected two map banks, found [llength $banks]"
 }
-set bank_east [expr {$die_middle - $map_halo - 2 * $pin_pitch}]
-set x [expr {floor(($bank_east - 2 * $map_width - $map_gap) / $site_width) * $site_width}]
+set x $core_west
 foreach inst $banks {
     place_fixed $inst $x $core_south $map_orientation
     set x [expr {$x + $map_width + $map_gap}]
 }
+set bank_east  [expr {$x - $map_gap + $map_halo}]
+set bank_north [expr {$core_south + $map_height + $map_halo}]
 
 # ---------------------------------------------------------------------
 # Process monitor

@@ -63,16 +63,17 @@ foreach inst $lanes {
 }
 
 # ---------------------------------------------------------------------
-# Demapper port: west edge, centred in the band
+# Demapper port: west edge, in the band above the map banks
 # ---------------------------------------------------------------------
 set demapper [concat \
     [ports_matching $block {^dm_(valid|ready)$}] \
     [ports_matching $block {^dm_side\[}] \
     [ports_matching $block {^dm_llr\[}]]
-set band_south [ord::dbu_to_microns [$core yMin]]
-set band_pitch [expr {min($pin_pitch, floor($band_height / [llength $demapper] / 0.42) * 0.42)}]
+set band_north [expr {[ord::dbu_to_microns [$core yMin]] + $band_height}]
+set free_height [expr {$band_north - $bank_north}]
+set band_pitch [expr {min($pin_pitch, floor($free_height / [llength $demapper] / 0.42) * 0.42)}]
 set span [expr {([llength $demapper] - 1) * $band_pitch}]
-set y [expr {round(($band_south + $band_height / 2 - $span / 2) / 0.42) * 0.42}]
+set y [expr {round(($bank_north + $band_north - $span) / 2 / 0.42) * 0.42}]
 place_row $demapper west $y $band_pitch $pin_layer_horizontal
 incr placed_pins [llength $demapper]
 
@@ -89,19 +90,20 @@ set control_east [place_row $control south $x $pin_pitch $pin_layer_vertical]
 incr placed_pins [llength $control]
 
 # ---------------------------------------------------------------------
-# Register port: south edge, between the test pins and the monitor
+# Register port: south edge, between the map banks and the clock pins
 # ---------------------------------------------------------------------
+# The bridge writes the map banks, so its pins stand just east of them.
 set register [concat \
     [ports_matching $block {^reg_(req|we|ack)$}] \
     [ports_matching $block {^reg_addr\[}] \
     [ports_matching $block {^reg_wdata\[}] \
     [ports_matching $block {^reg_rdata\[}]]
-set monitor_halo_west [ord::dbu_to_microns $halo_west]
+set control_west [expr {round(($die_middle - $pin_pitch) / 0.48) * 0.48}]
 set span [expr {([llength $register] - 1) * $pin_pitch}]
-if {$control_east + $span > $monitor_halo_west} {
-    error "register pins need $span um between $control_east and $monitor_halo_west"
+if {$bank_east + $span > $control_west} {
+    error "register pins need $span um between $bank_east and $control_west"
 }
-set x [expr {round(($control_east + $monitor_halo_west - $span) / 2 / 0.48) * 0.48}]
+set x [expr {round(($bank_east + $control_west - $span) / 2 / 0.48) * 0.48}]
 place_row $register south $x $pin_pitch $pin_layer_vertical
 incr placed_pins [llength $register]
 

@@ -132,7 +132,7 @@ set picture_placed_height 420
 set picture_routed_width  720
 set diode_cell            sg13g2_antennanp
 set route_adjust_metal2   0.65
-set route_adjust_metal3   0.30
+set route_adjust_metal3   0.50
 set route_adjust_upper    0.15
 set antenna_margin        10
 set diode_reach           20.0
