@@ -149,4 +149,4 @@ signoff:
 	signoff run signoff/fec_lane.toml
 	$(MAKE) finish-top
 	signoff run signoff/stompbox_fec.toml
-	$(MAKE) fourstate utilization scanshift-lane scanshift-top pulsewidth flat-timing
+	$(MAKE) -k fourstate utilization halo scanshift-lane scanshift-top pulsewidth flat-timing

@@ -4,7 +4,7 @@
 
 include tools/scripts.mk
 
-.PHONY: fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization
+.PHONY: fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo
 
 SCRIPTS_DIR := build/scripts
 
@@ -24,6 +24,19 @@ utilization:
 	        > $(SCRIPTS_DIR)/utilization_$$level.log 2>&1 || status=1; \
 	    grep -E '^(FIGURE|FAIL|pass|info) ' $(SCRIPTS_DIR)/utilization_$$level.log || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------
+# Monitor halo of the routed top
+# ---------------------------------------------------------------------
+HALO_LAYOUT ?= build/stompbox_fec/final.odb
+
+halo:
+	@mkdir -p $(SCRIPTS_DIR)
+	@log=$(SCRIPTS_DIR)/halo.log; rm -f $$log; status=0; \
+	LAYOUT=$(HALO_LAYOUT) timeout 900 $(call check_layout,scripts/halo_check.tcl,$$log) > /dev/null 2>&1 || status=1; \
+	grep -sE '^(FIGURE|FAIL|pass|info) ' $$log || { echo "FAIL  the halo check gave no result ($$log)"; status=1; }; \
+	grep -qs '^pass ' $$log || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------
 # Flat timing across both levels
