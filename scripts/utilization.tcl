@@ -131,9 +131,11 @@ foreach row [$block getRows] {
 # ---------------------------------------------------------------------
 # Target
 # ---------------------------------------------------------------------
-# The lane's width is a setting wider than its cells need, so its figure is
-# held to the one the floorplan derived for that width. The band is sized
-# for the top's target.
+# Both levels are held to the specification's starting utilization, not to
+# the figure that their own floorplan derived. The lane's width is still
+# checked against its setting, which the top's outline derives.
+set target 0.53
+set basis "the specification's [format %.2f $target]"
 set failures {}
 if {$level eq "fec_lane"} {
     set die [$block getDieArea]
@@ -143,19 +145,6 @@ if {$level eq "fec_lane"} {
     if {abs($width - $expected_width) > 0.005} {
         lappend failures [format "die width %.2f um, the setting gives %.2f um" $width $expected_width]
     }
-    set target ""
-    if {![catch {open $report_dir/floorplan.rpt} channel]} {
-        regexp -line {^utilization\s+([0-9.]+)} [read $channel] match target
-        close $channel
-    }
-    if {$target eq ""} {
-        puts "FAIL  no utilization in $report_dir/floorplan.rpt"
-        exit 1
-    }
-    set basis "the floorplan's [format %.4f $target] at a width of [format %.2f $expected_width] um"
-} else {
-    set target $utilization
-    set basis "the band's target [format %.2f $target]"
 }
 
 set measured [expr {$netlist_area / $placeable_area}]
