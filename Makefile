@@ -137,6 +137,7 @@ clean-lane:
 
 # Own verification scripts
 -include scripts.mk
+-include handoff.mk
 
 # ---------------------------------------------------------------------
 # Whole sign-off

@@ -1,0 +1,146 @@
+# =====================================================================
+# handoff.mk   hand-off views of both levels
+# =====================================================================
+
+include tools/handoff.mk
+
+.PHONY: handoff handoff-check monitor-views
+
+HANDOFF      := build/handoff
+HANDOFF_LOGS := $(HANDOFF)/logs
+VIEW_NAMES   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+handoff_views = $(addprefix $(HANDOFF)/$(1)/, $(1).gds $(1).lef \
+                $(foreach view,$(VIEW_NAMES),$(1)_$(view).lib) \
+                $(1).v $(1)_power.v $(1).spef $(1)_func.sdc $(1)_shift.sdc)
+HANDOFF_FILES := $(call handoff_views,fec_lane) $(call handoff_views,stompbox_fec)
+
+handoff: $(HANDOFF)/manifest.tsv
+	@cat $<
+
+# ---------------------------------------------------------------------
+# Views of either level
+# ---------------------------------------------------------------------
+# Layout, netlist, parasitics and constraints are taken as the flow wrote
+# them. The GDS is the last file that the flow writes for a level, so the
+# netlist and the SPEF follow it. The netlist with supply pins is written
+# from the routed database.
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp build/$(1)/final.v $$@
+
+$(HANDOFF)/$(1)/$(1).spef: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp build/$(1)/final.spef $$@
+
+$(HANDOFF)/$(1)/$(1)_power.v: build/$(1)/final.gds scripts/handoff/netlist.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	DATABASE=build/$(1)/final.odb NETLIST=$$@ \
+	    $$(call handoff_layout,scripts/handoff/netlist.tcl,$(HANDOFF_LOGS)/$(1)_netlist.log) > /dev/null
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_level,fec_lane))
+$(eval $(call handoff_level,stompbox_fec))
+
+# ---------------------------------------------------------------------
+# Lane abstract and timing views
+# ---------------------------------------------------------------------
+$(HANDOFF)/fec_lane/fec_lane.lef: $(LANE_DIR)/views/fec_lane.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/fec_lane/fec_lane_%.lib: $(LANE_DIR)/views/fec_lane_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ---------------------------------------------------------------------
+# Top abstract and timing views
+# ---------------------------------------------------------------------
+# One corner a session, as for the lane. The abstract is written by the
+# slow corner's session.
+TOP_VIEWS_DIR := $(HANDOFF)/work
+.PRECIOUS: $(TOP_VIEWS_DIR)/stompbox_fec_%.lib
+
+$(TOP_VIEWS_DIR)/stompbox_fec_%.lib: $(TOP_DIR)/final.gds scripts/handoff/top_views.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	    $(call handoff_layout,scripts/handoff/top_views.tcl,$(HANDOFF_LOGS)/stompbox_fec_views_$(firstword $(subst _, ,$*)).log) > /dev/null
+
+$(TOP_VIEWS_DIR)/stompbox_fec.lef: $(TOP_VIEWS_DIR)/stompbox_fec_slow_1p08V_125C.lib
+	@test -f $@ || { echo "handoff: $@ was not written by the slow corner's session" >&2; exit 1; }
+
+$(HANDOFF)/stompbox_fec/stompbox_fec.lef: $(TOP_VIEWS_DIR)/stompbox_fec.lef
+	cp $< $@
+
+$(HANDOFF)/stompbox_fec/stompbox_fec_%.lib: $(TOP_VIEWS_DIR)/stompbox_fec_%.lib
+	cp $< $@
+
+# ---------------------------------------------------------------------
+# Manifest
+# ---------------------------------------------------------------------
+$(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff/manifest.tcl
+	tclsh scripts/handoff/manifest.tcl $(HANDOFF) $@ $(HANDOFF_FILES)
+
+# ---------------------------------------------------------------------
+# Read-back
+# ---------------------------------------------------------------------
+# Each abstract and timing view in a fresh session, one corner each, and
+# each GDS against its abstract. CHECK_LEVELS, CHECK_LEF and CHECK_LIBERTY
+# point the check at one level and at other files.
+CHECK_LEVELS ?= fec_lane stompbox_fec
+CHECK_FILES   = $(if $(CHECK_LEF),CHECK_LEF=$(CHECK_LEF)) $(if $(CHECK_LIBERTY),CHECK_LIBERTY=$(CHECK_LIBERTY))
+
+handoff-check: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF)/check
+	@status=0; for level in $(CHECK_LEVELS); do \
+	    for corner in slow typ fast; do \
+	        log=$(HANDOFF)/check/$${level}_$$corner.log; \
+	        LEVEL=$$level CORNER=$$corner HANDOFF_DIR=$(HANDOFF) TECH_LEF=$(HANDOFF_TECH) $(CHECK_FILES) \
+	            timeout 900 openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	            scripts/handoff/read_back.tcl > $$log 2>&1 || status=1; \
+	        grep -sE '^(FIGURE|FAIL|pass|info) ' $$log || { echo "FAIL  $$level $$corner gave no result ($$log)"; status=1; }; \
+	    done; \
+	    log=$(HANDOFF)/check/$${level}_gds.log; \
+	    timeout 900 klayout -b -r scripts/handoff/gds_check.py -rd top=$$level \
+	        -rd gds_file=$(HANDOFF)/$$level/$$level.gds \
+	        -rd lef_file=$(or $(CHECK_LEF),$(HANDOFF)/$$level/$$level.lef) > $$log 2>&1 || status=1; \
+	    grep -sE '^(FAIL|pass|info) ' $$log || { echo "FAIL  $$level GDS gave no result ($$log)"; status=1; }; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------
+# Process monitor views
+# ---------------------------------------------------------------------
+# The Liberty views are written again into a scratch folder and compared
+# with the committed ones, the abstract's pins are held to the west edge,
+# and the Liberty's arcs are compared with the edges of the monitor's
+# behavioural model.
+MONITOR_CHECK := $(HANDOFF)/monitor
+
+monitor-views:
+	@rm -rf $(MONITOR_CHECK) && mkdir -p $(MONITOR_CHECK)/liberty $(MONITOR_CHECK)/simulation
+	@status=0; \
+	(cd $(MONITOR_CHECK)/liberty && tclsh $(CURDIR)/views/process_monitor_liberty.tcl) || status=1; \
+	for view in $(VIEW_NAMES); do \
+	    if cmp -s $(MONITOR_CHECK)/liberty/process_monitor_$$view.lib views/process_monitor_$$view.lib; then \
+	        echo "pass  process_monitor_$$view.lib is what its generator writes"; \
+	    else \
+	        echo "FAIL  process_monitor_$$view.lib differs from what its generator writes"; status=1; \
+	    fi; \
+	done; \
+	(cd $(MONITOR_CHECK)/simulation && timeout 600 $(handoff_simulate) \
+	    $(CURDIR)/tb/models/process_monitor_model.sv $(CURDIR)/scripts/handoff/monitor_arcs_tb.sv \
+	    --top monitor_arcs_tb > edges.log 2>&1) || status=1; \
+	for liberty in $(or $(MONITOR_LIBERTY),$(foreach view,$(VIEW_NAMES),views/process_monitor_$(view).lib)); do \
+	    MONITOR_LEF=$(or $(MONITOR_LEF),views/process_monitor.lef) MONITOR_LIBERTY=$$liberty \
+	        tclsh scripts/handoff/monitor_views.tcl $(MONITOR_CHECK)/simulation/edges.log || status=1; \
+	done; exit $$status
