@@ -58,6 +58,13 @@ Monitor net shapes in the halo  37           19
 Foreign shapes in the halo      0            0
 =============================== ============ ============
 
+The corridors were built again after the map banks moved to the band's
+southwest corner. Detailed routing again ended without violations, with
+setup WNS +2.180 ns, hold WNS +0.069 ns and 65 overflowing edges, and the
+check below passed. The gate pulse width error on the flow's extraction
+was -23.6 ps at the slow corner and -9.9 ps at the fast corner, against
+the specification's 150 ps.
+
 The window was not used by any other net in the earlier run either, so
 the change closes a path that the router had left alone. The differences
 in slack and overflow come from the router's different start and are not

@@ -45,6 +45,9 @@ The new check gives these lines::
     FIGURE utilization_stompbox_fec 0.5231
     pass  stompbox_fec utilization against the specification's 0.53
 
+After the map banks moved to the band's southwest corner, the top measured
+0.5220 and passed, and the lane again failed at 0.4004.
+
 ``make utilization`` runs both levels and exits non-zero because the lane
 misses. ``make signoff`` runs its own checks with ``make -k``, so every
 check prints its result before the run exits non-zero.
