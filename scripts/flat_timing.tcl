@@ -139,8 +139,208 @@ foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
 
 puts [format "info  %-6s %-5s setup WNS %8.3f TNS %9.3f  hold WNS %8.3f TNS %9.3f ns" \
     $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# ---------------------------------------------------------------------
+# Lane port groups
+# ---------------------------------------------------------------------
+# Budgets of constraints/fec_lane_func.sdc and _shift.sdc, in ns from the
+# mean clock arrival at the lane's registers. The reset has no budget in
+# functional mode, where both levels bound it by a maximum delay of 10 ns.
+# group      direction ports                                                         func         shift
+set port_groups {
+    in_bus    in  {in_valid in_first in_last in_data[*] in_desc[*] in_scale[*]}     {3.00 0.20}  {3.00 0.20}
+    in_credit out {in_credit}                                                        {6.00 0.00}  {6.00 0.00}
+    dec_out   out {dec_valid dec_last dec_data[*] dec_desc[*]}                       {4.80 0.00}  {4.80 0.00}
+    dec_ready in  {dec_ready}                                                        {4.80 0.00}  {4.80 0.00}
+    scan_in   in  {scan_in[*]}                                                       {4.00 0.00}  {10.00 0.00}
+    scan_out  out {scan_out[*]}                                                      {4.00 0.00}  {10.00 0.00}
+    reset     in  {rst_core_n}                                                       {}           {10.00 0.00}
+}
+
+# Every group is timed in both modes, except the reset's hold in functional
+# mode, whose removal is not timed.
+proc expected_group {group mode delay} {
+    expr {!($group eq "reset" && $mode eq "func" && $delay eq "min")}
+}
+
+# Setup and hold uncertainty of clk_core in both lane constraint files
+set period [get_property [get_clocks clk_core] period]
+set uncertainty [dict create max 0.30 min 0.05]
+
+# Mean rising clock arrival at each lane's registers, midway between early and late
+proc lane_clock_means {instances} {
+    set sums [dict create]
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set instance [lindex [split [get_full_name $pin] /] 0]
+        if {$instance ni $instances} {
+            continue
+        }
+        with_output_to_variable text {
+            report_arrival -digits 4 $pin
+        }
+        if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            dict lappend sums $instance [expr {($early + $late) / 2.0}]
+        }
+    }
+    set means [dict create]
+    foreach instance $instances {
+        if {![dict exists $sums $instance]} {
+            puts "FAIL  no clk_core register found in $instance"
+            exit 1
+        }
+        set arrivals [dict get $sums $instance]
+        dict set means $instance [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    return $means
+}
+
+# Flat slack of every endpoint's worst path through the group, split where
+# the path crosses the lane boundary. The boundary is the lane cell next to
+# the port, so the short wire between that cell and the pin counts for the
+# top. The top's share is the path's slack had the lane met its budget
+# exactly, and the lane's share is the rest. The paths are read from the
+# timing report, because the points of a path object can come back without
+# their pins.
+proc group_paths {pins delay} {
+    with_output_to_variable text {
+        report_checks -through $pins -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 \
+            -format full -fields {input_pins} -digits 4
+    }
+    set paths {}
+    set points {}
+    set launch 0
+    foreach line [split $text \n] {
+        if {[string match Startpoint:* $line]} {
+            set points {}
+            set launch 1
+        } elseif {[string match "*data arrival time*" $line]} {
+            set launch 0
+        } elseif {$launch && [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)} $line -> arrival pin]} {
+            lappend points $pin $arrival
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+            lappend paths [list $slack $points]
+        }
+    }
+    return $paths
+}
+
+proc group_slack {lane ports direction budget delay mean} {
+    global period uncertainty
+    set worst [dict create flat 1e9 top 1e9 lane 1e9 flat_at ""]
+    set pins [get_pins -quiet [lmap port $ports {string cat $lane/$port}]]
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    set paths [group_paths $pins $delay]
+    if {[llength $paths] == 0} {
+        return {}
+    }
+    foreach path $paths {
+        lassign $path slack points
+        set inside {}
+        foreach {name arrival} $points {
+            if {[string match $lane/* $name]} {
+                lappend inside $name $arrival
+            }
+        }
+        if {$inside eq ""} {
+            puts "FAIL  a path through $lane has no point inside it"
+            exit 1
+        }
+        if {$slack < [dict get $worst flat]} {
+            dict set worst flat $slack
+            dict set worst flat_at [lindex $inside 0]
+        }
+        if {$budget eq ""} {
+            continue
+        }
+        lassign $budget budget_max budget_min
+        set arrival [lindex $inside [expr {$direction eq "in" ? 1 : "end"}]]
+        if {$delay eq "max"} {
+            if {$direction eq "in"} {
+                set top [expr {$mean + $budget_max - $arrival}]
+                set lane_share [expr {$slack - $top}]
+            } else {
+                set lane_share [expr {$mean + $period - [dict get $uncertainty max] - $budget_max - $arrival}]
+                set top [expr {$slack - $lane_share}]
+            }
+        } else {
+            if {$direction eq "in"} {
+                set top [expr {$arrival - $mean - $budget_min}]
+                set lane_share [expr {$slack - $top}]
+            } else {
+                set lane_share [expr {$arrival - $mean - [dict get $uncertainty min] + $budget_min}]
+                set top [expr {$slack - $lane_share}]
+            }
+        }
+        dict set worst top  [expr {min([dict get $worst top], $top)}]
+        dict set worst lane [expr {min([dict get $worst lane], $lane_share)}]
+    }
+    return $worst
+}
+
+set group_failures 0
+if {$scope eq "stompbox_fec"} {
+    set lane_means [lane_clock_means $lane_instances]
+    dict for {instance mean} $lane_means {
+        puts [format "info  %-6s %-5s %s registers at %.3f ns mean clock arrival" $mode $corner $instance $mean]
+    }
+    foreach {group direction ports func_budget shift_budget} $port_groups {
+        set budget [expr {$mode eq "func" ? $func_budget : $shift_budget}]
+        foreach delay {max min} check {setup hold} {
+            set expected [expected_group $group $mode $delay]
+            set worst [dict create flat 1e9 top 1e9 lane 1e9 flat_at ""]
+            set missing {}
+            foreach lane $lane_instances {
+                set found [group_slack $lane $ports $direction $budget $delay [dict get $lane_means $lane]]
+                if {$found eq ""} {
+                    lappend missing $lane
+                    continue
+                }
+                if {[dict get $found flat] < [dict get $worst flat]} {
+                    dict set worst flat    [dict get $found flat]
+                    dict set worst flat_at [dict get $found flat_at]
+                }
+                foreach share {top lane} {
+                    dict set worst $share [expr {min([dict get $worst $share], [dict get $found $share])}]
+                }
+            }
+            if {$expected && $missing ne ""} {
+                puts "FAIL  $scope $tag: no $check path through $group of [join $missing {, }]"
+                incr group_failures
+            }
+            if {[llength $missing] == [llength $lane_instances]} {
+                continue
+            }
+            set shares [expr {$budget eq "" || [dict get $worst top] > 1e8 ? "top       -  lane       -" : \
+                [format "top %7.3f  lane %7.3f" [dict get $worst top] [dict get $worst lane]]}]
+            puts [format "info  port_group %-9s %-5s %-5s %-5s flat %7.3f  %s  (%s)" $group $check $mode $corner \
+                [dict get $worst flat] $shares [dict get $worst flat_at]]
+        }
+    }
+} else {
+    foreach {group direction ports func_budget shift_budget} $port_groups {
+        set pins [get_ports $ports]
+        foreach delay {max min} check {setup hold} {
+            set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+            set expected [expected_group $group $mode $delay]
+            if {[llength $paths] == 0} {
+                if {$expected} {
+                    puts "FAIL  $scope $tag: no $check path through $group"
+                    incr group_failures
+                }
+                continue
+            }
+            set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+            puts [format "info  port_group %-9s %-5s %-5s %-5s lane %7.3f" $group $check $mode $corner $slack]
+        }
+    }
+}
 puts [format "FIGURE flat_setup_slack_%s_ns %.3f" $tag $setup_wns]
 puts [format "FIGURE flat_hold_slack_%s_ns %.3f" $tag $hold_wns]
+if {$group_failures > 0} {
+    exit 1
+}
 if {$setup_wns < 0 || $hold_wns < 0} {
     puts "FAIL  $scope $tag: negative slack"
     exit 1
