@@ -113,9 +113,12 @@ dict for {key group} $groups {
     lassign $key bus side layer
     set bits [lsort -unique -integer [dict get $group bits]]
     set name [expr {[llength $bits] ? "``$bus\[[lindex $bits end]:[lindex $bits 0]\]``" : "``$bus``"}]
-    set span "[um [dict get $group low]] to [um [dict get $group high]]"
+    set span [um [dict get $group low]]
+    if {[dict get $group high] > [dict get $group low]} {
+        append span " to [um [dict get $group high]]"
+    }
     if {$side eq "die"} {
-        set span "[dict get $group shapes] straps, y $span"
+        set span "[dict get $group shapes] straps, y = $span"
     }
     lappend rows [list [lsearch -exact $order $side] [ord::dbu_to_microns [dict get $group low]] \
         $name $side $layer [dict get $group interface] $span]
