@@ -479,6 +479,14 @@ which ``STATUS[3]`` shows. The valid bit of ``MONITOR_RESULT`` clears at
 each accepted start. ``MONITOR_SETTLE`` and ``MONITOR_WINDOW`` are read when
 they are used, so they are written before the start.
 
+The monitor cell belongs to the analog team, and its analog netlist is not
+part of this block. The LEF and the Liberty views in ``views/`` describe a
+macro of that name with its pins, obstructions, timing arcs and leakage, as
+this block needs them for layout and timing, and the stream leaves the cell
+empty. Any figure that involves the monitor's inside (its oscillator, its
+counter or its own drop on ``VDD_MON``) rests on those views and not on the
+circuit.
+
 9 Lane partition
 ================
 
@@ -533,6 +541,71 @@ Every signal port is driven by a ``sg13g2_buf_4`` and every output carries
 constraints, and the shift constraints are applied from the clock tree on,
 where hold on the scan paths is repaired.
 
+Each budget leaves the rest of the period to a path in the top. The
+following table names that path for each port group.
+
+=============== ======================================================================
+Group           Top-level path that uses the rest of the period
+=============== ======================================================================
+``in_*``        dispatcher output flop, up to 1.2 mm of wire, lane input pin (south)
+``in_credit``   lane output pin, wire back to the dispatcher's credit counter
+``dec_*`` out   lane output pin (north), port buffer, ``decN_*`` port with 4.5 ns outside
+``dec_ready``   ``decN_ready`` port with 4.5 ns outside, port buffer, lane input pin
+``scan_in``     ``scan_in`` port (south edge), wire to the lane pin (south)
+``scan_out``    lane pin (south), wire to the ``scan_out`` port (south edge)
+``rst_core_n``  ``rst_core_n`` port (south edge), wire to every lane's pin
+=============== ======================================================================
+
+``make flat-timing`` times both levels flat and splits the slack of every
+path through a lane port at the lane cell next to the port. The top's share
+is the slack that the path would have if the lane used exactly its budget,
+counted from that lane's mean register clock arrival in the flat run, and
+the lane's share is the rest. The short wire from that cell to the pin
+counts for the top. With ``FLAT_SCOPE=fec_lane`` the same script gives the
+lane's own slack on each group at its budget, which is the lane column
+"alone". Functional mode at the slow corner gives every worst setup figure
+and at the fast corner every worst hold figure, except for the reset, whose
+removal is timed only in shift.
+
+The following table gives the worst slack in ns over both modes and both
+corners. It comes from the layouts built at commit 9d5f3eb on 2026-12-22
+(top with the map banks in the band's southwest corner) and from the
+layout flow's own extraction of both levels (``final.spef``), because no
+sign-off extraction of that layout was at hand. The reset's setup in
+functional mode is a maximum delay of 10 ns at both levels, so it is not
+split, and its split in the table is from shift.
+
+=============== ====== ======= ======= ======= ===========
+Group           Check  Flat    Top     Lane    Lane alone
+=============== ====== ======= ======= ======= ===========
+``in_*``        setup  5.895   0.515   5.192   5.307
+``in_*``        hold   0.195   -0.076  0.259   0.203
+``in_credit``   setup  6.189   4.308   1.881   2.832
+``in_credit``   hold   0.283   0.039   0.181   0.184
+``dec_*`` out   setup  4.084   0.098   3.981   3.951
+``dec_*`` out   hold   0.114   -0.007  0.119   0.131
+``dec_ready``   setup  3.028   0.016   3.007   2.955
+``dec_ready``   hold   0.309   -0.015  0.324   0.296
+``scan_in``     setup  3.380   -0.893  4.254   4.380
+``scan_in``     hold   0.291   0.065   0.222   0.166
+``scan_out``    setup  2.815   -1.200  3.260   3.861
+``scan_out``    hold   0.348   0.023   0.167   0.168
+``rst_core_n``  setup  7.839   -1.430  25.583  9.307
+``rst_core_n``  hold   0.379   0.216   0.163   0.129
+=============== ====== ======= ======= ======= ===========
+
+Every flat figure is positive, and so is every lane share. A negative top
+share means that the top uses more than the rest of the period and relies
+on the lane's spare time. The test ports and the reset are budgeted at the
+lane with the same delay as at the top's own ports, so the top's wire and
+buffers from the port to the lane pin have no room in the budget, and its
+share on them is negative by their delay. The hold shares of the top on
+``in_*``, ``dec_*`` and ``dec_ready`` lie between -0.08 and 0 ns at the fast
+corner, because the lanes' mean clock arrival is up to 0.05 ns earlier than
+that of the top's port registers. The lane's share on ``in_credit`` is
+0.95 ns smaller flat than alone, because in the flat run its driver carries
+the wire back to the dispatcher instead of the 10 fF of its constraints.
+
 9.2 Outline
 -----------
 
@@ -559,6 +632,65 @@ Cell area with scan flops       237,714 um2   synthesized netlist
 Placeable area                  590,908 um2   rows outside the bank halos
 Utilization at the floorplan    40.2%         measured
 =============================== ============= ===============================
+
+Three arrangements of the lane were weighed against the 53% of both levels.
+Each keeps the top's 1.6:1 outline, its band area and the derivation of
+section 10. The band needs ``A`` = 331,649 / 0.53 + 115,170 + 15,400 =
+756,323 um2, and the lane's cells need 236,607 / 0.53 = 446,428 um2 of
+rows, with the cell areas that ``make utilization`` counts. A codeword bank
+is 784.48 by 336.46 um as drawn, so a turned bank is 336.46 um wide, and
+with its 10.08 um halo it takes 346.54 um of the lane's width.
+
+* Stacked column (present). The column sets the lane's height, and the top's
+  ratio sets its width.
+* Banks side by side, with the lane's height free. Two turned banks stand
+  next to each other, and one is mirrored so that both face a column of
+  logic of width ``m`` between them. That column must hold the interface
+  flops of both banks (about 140 each, 16.8 um wide) along a 784 um pin
+  edge, which takes two flop columns and pin access, about 40 um. The lane
+  is then ``693.08 + m`` um wide, and its height follows from the top's ratio.
+* Narrower lanes with the band taking the spare width. Each lane keeps its
+  column but is only as wide as 53% needs (637.44 um). The lane row then
+  spans 2610.24 um, and a strip of band east of lane 3, as high as the lane
+  row, takes the rest of the die width. The south band shrinks until the
+  band area is ``A``.
+
+The following table gives the arithmetic. Areas are in um2, and the band's
+utilization is that of its whole placeable area.
+
+========================= ====================== ============ ================================ ============ ===========
+Arrangement               Lane outline (um)      Lane         Top die (um)                     Band         Both nearer
+                                                 utilization                                   utilization  53%
+========================= ====================== ============ ================================ ============ ===========
+Stacked column (present)  729.12 x 1583.82,      40.0%        2985.60 x 1866.06, 5,571,311     52.2%        -
+                          1,154,795
+Side by side, ``m`` = 0   700.80 x 1504.44,      48.6%        2871.36 x 1794.24, 5,151,909     52.9%        yes, but no
+                          1,054,312                                                                         pin access
+Side by side, ``m`` = 30  731.04 x 1587.60,      40.0%        2992.32 x 1869.84, 5,595,160     52.1%        no
+                          1,160,599
+Side by side, ``m`` = 40  741.12 x 1614.06,      37.7%        3032.64 x 1892.52, 5,739,332     52.2%        no
+                          1,196,212
+Narrower lanes and strip  637.44 x 1583.82,      53.0%        2828.16 x 1767.78, 4,999,565;    53.4%        yes
+                          1,009,590                           south band 158.76 high, strip
+                                                              190.08 x 1601.46
+========================= ====================== ============ ================================ ============ ===========
+
+Banks side by side do not help. With four lanes in a row, the 1.6:1 ratio
+makes the die about 2.5 lane widths high, so a wider bank block makes every
+lane taller as well. Only a column of zero width between the banks would
+bring the lane near 49%, and from about 30 um the lane is emptier than now.
+From ``m`` = 30 um the die also exceeds the limits of 5,572,000 um2 for
+the top and 1,155,000 um2 for the lane.
+
+Narrower lanes with a strip of band beside them put both levels at 53% on
+paper, in 4,999,565 um2. They break the floorplan that the requirements
+fix, with all top logic in the south band. The south band would be 158.76
+um high instead of 257.04 um, while the four lane buses cross it and the
+present band already ends global routing with over 1,300 gcell edges above
+the router's capacity, and 40% of the band's placeable area would lie in a
+strip 1.6 mm long beside lane 3, far from the dispatcher. None of the three
+is taken. The lane stays a stacked column at 40.0%, and that miss of the
+53% stays listed as pending with its cause.
 
 9.3 Clock tree
 --------------
