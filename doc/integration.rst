@@ -1,0 +1,316 @@
+.. =====================================================================
+.. integration.rst   integration notes for the chip team
+.. =====================================================================
+
+==================================
+Stompbox-FEC integration notes
+==================================
+
+1 Block
+=======
+
+Stompbox-FEC is a hard block in IHP SG13G2 with the top cell
+``stompbox_fec``. It holds four placed copies of the partition ``fec_lane``,
+two 256x32 map banks and the analog team's process monitor. The ports and
+their protocols are given in the *Stompbox-FEC interface*, and the
+behaviour behind them in the *Stompbox-FEC specification*.
+
+Every measured figure in these notes comes from the layouts built at
+commit 9d5f3eb on 2026-12-22 (the top with its map banks in the band's
+southwest corner, the lane unchanged since commit 22c36f6), unless the row
+names another run. That build is called the integration build below. Its
+figures are the layout flow's own, and sign-off was not run on it. Figures
+marked as sign-off come from the whole sign-off runs recorded in the top
+and lane sign-off records, which were made on the earlier floorplan of
+commit 897fc83.
+
+2 Outline
+=========
+
+The block is a rectangle with its origin at the lower left corner of the
+die. The following table gives the outline and the placed macros.
+
+=========================== ================== ===================================
+Item                        Value (um)         Note
+=========================== ================== ===================================
+Die                         2985.60 x 1866.06  5,571,311 um2, aspect ratio 1.5999
+Core                        (3.84, 3.78) to
+                            (2981.76, 1862.28)
+Lanes ``u_lane0`` to 3      729.12 x 1583.82   R0, y from 268.38, west to east
+Lane x origins              4.32, 753.60,      20.16 um channels
+                            1502.88, 2252.16
+Map banks                   (3.84, 3.78) to    two banks side by side, MX
+                            (857.28, 122.56)
+Process monitor             (2861.76, 3.78) to R0, 20 um halo to the west and
+                            (2981.76, 93.78)   north
+=========================== ================== ===================================
+
+3 Pins
+======
+
+Signal pins stand on the die edge, 0.20 um wide and 1.00 um deep, at a
+pitch of 2.88 um on the north and south edges and 1.26 um on the west edge.
+Each decoder port stands above its own lane. The scan inputs and outputs
+alternate (``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, and so on). The
+following table lists the pins by side, from west to east and from south to
+north. Positions are the pin centres along their edge, and for the supply
+straps the centres across the die.
+
+============================== ===== ========= ================ ============================
+Pins                           Side  Layer     Interface        Position (um)
+============================== ===== ========= ================ ============================
+``dm_ready``                   west  Metal3    demapper         140.70
+``dm_valid``                   west  Metal3    demapper         141.96
+``dm_side[23:0]``              west  Metal3    demapper         143.22 to 172.20
+``dm_llr[63:0]``               west  Metal3    demapper         173.46 to 252.84
+``dec0_last``                  north Metal4    decoder 0        54.72
+``dec0_ready``                 north Metal4    decoder 0        57.60
+``dec0_valid``                 north Metal4    decoder 0        60.48
+``dec0_desc[31:0]``            north Metal4    decoder 0        63.36 to 152.64
+``dec0_data[63:0]``            north Metal4    decoder 0        155.52 to 336.96
+``dec1_last``                  north Metal4    decoder 1        804.00
+``dec1_ready``                 north Metal4    decoder 1        806.88
+``dec1_valid``                 north Metal4    decoder 1        809.76
+``dec1_desc[31:0]``            north Metal4    decoder 1        812.64 to 901.92
+``dec1_data[63:0]``            north Metal4    decoder 1        904.80 to 1086.24
+``dec2_last``                  north Metal4    decoder 2        1553.28
+``dec2_ready``                 north Metal4    decoder 2        1556.16
+``dec2_valid``                 north Metal4    decoder 2        1559.04
+``dec2_desc[31:0]``            north Metal4    decoder 2        1561.92 to 1651.20
+``dec2_data[63:0]``            north Metal4    decoder 2        1654.08 to 1835.52
+``dec3_last``                  north Metal4    decoder 3        2302.56
+``dec3_ready``                 north Metal4    decoder 3        2305.44
+``dec3_valid``                 north Metal4    decoder 3        2308.32
+``dec3_desc[31:0]``            north Metal4    decoder 3        2311.20 to 2400.48
+``dec3_data[63:0]``            north Metal4    decoder 3        2403.36 to 2584.80
+``reg_ack``                    south Metal4    register         1066.56
+``reg_req``                    south Metal4    register         1069.44
+``reg_we``                     south Metal4    register         1072.32
+``reg_addr[11:0]``             south Metal4    register         1075.20 to 1106.88
+``reg_wdata[31:0]``            south Metal4    register         1109.76 to 1199.04
+``reg_rdata[31:0]``            south Metal4    register         1201.92 to 1291.20
+``rst_core_n``                 south Metal4    clock, reset     1489.92
+``clk_core``                   south Metal4    clock, reset     1492.80
+``clk_reg``                    south Metal4    clock, reset     1495.68
+``rst_reg_n``                  south Metal4    clock, reset     1498.56
+``scan_en``                    south Metal4    test             1501.44
+``test_mode``                  south Metal4    test             1504.32
+``scan_in[24:0]``              south Metal4    test             1507.20 to 1645.44
+``scan_out[24:0]``             south Metal4    test             1510.08 to 1648.32
+``VDD_MON``                    east  TopMetal2 monitor supply   y = 28.78, 8 um wide
+``VSS``                        die   TopMetal2 core supply      16 straps, y = 53.78 to 1858.00
+``VDD``                        die   TopMetal2 core supply      14 straps, y = 117.78 to 1781.78
+============================== ===== ========= ================ ============================
+
+The table is printed from the routed layout by::
+
+    openroad -no_init -no_splash -exit scripts/pin_table.tcl
+
+which reads ``build/stompbox_fec/final.def`` (or the DEF named by
+``LAYOUT``) and fails on a port without a shape or outside every interface.
+
+4 Power
+=======
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 4 um wide, that run
+across the whole die and are the block's supply pins. Each strap also has a
+short pin shape at the west and east die edges. They join the lanes'
+TopMetal1 supply pins and the band's TopMetal1 straps. No core ``VDD``
+strap crosses the monitor. The first ``VSS`` strap lies over the monitor and
+joins its ``VSS`` pin.
+
+``VDD_MON`` feeds only the monitor, at 1.2 V and 0.4 mA. It is a TopMetal2
+strap, 8 um wide, from the monitor's ``VDD_MON`` pin to the east die edge,
+where it is the block's ``VDD_MON`` pin. The chip must bring a separate
+1.2 V supply to that pin and must keep its own routing out of the monitor's
+keep-out, which is the monitor with a 20 um halo to the west and north.
+The halo holds no cells and no routing but the monitor's own nets.
+
+The static drop limit of 3% on each core rail is shared between the levels
+because their drops add. The following table gives the shares and the
+drops that sign-off measured.
+
+=============== ============= ============== =================== =========
+Rail            Lane share    Top share      Measured (lane,     Total
+                                             top, sign-off)
+=============== ============= ============== =================== =========
+``VDD``         1.0%          2.0%           0.045%, 0.147%      0.192%
+``VSS``         1.0%          2.0%           0.052%, 0.087%      0.139%
+``VDD_MON``     -             2.0%           -, 0%               0%
+=============== ============= ============== =================== =========
+
+The drops come from the sign-off runs on the earlier floorplan, with the
+workload's activity at the typical corner. The monitor's Liberty view
+gives a leakage of 0.24 mW at 1.2 V, which is 0.2 mA, so a drop that is
+computed from that view uses half of the 0.4 mA of the monitor. The drop
+on ``VDD_MON`` at 0.4 mA was not computed separately. The chip's own drop
+up to the block's pins comes on top of these figures.
+
+5 Clocks
+========
+
+The following table gives the clocks.
+
+============ =========== =========== ============================================
+Clock        Functional  Scan shift  Use
+============ =========== =========== ============================================
+``clk_core`` 100 MHz     25 MHz      datapath, demapper and decoder ports
+``clk_reg``  50 MHz      25 MHz      register port, asynchronous to ``clk_core``
+============ =========== =========== ============================================
+
+The uncertainty is 300 ps for setup on ``clk_core``, 600 ps on ``clk_reg``
+and 50 ps for hold on both. Every port budget is counted from the mean
+clock arrival at the block's registers, so the chip sees each budget at
+the clock pin plus the insertion delay below. The following table gives
+the insertion delay of the integration build on the flow's extraction.
+
+=================================== ============ ============
+Figure (ns)                         Slow         Fast
+=================================== ============ ============
+``clk_core``, top registers, mean   1.997        0.853
+``clk_core``, top registers, skew   0.143        0.056
+``clk_core``, lane registers, mean  1.909        0.859
+``clk_core`` at the lane clock pins 0.504        0.226
+``clk_core``, port registers,       0.051        0.018
+largest offset from the mean
+``clk_reg``, registers, mean        0.498        0.213
+``clk_reg``, registers, skew        0.006        0.003
+``clk_reg``, port registers,        0.002        0.001
+largest offset from the mean
+Map bank clock lead                 1.096        0.450
+=================================== ============ ============
+
+The figures are printed by the top's clock report at the end of the
+layout flow (``reports/final_tree.rpt`` in the top's build folder).
+
+6 Resets
+========
+
+``rst_core_n`` and ``rst_reg_n`` are low active, asserted asynchronously
+and released through two-flop synchronizers in their own domains, one in
+the top and one in each lane for ``rst_core_n``. A reset of one domain
+alone leaves the other running, as the following table gives.
+
+=============== ==================================================================
+Reset           What it does alone
+=============== ==================================================================
+``rst_core_n``  ``dm_ready``, every ``decN_valid`` and ``decN_last`` are low and
+                no ``reg_ack`` is given. Words in flight are lost, configuration,
+                counters and the monitor return to their reset values and the map
+                banks keep their contents. A pending register access completes
+                after the reset.
+``rst_reg_n``   ``reg_ack`` and ``reg_rdata`` are low. The datapath, configuration
+                and map banks are not affected, and a half-done access is dropped
+                without a second one.
+=============== ==================================================================
+
+Both resets may be released at any time relative to either clock. In
+functional mode each reset path is bounded by 10 ns to its synchronizers,
+and in ``test_mode`` every synchronized reset follows its port directly.
+
+7 Scan
+======
+
+Every flop is a scan flop. The block has 25 chains, each on one clock, as
+the following table gives. The lengths are those of the integration build.
+
+=========== ============ ======================= ==========================
+Chains      Clock        Flops                   Location
+=========== ============ ======================= ==========================
+0 to 3      ``clk_core`` 753, 754, 754, 754      top
+4           ``clk_reg``  133                     top
+5 to 24     ``clk_core`` 601, 602, 601, 602, 602 lane ``N`` on 5N+5 to 5N+9
+=========== ============ ======================= ==========================
+
+The longest chain holds 754 flops, against the specification's 800. A shift
+is done as follows.
+
+1. Hold ``test_mode`` and ``scan_en`` at 1 and both resets high.
+2. Run ``clk_core`` and ``clk_reg`` at 25 MHz (40 ns).
+3. Drive each ``scan_in`` bit and sample each ``scan_out`` bit of a chain
+   on that chain's own clock, with 10 ns outside the block in both
+   directions. A chain is unloaded after as many cycles as it holds flops.
+
+The scan shift simulation shifts a pattern through every chain of a
+routed netlist (``make scanshift-top``). It was last run and passed on the
+signed-off layout of commit 897fc83, and it was not run on the integration
+build. Capture patterns are not part of the block.
+
+8 Process monitor
+=================
+
+A measurement is started and read over the register port as follows.
+
+1. Write the settle time to ``MONITOR_SETTLE`` and the window ``N`` in
+   ``clk_core`` cycles to ``MONITOR_WINDOW``.
+2. Write 1 to ``MONITOR_CONTROL``. The monitor is enabled, and after the
+   settle time ``gate`` is high for exactly ``N`` cycles.
+3. Poll ``MONITOR_RESULT`` until bit 31 (valid) is set, or ``STATUS[4]``.
+   The block sets it once the monitor's ``done`` has passed its two-flop
+   synchronizer and the count has been copied.
+4. Read the count from ``MONITOR_RESULT[15:0]``. The oscillator frequency is
+   the count divided by ``N`` times 10 ns.
+
+The monitor holds its count steady while ``done`` is high, and the copy is
+taken only behind the synchronized ``done``, so the count crosses without
+an edge relation, bounded by 10 ns. The pulse width at the ``gate`` pin
+differs from ``N`` times 10 ns by -23.6 ps at the slow corner and -9.9 ps
+at the fast corner (``make pulsewidth`` on the integration build), against
+the specification's 150 ps.
+
+9 Routing layers
+================
+
+The following table gives the layers that each level uses.
+
+============ =================== =================== ========================= =========================
+Level        Signals             Clock               Pins                      Power
+============ =================== =================== ========================= =========================
+``fec_lane`` Metal2 to Metal5    Metal3 to Metal5    signals Metal4,           Metal1 rails, Metal5 and
+                                                     supplies TopMetal1        TopMetal1 straps
+Top          Metal2 to TopMetal1 Metal3 to TopMetal1 Metal3 (west),            Metal1 rails, TopMetal1
+                                                     Metal4 (north, south),    and TopMetal2 straps
+                                                     TopMetal2 (supplies)
+============ =================== =================== ========================= =========================
+
+The lane's abstract obstructs Metal1 to TopMetal1 over the whole lane, so
+it leaves only TopMetal2 free above it, where the top places its supply
+straps. The top uses every layer of the kit up to TopMetal2, which carries
+its supply straps at a pitch of 128 um. The block leaves no layer free
+for chip routing above it. Chip wires that cross the block on TopMetal2
+between its straps were not considered and are not checked.
+
+10 Models behind the figures
+============================
+
+The following figures rest on a model other than the routed layout and the
+kit's corner libraries.
+
+* The top's own timing, its clock balance and its sign-off use each lane
+  through its abstract and its timing views at three corners, written from
+  the routed lane. The flat timing reads the lanes' routed netlist and
+  parasitics instead.
+* Every figure that involves the monitor (its pin loads, its arcs, its
+  leakage and the drop on ``VDD_MON``) rests on the team's LEF and Liberty
+  views, which describe a macro whose analog netlist is not part of this
+  block.
+* The power (47.4 mW on the workload, sign-off on the earlier floorplan)
+  and the static drops are computed at the typical corner only.
+* The SRAMs are timed with the kit's Liberty views at the slow, typical and
+  fast corners. No figure rests on a typical-only SRAM model.
+
+11 Not run or not checked
+=========================
+
+The following was not run on the integration build, or not checked at all.
+
+* Sign-off of the integration build. Its router, DRC, LVS, antenna, drop
+  and equivalence results are those of the earlier floorplan.
+* Flat timing on the sign-off's corner extraction. The integration build
+  was timed flat on the layout flow's single-corner extraction, which gave
+  a worst flat hold slack of +0.112 ns against +0.026 ns on the sign-off's
+  extraction of the earlier floorplan.
+* The scan shift simulation and the four-state reset simulation.
+* The drop on ``VDD_MON`` at 0.4 mA, and the chip's drop up to the pins.
+* Chip routing over the block, and any chip-level check of the pin
+  positions against the neighbouring blocks.
