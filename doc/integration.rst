@@ -28,7 +28,8 @@ commit 897fc83.
 =========
 
 The block is a rectangle with its origin at the lower left corner of the
-die. The following table gives the outline and the placed macros.
+die. The following table gives the outline and the placed macros, which
+the pin table's script of section 3 prints as well.
 
 =========================== ================== ===================================
 Item                        Value (um)         Note
@@ -107,7 +108,8 @@ The table is printed from the routed layout by::
     openroad -no_init -no_splash -exit scripts/pin_table.tcl
 
 which reads ``build/stompbox_fec/final.def`` (or the DEF named by
-``LAYOUT``) and fails on a port without a shape or outside every interface.
+``LAYOUT``), prints the die, the core and the placed macros as well, and
+fails on a port without a shape or outside every interface.
 
 4 Power
 =======

@@ -1,5 +1,5 @@
 # =====================================================================
-# pin_table.tcl   top pins by side, layer and interface
+# pin_table.tcl   top pins and placed macros of the layout
 # =====================================================================
 
 source flow/top/settings.tcl
@@ -131,6 +131,26 @@ foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
     puts [format "%-30s %-5s %-9s %-16s %s" {*}[lrange $row 2 end]]
 }
 puts $line
+
+# ---------------------------------------------------------------------
+# Placed macros
+# ---------------------------------------------------------------------
+set line "================================ ================================ ====== ======================================"
+puts $line
+puts [format "%-32s %-32s %-6s %s" Instance Master Orient "Box (um)"]
+puts $line
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    puts [format "%-32s %-32s %-6s (%s, %s) to (%s, %s)" [$inst getName] [$master getName] [$inst getOrient] \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+puts $line
+set core [$block getCoreArea]
+puts "info  core ([um [$core xMin]], [um [$core yMin]]) to ([um [$core xMax]], [um [$core yMax]])"
 
 if {$failures} {
     exit 1
