@@ -64,6 +64,38 @@ detailed_placement
 global_connect
 
 # ---------------------------------------------------------------------
+# Lane buses on the upper layers
+# ---------------------------------------------------------------------
+# The lane buses run the length of the band. Held to Metal4 and above,
+# they cross it on Metal5 and leave Metal3 to the band's own logic.
+source tools/net_layers.tcl
+set lane_bus_nets {}
+foreach lane [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $lane_master ? $inst : [continue]}}] {
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[regexp {^in_} [[$iterm getMTerm] getName]]} {
+            lappend lane_bus_nets [get_nets [$net getName]]
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} { continue }
+    set xs {}; set ys {}
+    foreach iterm [$net getITerms] { lassign [$iterm getAvgXY] found x y; lappend xs $x; lappend ys $y }
+    if {[llength $xs] < 2} { continue }
+    set xs [lsort -integer $xs]
+    if {[lindex $xs end] - [lindex $xs 0] > [ord::microns_to_dbu $long_net_span]} {
+        lappend lane_bus_nets [get_nets [$net getName]]
+    }
+}
+set lane_bus_nets [lsort -unique $lane_bus_nets]
+puts "lane bus nets on $lane_bus_layers: [llength $lane_bus_nets]"
+route_nets_on_layers $lane_bus_nets $lane_bus_layers
+
+# ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------
 # Metal2 and Metal3 carry most pin access, so they are held back most.
@@ -72,7 +104,9 @@ set_global_routing_layer_adjustment Metal3    $route_adjust_metal3
 set_global_routing_layer_adjustment Metal4    $route_adjust_upper
 set_global_routing_layer_adjustment Metal5    $route_adjust_upper
 set_global_routing_layer_adjustment TopMetal1 $route_adjust_upper
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+# The router's rounds were still halving the overflow when they stopped at
+# the sixth, so they are given the full count.
+global_route -congestion_iterations $route_iterations -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # ---------------------------------------------------------------------
 # Repair on routed wires

@@ -57,7 +57,6 @@ set map_orientation       MX
 set map_halo              10.08
 set map_gap               20.16
 set monitor_halo          20.0
-set monitor_pin_window    4.0
 set monitor_gating_cell   sg13g2_and2_2
 set monitor_test_inverter sg13g2_inv_1
 set monitor_state_buffer  sg13g2_buf_2
@@ -125,6 +124,8 @@ set flat_port_margin      0.15
 # ---------------------------------------------------------------------
 set signal_layers         Metal2-TopMetal1
 set clock_layers          Metal3-TopMetal1
+set lane_bus_layers       Metal4-TopMetal1
+set long_net_span         300.0
 set place_density         0.60
 set place_route_target    0.90
 set picture_placed_width  1200
@@ -134,6 +135,7 @@ set diode_cell            sg13g2_antennanp
 set route_adjust_metal2   0.65
 set route_adjust_metal3   0.50
 set route_adjust_upper    0.15
+set route_iterations      50
 set antenna_margin        10
 set diode_reach           20.0
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
