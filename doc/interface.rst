@@ -590,6 +590,8 @@ following table gives what is seen at the ports around each of them.
        access is performed twice. Every write except a ``MONITOR_CONTROL``
        start gives the same result when repeated, and a repeated start at
        most measures again (specification, section 8).
+   * - Core reset pulse in ``test_mode`` with no ``clk_core`` edge inside
+     - As a core reset alone.
    * - Both resets together
      - Every port and register takes its reset value.
 

@@ -251,9 +251,9 @@ class Case:
         self.command(OP_MARK)
         return self.marks
 
-    def core_reset(self, cycles, next_input):
+    def core_reset(self, cycles, next_input, test_mode=False):
         self.resets += 1
-        self.command(OP_CORE_RESET, a=cycles, b=next_input)
+        self.command(OP_CORE_RESET, a=cycles, b=next_input, flags=int(test_mode))
 
     def reg_reset(self, cycles):
         self.command(OP_REG_RESET, a=cycles)
@@ -909,6 +909,13 @@ def case_resets():
         start, _ = case.add_segment(segment, first)
         case.wait_input(start + (plan[4].end - 33) // 16 + step)
         case.core_reset(3 + step % 4, len(case.inputs))
+
+    # core reset pulse in test_mode in mid-traffic, with no clock edge inside it
+    pulse = traffic(0x8080, random_pattern(rng))
+    first = case.configure(pulse)
+    start, _ = case.add_segment(pulse, first)
+    case.wait_input(start + len(pulse.words) // 2)
+    case.core_reset(0, len(case.inputs), test_mode=True)
 
     after = traffic(0x8100, random_pattern(rng))
     base = len(case.inputs)
