@@ -4,7 +4,7 @@
 
 include tools/scripts.mk
 
-.PHONY: fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo
+.PHONY: fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo stage3-masking
 
 SCRIPTS_DIR := build/scripts
 
@@ -13,6 +13,12 @@ SCRIPTS_DIR := build/scripts
 # ---------------------------------------------------------------------
 fourstate:
 	scripts/fourstate.sh $(SCRIPTS_DIR)/fourstate $(four_state_simulate)
+
+# ---------------------------------------------------------------------
+# Stage 3 flags of the marker correlator
+# ---------------------------------------------------------------------
+stage3-masking:
+	scripts/stage3_masking.sh $(SCRIPTS_DIR)/stage3_masking
 
 # ---------------------------------------------------------------------
 # Floorplan utilization of both levels
