@@ -99,14 +99,14 @@ demapper data between words. Runs of lock, design, bench, mutants and
 coverage on that testbench caught top mutant 30 (28 of 30, 17 of 20 in
 control logic; lane 29 of 30, 20 of 20), and gate-level runs of both
 levels on the signed-off netlists passed (22 of 22 items each). The whole
-runs were not repeated on that testbench. The remaining survivors change
-no port in functional mode: top 4 loads idle data into a register that is
-read only while valid, top 21 and lane 24 lose a reset on flops that are
-clocked to their reset value before the lane's reset is released, top 96
-is masked by flags that imply ``stage3_valid``, top 100 returns the lane's
-start-up credits two cycles earlier, before any word can reach the
-dispatcher, and top 102 changes lane 0's scale only where the lane does
-not read it.
+runs were not repeated on that testbench. The remaining survivors are
+followed up in the record of surviving mutants (``runs/mutants.rst``),
+with these outcomes:
+
+* top 21 is caught by a core reset pulse in ``test_mode`` (29 of 30),
+* top 96 is proved masked by the stage 3 flags,
+* top 4, 100 and 102 and lane 24 stay open, with no port test found and
+  no proof finished.
 
 Global routing of the band still ends with 1,318 gcell edges over the
 router's adjusted capacity, in the strip between x = 1,000 and 1,500 um

@@ -1,0 +1,148 @@
+.. =====================================================================
+.. mutants.rst   surviving mutants of both levels and their outcome
+.. =====================================================================
+
+==========================
+Surviving mutants
+==========================
+
+The mutant check of the sign-off left five survivors at the top and one
+in the lane on commit 22c36f6. The RTL is the same after it. Each was taken from the check's own list
+(``mutants/mutants.csv``) and either given a test that fails on it or a
+proof run, where one was finished. Both levels were rebuilt from the
+committed files, and the check ran as ``signoff run signoff/NAME.toml -j 4
+--only lock,design,bench,mutants,coverage`` before and after the change.
+
+1 Survivors
+===========
+
+The following table gives each survivor, its change as the check reports
+it and the outcome.
+
+====== ===== ========================================================== ==========================
+Level  No.   Change                                                     Outcome
+====== ===== ========================================================== ==========================
+top    4     ``input_skid_buffer.sv:36``, ``skid_valid`` stuck at 1 in  open, section 4
+             ``pop & skid_valid`` (``load_output``)
+top    21    ``lane_output.sv:133``, ``u_lane3.u_output.access_valid``  caught by ``resets``
+             is never reset
+top    96    ``marker_correlator.sv:275``, ``stage3_valid`` stuck at 1  proved masked, section 3
+             in ``advance & stage3_valid`` (``step3``)
+top    100   ``lane_input_fifo.sv:192``, ``u_lane2`` ``startup_count``  open, section 4
+             bit 1 stuck at 1
+top    102   ``lane_dispatcher.sv:110``, ``send[0]`` inverted in        open, section 4
+             ``else if (send[n])`` (``lane_scale``)
+lane   24    ``deinterleaver.sv:197``, ``stage_valid`` is never reset   open, section 4
+====== ===== ========================================================== ==========================
+
+2 Reset pulse in test mode
+==========================
+
+A flop that loses its reset but is loaded from reset logic in every cycle
+(top 21, lane 24) differs only when a reset ends with no clock edge
+inside it. The synchronizers prevent that in functional mode. In
+``test_mode`` each reset follows its port, so a core reset pulse between
+two clock edges resets every other flop and leaves these two holding
+their last value.
+
+The ``resets`` case now runs a third traffic segment and, half way
+through it, raises ``test_mode`` at a falling edge, pulses ``rst_core_n``
+low for a quarter of a period between two rising edges and keeps
+``test_mode`` for three more edges. The script marks the step with bit 0
+of the core reset operation's flags. The case checks the same outcome as a
+core reset alone (interface description, section 9).
+
+With top 21, ``access_valid`` stays high across the pulse, the read stage
+runs one extra step and the decoder ports give a word that no codeword
+holds. A copy of the RTL with that reset removed in every lane failed::
+
+    ERROR at 147835.00 ns: port 1 codeword 28 word 0: data 11b7ba88e7817ae8, expected 47a148637661a788
+    ERROR at 147835.00 ns: port 3 codeword 28 word 0: data e6c4d2ab6860a8de, expected c12aca57cfe356f3
+
+The sign-off then listed mutant 21 as caught by ``test=resets``. The same
+copy with lane 24's reset removed passed the case, as section 4 explains.
+The ``resets`` run grew from 163 to 186 us of simulated time (0.39 to
+0.45 s), and every run still passes.
+
+3 Stage 3 flags
+===============
+
+Every use of ``step3`` in the marker correlator is ANDed with one of
+``stage3_start_member``, ``stage3_start_last``, ``stage3_end_member`` and
+``stage3_end_last``. If each of these implies ``stage3_valid`` in every
+reachable state, dropping the ``stage3_valid`` term changes no value, and
+mutant 96 is equivalent to the design.
+
+``scripts/stage3_masking.sh`` (``make stage3-masking``) adds that
+property to a copy of the module, starts it in reset, leaves every input
+free (``rst_n`` included, which at the top is the synchronized reset or,
+in ``test_mode``, the port) and proves it by k-induction with Yosys and
+SymbiYosys. The multiclock model
+lets the reset rise and fall between clock edges. The module has no scan
+or test input, so no mode is held constant.
+
+================================================ ====== ===================================
+Run                                              Time   Result
+================================================ ====== ===================================
+``scripts/stage3_masking.sh``, depth 8           1 s    PASS, base case and induction
+Same on a copy that never sets ``stage3_valid``  1 s    FAIL, base case, assertion at step 3
+Same with no source file                         0 s    FAIL, no source
+Miter of mutant and original, ``abc pdr``        600 s  undecided at frame 9, stopped
+================================================ ====== ===================================
+
+The direct miter of the mutated module against the original (``miter
+-equiv``, both copies starting from zeros) was stopped by its 600 s time
+limit without an answer, so it does not count. The result rests on the
+property run alone.
+
+4 Open survivors
+================
+
+No test was found that tells these four apart at a port, and no proof of
+them was finished. They stay survivors.
+
+* Top 4 loads the demapper's idle data into the output entry of the input
+  buffer when a word leaves with the skid entry empty. The entry is then
+  marked empty, and the next push loads it again. The idle word does
+  enter stage 3 and 4 data registers, which are loaded on ``advance``
+  alone, so a proof must follow it through the correlator, the aligner
+  and the shifter. The testbench already drives random data between
+  words.
+* Top 100 returns lane 2's start-up credits two cycles earlier after
+  each reset. The lane and the dispatcher leave reset on the same
+  edge in both modes, and lane 2 takes its first word only after whole
+  codewords for lanes 0 and 1 and a new configuration, well after all
+  20 credits are back.
+* Top 102 loads lane 0's scale register with ``late_scale`` while the
+  lane bus is idle and holds it for a late word. The lane stores the
+  scale only with a codeword's first word, which always comes from the
+  main path. With ``scan_en`` high the clock gates of the lane's start
+  queue open in every cycle, and the mutated scale is then written into
+  it. The RTL has no scan chains, so a testbench cannot give the
+  original's output for that case. The earlier statement that this
+  mutant changes nothing in any mode is therefore not shown.
+* Lane 24 keeps ``stage_valid`` across a test mode reset pulse and writes
+  one stale word into the codeword store in the first cycle after it.
+  Every word of a codeword region is written before the region is read,
+  so the stale word is overwritten first. A proof needs the codeword
+  banks' contents and was not attempted.
+
+5 Figures
+=========
+
+The following table gives the mutant check at both levels before and
+after the new step in ``resets``.
+
+====== ==================== ============== ==============
+Level  Draw                 Before         After
+====== ==================== ============== ==============
+top    all                  28 of 30       29 of 30
+top    control              17 of 20       17 of 20
+lane   all                  29 of 30       29 of 30
+lane   control              20 of 20       20 of 20
+====== ==================== ============== ==============
+
+Design, bench, coverage and mutants passed in all four runs. The lock
+check had nothing to compare in the checkout used and was not applicable.
+Gate-level simulation, the four-state run and the whole sign-off were not
+repeated on the new testbench.
