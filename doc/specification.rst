@@ -757,27 +757,39 @@ because its height is set by its SRAM column. The lane is built to the
 derived width so that the row fills the die. The band is rounded up to
 whole rows, so its utilization lies just under 53%.
 
-The map banks stand side by side on the south core edge, mirrored (MX) so
-that their pins face north towards the aligner, and end just west of the
-die middle. The demapper pins are on the west edge within the band, each
-decoder port stands on the north edge directly above its lane's own pins,
-and ``clk_core`` is at the middle of the south edge with the other clock,
-reset and test pins east of it. The register port pins follow on the south
-edge between them and the monitor.
+The map banks stand side by side in the southwest core corner, mirrored
+(MX) so that their pins face north, from x = 3.84 to 857.28 um and up to
+y = 122.56 um. East of them the band is free over its whole height, so that
+the shifter's outputs and the lane buses of lanes 1 to 3 cross no bank.
+Only lane 0's bus passes over the strip above the banks, where its pins
+are. The demapper pins are on the west edge in the band above the bank
+halo, at a pitch of 1.26 um (three Metal3 tracks). The register port pins
+follow on the south edge just east of the banks (x = 1069 to 1291 um),
+because the register bridge writes the banks, and ``clk_core`` is at the
+middle of the south edge with the other clock, reset and test pins east of
+it. Each decoder port stands on the north edge directly above its lane's
+own pins.
 
-The band's logic is placed by the placer without fences. The plan put the
-aligner above the map banks, but the banks close Metal3 and the strip above
-them carries the lane buses, so the placer puts the aligner east of the
-banks, near the shifter and the dispatcher. Global routing of the band then
-ends with about 1,900 gcell edges over the router's reduced capacity on
-Metal3 and Metal5, by at most 4 tracks, and detailed routing ends without
-violations.
+The band's logic is placed by the placer without fences. The skid buffer
+and the correlator come to the west end above the banks and the banks'
+capture registers along the banks' pin edge. The aligner, by far the
+largest unit, spreads over the band east of the banks, the dispatcher
+stands near the die middle under lanes 1 and 2, and the shifter east of it
+near x = 2,100 um, between the aligner's last stages and the dispatcher. Every
+net that spans more than 300 um, the lane buses among them, is held to
+Metal4 to TopMetal1, so that it crosses the band on Metal5 and leaves
+Metal3 to local wiring. Global routing uses the same layer adjustments as
+the lane (0.65 on Metal2, 0.50 on Metal3, 0.15 above). Its last report
+leaves about 50 gcell edges one track over that adjusted capacity, none
+short of physical tracks, and detailed routing ends without violations
+(``runs/top_congestion.rst``).
 
 The process monitor stands in the southeast core corner with its pins
 facing west. Its 20 um halo is a hard placement blockage, and Metal1 to
-TopMetal1 are obstructed over it, except on Metal2 and Metal3 in a window
-4 um beyond its signal pins. Routing of other nets through that window is
-not prevented. The flop that drives ``gate`` stands in the row facing the
+TopMetal1 are obstructed over it, except for one corridor on Metal3 for each
+signal pin, a single track wide, straight from the pin to the halo's outer
+edge. A foreign net can neither cross the halo nor turn inside it, and
+``make halo`` checks the routed top for any cell or foreign shape there. The flop that drives ``gate`` stands in the row facing the
 ``gate`` pin, just west of the halo.
 
 The power grid uses Metal1 rails and TopMetal1 straps in the band, and
