@@ -16,8 +16,9 @@ their protocols are given in the *Stompbox-FEC interface*, and the
 behaviour behind them in the *Stompbox-FEC specification*.
 
 Every measured figure in these notes comes from the layouts built at
-commit 9d5f3eb on 2026-12-22 (the top with its map banks in the band's
-southwest corner, the lane unchanged since commit 22c36f6), unless the row
+commit 999ef8e on 2026-12-22 (the top with its map banks in the band's
+southwest corner and its lane buses on Metal4 and above, the lane
+unchanged since commit 22c36f6), unless the row
 names another run. That build is called the integration build below. Its
 figures are the layout flow's own, and sign-off was not run on it. Figures
 marked as sign-off come from the whole sign-off runs recorded in the top
@@ -169,17 +170,17 @@ the insertion delay of the integration build on the flow's extraction.
 =================================== ============ ============
 Figure (ns)                         Slow         Fast
 =================================== ============ ============
-``clk_core``, top registers, mean   1.997        0.853
-``clk_core``, top registers, skew   0.143        0.056
-``clk_core``, lane registers, mean  1.909        0.859
-``clk_core`` at the lane clock pins 0.504        0.226
-``clk_core``, port registers,       0.051        0.018
+``clk_core``, top registers, mean   2.010        0.859
+``clk_core``, top registers, skew   0.146        0.058
+``clk_core``, lane registers, mean  1.913        0.862
+``clk_core`` at the lane clock pins 0.508        0.228
+``clk_core``, port registers,       0.051        0.020
 largest offset from the mean
-``clk_reg``, registers, mean        0.498        0.213
+``clk_reg``, registers, mean        0.499        0.213
 ``clk_reg``, registers, skew        0.006        0.003
 ``clk_reg``, port registers,        0.002        0.001
 largest offset from the mean
-Map bank clock lead                 1.096        0.450
+Map bank clock lead                 1.113        0.458
 =================================== ============ ============
 
 The figures are printed by the top's clock report at the end of the
@@ -310,7 +311,7 @@ The following was not run on the integration build, or not checked at all.
   and equivalence results are those of the earlier floorplan.
 * Flat timing on the sign-off's corner extraction. The integration build
   was timed flat on the layout flow's single-corner extraction, which gave
-  a worst flat hold slack of +0.112 ns against +0.026 ns on the sign-off's
+  a worst flat hold slack of +0.105 ns against +0.026 ns on the sign-off's
   extraction of the earlier floorplan.
 * The scan shift simulation and the four-state reset simulation.
 * The drop on ``VDD_MON`` at 0.4 mA, and the chip's drop up to the pins.

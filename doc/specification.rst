@@ -568,9 +568,9 @@ and at the fast corner every worst hold figure, except for the reset, whose
 removal is timed only in shift.
 
 The following table gives the worst slack in ns over both modes and both
-corners. It comes from the layouts built at commit 9d5f3eb on 2026-12-22
-(top with the map banks in the band's southwest corner) and from the
-layout flow's own extraction of both levels (``final.spef``), because no
+corners. It comes from the layouts built at commit 999ef8e on 2026-12-22
+(map banks in the band's southwest corner, lane buses held to Metal4 and
+above) and from the layout flow's own extraction of both levels (``final.spef``), because no
 sign-off extraction of that layout was at hand. The reset's setup in
 functional mode is a maximum delay of 10 ns at both levels, so it is not
 split, and its split in the table is from shift.
@@ -578,20 +578,20 @@ split, and its split in the table is from shift.
 =============== ====== ======= ======= ======= ===========
 Group           Check  Flat    Top     Lane    Lane alone
 =============== ====== ======= ======= ======= ===========
-``in_*``        setup  5.895   0.515   5.192   5.307
-``in_*``        hold   0.195   -0.076  0.259   0.203
-``in_credit``   setup  6.189   4.308   1.881   2.832
-``in_credit``   hold   0.283   0.039   0.181   0.184
-``dec_*`` out   setup  4.084   0.098   3.981   3.951
-``dec_*`` out   hold   0.114   -0.007  0.119   0.131
-``dec_ready``   setup  3.028   0.016   3.007   2.955
-``dec_ready``   hold   0.309   -0.015  0.324   0.296
-``scan_in``     setup  3.380   -0.893  4.254   4.380
-``scan_in``     hold   0.291   0.065   0.222   0.166
-``scan_out``    setup  2.815   -1.200  3.260   3.861
-``scan_out``    hold   0.348   0.023   0.167   0.168
-``rst_core_n``  setup  7.839   -1.430  25.583  9.307
-``rst_core_n``  hold   0.379   0.216   0.163   0.129
+``in_*``        setup  5.818   0.431   5.201   5.307
+``in_*``        hold   0.199   -0.072  0.259   0.203
+``in_credit``   setup  6.792   4.579   2.213   2.832
+``in_credit``   hold   0.269   0.078   0.183   0.184
+``dec_*`` out   setup  4.108   0.121   3.981   3.951
+``dec_*`` out   hold   0.108   -0.012  0.119   0.131
+``dec_ready``   setup  3.025   0.014   3.007   2.955
+``dec_ready``   hold   0.304   -0.019  0.324   0.296
+``scan_in``     setup  3.410   -0.908  4.225   4.380
+``scan_in``     hold   0.278   0.059   0.219   0.166
+``scan_out``    setup  2.844   -1.101  3.217   3.861
+``scan_out``    hold   0.337   0.017   0.167   0.168
+``rst_core_n``  setup  7.821   -1.447  25.580  9.307
+``rst_core_n``  hold   0.378   0.214   0.163   0.129
 =============== ====== ======= ======= ======= ===========
 
 Every flat figure is positive, and so is every lane share. A negative top
@@ -601,9 +601,9 @@ lane with the same delay as at the top's own ports, so the top's wire and
 buffers from the port to the lane pin have no room in the budget, and its
 share on them is negative by their delay. The hold shares of the top on
 ``in_*``, ``dec_*`` and ``dec_ready`` lie between -0.08 and 0 ns at the fast
-corner, because the lanes' mean clock arrival is up to 0.05 ns earlier than
-that of the top's port registers. The lane's share on ``in_credit`` is
-0.95 ns smaller flat than alone, because in the flat run its driver carries
+corner, because the lanes' mean clock arrival is up to 0.06 ns earlier than
+that of the top's registers. The lane's share on ``in_credit`` is
+0.62 ns smaller flat than alone, because in the flat run its driver carries
 the wire back to the dispatcher instead of the 10 fF of its constraints.
 
 9.2 Outline
@@ -685,10 +685,11 @@ the top and 1,155,000 um2 for the lane.
 Narrower lanes with a strip of band beside them put both levels at 53% on
 paper, in 4,999,565 um2. They break the floorplan that the requirements
 fix, with all top logic in the south band. The south band would be 158.76
-um high instead of 257.04 um, while the four lane buses cross it and the
-present band already ends global routing with over 1,300 gcell edges above
-the router's capacity, and 40% of the band's placeable area would lie in a
-strip 1.6 mm long beside lane 3, far from the dispatcher. None of the three
+um high instead of 257.04 um, while the four lane buses cross it. The
+present band ends global routing near the router's capacity (58 gcell
+edges over it at commit 999ef8e) only with every long net held to Metal4
+and above. And 40% of the band's placeable area would lie in a strip
+1.6 mm long beside lane 3, far from the dispatcher. None of the three
 is taken. The lane stays a stacked column at 40.0%, and that miss of the
 53% stays listed as pending with its cause.
 

@@ -38,7 +38,7 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``top_signoff.rst`` flow     GDS              +1.843 0.000 +0.026 1318     0     368,570
 ``top_signoff.rst`` sign-off GDS, sign-off    +1.948 0.000 +0.094 1318     0     368,570
 ``top_signoff.rst`` flat     GDS, both levels +1.895 0.000 +0.026 -        -     -
-``port_groups.rst`` flat     GDS, both levels +1.989 0.000 +0.112 -        -     -
+``port_groups.rst`` flat     GDS, both levels +1.989 0.000 +0.105 -        -     -
 ============================ ================ ====== ===== ====== ======== ===== =========
 
 2 RTL freeze

@@ -9,23 +9,26 @@ Lane port groups and pin table
 1 Runs
 ======
 
-Both levels were rebuilt at commit 9d5f3eb on 2026-12-22 with
+Both levels were rebuilt at commit 999ef8e on 2026-12-22 with
 ``make finish-lane views-lane finish-top`` at two threads, with the map
-banks in the band's southwest corner. The layout flow ended with setup
-slack +2.180 ns and hold slack +0.069 ns at the top. ``make flat-timing``
+banks in the band's southwest corner and the lane buses held to Metal4 and
+above. The layout flow ended with setup slack +2.188 ns and hold slack
++0.064 ns at the top. ``make flat-timing``
 then ran on that build in both scopes. No sign-off extraction of this
 layout existed, so both levels were read with the flow's own extraction,
 and every line says so::
 
     info  stompbox_fec func slow (flow extraction): build/fec_lane/final.spef, build/stompbox_fec/final.spef
-    info  func   slow  u_lane0 registers at 1.853 ns mean clock arrival
-    info  port_group in_bus    setup func  slow  flat   5.895  top   0.515  lane   5.192  (u_lane0/input2378/A)
-    info  port_group dec_out   hold  func  fast  flat   0.114  top  -0.007  lane   0.119  (u_lane2/u_output.dec_data[52]$_DFFE_PP_/CLK)
-    FIGURE flat_slack_ns 0.112
+    info  func   slow  u_lane0 registers at 1.857 ns mean clock arrival
+    info  port_group in_bus    setup func  slow  flat   5.818  top   0.431  lane   5.201  (u_lane0/input2340/A)
+    info  port_group dec_out   hold  func  fast  flat   0.108  top  -0.012  lane   0.119  (u_lane2/u_output.dec_data[52]$_DFFE_PP_/CLK)
+    FIGURE flat_slack_ns 0.105
 
 The worst figures of each group are given in the specification, section
 9.1. The whole flat run passed in every mode and corner, with a worst
-setup slack of +1.989 ns and a worst hold slack of +0.112 ns.
+setup slack of +1.989 ns and a worst hold slack of +0.105 ns. The same
+run on the build of commit 9d5f3eb, before the lane buses were held to
+Metal4, gave +1.989 ns and +0.112 ns.
 
 2 Split of the slack
 ====================
@@ -46,14 +49,14 @@ mode, as a check of the split.
 =============== ========== ============ ============
 Group           Check      Flat share   Lane alone
 =============== ========== ============ ============
-``in_*``        setup      5.192        5.307
-``in_credit``   setup      1.881        2.832
+``in_*``        setup      5.201        5.307
+``in_credit``   setup      2.213        2.832
 ``dec_*`` out   setup      3.981        3.951
 ``dec_ready``   setup      3.007        2.955
-``scan_in``     setup      4.254        4.380
+``scan_in``     setup      4.225        4.380
 =============== ========== ============ ============
 
-The shares agree within about 0.12 ns, except on ``in_credit``, whose
+The shares agree within about 0.16 ns, except on ``in_credit``, whose
 driver carries the wire back to the dispatcher in the flat run instead of
 the 10 fF of the lane's constraints.
 
