@@ -45,3 +45,36 @@ if {$::env(PICTURE_STAGE) eq "routed"} {
         -display_option {Layers/TopMetal2 false} \
         [file normalize doc/images/${design}_routed.png]
 }
+
+# ---------------------------------------------------------------------
+# Band congestion
+# ---------------------------------------------------------------------
+# Each gcell edge that the last global route left over its adjusted
+# capacity is drawn as a blockage on TopMetal2, grown by 6 um so that it
+# shows at the picture's scale, over the placed band.
+if {$::env(PICTURE_STAGE) eq "congestion"} {
+    read_def $build_dir/placed.def
+    set block [ord::get_db_block]
+    set marker_layer [[ord::get_db_tech] findLayer TopMetal2]
+    set report [open $report_dir/congestion_repair.rpt]
+    set markers 0
+    foreach line [split [read $report] \n] {
+        if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            odb::dbObstruction_create $block $marker_layer \
+                [ord::microns_to_dbu [expr {$x0 - 6}]] [ord::microns_to_dbu [expr {$y0 - 6}]] \
+                [ord::microns_to_dbu [expr {$x1 + 6}]] [ord::microns_to_dbu [expr {$y1 + 6}]]
+            incr markers
+        }
+    }
+    close $report
+    puts "congestion markers: $markers"
+    set die [$block getDieArea]
+    save_image -width $picture_placed_width \
+        -area [list 0 0 [ord::dbu_to_microns [$die xMax]] $picture_placed_height] \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        -display_option {Layers/Metal1 false} \
+        -display_option {Layers/Metal5 false} \
+        -display_option {Layers/TopMetal1 false} \
+        [file normalize doc/images/${design}_congestion.png]
+}

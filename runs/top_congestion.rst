@@ -90,3 +90,79 @@ the flow does not set. The plan's order of
 the aligner above the banks and the shifter at the die middle was not
 reached: the aligner stands east of the middle and the shifter at the west
 end, and the dispatcher's lane registers spread from x = 290 to 1580 um.
+
+3 Banks at the band's west end
+==============================
+
+The map banks stood in the middle of the band's south half, under the
+point where the shifter's outputs, the aligner's last stage and the lane
+buses of lanes 0 and 1 meet, and Metal3 had been given 70% of its capacity
+to bring the overflow down to about 1,300 edges. With Metal3 back at the
+0.50 adjustment that the lane uses, the same floorplan overflows on 2,395
+edges (the run below at commit 76d3e26 with only that setting changed).
+
+Three placements of the banks were judged at the global route after the
+clock tree and repair, all with Metal2 at 0.65, Metal3 at 0.50 and the
+upper layers at 0.15:
+
+* middle of the south half (the signed-off layout's floorplan);
+* the band's east end, 250 um west of the monitor keep-out, with the
+  register pins between them and the monitor;
+* the band's southwest corner under the demapper pins, with the register
+  pins just east of the banks.
+
+The west end is the only one that leaves the band east of the banks free
+over its whole height, and only lane 0's bus passes over the strip above
+them. At the east end lane 3's bus and the aligner's outputs crossed that
+strip instead. Moving the register pins of the west floorplan back east of
+the clock pins raised the overflow again, because the bridge's write bus
+then crossed the band to reach the banks.
+
+The west floorplan's remaining overflow lay in the east mouth of the bank
+strip (the banks' capture registers, the aligner's ``stage5_data`` and the
+bridge's write data) and round the dispatcher near x = 1,400 um, one track
+over on nearly every edge. Every net that spans more than 300 um, the lane
+buses among them (1,316 nets), is now held to Metal4 to TopMetal1, so that
+it crosses the band on Metal5, which was 43% used. Letting the placer see
+the router's layer adjustments gave no gain (62 edges against 53) and was
+dropped.
+
+=============================================== ======== ========== ======== =======
+Run                                             Overflow Max tracks WNS (ns) Hold
+=============================================== ======== ========== ======== =======
+Banks in the middle, Metal3 0.50 (76d3e26)      2395     -          -        -
+Banks at the east end                           235      5          +1.507   +0.064
+Banks in the southwest corner (d461e67)         53       3          +1.440   +0.097
+Same, register pins east of the clock pins      272      5          +2.144   +0.055
+Same, placer given the layer adjustments        62       4          +1.461   +0.030
+Same, long nets on Metal4 and above (999ef8e)   47       2          +2.188   +0.064
+=============================================== ======== ========== ======== =======
+
+Overflow is the count of gcell edges over the adjusted capacity in the
+router's last report of the run, after repair. Slack is from the flow's
+global route stage for the rows without a commit and from the routed top
+for the rows with one. Detailed routing of the southwest floorplan ended with 0
+violations each time it was run.
+
+The router ends its rounds once every overflowing edge still has free
+physical tracks, and with the full 50 rounds asked for it stopped at the
+sixth, while each round had halved the overflow. The last report of the
+run at 999ef8e reads::
+
+    [INFO GRT-9038] Overflow: 69 tracks on 58 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9010] 58 gcell edges exceed the adjusted capacity by 69 tracks; all have free tracks.
+    [INFO GRT-9010] 47 gcell edges exceed the adjusted capacity by 58 tracks; all have free tracks.
+
+Zero overflow at the adjusted capacity was therefore not reached. The
+figure and its cause are listed in ``signoff/pending`` and the README. The
+picture ``doc/images/stompbox_fec_congestion.png`` marks the remaining
+edges over the placed band.
+
+The order of the band's units is kept only in part. The skid buffer
+(x = 130 to 310 um) and the correlator (about 400 to 800 um) stand at the
+west end above the banks, and the banks' capture registers along their pin
+edge. The aligner, the largest unit, spreads over the band east of the
+banks, the dispatcher stands near the die middle (1,300 to 1,900 um) and
+the shifter east of it near 2,100 um, so the shifter's outputs run back
+west to the dispatcher. Fences for single units had failed on the earlier
+floorplan (section 2) and were not tried again.

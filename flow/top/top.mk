@@ -127,6 +127,8 @@ picture-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/final.odb
 	    -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 	FLOW_LEVEL=top PICTURE_STAGE=routed QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
 	    -threads $(LAYOUT_THREADS) -exit flow/picture.tcl >> $(TOP_DIR)/picture.log 2>&1
+	FLOW_LEVEL=top PICTURE_STAGE=congestion QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
+	    -threads $(LAYOUT_THREADS) -exit flow/picture.tcl >> $(TOP_DIR)/picture.log 2>&1
 
 clean-top:
 	rm -rf $(TOP_DIR) $(STAMPS)/$(TOP_DIR)
