@@ -4,7 +4,7 @@
 
 include tools/scripts.mk
 
-.PHONY: fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo stage3-masking
+.PHONY: fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo stage3-masking startup-window
 
 SCRIPTS_DIR := build/scripts
 
@@ -19,6 +19,12 @@ fourstate:
 # ---------------------------------------------------------------------
 stage3-masking:
 	scripts/stage3_masking.sh $(SCRIPTS_DIR)/stage3_masking
+
+# ---------------------------------------------------------------------
+# Lane 2 idle after a core reset
+# ---------------------------------------------------------------------
+startup-window:
+	scripts/startup_window.sh $(SCRIPTS_DIR)/startup_window
 
 # ---------------------------------------------------------------------
 # Floorplan utilization of both levels
