@@ -7,9 +7,9 @@ Surviving mutants
 ==========================
 
 The mutant check of the sign-off left five survivors at the top and one
-in the lane on commit 22c36f6. The RTL is the same after it. Each was taken from the check's own list
-(``mutants/mutants.csv``) and either given a test that fails on it or a
-proof run, where one was finished. Both levels were rebuilt from the
+in the lane on commit 22c36f6, and the RTL has not changed since. Each
+was taken from the check's own list (``mutants/mutants.csv``) and either
+given a test that fails on it or a proof run, where one was finished. Both levels were rebuilt from the
 committed files, and the check ran as ``signoff run signoff/NAME.toml -j 4
 --only lock,design,bench,mutants,coverage`` before and after the change.
 
@@ -22,17 +22,17 @@ it and the outcome.
 ====== ===== ========================================================== ==========================
 Level  No.   Change                                                     Outcome
 ====== ===== ========================================================== ==========================
-top    4     ``input_skid_buffer.sv:36``, ``skid_valid`` stuck at 1 in  open, section 4
+top    4     ``input_skid_buffer.sv:36``, ``skid_valid`` stuck at 1 in  open, section 5
              ``pop & skid_valid`` (``load_output``)
 top    21    ``lane_output.sv:133``, ``u_lane3.u_output.access_valid``  caught by ``resets``
              is never reset
 top    96    ``marker_correlator.sv:275``, ``stage3_valid`` stuck at 1  proved masked, section 3
              in ``advance & stage3_valid`` (``step3``)
-top    100   ``lane_input_fifo.sv:192``, ``u_lane2`` ``startup_count``  open, section 4
+top    100   ``lane_input_fifo.sv:192``, ``u_lane2`` ``startup_count``  proved masked, section 4
              bit 1 stuck at 1
-top    102   ``lane_dispatcher.sv:110``, ``send[0]`` inverted in        open, section 4
+top    102   ``lane_dispatcher.sv:110``, ``send[0]`` inverted in        open, section 5
              ``else if (send[n])`` (``lane_scale``)
-lane   24    ``deinterleaver.sv:197``, ``stage_valid`` is never reset   open, section 4
+lane   24    ``deinterleaver.sv:197``, ``stage_valid`` is never reset   open, section 5
 ====== ===== ========================================================== ==========================
 
 2 Reset pulse in test mode
@@ -60,7 +60,7 @@ holds. A copy of the RTL with that reset removed in every lane failed::
     ERROR at 147835.00 ns: port 3 codeword 28 word 0: data e6c4d2ab6860a8de, expected c12aca57cfe356f3
 
 The sign-off then listed mutant 21 as caught by ``test=resets``. The same
-copy with lane 24's reset removed passed the case, as section 4 explains.
+copy with lane 24's reset removed passed the case, as section 5 explains.
 The ``resets`` run grew from 163 to 186 us of simulated time (0.39 to
 0.45 s), and every run still passes.
 
@@ -95,10 +95,50 @@ The direct miter of the mutated module against the original (``miter
 limit without an answer, so it does not count. The result rests on the
 property run alone.
 
-4 Open survivors
+4 Start-up credits
+==================
+
+Mutant 100 changes lane 2's ``startup_count``, which is read only until
+the lane has started after a reset. Lane 2 then returns its 20 start-up
+credits two cycles earlier, and nothing else in the lane changes. The
+lane and the dispatcher release the core reset through equal
+synchronizers from the same port, so they leave reset on the same edge in
+both modes. Read from the RTL, the design sends the credits after edges 4
+to 23 of lane 2's release, and the dispatcher's count for lane 2 is full
+after edge 25. The mutant is two edges ahead, so both are full and idle
+from edge 26 on.
+
+While no word is requested for lane 2, its credits reach no other state
+than that count, because ``advance`` reads a lane's credit only with its
+request. ``scripts/startup_window.sh`` (``make startup-window``) proves
+this window by a bounded model check of the band logic (skid buffer,
+correlator, aligner, shifter and dispatcher) with the register bridge,
+the registers and map banks, the monitor and the lanes cut out, so their
+outputs are free in every cycle. The check starts in reset and holds that
+``lane_request[2]`` and ``lane_valid[2]`` stay low for 30 cycles after
+any core reset ends. Every flop that a reset does not clear is free at
+the start, so the state after any later reset, a pulse in ``test_mode``
+included, is one of the check's start states. After those 30 cycles the
+design and the mutant are in the same state, except for the count that
+is no longer read, and the next reset starts both alike.
+
+The following table gives the runs of the window check.
+
+================================================ ====== ===================================
+Run                                              Time   Result
+================================================ ====== ===================================
+``scripts/startup_window.sh``, lane 2, depth 34  261 s  PASS, no failure in 34 frames
+Same for lane 0 (``LANE=0``)                     7 s    FAIL, asserted in frame 16
+Same with no source file                         0 s    FAIL, no source
+================================================ ====== ===================================
+
+The lane 0 run shows that the cut-out inputs do let a codeword reach a
+lane within the window, so the lane 2 result is not empty.
+
+5 Open survivors
 ================
 
-No test was found that tells these four apart at a port, and no proof of
+No test was found that tells these three apart at a port, and no proof of
 them was finished. They stay survivors.
 
 * Top 4 loads the demapper's idle data into the output entry of the input
@@ -108,11 +148,6 @@ them was finished. They stay survivors.
   alone, so a proof must follow it through the correlator, the aligner
   and the shifter. The testbench already drives random data between
   words.
-* Top 100 returns lane 2's start-up credits two cycles earlier after
-  each reset. The lane and the dispatcher leave reset on the same
-  edge in both modes, and lane 2 takes its first word only after whole
-  codewords for lanes 0 and 1 and a new configuration, well after all
-  20 credits are back.
 * Top 102 loads lane 0's scale register with ``late_scale`` while the
   lane bus is idle and holds it for a late word. The lane stores the
   scale only with a codeword's first word, which always comes from the
@@ -127,7 +162,7 @@ them was finished. They stay survivors.
   so the stale word is overwritten first. A proof needs the codeword
   banks' contents and was not attempted.
 
-5 Figures
+6 Figures
 =========
 
 The following table gives the mutant check at both levels before and
@@ -142,7 +177,11 @@ lane   all                  29 of 30       29 of 30
 lane   control              20 of 20       20 of 20
 ====== ==================== ============== ==============
 
-Design, bench, coverage and mutants passed in all four runs. The lock
+The sign-off still counts top 96 and 100 as survivors, because its own
+proof of them is undecided, and the proofs above do not change its
+figures. Top 96, 100 and 102 are all in the control draw, so that draw
+stays at 17 of 20. Design, bench, coverage and mutants passed in all
+four runs. The lock
 check had nothing to compare in the checkout used and was not applicable.
 Gate-level simulation, the four-state run and the whole sign-off were not
 repeated on the new testbench.

@@ -105,8 +105,10 @@ with these outcomes:
 
 * top 21 is caught by a core reset pulse in ``test_mode`` (29 of 30),
 * top 96 is proved masked by the stage 3 flags,
-* top 4, 100 and 102 and lane 24 stay open, with no port test found and
-  no proof finished.
+* top 100 is proved masked, because lane 2 takes no word until its
+  start-up credits are back,
+* top 4 and 102 and lane 24 stay open, with no port test found and no
+  proof finished.
 
 Global routing of the band still ends with 1,318 gcell edges over the
 router's adjusted capacity, in the strip between x = 1,000 and 1,500 um
