@@ -138,5 +138,8 @@ set_false_path -hold \
 # clk_core through a two-flop synchronizer and count is read only while done
 # is high, so both are bounded by 10 ns instead of an edge relation.
 set_max_delay 10.0 -ignore_clock_latency -through [get_pins {u_monitor/done u_monitor/count[*]}]
-# done is resynchronized and count is quasi-static when read, so hold is not timed.
-set_false_path -hold -through [get_pins {u_monitor/done u_monitor/count[*]}]
+# done is resynchronized and count is quasi-static long after gate falls,
+# so neither is timed for hold. Falling enable clears count on the edge that
+# captures it, so hold from enable through count stays timed.
+set_false_path -hold -through [get_pins u_monitor/done]
+set_false_path -hold -through [get_pins u_monitor/gate] -through [get_pins {u_monitor/count[*]}]

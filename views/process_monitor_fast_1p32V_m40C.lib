@@ -187,6 +187,25 @@ library (process_monitor_fast_1p32V_m40C) {
             "0.0555, 0.0929, 0.2425, 0.7912");
         }
       }
+      timing () {
+        related_pin : "enable";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_fall (monitor_delay) {
+          values ( \
+            "0.3603, 0.3771, 0.4442, 0.6901", \
+            "0.3926, 0.4094, 0.4764, 0.7224", \
+            "0.5216, 0.5384, 0.6054, 0.8514", \
+            "0.7796, 0.7964, 0.8634, 1.1094");
+        }
+        fall_transition (monitor_delay) {
+          values ( \
+            "0.0387, 0.0761, 0.2257, 0.7744", \
+            "0.0400, 0.0774, 0.2270, 0.7757", \
+            "0.0451, 0.0826, 0.2322, 0.7809", \
+            "0.0555, 0.0929, 0.2425, 0.7912");
+        }
+      }
     }
   }
 }

@@ -2,9 +2,11 @@
 # process_monitor_liberty.tcl   writes the monitor's Liberty views
 # =====================================================================
 #
-# Run with tclsh from this folder. The arcs give the output stage only:
-# done and count change long after gate falls, and reach clk_core through
-# a synchronizer, so their timing is bounded at the top by set_max_delay.
+# Run with tclsh from this folder. The gate arcs give the output stage
+# only, because done and count change long after gate falls and reach
+# clk_core through a synchronizer. Falling enable clears count on the edge
+# that captures it at the top, so that arc also carries the counter's clear
+# and is timed for hold.
 
 # ---------------------------------------------------------------------
 # Corners
@@ -27,6 +29,8 @@ set loads {0.005 0.02 0.08 0.3}
 # intrinsic, per ns of input slew, per pF of load (ns at the slow corner)
 set delay_model      {0.42 0.12 2.6}
 set transition_model {0.06 0.02 5.8}
+# clear: kit's sg13g2_dfrbp_1 RESET_B to Q (0.38 ns, 0.5 ns/ns) ahead of the output stage
+set clear_model      {0.80 0.50 2.6}
 
 proc table {model scale} {
   lassign $model intrinsic slope load_factor
@@ -41,14 +45,17 @@ proc table {model scale} {
   return [join $rows ", \\\n            "]
 }
 
-proc arc {related sense edges scale} {
+proc arc {related sense edges scale {delay_model ""}} {
+  if {$delay_model eq ""} {
+    set delay_model $::delay_model
+  }
   set text "      timing () {\n"
   append text "        related_pin : \"$related\";\n"
   append text "        timing_sense : $sense;\n"
   append text "        timing_type : combinational;\n"
   foreach edge $edges {
     append text "        cell_$edge (monitor_delay) {\n"
-    append text "          values ( \\\n            [table $::delay_model $scale]);\n"
+    append text "          values ( \\\n            [table $delay_model $scale]);\n"
     append text "        }\n"
     append text "        ${edge}_transition (monitor_delay) {\n"
     append text "          values ( \\\n            [table $::transition_model $scale]);\n"
@@ -157,6 +164,8 @@ foreach {corner volts temperature scale} $corners {
   puts $file "      related_ground_pin : VSS;"
   puts $file "      max_capacitance : 0.3;"
   puts -nonewline $file [arc gate non_unate {rise fall} $scale]
+  # enable low clears the counter, as an active-low reset does
+  puts -nonewline $file [arc enable positive_unate {fall} $scale $clear_model]
   puts $file "    }"
 
   puts $file "  }"

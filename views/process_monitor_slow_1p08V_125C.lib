@@ -187,6 +187,25 @@ library (process_monitor_slow_1p08V_125C) {
             "0.1290, 0.2160, 0.5640, 1.8400");
         }
       }
+      timing () {
+        related_pin : "enable";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_fall (monitor_delay) {
+          values ( \
+            "0.8380, 0.8770, 1.0330, 1.6050", \
+            "0.9130, 0.9520, 1.1080, 1.6800", \
+            "1.2130, 1.2520, 1.4080, 1.9800", \
+            "1.8130, 1.8520, 2.0080, 2.5800");
+        }
+        fall_transition (monitor_delay) {
+          values ( \
+            "0.0900, 0.1770, 0.5250, 1.8010", \
+            "0.0930, 0.1800, 0.5280, 1.8040", \
+            "0.1050, 0.1920, 0.5400, 1.8160", \
+            "0.1290, 0.2160, 0.5640, 1.8400");
+        }
+      }
     }
   }
 }

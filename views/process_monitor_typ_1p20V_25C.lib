@@ -187,6 +187,25 @@ library (process_monitor_typ_1p20V_25C) {
             "0.0800, 0.1339, 0.3497, 1.1408");
         }
       }
+      timing () {
+        related_pin : "enable";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_fall (monitor_delay) {
+          values ( \
+            "0.5196, 0.5437, 0.6405, 0.9951", \
+            "0.5661, 0.5902, 0.6870, 1.0416", \
+            "0.7521, 0.7762, 0.8730, 1.2276", \
+            "1.1241, 1.1482, 1.2450, 1.5996");
+        }
+        fall_transition (monitor_delay) {
+          values ( \
+            "0.0558, 0.1097, 0.3255, 1.1166", \
+            "0.0577, 0.1116, 0.3274, 1.1185", \
+            "0.0651, 0.1190, 0.3348, 1.1259", \
+            "0.0800, 0.1339, 0.3497, 1.1408");
+        }
+      }
     }
   }
 }
