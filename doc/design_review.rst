@@ -48,7 +48,9 @@ R9   low      The 13-cycle table followed the marker's last word,    The table f
 ===========================
 
 A second reading of the plan and the requirements gave the cases below.
-Each was settled in the specification before the RTL was written.
+Each was settled in the specification before the RTL was written, but for
+S6, which was found in the read-back of the hand-off views and settled in
+the views and constraints.
 
 ==== ======== ===================================================== ========================================================= =====================================================
 ID   Severity Failing case                                          Fix                                                       Covered by
@@ -69,6 +71,9 @@ S4   medium   A switch written just before a frame start takes       The switch 
 S5   medium   After a ``clk_reg`` reset a held ``reg_req`` either    A request high after the reset is a new access and is     ``resets``; register bridge unit bench
               repeats its access or hangs.                           performed. ``BANK_SELECT`` carries the wanted bank, so a
                                                                      repeated switch write changes nothing.
+S6   medium   The monitor clears ``count`` when ``enable`` falls,    The monitor's Liberty has a clear arc from ``enable`` to  ``make monitor-views``; hold from ``enable`` through
+              on the edge that captures ``count``. No Liberty arc    ``count``, and hold from ``enable`` through ``count`` is  ``count`` at both corners on the routed top
+              and no hold check covered the race.                    timed. The RTL is unchanged.                              (``runs/handoff.rst``, section 6)
 ==== ======== ===================================================== ========================================================= =====================================================
 
 3 Results
@@ -101,4 +106,7 @@ S2   ``reset_sweep`` and the register bridge unit bench pass.
 S3   ``bank_switch`` passes: refused accesses read 0, set ``STATUS[2]`` and do not hang.
 S4   ``bank_switch`` passes with a switch written just before a frame start.
 S5   ``resets`` and the register bridge unit bench pass.
+S6   ``make monitor-views`` passes at all three corners. Hold from ``enable`` through ``count``
+     is met by +3.349 ns (slow) and +1.334 ns (fast) on the top rebuilt at commit 2f3598d,
+     where only the timing groups of sign-off were run.
 ==== =========================================================================================

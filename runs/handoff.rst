@@ -186,4 +186,106 @@ constraints count from. At the top's slow corner they differ by 0.04 ns on
 ``clk_core`` (2.038 against 1.997 ns in the flow's tree report) and by
 0.11 ns on ``clk_reg`` (0.388 against 0.498 ns), where the flow's report
 also counts the clock port's driving cell. The monitor's enable-to-count race
-in section 3 is open.
+in section 3 is closed in section 6.
+
+6 Monitor enable-to-count arc
+=============================
+
+The race of section 3 was closed in the views and the constraints, with
+the RTL unchanged. The monitor's generator now writes a positive-unate arc
+from ``enable`` to every ``count`` bit, with fall tables only, because a
+falling ``enable`` drives ``count`` low and a rising one leaves it at 0. A
+negative-unate arc would not cover the model's edge. The delay is a counter
+clear followed by the monitor's existing output stage. The clear is taken
+from the kit's ``sg13g2_dfrbp_1`` (``RESET_B`` to ``Q``, 0.38 ns at the slow
+corner at its smallest slew and load, about 0.5 ns for each ns of input
+slew). The kit's own clear scales by 0.64 and 0.43 at the typical and fast
+corners, close to the 0.62 and 0.43 that the generator applies to every
+arc. The following table gives the new arc at the smallest slew and load
+(0.05 ns, 0.005 pF).
+
+========== ============ ========== =================
+Corner     Intrinsic    Arc delay  Fall transition
+           (ns)         (ns)       (ns)
+========== ============ ========== =================
+slow       0.80         0.838      0.090
+typical    0.50         0.520      0.056
+fast       0.34         0.360      0.039
+========== ============ ========== =================
+
+The functional SDC now takes hold off the paths through ``done`` and off
+those from ``gate`` through ``count``, which stay quasi-static long after
+``gate`` falls. Hold from ``enable`` through ``count`` is timed. The shift
+SDC has no exception on the monitor, because ``test_mode`` holds both
+monitor inputs low, and it was left as it was.
+
+Both levels were rebuilt from these files in a worktree at 3 threads
+(``make finish-lane views-lane finish-top``, about 4 minutes for the top).
+No commit between 999ef8e and 2f3598d changes the RTL, the flow stages or
+the other constraints, so the layouts are those of commit 2f3598d. The
+flow's final summary gave setup slack +1.957 ns and hold slack +0.019 ns,
+where the worst hold is a removal check in the register bridge's reset
+synchronizer. The new path was then reported on ``final.def`` with the
+flow's ``final.spef``, one corner for each OpenROAD session, with
+``find_timing_paths -path_delay min -through u_monitor/enable -through
+u_monitor/count[*]``. The fast corner's worst path reads:
+
+.. code-block:: text
+
+   0.885 ^ u_monitor_control.enable_flop$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+   1.025 v u_monitor_control.enable_flop$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
+   1.179 v _14642_/Y (sg13g2_nor2_2)
+   1.358 v load_slew1623/X (sg13g2_buf_2)
+   1.801 v u_monitor/count[4] (process_monitor)
+   2.199 v u_monitor_control.result_count[4]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+   0.865   data required time
+   1.334   slack (MET)
+
+The following table compares the committed views and SDC before and after
+the change. The paths before were timed on the same routed top with the
+earlier SDC or the earlier fast Liberty, which each leave no path.
+
+=================================== ============================= ===========================
+Check                               Before                        After
+=================================== ============================= ===========================
+``make monitor-views``              fails, ``enable fall ->       passes at all three
+                                    count fall`` has no arc       corners, exit 0
+Hold, ``enable`` to ``count``, slow not timed                     +3.349 ns (16 endpoints)
+Hold, ``enable`` to ``count``, fast no path, earlier SDC or        +1.334 ns (16 endpoints)
+                                    earlier Liberty
+Setup, same path, slow (10 ns max)  not timed                     +5.427 ns
+=================================== ============================= ===========================
+
+The timing groups of sign-off were then run on the rebuilt top with
+``signoff run signoff/stompbox_fec.toml --only timing``. It read the lane's
+views without the lane's own verdict, which the ``levels`` check would
+need and which was not run. The run printed:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 64 s
+   PASS  electrical   19 of 19 items passed, 64 s
+   PASS  slack        48 of 48 items passed, 64 s
+   PASS  corners      12 of 12 items passed, 64 s
+   PASS  clocks       16 of 16 items passed, 146 s
+   PASS  constrained  19 of 19 items passed, 146 s
+   PASS  exceptions   3 of 3 items passed, 146 s
+           note: not proved here, and so in need of the project's proof or
+           assertion: the multicycle paths, or false paths inside one clock,
+           at constraints/stompbox_fec_func.sdc:144, constraints/stompbox_fec_func.sdc:145
+   PASS  sdc          23 of 23 items passed, 146 s
+   figures: setup_slack_ns=1.7227 hold_slack_ns=0.061931
+
+Each check was seen to fail once. ``make monitor-views`` with the earlier
+slow Liberty as ``MONITOR_LIBERTY`` failed with ``model enable fall ->
+count fall (8 times) has no arc``, exit 2. The path report failed with
+``no hold path from u_monitor/enable through u_monitor/count`` on the
+earlier SDC and on the earlier fast Liberty.
+
+The following were not run or remain open. The two hold exceptions on the
+monitor have no proof or assertion of their own, as the sign-off note
+says. The clear delay rests on the views and not on the monitor's circuit.
+The path report used the flow's single nominal extraction, while the
+sign-off run applied its own minimum and maximum RC. Neither ``make
+handoff`` nor ``make handoff-check`` was run again, and no whole sign-off
+was run on the rebuilt levels.
