@@ -140,6 +140,7 @@ set_false_path -hold \
 set_max_delay 10.0 -ignore_clock_latency -through [get_pins {u_monitor/done u_monitor/count[*]}]
 # done is resynchronized and count is quasi-static long after gate falls,
 # so neither is timed for hold. Falling enable clears count on the edge that
-# captures it, so hold from enable through count stays timed.
+# captures it, so hold from enable through count stays timed. The monitor's
+# model in the testbench fails any run in which count moves while done is high.
 set_false_path -hold -through [get_pins u_monitor/done]
 set_false_path -hold -through [get_pins u_monitor/gate] -through [get_pins {u_monitor/count[*]}]

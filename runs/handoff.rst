@@ -289,3 +289,13 @@ The path report used the flow's single nominal extraction, while the
 sign-off run applied its own minimum and maximum RC. Neither ``make
 handoff`` nor ``make handoff-check`` was run again, and no whole sign-off
 was run on the rebuilt levels.
+
+The two hold exceptions through ``done`` and through ``gate`` to ``count``
+lie inside ``clk_core`` as the timer sees them. ``done`` is taken through a
+two-flop synchronizer, and the monitor's model in the testbench now fails a
+run with an error whenever ``count`` changes while ``done`` and ``enable``
+are high, which is when it is read. All eleven testbench runs pass with it.
+A copy of the model that counts once more when ``done`` rises fails the
+``monitor`` run::
+
+    %Error: process_monitor_model.sv:63: Assertion failed in stompbox_fec_tb.dut.u_monitor: process monitor: count changed to 731 while done was high
