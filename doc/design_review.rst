@@ -49,8 +49,8 @@ R9   low      The 13-cycle table followed the marker's last word,    The table f
 
 A second reading of the plan and the requirements gave the cases below.
 Each was settled in the specification before the RTL was written, but for
-S6, which was found in the read-back of the hand-off views and settled in
-the views and constraints.
+S6 and S7, which were found in the read-back of the hand-off views and
+settled in the views and constraints.
 
 ==== ======== ===================================================== ========================================================= =====================================================
 ID   Severity Failing case                                          Fix                                                       Covered by
@@ -74,6 +74,9 @@ S5   medium   After a ``clk_reg`` reset a held ``reg_req`` either    A request h
 S6   medium   The monitor clears ``count`` when ``enable`` falls,    The monitor's Liberty has a clear arc from ``enable`` to  ``make monitor-views``; hold from ``enable`` through
               on the edge that captures ``count``. No Liberty arc    ``count``, and hold from ``enable`` through ``count`` is  ``count`` at both corners on the routed top
               and no hold check covered the race.                    timed. The RTL is unchanged.                              (``runs/handoff.rst``, section 6)
+S7   low      The monitor's Liberty drew 0.2 mA from ``VDD_MON``,   The views' static power is 0.4 mA times the corner's      Top sign-off ``ir`` on ``VDD_MON``
+              half of its specified 0.4 mA, so any drop figure on   voltage.
+              ``VDD_MON`` read from the views came out too low.
 ==== ======== ===================================================== ========================================================= =====================================================
 
 3 Results

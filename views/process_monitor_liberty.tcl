@@ -128,7 +128,8 @@ foreach {corner volts temperature scale} $corners {
   puts $file "    dont_touch : true;"
   puts $file "    dont_use : true;"
   puts $file "    is_macro_cell : true;"
-  puts $file "    cell_leakage_power : [format %.0f [expr {2.0e5 * $volts}]];"
+  # The oscillator and counter draw 0.4 mA from VDD_MON, taken as static.
+  puts $file "    cell_leakage_power : [format %.0f [expr {4.0e5 * $volts}]];"
   puts $file "    pg_pin (VDD_MON) {"
   puts $file "      voltage_name : VDD_MON;"
   puts $file "      pg_type : primary_power;"
