@@ -150,4 +150,8 @@ signoff:
 	signoff run signoff/fec_lane.toml
 	$(MAKE) finish-top
 	signoff run signoff/stompbox_fec.toml
-	$(MAKE) -k fourstate utilization halo scanshift-lane scanshift-top pulsewidth flat-timing
+	status=0; \
+	$(MAKE) -k fourstate utilization halo scanshift-lane scanshift-top pulsewidth flat-timing \
+	    stage3-masking startup-window picture-lane picture-top || status=1; \
+	$(MAKE) FLAT_SCOPE=fec_lane flat-timing || status=1; \
+	exit $$status
