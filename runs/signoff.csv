@@ -19,13 +19,13 @@ stompbox_fec,bench_cycles,24913
 stompbox_fec,cell_area_um2,368570
 stompbox_fec,core_area_um2,5.53446e+06
 stompbox_fec,die_area_um2,5.57131e+06
-stompbox_fec,excepted_endpoints,384
-stompbox_fec,exceptions,24
-stompbox_fec,hold_slack_ns,0.093866
+stompbox_fec,excepted_endpoints,388
+stompbox_fec,exceptions,25
+stompbox_fec,hold_slack_ns,0.061931
 stompbox_fec,max_delays_ns,10
 stompbox_fec,period_ns,10
 stompbox_fec,power_mw,47.3885
-stompbox_fec,setup_slack_ns,1.94846
+stompbox_fec,setup_slack_ns,1.72272
 stompbox_fec,synth_cells,17659
 stompbox_fec,timed_endpoints,16720
-stompbox_fec,wire_length_um,1.67651e+06
+stompbox_fec,wire_length_um,1.58821e+06
