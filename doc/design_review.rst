@@ -93,9 +93,11 @@ R1   ``workload`` runs at 1600 Mb/s with ``dm_ready`` high throughout; the lane 
 R2   ``bank_switch`` passes, with the grant on each new frame's first word found.
 R3   ``ready_drops`` passes on both seeds, with every word once and in order and each offered
      word held until taken.
-R4   The band's global route ends with about 1,900 gcell edges over the router's reduced
-     capacity on Metal3 and Metal5, by at most 4 tracks, and detailed routing ends with no
-     violation. The congestion runs are in ``runs/top_congestion.rst``. Listed as open.
+R4   With the map banks in the band's southwest corner and Metal3 at the flow's 0.50
+     adjustment, the band's global route in the release build ends with 85 gcell edges
+     over the adjusted capacity (at most 3 tracks, none short of physical tracks), against
+     2,395 for the banks in the middle. Detailed routing ends with no violation. Listed as
+     pending; congestion runs and map in ``runs/top_congestion.rst``.
 R5   ``offsets`` passes, and the one-word-a-cycle assertions never fire.
 R6   Hold passes at both corners in both sign-off runs. At the slow corner the codeword
      banks lead their interface flops by 0.97 ns and the map banks by 1.11 ns.
@@ -112,4 +114,7 @@ S5   ``resets`` and the register bridge unit bench pass.
 S6   ``make monitor-views`` passes at all three corners. Hold from ``enable`` through ``count``
      is met by +3.349 ns (slow) and +1.334 ns (fast) on the top rebuilt at commit 2f3598d,
      where only the timing groups of sign-off were run.
+S7   The monitor's views draw 0.4 mA at 1.2 V. The top's sign-off still reads 0 mV of drop
+     on ``VDD_MON``, so the command assigns that supply no current; by hand the strap drops
+     about 0.09 mV (README, section 2).
 ==== =========================================================================================

@@ -735,7 +735,7 @@ is 1.6 times the die height. The band then follows from ``(die width - 2 mx) h =
 solved for ``h`` and rounded up to whole rows. The lane width that fills
 the row is the core width less three channels, divided by four.
 
-The following table gives the figures of the signed-off layout.
+The following table gives the figures of the release layout.
 
 ================================= ============= ==========================================
 Figure                            Value         Source
@@ -750,7 +750,7 @@ Die width                         2985.60 um    aspect ratio 1.5999
 Die height                        1866.06 um
 Lane width, derived               729.36 um     the lane's width setting
 Lane width, abstract              729.12 um     on the 0.48 um site grid
-Band utilization                  0.5210        a whole row above 53%
+Band utilization                  0.5199        floorplan report; 0.5220 by ``make utilization``
 ================================= ============= ==========================================
 
 A lane of the derived width is wider than its own 53% figure needs,
@@ -780,10 +780,10 @@ near x = 2,100 um, between the aligner's last stages and the dispatcher. Every
 net that spans more than 300 um, the lane buses among them, is held to
 Metal4 to TopMetal1, so that it crosses the band on Metal5 and leaves
 Metal3 to local wiring. Global routing uses the same layer adjustments as
-the lane (0.65 on Metal2, 0.50 on Metal3, 0.15 above). Its last report
-leaves about 50 gcell edges one track over that adjusted capacity, none
-short of physical tracks, and detailed routing ends without violations
-(``runs/top_congestion.rst``).
+the lane (0.65 on Metal2, 0.50 on Metal3, 0.15 above). In the release
+build its last report leaves 85 gcell edges over that adjusted capacity,
+by at most 3 tracks and none short of physical tracks, and detailed
+routing ends without violations (``runs/top_congestion.rst``).
 
 The process monitor stands in the southeast core corner with its pins
 facing west. Its 20 um halo is a hard placement blockage, and Metal1 to
