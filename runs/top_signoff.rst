@@ -9,7 +9,9 @@ Top sign-off
 The top was signed off whole with ``signoff run signoff/stompbox_fec.toml
 --record`` on the layout built from commit 897fc83, with the lane signed
 off on its own layout of the same RTL. The project's own checks then ran
-on the same databases and extraction.
+on the same databases and extraction. That floorplan had the map banks in
+the middle of the band. The release's floorplan and its sign-off are
+recorded in ``top_congestion.rst`` (section 3) and ``release_1.0.rst``.
 
 1 Flat timing before the fix
 ============================
