@@ -15,15 +15,12 @@ two 256x32 map banks and the analog team's process monitor. The ports and
 their protocols are given in the *Stompbox-FEC interface*, and the
 behaviour behind them in the *Stompbox-FEC specification*.
 
-Every measured figure in these notes comes from the layouts built at
-commit 999ef8e on 2026-12-22 (the top with its map banks in the band's
-southwest corner and its lane buses on Metal4 and above, the lane
-unchanged since commit 22c36f6), unless the row
-names another run. That build is called the integration build below. Its
-figures are the layout flow's own, and sign-off was not run on it. Figures
-marked as sign-off come from the whole sign-off runs recorded in the top
-and lane sign-off records, which were made on the earlier floorplan of
-commit 897fc83.
+Every measured figure in these notes comes from the release build, commit
+74af826, which was built from a clean checkout with the map banks in the
+band's southwest corner and the lane buses on Metal4 and above. The whole
+sign-off of both levels was run on that build. Figures marked as sign-off
+are read from those runs, and the others from the layout flow's reports and
+the project's own checks on the same layouts.
 
 2 Outline
 =========
@@ -138,16 +135,18 @@ Rail            Lane share    Top share      Measured (lane,     Total
                                              top, sign-off)
 =============== ============= ============== =================== =========
 ``VDD``         1.0%          2.0%           0.045%, 0.147%      0.192%
-``VSS``         1.0%          2.0%           0.052%, 0.087%      0.139%
+``VSS``         1.0%          2.0%           0.052%, 0.092%      0.144%
 ``VDD_MON``     -             2.0%           -, 0%               0%
 =============== ============= ============== =================== =========
 
-The drops come from the sign-off runs on the earlier floorplan, with the
-workload's activity at the typical corner. The monitor's Liberty view
-gives a leakage of 0.24 mW at 1.2 V, which is 0.2 mA, so a drop that is
-computed from that view uses half of the 0.4 mA of the monitor. The drop
-on ``VDD_MON`` at 0.4 mA was not computed separately. The chip's own drop
-up to the block's pins comes on top of these figures.
+The drops come from the sign-off runs of the release build, with the
+workload's activity at the typical corner. The monitor's views draw 0.4 mA
+from ``VDD_MON`` at 1.2 V (*Stompbox-FEC design review*, item S7), but
+sign-off reads 0 mV on ``VDD_MON`` because it assigns that supply no
+current. By hand, 0.4 mA along the TopMetal2 strap, 8 um wide and 124 um
+long at 0.0145 ohm per square, drops about 0.09 mV, which is 0.008% of
+1.2 V. The chip's own drop up to the block's pins comes on top of these
+figures.
 
 5 Clocks
 ========
@@ -165,26 +164,37 @@ The uncertainty is 300 ps for setup on ``clk_core``, 600 ps on ``clk_reg``
 and 50 ps for hold on both. Every port budget is counted from the mean
 clock arrival at the block's registers, so the chip sees each budget at
 the clock pin plus the insertion delay below. The following table gives
-the insertion delay of the integration build on the flow's extraction.
+the insertion delay of the release build.
 
-=================================== ============ ============
-Figure (ns)                         Slow         Fast
-=================================== ============ ============
-``clk_core``, top registers, mean   2.010        0.859
-``clk_core``, top registers, skew   0.146        0.058
-``clk_core``, lane registers, mean  1.913        0.862
-``clk_core`` at the lane clock pins 0.508        0.228
-``clk_core``, port registers,       0.051        0.020
+=================================== ============== ============== ===========
+Figure (ns)                         Slow           Fast           Source
+=================================== ============== ============== ===========
+``clk_core``, top registers, mean   2.423          0.974          sign-off
+``clk_core``, top registers, skew   0.157          -              sign-off
+``clk_core``, port registers,       0.044          0.031          sign-off
 largest offset from the mean
-``clk_reg``, registers, mean        0.499        0.213
-``clk_reg``, registers, skew        0.006        0.003
-``clk_reg``, port registers,        0.002        0.001
+(functional)
+``clk_core``, port registers,       0.079          0.050          sign-off
 largest offset from the mean
-Map bank clock lead                 1.113        0.458
-=================================== ============ ============
+(shift, scan ports included)
+``clk_core``, lane registers, mean  2.024 to 2.065 0.882 to 0.903 flat timing
+``clk_core`` at the lane clock pins 0.599          0.273          clock report
+``clk_reg``, registers, mean        0.489          0.208          sign-off
+``clk_reg``, registers, skew        0.006          0.002          clock report
+``clk_reg``, port registers,        0.006          0.004          sign-off
+largest offset from the mean
+Map bank clock lead                 1.271          0.524          clock report
+=================================== ============== ============== ===========
 
-The figures are printed by the top's clock report at the end of the
-layout flow (``reports/final_tree.rpt`` in the top's build folder).
+Sign-off gives one skew figure for all corners, counted over the top's own
+registers. The lane figures come from the flat timing of both levels, one
+mean for each lane, with every register counted midway between its early
+and late arrival. The rest is printed by the top's clock report at the end
+of the layout flow (``reports/final_tree.rpt`` in the top's build folder).
+
+Timed flat across both levels on the sign-off extraction, the block has a
+worst setup slack of +1.566 ns and a worst hold slack of +0.048 ns over
+both modes and both corners.
 
 6 Resets
 ========
@@ -215,7 +225,7 @@ and in ``test_mode`` every synchronized reset follows its port directly.
 ======
 
 Every flop is a scan flop. The block has 25 chains, each on one clock, as
-the following table gives. The lengths are those of the integration build.
+the following table gives. The lengths are those of the release build.
 
 =========== ============ ======================= ==========================
 Chains      Clock        Flops                   Location
@@ -235,9 +245,9 @@ is done as follows.
    directions. A chain is unloaded after as many cycles as it holds flops.
 
 The scan shift simulation shifts a pattern through every chain of a
-routed netlist (``make scanshift-top``). It was last run and passed on the
-signed-off layout of commit 897fc83, and it was not run on the integration
-build. Capture patterns are not part of the block.
+routed netlist (``make scanshift-lane`` and ``make scanshift-top``), and it
+passed at both levels of the release build. Capture patterns are not part
+of the block.
 
 8 Process monitor
 =================
@@ -257,8 +267,8 @@ A measurement is started and read over the register port as follows.
 The monitor holds its count steady while ``done`` is high, and the copy is
 taken only behind the synchronized ``done``, so the count crosses without
 an edge relation, bounded by 10 ns. The pulse width at the ``gate`` pin
-differs from ``N`` times 10 ns by -23.6 ps at the slow corner and -9.9 ps
-at the fast corner (``make pulsewidth`` on the integration build), against
+differs from ``N`` times 10 ns by -23.8 ps at the slow corner and -9.9 ps
+at the fast corner (``make pulsewidth`` on the release build), against
 the specification's 150 ps.
 
 9 Routing layers
@@ -292,28 +302,27 @@ kit's corner libraries.
 * The top's own timing, its clock balance and its sign-off use each lane
   through its abstract and its timing views at three corners, written from
   the routed lane. The flat timing reads the lanes' routed netlist and
-  parasitics instead.
+  the sign-off extraction of both levels at each corner instead.
 * Every figure that involves the monitor (its pin loads, its arcs, its
   leakage and the drop on ``VDD_MON``) rests on the team's LEF and Liberty
   views, which describe a macro whose analog netlist is not part of this
   block.
-* The power (47.4 mW on the workload, sign-off on the earlier floorplan)
-  and the static drops are computed at the typical corner only.
+* The power (46.8 mW on the workload from the top's sign-off, with each
+  lane counted at the 6.83 mW of its own sign-off) and the static drops are
+  computed at the typical corner only.
 * The SRAMs are timed with the kit's Liberty views at the slow, typical and
   fast corners. No figure rests on a typical-only SRAM model.
 
 11 Not run or not checked
 =========================
 
-The following was not run on the integration build, or not checked at all.
+The following was not run on the release build, or not checked at all.
 
-* Sign-off of the integration build. Its router, DRC, LVS, antenna, drop
-  and equivalence results are those of the earlier floorplan.
-* Flat timing on the sign-off's corner extraction. The integration build
-  was timed flat on the layout flow's single-corner extraction, which gave
-  a worst flat hold slack of +0.105 ns against +0.026 ns on the sign-off's
-  extraction of the earlier floorplan.
-* The scan shift simulation and the four-state reset simulation.
-* The drop on ``VDD_MON`` at 0.4 mA, and the chip's drop up to the pins.
+* The drop on ``VDD_MON`` as sign-off computes it, because sign-off
+  assigns that supply no current. Only the estimate by hand of section 4
+  stands for it.
+* The chip's drop up to the block's pins.
+* The monitor pulse width on the sign-off extraction. ``make pulsewidth``
+  times it on the layout flow's extraction of the top.
 * Chip routing over the block, and any chip-level check of the pin
   positions against the neighbouring blocks.
