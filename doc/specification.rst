@@ -568,30 +568,29 @@ and at the fast corner every worst hold figure, except for the reset, whose
 removal is timed only in shift.
 
 The following table gives the worst slack in ns over both modes and both
-corners. It comes from the layouts built at commit 999ef8e on 2026-12-22
-(map banks in the band's southwest corner, lane buses held to Metal4 and
-above) and from the layout flow's own extraction of both levels (``final.spef``), because no
-sign-off extraction of that layout was at hand. The reset's setup in
+corners. It comes from the release build, commit 74af826, timed on the
+parasitics that sign-off extracted from each level at each corner (maximum
+RC at the slow corner and minimum RC at the fast one). The reset's setup in
 functional mode is a maximum delay of 10 ns at both levels, so it is not
 split, and its split in the table is from shift.
 
 =============== ====== ======= ======= ======= ===========
 Group           Check  Flat    Top     Lane    Lane alone
 =============== ====== ======= ======= ======= ===========
-``in_*``        setup  5.818   0.431   5.201   5.307
-``in_*``        hold   0.199   -0.072  0.259   0.203
-``in_credit``   setup  6.792   4.579   2.213   2.832
-``in_credit``   hold   0.269   0.078   0.183   0.184
-``dec_*`` out   setup  4.108   0.121   3.981   3.951
-``dec_*`` out   hold   0.108   -0.012  0.119   0.131
-``dec_ready``   setup  3.025   0.014   3.007   2.955
-``dec_ready``   hold   0.304   -0.019  0.324   0.296
-``scan_in``     setup  3.410   -0.908  4.225   4.380
-``scan_in``     hold   0.278   0.059   0.219   0.166
-``scan_out``    setup  2.844   -1.101  3.217   3.861
-``scan_out``    hold   0.337   0.017   0.167   0.168
-``rst_core_n``  setup  7.821   -1.447  25.580  9.307
-``rst_core_n``  hold   0.378   0.214   0.163   0.129
+``in_*``        setup  5.440   0.027   5.058   5.173
+``in_*``        hold   0.217   -0.050  0.257   0.201
+``in_credit``   setup  6.302   4.461   1.841   2.797
+``in_credit``   hold   0.247   0.051   0.174   0.175
+``dec_*`` out   setup  4.094   0.138   3.951   3.926
+``dec_*`` out   hold   0.090   -0.019  0.108   0.122
+``dec_ready``   setup  2.927   -0.050  2.971   2.923
+``dec_ready``   hold   0.288   -0.020  0.308   0.282
+``scan_in``     setup  3.173   -1.000  4.154   4.306
+``scan_in``     hold   0.262   0.055   0.202   0.150
+``scan_out``    setup  2.343   -1.408  2.958   3.737
+``scan_out``    hold   0.265   0.009   0.180   0.143
+``rst_core_n``  setup  7.700   -1.622  25.496  9.306
+``rst_core_n``  hold   0.308   0.117   0.173   0.125
 =============== ====== ======= ======= ======= ===========
 
 Every flat figure is positive, and so is every lane share. A negative top
@@ -599,12 +598,14 @@ share means that the top uses more than the rest of the period and relies
 on the lane's spare time. The test ports and the reset are budgeted at the
 lane with the same delay as at the top's own ports, so the top's wire and
 buffers from the port to the lane pin have no room in the budget, and its
-share on them is negative by their delay. The hold shares of the top on
-``in_*``, ``dec_*`` and ``dec_ready`` lie between -0.08 and 0 ns at the fast
-corner, because the lanes' mean clock arrival is up to 0.06 ns earlier than
-that of the top's registers. The lane's share on ``in_credit`` is
-0.62 ns smaller flat than alone, because in the flat run its driver carries
-the wire back to the dispatcher instead of the 10 fF of its constraints.
+share on them is negative by their delay. The top's hold shares on
+``in_*``, ``dec_*`` and ``dec_ready`` lie between -0.05 and 0 ns at the fast
+corner, and its setup share on ``dec_ready`` is -0.05 ns at the slow
+corner. The lane's shares on the same paths cover them with at least
+0.108 ns for hold and 2.971 ns for setup. The lane's share on ``in_credit``
+is 0.96 ns smaller flat than alone, because in the flat run its driver
+carries the wire back to the dispatcher instead of the 10 fF of its
+constraints.
 
 9.2 Outline
 -----------
@@ -619,7 +620,7 @@ it follows the top's final figure. The lane's utilization is therefore
 reported as measured and is not held to 53%. Utilization is counted as in
 the top's floorplan, with scan flops and over the placeable rows.
 
-The following table gives the outline of the present layout.
+The following table gives the outline of the release build.
 
 =============================== ============= ===============================
 Figure                          Value         Source
@@ -628,9 +629,9 @@ Die width                       729.12 um     729.36 um on the site grid
 Die height                      1583.82 um    bank column, whole rows
 Core margins                    3.84, 3.78 um
 Logic column width              374.90 um     core less banks and halo
-Cell area with scan flops       237,714 um2   synthesized netlist
+Cell area with scan flops       236,607 um2   synthesized netlist
 Placeable area                  590,908 um2   rows outside the bank halos
-Utilization at the floorplan    40.2%         measured
+Utilization at the floorplan    40.0%         measured
 =============================== ============= ===============================
 
 Three arrangements of the lane were weighed against the 53% of both levels.
@@ -686,8 +687,8 @@ Narrower lanes with a strip of band beside them put both levels at 53% on
 paper, in 4,999,565 um2. They break the floorplan that the requirements
 fix, with all top logic in the south band. The south band would be 158.76
 um high instead of 257.04 um, while the four lane buses cross it. The
-present band ends global routing near the router's capacity (58 gcell
-edges over it at commit 999ef8e) only with every long net held to Metal4
+present band ends global routing near the router's capacity (85 gcell
+edges over it in the release build) only with every long net held to Metal4
 and above. And 40% of the band's placeable area would lie in a strip
 1.6 mm long beside lane 3, far from the dispatcher. None of the three
 is taken. The lane stays a stacked column at 40.0%, and that miss of the
