@@ -34,13 +34,18 @@ if {$::env(PICTURE_STAGE) eq "placed"} {
 # ---------------------------------------------------------------------
 # Routed level
 # ---------------------------------------------------------------------
-# Fill cells and the supply straps are hidden, so that the signal wiring
-# shows.
+# Fill cells, the supply straps and the upper signal layers are hidden, so
+# that the macros, the cells and the local wiring on Metal2 and Metal3 show
+# rather than the buses on Metal4 and Metal5 over them.
 if {$::env(PICTURE_STAGE) eq "routed"} {
     read_def $build_dir/final.def
     save_image -width $picture_routed_width \
         -display_option [list "Instances/Physical/Fill cell" false] \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
         -display_option {Layers/Metal1 false} \
+        -display_option {Layers/Metal4 false} \
+        -display_option {Layers/Metal5 false} \
         -display_option {Layers/TopMetal1 false} \
         -display_option {Layers/TopMetal2 false} \
         [file normalize doc/images/${design}_routed.png]
