@@ -39,7 +39,7 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``top_signoff.rst`` sign-off GDS, sign-off    +1.948 0.000 +0.094 1318     0     368,570
 ``top_signoff.rst`` flat     GDS, both levels +1.895 0.000 +0.026 -        -     -
 ``port_groups.rst`` flat     GDS, both levels +1.989 0.000 +0.105 -        -     -
-``top_congestion.rst`` middle global route     -      -     -      2395     -     -
+``top_congestion.rst`` mid   global route     -      -     -      2395     -     -
 ``top_congestion.rst`` east  global route     +1.507 0.000 +0.064 235      -     -
 ``top_congestion.rst`` west  GDS              +1.440 0.000 +0.097 53       0     -
 ``top_congestion.rst`` long  GDS              +2.188 0.000 +0.064 47       0     -
