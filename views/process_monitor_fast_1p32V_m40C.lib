@@ -53,7 +53,7 @@ library (process_monitor_fast_1p32V_m40C) {
     dont_touch : true;
     dont_use : true;
     is_macro_cell : true;
-    cell_leakage_power : 528000;
+    cell_leakage_power : 528000000;
     pg_pin (VDD_MON) {
       voltage_name : VDD_MON;
       pg_type : primary_power;

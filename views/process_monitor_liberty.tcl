@@ -19,6 +19,9 @@ set corners {
   fast_1p32V_m40C      1.32   -40          0.43
 }
 
+# VDD_MON current in amperes
+set supply_current 0.4e-3
+
 # ---------------------------------------------------------------------
 # Table axes and delay model
 # ---------------------------------------------------------------------
@@ -129,7 +132,7 @@ foreach {corner volts temperature scale} $corners {
   puts $file "    dont_use : true;"
   puts $file "    is_macro_cell : true;"
   # The oscillator and counter draw 0.4 mA from VDD_MON, taken as static.
-  puts $file "    cell_leakage_power : [format %.0f [expr {4.0e5 * $volts}]];"
+  puts $file "    cell_leakage_power : [format %.0f [expr {$supply_current * $volts / 1e-12}]];"
   puts $file "    pg_pin (VDD_MON) {"
   puts $file "      voltage_name : VDD_MON;"
   puts $file "      pg_type : primary_power;"

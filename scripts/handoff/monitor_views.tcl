@@ -114,8 +114,33 @@ foreach arc $arcs {
     }
 }
 
+# ---------------------------------------------------------------------
+# Supply current on VDD_MON
+# ---------------------------------------------------------------------
+# The monitor draws the specification's 0.4 mA from VDD_MON at every
+# corner, given as static power at the view's voltage.
+set monitor_current_ma 0.4
+set current_tolerance  0.01
+set power_units {pW 1e-12 nW 1e-9 uW 1e-6 mW 1e-3 W 1}
+set liberty_text [read_file $liberty]
+if {![regexp {leakage_power_unit\s*:\s*"?1(pW|nW|uW|mW|W)"?} $liberty_text -> power_unit]} {
+    fail "$liberty gives no leakage_power_unit that this check reads"
+} elseif {![regexp {nom_voltage\s*:\s*([0-9.]+)} $liberty_text -> volts]} {
+    fail "$liberty gives no nom_voltage"
+} elseif {![regexp {cell_leakage_power\s*:\s*([0-9.eE+-]+)} $liberty_text -> leakage]} {
+    fail "$liberty gives no cell_leakage_power"
+} else {
+    set current_ma [expr {$leakage * [dict get $power_units $power_unit] / $volts * 1e3}]
+    if {abs($current_ma - $monitor_current_ma) > $current_tolerance * $monitor_current_ma} {
+        fail [format "VDD_MON draws %.6g mA at %.2f V in %s, not %.1f mA within %.0f%%" \
+            $current_ma $volts $liberty $monitor_current_ma [expr {100 * $current_tolerance}]]
+    } else {
+        puts [format "pass  VDD_MON draws %.4f mA at %.2f V" $current_ma $volts]
+    }
+}
+
 if {$failures > 0} {
     puts "FAIL  monitor views: $failures faults"
     exit 1
 }
-puts "pass  monitor views: pins on the west edge, every edge of the model has an arc"
+puts "pass  monitor views: pins on the west edge, every edge of the model has an arc, VDD_MON current as specified"
