@@ -26,7 +26,9 @@ MAP_MASTER := RM_IHPSG13_1P_256x32_c2_bm_bist
 # The lane's routed views, written by its own flow
 LANE_VIEW_LEF := $(LANE_DIR)/views/fec_lane.lef
 TOP_FLOW   := flow/top/settings.tcl flow/load.tcl $(TOP_SDC) $(LANE_VIEW_LEF) \
-              $(LANE_DIR)/views/fec_lane_slow_1p08V_125C.lib $(LANE_DIR)/views/fec_lane_fast_1p32V_m40C.lib
+              $(LANE_DIR)/views/fec_lane_slow_1p08V_125C.lib $(LANE_DIR)/views/fec_lane_fast_1p32V_m40C.lib \
+              views/process_monitor.lef views/process_monitor_slow_1p08V_125C.lib \
+              views/process_monitor_fast_1p32V_m40C.lib
 TOP_LIBS   := $(KIT)/sg13g2_sram/lib/$(MAP_MASTER)_slow_1p08V_125C.lib \
               $(LANE_DIR)/views/fec_lane_slow_1p08V_125C.lib \
               views/process_monitor_slow_1p08V_125C.lib
@@ -51,7 +53,7 @@ finish-top:       $(TOP_DIR)/final.gds
 # ---------------------------------------------------------------------
 # The lanes, the monitor and the map banks enter as cells of their Liberty
 # views, so their RTL is left out here.
-$(TOP_DIR)/synth.v: $(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(LANE_DIR)/views/fec_lane_slow_1p08V_125C.lib $(LANE_VIEW_LEF))
+$(TOP_DIR)/synth.v: $(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(TOP_LIBS) $(TOP_LEFS))
 	@mkdir -p $(TOP_DIR)/reports
 	$(call synthesize_top,stompbox_fec,$@,$(TOP_SDC),$(TOP_DIR)/reports,$(TOP_LIBS),$(TOP_LEFS),$(TOP_RTL)) \
 	    2> $(TOP_DIR)/synth.log
