@@ -382,6 +382,8 @@ Address   Name                Access Reset      Fields
 0x012     ``MONITOR_SETTLE``  RW     16         [7:0] cycles from enable to gate
 0x013     ``MONITOR_WINDOW``  RW     100        [15:0] gate window ``N`` in ``clk_core`` cycles
 0x014     ``MONITOR_RESULT``  RO     0          [15:0] count, [31] valid
+0x015-018 ``DECODER_STALL``   RO     0          [31:0] stall cycles of decoder port 0 to 3
+                                                (from release 1.1, section 11)
 0x100-1FF map bank 0          RW     -          grant words (3.1)
 0x200-2FF map bank 1          RW     -          grant words (3.1)
 ========= =================== ====== ========== =================================================
@@ -804,3 +806,127 @@ monitor to the east die edge, where it is the block's ``VDD_MON`` pin. Each
 map bank has two pairs of Metal5 stripes, one over its array supply pins
 and one over its periphery supply pins, which rise to the band's TopMetal1
 straps.
+
+11 Decoder stall counters
+=========================
+
+Release 1.1 adds four read-only counters, ``DECODER_STALL0`` to
+``DECODER_STALL3`` at addresses 0x015 to 0x018. They are a functional ECO on
+the routed top of release 1.0.1. The RTL of release 1.0.1 and its layout
+scripts stay unchanged, and the change is a patch in ``eco/decoder_stall``
+that the build applies to a copy (section 11.4). Release 1.0.1 reads 0 at
+these addresses.
+
+11.1 Function
+-------------
+
+Counter ``N`` counts the ``clk_core`` cycles in which ``decN_valid`` is high
+and ``decN_ready`` is low. It is 32 bits wide, wraps to 0 after its largest
+value, and is cleared only by the core reset, as ``BURSTS_FOUND`` to
+``FRAMES`` are. A stall in cycle ``t`` is sampled at the end of that cycle and
+counted at the end of cycle ``t+1``, so a register access that the core
+performs in cycle ``t+2`` or later returns a count that includes it. A read
+returns the value that the counter held in the cycle in which the core
+performed the access, which lies between the request's rise at ``reg_req``
+and the rise of ``reg_ack``.
+
+The following table gives what each reset does to the counters.
+
+============================================ =====================================================
+Case                                         Outcome
+============================================ =====================================================
+Core reset alone                             Every counter and its stall sample clear to 0. A
+                                             cycle in which the core logic is in reset is never
+                                             counted, and ``decN_valid`` is low then.
+``clk_reg`` reset alone                      The counters keep counting. A read after the reset
+                                             returns the running count.
+Read in the first cycle after a core reset   Performed once the core is out of reset, and returns
+                                             the stalls counted since the reset ended, 0 while
+                                             none has been counted yet.
+Read in the first cycle after a ``clk_reg``  Performed after the bridge's hold-off
+reset                                        (section 7) and returns the running count.
+============================================ =====================================================
+
+11.2 Logic
+----------
+
+Each lane's stall is the AND of ``decN_valid`` and the inverse of
+``decN_ready``, formed in the top's netlist next to the port. The register
+block samples the four stalls in a 4-bit register, ``stall_sample``, whose
+bits enable one clock gate each, like the event counters' gates. Each gate
+clocks a 32-bit counter that adds 1. A read of 0x015 to 0x018 loads the
+selected count into a 32-bit register, ``stall_read_data``, in the cycle of
+the access, and any other access loads 0 into it. ``register_read_data``
+already reads 0 at these addresses, so the two registers are ORed into the
+access's read data, and the bridge's ``read_hold`` takes the result as
+before. The change therefore adds 164 flops (4 samples, 128 count bits and
+32 read bits) and 4 clock gates, and of the existing registers it changes
+only the next-state logic of ``read_hold`` in the bridge.
+
+The following table gives the cells that the patch is planned to add, before
+the layout's buffers. They are estimates from the RTL, and section 11.5 gives
+what the ECO added.
+
+==================================== ======== =================================================
+Part                                 Cells    Note
+==================================== ======== =================================================
+Stall gates                          4        one beside each lane's ``decN_ready`` buffer
+Stall samples and their clock gates  8        4 flops, 4 clock gates
+Counters                             450      128 flops, four 32-bit incrementers
+Read register and select             170      32 flops, a 4-to-1 select of 32 bits
+``read_hold`` next state             100      replaces about 70 cells of the release
+Clock, scan and reset buffers        40       section 11.3
+Hold and repair buffers              up to 80 mostly on the four stall nets
+Total                                about 850
+==================================== ======== =================================================
+
+11.3 Floorplan, clock and scan
+------------------------------
+
+The four ``decN_valid`` and ``decN_ready`` pairs meet on the north edge,
+1.6 mm from the register block in the band. Each pair is joined into one
+stall signal by a single gate in the row of decoder port buffers above its
+lane, beside the ``decN_ready`` input buffer, so four nets cross the lanes
+and not eight. Each stall net runs south on TopMetal1 between the lane's
+supply straps or on Metal4 in the nearest channel, held to Metal4 to
+TopMetal1 like every net over 300 um, and is buffered at its start. The
+counters, the samples and the read register stand in the band beside the
+register block, because their 128 count bits and 32 read bits go only to
+the read data path there. The decoder ports keep their 4.5 ns budgets: the
+gate adds one input load to each ``dec_valid`` pin net of the lane and to
+each ``decN_ready`` buffer's net, and the stall path from ``decN_ready``
+(4.5 ns at the port) to ``stall_sample`` has about 4 ns of slack at the slow
+corner. Hold on that path, with an input delay of 0 against the band's
+clock latency, is repaired with delay cells at the band end.
+
+The new flops and gates take ``clk_core`` from leaf nets of the existing
+tree that stand near them and drive fewer than 8 sinks, and new leaf
+buffers hang on nets of the level above where no leaf has room. Each
+counter's clock gate drives 4 new buffers of 8 flops each. ``scan_en``,
+``test_mode`` and the core reset are taken from the leaf nets of their
+existing buffer trees, within the same fanout limit. The new flops become
+scan flops and are joined at the ends of the four ``clk_core`` chains of
+the top in the order of their position, spread so that no chain exceeds
+800 flops. The clock gates take ``scan_en`` as their test enable.
+
+11.4 Change method
+------------------
+
+The ECO starts from the routed top of release 1.0.1 and leaves the lane
+untouched, with the same GDS and views. The patched RTL is synthesized with
+the same script, and the next-state cones of the new and changed registers
+are copied from that netlist into the routed database. Register names match
+between the two netlists, and a cone's inputs are joined to the nets that
+the routed database gives the same drivers. Cells of the release that then
+drive nothing are removed. Only the new cells are placed, with every cell of
+the release held where it stands. The new flops are swapped to scan flops
+and stitched, the clock, reset and scan enable are joined as above, and
+timing is repaired on the new nets only. Routing is incremental, and fill
+and the stream follow as in the release flow.
+
+The ECO has its own sign-off configuration with the top's locked limits,
+the patched RTL and testbench, and a frozen comparison against the routed
+top of release 1.0.1 for ports, pins, pin order, outline and the placement of
+every start cell. The added cells and the removed cells of ``read_hold``'s
+old cone are listed there with the reason.
+
