@@ -46,6 +46,9 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``release_1.0.rst`` flow     GDS              +1.957 0.000 +0.019 85       0     -
 ``release_1.0.rst`` sign-off GDS, sign-off    +1.723 0.000 +0.062 85       0     363,361
 ``release_1.0.rst`` flat     GDS, both levels +1.566 0.000 +0.048 -        -     -
+``top_congestion.rst`` held  GDS              +1.454 0.000 +0.056 1259     0     -
+``top_congestion.rst`` guide GDS              +1.322 0.000 +0.058 87       0     -
+``top_congestion.rst`` lanes GDS              +1.364 0.000 +0.055 180      0     -
 ============================ ================ ====== ===== ====== ======== ===== =========
 
 2 RTL freeze

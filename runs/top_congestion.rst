@@ -166,3 +166,129 @@ banks, the dispatcher stands near the die middle (1,300 to 1,900 um) and
 the shifter east of it near 2,100 um, so the shifter's outputs run back
 west to the dispatcher. Fences for single units had failed on the earlier
 floorplan (section 2) and were not tried again.
+
+4 Shifter and lane register guides
+==================================
+
+The release layout keeps the data order of the band only in part. The
+following census gives the x position in um of the placed registers of each
+unit (10th percentile, median and 90th percentile) from the placed database
+of the release flow, rebuilt unchanged, together with the span of each
+lane's ``in_*`` pins.
+
+=================================== ======= ======= ======= =================
+Registers                           10%     Median  90%     Lane ``in_*`` pins
+=================================== ======= ======= ======= =================
+Skid buffer (``u_input``)           126     213     309
+Correlator                          394     776     2225
+Control registers                   333     950     1162
+Register bridge                     989     1121    1220
+Aligner, all                        1458    2226    2686
+Aligner, ``stage5_data``            396     1737    2030
+Aligner, ``main_*`` and ``late_*``  1698    2246    2360
+Shifter                             1914    2127    2269
+Dispatcher, lane 0 registers        1253    1531    1708    27 to 364
+Dispatcher, lane 1 registers        1247    1506    1760    777 to 1114
+Dispatcher, lane 2 registers        1562    1707    1829    1526 to 1863
+Dispatcher, lane 3 registers        1884    2423    2517    2275 to 2612
+=================================== ======= ======= ======= =================
+
+The aligner's last stage is split. Half of ``stage5_data`` stands above the
+banks at x = 360 to 750 um next to the correlator's data stages, and the
+other half with the cut registers (``main_*``, ``late_*``) east of the
+dispatcher. The groups of lanes 2 and 3 already stand under their lanes,
+and those of lanes 0 and 1 stand with lane 2's.
+
+The placer keeps the members of a region inside its box and pushes other
+cells out of it whatever the region's type. A trial of global placement
+alone gave the same shifter positions with a suggested region as with a
+fence, and 184 other cells in the box against 1,186 without a region. A
+soft guide was therefore made by placement passes. After the first pass,
+the shifter's registers were put in a region between the median x of the
+aligner's last stage (``stage5_data``, ``main_*``, ``late_*``) and that of
+the dispatcher's registers, over the band's height, which came to x = 1,667
+to 1,967 um. The region was either kept to the end of global placement or
+removed after one incremental pass. A third run added a region for each
+dispatcher lane group over the span of its lane's ``in_*`` pins, removed at
+the same point.
+
+The following table gives the figures of each run. Overflow, tracks and
+the largest excess on one edge are from the router's last report after
+repair, with the layer adjustments of 0.65, 0.50 and 0.15. Slack is from
+the flow's routed top (``final_summary.rpt``), and detailed routing ended
+with 0 violations in every run.
+
+===================================== ======== ====== ========== ======== =======
+Run                                   Overflow Tracks Max tracks WNS (ns) Hold
+===================================== ======== ====== ========== ======== =======
+Release flow, rebuilt                 85       98     3          +1.957   +0.019
+Shifter region to the end             1259     2196   7          +1.454   +0.056
+Shifter region for one pass           87       99     3          +1.322   +0.058
+Same, with lane register regions      180      200    3          +1.364   +0.055
+===================================== ======== ====== ========== ======== =======
+
+Held to the end, the region packed the shifter's rotation logic into a
+column 300 um wide over the band's whole height, and every east-west route
+had to pass it. The congestion picture showed a solid block of markers over
+the box's east part and just beyond it (x = 1,800 to 2,100 um)::
+
+    [INFO GRT-9010] 1259 gcell edges exceed the adjusted capacity by 2196 tracks; all have free tracks.
+
+Removed after one pass, the region let the shifter settle at x = 1,890 to
+2,141 um (median 1,978 um, 150 um west of the release). The overflow
+stayed the same in count, and only its columns moved. In the release
+picture the markers stand in columns over the band's height. Of the 76
+edges that the report behind the picture lists, 12 lie at x = 825 um (the
+east mouth of the strip above the banks), 9 at 1,075 to 1,100 um, 30 at
+1,400 to 1,425 um and 10 in the monitor's pin corridors. With
+the guide the column at 1,100 um went, the one at 1,400 um moved to 1,325
+um, the one at the mouth grew to 26 edges, and 3 edges appeared at 2,050
+um. Setup slack fell by 0.6 ns, on the path from ``u_aligner.queue_front``
+to the correlator's stage 3 registers.
+
+The columns show a cut limit. At those x positions the nets that cross the
+band outnumber its horizontal tracks over the whole height. A count of the
+router's guides across vertical cuts of the band gave the nets that cross
+there. Only nets that keep a unit's name are
+counted by unit. The rest are nets of repair buffers and unnamed logic.
+
+========================= ===== ===== ====== ====== ======= ======= ========
+Run                       Cut   All   Lane 0 Lane 1 Shifter Aligner Unnamed
+                                                                    logic
+========================= ===== ===== ====== ====== ======= ======= ========
+Release flow, rebuilt     1100  673   61     94     0       17      149
+Release flow, rebuilt     1400  816   60     62     32      15      395
+Release flow, rebuilt     1900  590   0      0      159     39      127
+Shifter region, one pass  1100  663   79     94     0       9       129
+Shifter region, one pass  1400  783   53     53     55      40      306
+With lane regions         1100  710   0      17     71      14      246
+With lane regions         1400  607   0      0      136     8       146
+========================= ===== ===== ====== ====== ======= ======= ========
+
+The unnamed nets over the release's overflowing edges between 1,150 and
+1,700 um are mostly local, 154 of 192 spanning less than 120 um. Where
+their gates read a named register, it is the aligner's window selection
+(``queue_grant``, ``next0_window``) in 25 cases and the dispatcher's word
+selection from the shifter's outputs in 22. With the buses of lanes 0 and
+1 they make the column at 1,400 um. The columns at
+825 and 1,100 um are made by the data stages, the register bridge's write
+data, the bank capture registers and the same two buses. The shifter's
+position moves only its own nets across the cuts, and none of the others
+follow it.
+
+The groups of lanes 0 and 1 stand with lane 2's because every lane group
+selects its word from both shifter outputs. A group moved to its lane
+draws the shifter's 211 output nets (two words, two descriptors, scales,
+flags and requests) along the band in place of its own 103-net lane bus.
+The run with lane regions put lane 0's group at x = 254 to 755 um, in the
+strip above the banks, and lane 1's at 807 to 1,077 um. The lane buses
+left the cuts at 1,100 and 1,400 um and the shifter's nets took their
+place. The overflow doubled to 180 edges, most of it at the strip's mouth
+(60 edges at x = 775 to 825 um against 12), where lane 0's group, its word
+selection and the shifter's nets to it now meet the strip's half height.
+
+None of the three runs was kept, and the flow places the shifter and the
+dispatcher without guides as before. Zero overflow at Metal3 0.50 was not
+reached. The release figure of 85 edges stands, with the cause given in
+section 3 and here. A gain would need fewer nets across the three columns,
+which rests on the units whose nets make them rather than on the shifter.
