@@ -77,12 +77,14 @@ PULSE_DIR = $(SCRIPTS_DIR)/pulse_width
 pulsewidth:
 	@mkdir -p $(PULSE_DIR)
 	@status=0; for corner in slow fast; do \
-	    log=$(PULSE_DIR)/$$corner.log; \
-	    CORNER=$$corner OUT=$(PULSE_DIR) timeout 900 openroad -no_init -no_splash -threads $(SCRIPT_THREADS) \
-	        -exit scripts/pulse_width.tcl > $$log 2>&1 || status=1; \
-	    grep -sE '^(FIGURE|FAIL|pass|info) ' $$log || { echo "FAIL  $$corner gave no result ($$log)"; status=1; }; \
+	    for source in signoff flow; do \
+	        log=$(PULSE_DIR)/$${corner}_$$source.log; \
+	        CORNER=$$corner PARASITICS=$$source OUT=$(PULSE_DIR)/$$source timeout 900 openroad -no_init -no_splash \
+	            -threads $(SCRIPT_THREADS) -exit scripts/pulse_width.tcl > $$log 2>&1 || status=1; \
+	        grep -sE '^(FIGURE|FAIL|pass|info) ' $$log || { echo "FAIL  $$corner gave no result ($$log)"; status=1; }; \
+	    done; \
 	done; \
-	cat $(PULSE_DIR)/*.log | awk '/^FIGURE pulse_width_error_/ {n++; name = $$2; sub(/_(slow|fast)_ps$$/, "_ps", name); \
+	cat $(PULSE_DIR)/*_signoff.log | awk '/^FIGURE pulse_width_error_(estimate_)?(slow|fast)_ps/ {n++; name = $$2; sub(/_(slow|fast)_ps$$/, "_ps", name); \
 	    if (n == 1 || ($$3 < 0 ? -$$3 : $$3) > worst) worst = ($$3 < 0 ? -$$3 : $$3)} \
 	    END {if (n) printf "FIGURE %s %.1f\n", name, worst}'; \
 	exit $$status

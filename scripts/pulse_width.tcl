@@ -48,22 +48,49 @@ read_liberty [require views/${monitor_master}_$view_corner.lib]
 # ---------------------------------------------------------------------
 # Layout and parasitics
 # ---------------------------------------------------------------------
-# The routed top is read with its extracted parasitics. Until it exists,
-# the placed top is timed on wire estimates and ideal clocks, and its figure
-# says so.
+# The routed top is read with the parasitics that sign-off extracted at the
+# corner, which must be newer than the routed top. PARASITICS=flow reads the
+# flow's own extraction instead, for comparison. Until the top is routed, the
+# placed top is timed on wire estimates and ideal clocks, and its figure says
+# so.
+set source [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "signoff"}]
+set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/$design"}]
+if {$source ni {signoff flow}} {
+    puts "FAIL  unknown parasitics source: $source"
+    exit 1
+}
 if {[file readable $top_dir/final.def]} {
     set stage routed
     set ::clock_tree_built 1
     read_def $top_dir/final.def
     read_sdc [require constraints/stompbox_fec_func.sdc]
     set_propagated_clock [all_clocks]
-    set spef $top_dir/final_$corner.spef
-    if {![file readable $spef]} {
-        set spef [require $top_dir/final.spef]
+    if {$source eq "signoff"} {
+        # The sign-off run must have read this very layout.
+        set spef [require $signoff_dir/parasitics/${view_corner}.spef]
+        package require json
+        set channel [open [require $signoff_dir/report.json]]
+        set inputs [dict get [json::json2dict [read $channel]] inputs]
+        close $channel
+        if {![dict exists $inputs $top_dir/final.def]} {
+            puts "FAIL  the sign-off run in $signoff_dir did not read $top_dir/final.def"
+            exit 1
+        }
+        set layout_sum [lindex [exec sha256sum $top_dir/final.def] 0]
+        if {[dict get $inputs $top_dir/final.def] ne $layout_sum} {
+            puts "FAIL  the sign-off run in $signoff_dir read another $top_dir/final.def: run sign-off on this layout first"
+            exit 1
+        }
+        set figure pulse_width_error_${corner}_ps
+    } else {
+        set spef $top_dir/final_$corner.spef
+        if {![file readable $spef]} {
+            set spef [require $top_dir/final.spef]
+        }
+        set figure pulse_width_error_flow_${corner}_ps
     }
     read_spef $spef
-    set figure pulse_width_error_${corner}_ps
-    puts "info  routed top, extracted parasitics from $spef"
+    puts "info  routed top, $source parasitics from $spef"
 } else {
     set stage placed
     read_def [require $top_dir/placed.def]
