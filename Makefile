@@ -139,6 +139,9 @@ clean-lane:
 -include scripts.mk
 -include handoff.mk
 
+# Functional ECO of release 1.1
+-include eco/decoder_stall/eco.mk
+
 # ---------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------

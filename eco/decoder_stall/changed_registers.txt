@@ -1,0 +1,2 @@
+# Released registers whose next-state logic the patch changes
+u_bridge\.read_hold\[\d+\]\$.*

@@ -1,0 +1,68 @@
+# =====================================================================
+# eco.mk   decoder stall counters on the routed top
+# =====================================================================
+
+.PHONY: eco-source eco-synth eco-top clean-eco
+
+ECO_DIR     := build/eco
+ECO_PLAN    := eco/decoder_stall
+ECO_SOURCE  := $(ECO_DIR)/source
+ECO_PATCHES := $(ECO_PLAN)/rtl.patch $(wildcard $(ECO_PLAN)/bench.patch)
+ECO_FROZEN  := $(sort $(shell find rtl tb tests model -type f 2>/dev/null))
+ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+
+eco-source: $(ECO_SOURCE)/patched.txt
+eco-synth:  $(ECO_DIR)/synth.v
+
+# ---------------------------------------------------------------------
+# Patched copy
+# ---------------------------------------------------------------------
+# The frozen RTL, testbench, cases and model are copied and patched, so
+# that the release's own sources stay as they are.
+$(ECO_SOURCE)/patched.txt: $(call stamp,$(ECO_FROZEN) $(ECO_PATCHES))
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb tests model $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	cd $(ECO_SOURCE) && find rtl tb tests model -type f | sort | xargs md5sum > patched.txt
+
+$(ECO_RTL): $(ECO_SOURCE)/patched.txt
+
+# ---------------------------------------------------------------------
+# Synthesis of the patched top
+# ---------------------------------------------------------------------
+$(ECO_DIR)/synth.v: $(call stamp,$(ECO_SOURCE)/patched.txt $(TOP_SDC) tools/synth_top.tcl $(TOP_LIBS) $(TOP_LEFS))
+	@mkdir -p $(ECO_DIR)/reports
+	$(call synthesize_top,stompbox_fec,$@,$(TOP_SDC),$(ECO_DIR)/reports,$(TOP_LIBS),$(TOP_LEFS),$(ECO_RTL)) \
+	    2> $(ECO_DIR)/synth.log
+
+clean-eco:
+	rm -rf $(ECO_DIR) $(STAMPS)/$(ECO_DIR)
+
+# ---------------------------------------------------------------------
+# Cones and the layout change
+# ---------------------------------------------------------------------
+# The routed top of the release is the start database.
+ECO_START   := $(TOP_DIR)/final.odb
+ECO_LEFS    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_LEFS)
+
+
+$(ECO_DIR)/cones.tcl: $(call stamp,$(ECO_DIR)/synth.v $(TOP_DIR)/final.v $(ECO_PLAN)/changed_registers.txt $(ECO_PLAN)/cones.py)
+	python3 $(ECO_PLAN)/cones.py $(ECO_DIR)/synth.v $(TOP_DIR)/final.v $(ECO_PLAN)/changed_registers.txt $@ $(ECO_LEFS)
+
+$(ECO_DIR)/final.odb: $(call stamp,$(ECO_START) $(ECO_DIR)/cones.tcl $(TOP_FLOW) $(TOP_SHIFT_SDC) $(ECO_PLAN)/eco_top.tcl flow/top/clock_report.tcl tools/net_layers.tcl)
+	ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) $(call layout,$(ECO_PLAN)/eco_top.tcl,$(ECO_DIR)/eco.log)
+
+# The lanes, the banks and the cells are streamed as for the release top.
+$(ECO_DIR)/final.gds: $(call stamp,$(ECO_DIR)/final.odb flow/top/merge_gds.py $(TOP_GDS_INPUTS))
+	klayout -b -r flow/top/merge_gds.py \
+	    -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ -rd top=stompbox_fec \
+	    -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lef_files=$(subst $(space),$(comma),$(abspath $(TOP_GDS_LEFS))) \
+	    -rd cell_gds_files=$(subst $(space),$(comma),$(abspath $(TOP_GDS_INPUTS))) \
+	    -rd black_boxes=process_monitor \
+	    > $(ECO_DIR)/merge_gds.log 2>&1
+
+eco-top: $(ECO_DIR)/final.gds
