@@ -60,18 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=back_to_back",
-      "+test=offsets",
-      "+test=ready_drops +seed=1",
-      "+test=ready_drops +seed=2",
-      "+test=markers",
-      "+test=bank_switch",
-      "+test=registers",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=monitor",
-      "+test=decoder_stall"
+      "+test=workload +cases=build/eco/source/tests/cases/",
+      "+test=back_to_back +cases=build/eco/source/tests/cases/",
+      "+test=offsets +cases=build/eco/source/tests/cases/",
+      "+test=ready_drops +seed=1 +cases=build/eco/source/tests/cases/",
+      "+test=ready_drops +seed=2 +cases=build/eco/source/tests/cases/",
+      "+test=markers +cases=build/eco/source/tests/cases/",
+      "+test=bank_switch +cases=build/eco/source/tests/cases/",
+      "+test=registers +cases=build/eco/source/tests/cases/",
+      "+test=resets +cases=build/eco/source/tests/cases/",
+      "+test=reset_sweep +cases=build/eco/source/tests/cases/",
+      "+test=monitor +cases=build/eco/source/tests/cases/",
+      "+test=decoder_stall +cases=build/eco/source/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",
