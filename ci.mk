@@ -8,7 +8,8 @@ CI_THREADS := 4
 ci_comma := ,
 ci_space := $(subst ,, )
 
-.PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec ci-placed ci-equivalence \
+.PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec ci-function-stompbox_fec_eco \
+        ci-placed ci-equivalence \
         ci-early-fec_lane ci-early-stompbox_fec
 
 # ---------------------------------------------------------------------
@@ -31,7 +32,8 @@ ci-installed:
 # ---------------------------------------------------------------------
 # Every step runs even after a failure, so that one landing shows all its
 # faults. Each prints its time, and the run fails if any step failed.
-CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec global-lane ci-placed check-lane \
+CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec ci-function-stompbox_fec_eco \
+            global-lane ci-placed check-lane \
             ci-equivalence ci-early-fec_lane synth-top ci-early-stompbox_fec
 
 ci:
@@ -74,7 +76,10 @@ ci_survivors = if [ -f $(1)/mutants/mutants.csv ]; then \
 CI_COVERAGE := coverage
 CI_CHECKS   := $(subst $(ci_space),$(ci_comma),$(strip lock design bench mutants $(CI_COVERAGE)))
 
-ci-function-fec_lane ci-function-stompbox_fec: ci-function-%:
+# The ECO's configuration runs the patched copy of the RTL and testbench.
+ci-function-stompbox_fec_eco: eco-source
+
+ci-function-fec_lane ci-function-stompbox_fec ci-function-stompbox_fec_eco: ci-function-%:
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/$* \
 	    2>&1 | tee $(CI_DIR)/$*.log; \

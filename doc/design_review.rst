@@ -79,7 +79,50 @@ S7   low      The monitor's Liberty drew 0.2 mA from ``VDD_MON``,   The views' s
               ``VDD_MON`` read from the views came out too low.
 ==== ======== ===================================================== ========================================================= =====================================================
 
-3 Results
+3 Review of the release 1.1 change
+==================================
+
+The plan of the decoder stall counters (specification, section 11) was
+reviewed before the ECO was built, by a reviewer who had no part in it and
+saw the requirements, the specification with the plan and the proposed
+patch. The bench case was written from the specification by an engineer who
+did not write the patch, and its findings are listed here as well (E8, E9).
+
+==== ======== ===================================================== ========================================================= =====================================================
+ID   Severity Failing case                                          Fix                                                       Covered by
+==== ======== ===================================================== ========================================================= =====================================================
+E1   medium   The stall gate cannot join the decoder port nets,     The ECO lifts the hold on the eight port nets only to     ECO run (``build/eco/eco.log``), frozen comparison of
+              which are held against repair since the clock tree    connect the gate and sets it again. The port buffers      the ECO sign-off (``runs/eco_decoder_stall.rst``)
+              stage, so the connection is refused.                  stay held.
+E2   medium   The lanes' abstract obstructs Metal1 to TopMetal1     The stall nets run along the port row to a channel and    ECO sign-off ``routing``, ``slack`` and ``electrical``;
+              over the whole lane and the channels hold no rows,    down it on Metal4, 2.0 to 3.1 mm, driven from the port    ``runs/eco_decoder_stall.rst``
+              so the planned route over the lanes does not exist    row and buffered again at the band. Specification
+              and the wire is longer than planned.                  section 11.3 restated.
+E3   medium   The interface document did not describe the new       Interface sections 8, 9 and 10.3 give the counters, the   ``decoder_stall``
+              counters, and its rule for a counter read in the      reset cases and the fixed two-cycle order for the stall
+              cycle of an event (order free) contradicts the        counters.
+              two-cycle rule of the plan.
+E4   low      The plan copied only next-state cones, which leaves   The copy also takes the enables of the new clock gates.   ECO sign-off ``equiv`` and ``rtl``
+              the enables of the new clock gates unconnected.
+E5   low      The start database holds fill, which the new cells    Fill is taken out before placement and put back after     ECO sign-off ``frozen`` (placement)
+              need, and a rule that removes every cell that drives  routing, and only logic cells are removed.
+              nothing would take fill and antenna diodes too.
+E6   low      The plan asked for hold delay cells on the stall      The reason is dropped. The input delay is given against   ECO sign-off ``slack`` (hold at the fast corner)
+              path against the band's clock latency, but the        the mean clock arrival.
+              port's input delay is given against the mean clock
+              arrival, so there is none.
+E7   low      The plan named no start commit, cited a section that  Section 11 names release 1.0.1, section 11.5 gives the    ECO sign-off ``goals``
+              did not exist, and left the rerouted and resized      results, and the ECO's goals hold the moved and resized
+              cells of the release unbounded.                       release cells at 0 and the added cells near the plan.
+E8   low      The registers case reads 0x015 as an unlisted         No change. The case holds every ``decN_ready`` high, so    ``registers`` on the patched copy
+              address, which from release 1.1 is ``DECODER_STALL0``. no stall occurs and 0 is still the right value.
+E9   low      A counter that skips the stall sample (counts one     Listed as a weakness of the bench. The core's access      bench mutation run, ``runs/eco_decoder_stall.rst``
+              cycle early) passes the case, because the core's      cycle is not seen at the ports.
+              access cycle is not seen at the ports and the read
+              window covers it.
+==== ======== ===================================================== ========================================================= =====================================================
+
+4 Results
 =========
 
 The following table gives the outcome of each covering test or run on the

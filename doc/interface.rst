@@ -526,7 +526,13 @@ last value accepted, and a write during a pending switch is not accepted
 bit 0 set asks for a measurement (specification, section 8).
 
 The counters ``BURSTS_FOUND`` to ``FRAMES`` are cleared only by the core
-reset and wrap to 0 after their largest value. Map words keep every bit
+reset and wrap to 0 after their largest value. From release 1.1 the same
+holds for ``DECODER_STALL0`` to ``DECODER_STALL3`` (0x015 to 0x018), which
+count the ``clk_core`` cycles in which ``decN_valid`` is high and
+``decN_ready`` is low. A stall in cycle ``t`` is included in every access
+that the core performs in cycle ``t+2`` or later, and in none performed
+earlier (specification, section 11.1). A write to them is ignored. Release
+1.0.1 reads 0 at these addresses. Map words keep every bit
 written, reserved bits included. The map banks are not cleared by either
 reset.
 
@@ -556,23 +562,25 @@ following table gives what is seen at the ports around each of them.
    * - Core reset alone
      - ``dm_ready``, every ``decN_valid`` and ``decN_last`` fall. Words in
        the input buffer, the pipeline, the lane FIFOs and the codeword
-       stores are lost. Configuration, counters, ``STATUS`` and the monitor
-       return to their reset values, and map bank 0 becomes the active
-       bank. The map banks keep their contents. The register port keeps
+       stores are lost. Configuration, counters (the decoder stall counters
+       of release 1.1 too), ``STATUS`` and the monitor return to their reset
+       values, and map bank 0 becomes the active bank. The map banks keep their contents. The register port keeps
        running, and an access that is pending completes after the reset.
    * - ``clk_reg`` reset alone
      - ``reg_ack`` and ``reg_rdata`` fall to 0. The datapath, the
-       configuration and the map banks are not affected. An access that the
+       configuration, the counters and the map banks are not affected. An access that the
        core has already started keeps its effect but is not acknowledged,
        and an access that it has not started is dropped.
    * - Access in the first cycle after a core reset
      - A demapper word is taken from the edge given in section 4. A
        register request is performed once the core is out of reset and is
-       acknowledged in the usual way. The lanes take no word before they
+       acknowledged in the usual way. A decoder stall counter read then
+       returns the stalls counted since the reset ended, 0 if none. The lanes take no word before they
        have returned their start-up credits.
    * - Access in the first cycle after a ``clk_reg`` reset
      - The request is captured and started after the hold-off of the
-       specification, section 7, and then completes in the usual way.
+       specification, section 7, and then completes in the usual way. A
+       decoder stall counter read returns the running count.
    * - Core reset 0 to 2 ``clk_reg`` cycles after the core has acknowledged
      - If the reset is asserted before the ``clk_reg`` edge at which
        ``reg_ack`` would rise, ``reg_ack`` does not rise. The access stays
@@ -676,6 +684,12 @@ accesses meet.
    * - Counter read in the cycle of an event
      - The read returns the count before or after that event. The order is
        free.
+   * - Decoder stall counter read near a stall
+     - The order is fixed. A stall in cycle ``t`` is counted in a read that
+       the core performs in cycle ``t+2`` or later, and not in one performed
+       earlier. Because the core performs the access a few ``clk_reg``
+       cycles after ``reg_req`` rises, software sees a count that lies
+       between the counts at the rise of ``reg_req`` and of ``reg_ack``.
    * - ``STATUS[2]`` set and cleared
      - A refused map access and a write to ``STATUS`` cannot come in one
        cycle, because accesses come one at a time. A write of 1 clears

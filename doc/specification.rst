@@ -884,30 +884,42 @@ Total                                about 850
 ------------------------------
 
 The four ``decN_valid`` and ``decN_ready`` pairs meet on the north edge,
-1.6 mm from the register block in the band. Each pair is joined into one
+far from the register block in the band. Each pair is joined into one
 stall signal by a single gate in the row of decoder port buffers above its
-lane, beside the ``decN_ready`` input buffer, so four nets cross the lanes
-and not eight. Each stall net runs south on TopMetal1 between the lane's
-supply straps or on Metal4 in the nearest channel, held to Metal4 to
-TopMetal1 like every net over 300 um, and is buffered at its start. The
-counters, the samples and the read register stand in the band beside the
-register block, because their 128 count bits and 32 read bits go only to
-the read data path there. The decoder ports keep their 4.5 ns budgets: the
-gate adds one input load to each ``dec_valid`` pin net of the lane and to
-each ``decN_ready`` buffer's net, and the stall path from ``decN_ready``
-(4.5 ns at the port) to ``stall_sample`` has about 4 ns of slack at the slow
-corner. Hold on that path, with an input delay of 0 against the band's
-clock latency, is repaired with delay cells at the band end.
+lane, next to the ``decN_ready`` input buffer, so four nets run south and
+not eight. The gate adds one input load to each lane's ``dec_valid`` pin net
+and to each ``decN_ready`` buffer's output net. These nets are held against
+repair since the clock tree stage, so the ECO lifts the hold on those eight
+nets only to connect the gate, and sets it again.
+
+The lanes' abstract obstructs Metal1 to TopMetal1 over the whole lane, and
+the channels between lanes hold no rows. Each stall net therefore runs along
+the port row to the nearest channel, down that channel on Metal4 and along
+the band to the register block, 2.0 to 3.1 mm in all (lane 0 has no channel
+on its west side and runs east to the channel between lanes 0 and 1). It is
+held to Metal4 to TopMetal1 like every net over 300 um, and it is driven
+from the port row and buffered again where it enters the band, the only
+places where cells can stand. The counters, the samples and the read
+register stand in the band beside the register block, because their 128
+count bits and 32 read bits go only to the read data path there.
+
+The decoder ports keep their 4.5 ns budgets. The stall path from
+``decN_ready`` (4.5 ns after the clock at the port) to ``stall_sample``
+has about 3.4 ns of setup slack at the slow corner on the longest route.
+The port's input delay is given against the mean clock arrival at the
+band's registers, so the capture flop sees no extra clock latency, and
+hold on this path needs no delay cells.
 
 The new flops and gates take ``clk_core`` from leaf nets of the existing
-tree that stand near them and drive fewer than 8 sinks, and new leaf
-buffers hang on nets of the level above where no leaf has room. Each
-counter's clock gate drives 4 new buffers of 8 flops each. ``scan_en``,
-``test_mode`` and the core reset are taken from the leaf nets of their
-existing buffer trees, within the same fanout limit. The new flops become
-scan flops and are joined at the ends of the four ``clk_core`` chains of
-the top in the order of their position, spread so that no chain exceeds
-800 flops. The clock gates take ``scan_en`` as their test enable.
+tree that stand near them and drive fewer than 8 loads, and a new leaf
+buffer hangs on the tree where no leaf within 60 um has room. Each
+counter's clock gate drives 4 new buffers of 8 flops each. ``scan_en`` and
+the core reset are taken from nets of their existing buffer trees of the
+same polarity, within the same fanout limit. The new flops are placed as
+scan flops and joined at the ends of the four ``clk_core`` chains of the
+top in the order of their position, spread so that no chain exceeds 800
+flops (753 or 754 flops in release 1.0.1, 794 or 795 after the ECO). The
+clock gates take ``scan_en`` as their test enable.
 
 11.4 Change method
 ------------------
@@ -915,11 +927,13 @@ the top in the order of their position, spread so that no chain exceeds
 The ECO starts from the routed top of release 1.0.1 and leaves the lane
 untouched, with the same GDS and views. The patched RTL is synthesized with
 the same script, and the next-state cones of the new and changed registers
-are copied from that netlist into the routed database. Register names match
+and the enables of the new clock gates are copied from that netlist into
+the routed database. Register names match
 between the two netlists, and a cone's inputs are joined to the nets that
-the routed database gives the same drivers. Cells of the release that then
-drive nothing are removed. Only the new cells are placed, with every cell of
-the release held where it stands. The new flops are swapped to scan flops
+the routed database gives the same drivers. Logic cells of the release that then
+drive nothing are removed. Fill is taken out first and put back after
+routing. Only the new cells are placed, and every cell of the release stays
+locked where it stands through placement, repair and antenna repair. The new flops are swapped to scan flops
 and stitched, the clock, reset and scan enable are joined as above, and
 timing is repaired on the new nets only. Routing is incremental, and fill
 and the stream follow as in the release flow.
