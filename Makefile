@@ -146,15 +146,19 @@ clean-lane:
 # Whole sign-off
 # ---------------------------------------------------------------------
 # Every level from its sources to GDS, the lane first because the top reads
-# its views and its sign-off verdict, then the project's own checks.
+# its views and its sign-off verdict, then the ECO on the routed top, then
+# the project's own checks on the release top and on the ECO's database.
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-lane views-lane
 	signoff run signoff/fec_lane.toml
 	$(MAKE) finish-top
 	signoff run signoff/stompbox_fec.toml
+	$(MAKE) eco-top
+	signoff run signoff/stompbox_fec_eco.toml
 	status=0; \
 	$(MAKE) -k fourstate utilization halo scanshift-lane scanshift-top pulsewidth flat-timing \
 	    stage3-masking startup-window picture-lane picture-top || status=1; \
 	$(MAKE) FLAT_SCOPE=fec_lane flat-timing || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status

@@ -26,22 +26,26 @@ handoff: $(HANDOFF)/manifest.tsv
 # them. The GDS is the last file that the flow writes for a level, so the
 # netlist and the SPEF follow it. The netlist with supply pins is written
 # from the routed database.
+# From release 1.1 the top is the ECO's database.
+HANDOFF_DIR_fec_lane     := build/fec_lane
+HANDOFF_DIR_stompbox_fec := build/eco
+
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_DIR_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_DIR_$(1))/final.gds
 	@mkdir -p $$(@D)
-	cp build/$(1)/final.v $$@
+	cp $(HANDOFF_DIR_$(1))/final.v $$@
 
-$(HANDOFF)/$(1)/$(1).spef: build/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_DIR_$(1))/final.gds
 	@mkdir -p $$(@D)
-	cp build/$(1)/final.spef $$@
+	cp $(HANDOFF_DIR_$(1))/final.spef $$@
 
-$(HANDOFF)/$(1)/$(1)_power.v: build/$(1)/final.gds scripts/handoff/netlist.tcl
+$(HANDOFF)/$(1)/$(1)_power.v: $(HANDOFF_DIR_$(1))/final.gds scripts/handoff/netlist.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	DATABASE=build/$(1)/final.odb NETLIST=$$@ \
+	DATABASE=$(HANDOFF_DIR_$(1))/final.odb NETLIST=$$@ \
 	    $$(call handoff_layout,scripts/handoff/netlist.tcl,$(HANDOFF_LOGS)/$(1)_netlist.log) > /dev/null
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
@@ -71,9 +75,9 @@ $(HANDOFF)/fec_lane/fec_lane_%.lib: $(LANE_DIR)/views/fec_lane_%.lib
 TOP_VIEWS_DIR := $(HANDOFF)/work
 .PRECIOUS: $(TOP_VIEWS_DIR)/stompbox_fec_%.lib
 
-$(TOP_VIEWS_DIR)/stompbox_fec_%.lib: $(TOP_DIR)/final.gds scripts/handoff/top_views.tcl
+$(TOP_VIEWS_DIR)/stompbox_fec_%.lib: $(HANDOFF_DIR_stompbox_fec)/final.gds scripts/handoff/top_views.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEWS_DIR=$(TOP_VIEWS_DIR) LAYOUT_DIR=$(HANDOFF_DIR_stompbox_fec) \
 	    $(call handoff_layout,scripts/handoff/top_views.tcl,$(HANDOFF_LOGS)/stompbox_fec_views_$(firstword $(subst _, ,$*)).log) > /dev/null
 
 $(TOP_VIEWS_DIR)/stompbox_fec.lef: $(TOP_VIEWS_DIR)/stompbox_fec_slow_1p08V_125C.lib

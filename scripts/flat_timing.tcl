@@ -17,7 +17,7 @@ set out    $::env(OUT)
 file mkdir $out
 
 set lane_dir [expr {[info exists ::env(LANE_DIR)] ? $::env(LANE_DIR) : "build/fec_lane"}]
-set top_dir  [expr {[info exists ::env(TOP_DIR)]  ? $::env(TOP_DIR)  : "build/stompbox_fec"}]
+set top_dir  [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/stompbox_fec"}]
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
 
 proc require {path} {
@@ -34,6 +34,9 @@ proc require {path} {
 # and the figures say so.
 proc level_files {level flow_dir corner_name} {
     set signoff_dir build/signoff/$level
+    if {$level eq "stompbox_fec" && [info exists ::env(TOP_SIGNOFF)]} {
+        set signoff_dir $::env(TOP_SIGNOFF)
+    }
     set netlist $signoff_dir/layout/final.v
     set spef    $signoff_dir/parasitics/$corner_name.spef
     if {[file readable $netlist] && [file readable $spef]} {

@@ -12,7 +12,7 @@ foreach name {CORNER OUT} {
 }
 set corner $::env(CORNER)
 set out    $::env(OUT)
-set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : $build_dir}]
+set top_dir [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : $build_dir}]
 set limit_ps 150.0
 set gate_pin u_monitor/gate
 file mkdir $out

@@ -10,7 +10,7 @@ work=$2
 threads=$3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 lane_dir=${LANE_DIR:-build/fec_lane}
-top_dir=${TOP_DIR:-build/stompbox_fec}
+top_dir=${TOP_BUILD:-build/stompbox_fec}
 mkdir -p "$work"
 
 fail() {

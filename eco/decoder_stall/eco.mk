@@ -66,3 +66,21 @@ $(ECO_DIR)/final.gds: $(call stamp,$(ECO_DIR)/final.odb flow/top/merge_gds.py $(
 	    > $(ECO_DIR)/merge_gds.log 2>&1
 
 eco-top: $(ECO_DIR)/final.gds
+
+# ---------------------------------------------------------------------
+# Own checks on the ECO's database
+# ---------------------------------------------------------------------
+# The same scripts as for the release top, pointed at the patched RTL, the
+# ECO's layout and its sign-off run.
+ECO_SCRIPTS := build/scripts/eco
+ECO_SIGNOFF := build/signoff/stompbox_fec_eco
+
+.PHONY: eco-checks
+eco-checks:
+	@status=0; \
+	RTL_DIR=$(ECO_SOURCE)/rtl $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) fourstate || status=1; \
+	TOP_BUILD=$(ECO_DIR) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) scanshift-top || status=1; \
+	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) HALO_LAYOUT=$(ECO_DIR)/final.odb halo || status=1; \
+	TOP_BUILD=$(ECO_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) pulsewidth || status=1; \
+	TOP_BUILD=$(ECO_DIR) TOP_SIGNOFF=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) flat-timing || status=1; \
+	exit $$status

@@ -34,12 +34,12 @@ set commands {
     fec_lane,parasitics        {make finish-lane (flow/finish.tcl, extract_parasitics with rcx_patterns.rules)}
     fec_lane,constraints_func  {copy of constraints/fec_lane_func.sdc}
     fec_lane,constraints_shift {copy of constraints/fec_lane_shift.sdc}
-    stompbox_fec,layout            {make finish-top (flow/top/merge_gds.py on build/stompbox_fec/final.def)}
+    stompbox_fec,layout            {make eco-top (flow/top/merge_gds.py on build/eco/final.def, the ECO on the routed top)}
     stompbox_fec,abstract          {make handoff (scripts/handoff/top_views.tcl, slow session, write_abstract_lef)}
     stompbox_fec,timing            {make handoff (scripts/handoff/top_views.tcl, VIEW_CORNER, write_timing_model)}
-    stompbox_fec,netlist           {make finish-top (flow/top/finish.tcl, write_verilog)}
+    stompbox_fec,netlist           {make eco-top (eco/decoder_stall/eco_top.tcl, write_verilog)}
     stompbox_fec,netlist_power     {make handoff (scripts/handoff/netlist.tcl, write_verilog -include_pwr_gnd)}
-    stompbox_fec,parasitics        {make finish-top (flow/top/finish.tcl, extract_parasitics with rcx_patterns.rules)}
+    stompbox_fec,parasitics        {make eco-top (eco/decoder_stall/eco_top.tcl, extract_parasitics with rcx_patterns.rules)}
     stompbox_fec,constraints_func  {copy of constraints/stompbox_fec_func.sdc}
     stompbox_fec,constraints_shift {copy of constraints/stompbox_fec_shift.sdc}
 }

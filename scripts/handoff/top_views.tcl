@@ -7,7 +7,8 @@
 set flow_level    top
 set stage_corners $::env(VIEW_CORNER)
 source flow/load.tcl
-read_db $build_dir/final.odb
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : $build_dir}]
+read_db $layout_dir/final.odb
 
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
@@ -31,7 +32,7 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $views_dir/stompbox_fec_views_$stage_corners.sdc
 source $platform/setRC.tcl
-read_spef $build_dir/final.spef
+read_spef $layout_dir/final.spef
 
 # ---------------------------------------------------------------------
 # Views
