@@ -15,7 +15,9 @@ shift 6
 sources=("$@")
 
 scan_outputs=scan_out
-budget_seconds=1200
+budget_seconds=${EQUIVALENCE_BUDGET:-1200}
+clocks=${EQUIVALENCE_CLOCKS:-clk_core}
+constants=${EQUIVALENCE_CONSTANTS:-"scan_en: 0"}
 
 # ---------------------------------------------------------------------
 # Inputs
@@ -60,8 +62,8 @@ cp -r "$stages" "$inputs/stages"
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    echo "clock: ['clk_core']"
-    echo "constants: {scan_en: 0}"
+    echo "clock: [$(printf "'%s', " $clocks | sed 's/, $//')]"
+    echo "constants: {$constants}"
     echo "# The kit has no flop with a set, so a register that resets to 1 is a"
     echo "# reset flop holding its complement, which the control rule cannot pair."
     echo "control_rule: off"
