@@ -84,3 +84,18 @@ eco-checks:
 	TOP_BUILD=$(ECO_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) pulsewidth || status=1; \
 	TOP_BUILD=$(ECO_DIR) TOP_SIGNOFF=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) flat-timing || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------
+# Equivalence of the ECO's netlist with the patched RTL
+# ---------------------------------------------------------------------
+# Both clocks, with scan and test mode off. The reference is the patched
+# RTL, and the hints come from its synthesis.
+ECO_EQUIVALENCE := build/scripts/eco/equivalence
+ECO_LIBRARIES   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(abspath $(TOP_LIBS))
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_DIR)/final.odb
+	@mkdir -p $(ECO_EQUIVALENCE)
+	EQUIVALENCE_CLOCKS="clk_core clk_reg" EQUIVALENCE_CONSTANTS="scan_en: 0, test_mode: 0" EQUIVALENCE_BUDGET=1500 \
+	    tools/equivalence.sh stompbox_fec $(abspath $(ECO_DIR)/final.v) $(ECO_EQUIVALENCE) $(abspath $(ECO_DIR)/reports/stages) \
+	    "$(ECO_LIBRARIES)" 4 $(abspath $(ECO_RTL))
