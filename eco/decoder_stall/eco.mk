@@ -99,3 +99,10 @@ eco-equivalence: $(ECO_DIR)/final.odb
 	EQUIVALENCE_CLOCKS="clk_core clk_reg" EQUIVALENCE_CONSTANTS="scan_en: 0, test_mode: 0" EQUIVALENCE_BUDGET=1500 \
 	    tools/equivalence.sh stompbox_fec $(abspath $(ECO_DIR)/final.v) $(ECO_EQUIVALENCE) $(abspath $(ECO_DIR)/reports/stages) \
 	    "$(ECO_LIBRARIES)" 4 $(abspath $(ECO_RTL))
+
+# Picture of the cells that the ECO added
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.odb
+	ECO_DIR=$(ECO_DIR) ECO_START_DEF=$(TOP_DIR)/final.def QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(ECO_PLAN)/picture.tcl \
+	    > $(ECO_DIR)/picture.log 2>&1
