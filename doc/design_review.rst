@@ -74,9 +74,10 @@ S5   medium   After a ``clk_reg`` reset a held ``reg_req`` either    A request h
 S6   medium   The monitor clears ``count`` when ``enable`` falls,    The monitor's Liberty has a clear arc from ``enable`` to  ``make monitor-views``; hold from ``enable`` through
               on the edge that captures ``count``. No Liberty arc    ``count``, and hold from ``enable`` through ``count`` is  ``count`` at both corners on the routed top
               and no hold check covered the race.                    timed. The RTL is unchanged.                              (``runs/handoff.rst``, section 6)
-S7   low      The monitor's Liberty drew 0.2 mA from ``VDD_MON``,   The views' static power is 0.4 mA times the corner's      Top sign-off ``ir`` on ``VDD_MON``
-              half of its specified 0.4 mA, so any drop figure on   voltage.
-              ``VDD_MON`` read from the views came out too low.
+S7   low      The monitor's Liberty drew 0.2 mA from ``VDD_MON``,   The views' static power is 0.4 mA times the corner's      Top sign-off ``ir`` on ``VDD_MON``;
+              half of its specified 0.4 mA, so any drop figure on   voltage, written in the views' own power unit, and        ``make monitor-views``
+              ``VDD_MON`` read from the views came out too low.     ``make monitor-views`` fails on a view that draws
+                                                                     another current.
 ==== ======== ===================================================== ========================================================= =====================================================
 
 3 Review of the release 1.1 change
@@ -157,7 +158,9 @@ S5   ``resets`` and the register bridge unit bench pass.
 S6   ``make monitor-views`` passes at all three corners. Hold from ``enable`` through ``count``
      is met by +3.349 ns (slow) and +1.334 ns (fast) on the top rebuilt at commit 2f3598d,
      where only the timing groups of sign-off were run.
-S7   The monitor's views draw 0.4 mA at 1.2 V. The top's sign-off still reads 0 mV of drop
-     on ``VDD_MON``, so the command assigns that supply no current; by hand the strap drops
-     about 0.09 mV (README, section 2).
+S7   Release 1.0 still drew a thousandth of 0.4 mA, because the generator wrote the power in
+     pW as 4.0e5 times the voltage. From release 1.0.1 the views draw 0.4000 mA at every
+     corner (``make monitor-views`` checks it within 1% and failed on the old views). The
+     top's sign-off then reads 0.172 mV of drop on ``VDD_MON`` (0.014%), all of it from
+     the east pin to the monitor's own pin.
 ==== =========================================================================================

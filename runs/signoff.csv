@@ -21,11 +21,11 @@ stompbox_fec,core_area_um2,5.53446e+06
 stompbox_fec,die_area_um2,5.57131e+06
 stompbox_fec,excepted_endpoints,388
 stompbox_fec,exceptions,25
-stompbox_fec,hold_slack_ns,0.061931
+stompbox_fec,hold_slack_ns,0.064173
 stompbox_fec,max_delays_ns,10
 stompbox_fec,period_ns,10
 stompbox_fec,power_mw,47.3885
-stompbox_fec,setup_slack_ns,1.72272
+stompbox_fec,setup_slack_ns,1.49339
 stompbox_fec,synth_cells,17659
 stompbox_fec,timed_endpoints,16720
 stompbox_fec,wire_length_um,1.58821e+06

@@ -292,3 +292,22 @@ dispatcher without guides as before. Zero overflow at Metal3 0.50 was not
 reached. The release figure of 85 edges stands, with the cause given in
 section 3 and here. A gain would need fewer nets across the three columns,
 which rests on the units whose nets make them rather than on the shifter.
+
+5 Release 1.0.1
+===============
+
+Release 1.0.1 changes no layout script or RTL, but the monitor's Liberty
+views now draw the specified 0.4 mA, and the top is rebuilt from them.
+The timing repair after placement then inserted 2,800 buffers where the
+release 1.0 build had inserted 2,799, and the layouts part from there. The
+last global route report of the release 1.0.1 build reads::
+
+    Metal3          124455         67164           53.97%             3 /  0 / 82
+    Metal5          231433        101997           44.07%             1 /  0 / 20
+    TopMetal1          15429           916            5.94%             0 /  1 /  6
+    Total           615266        227821           37.03%             4 /  1 / 108
+
+That is 97 gcell edges over the adjusted capacity by 108 tracks, none
+short of physical tracks, against 85 edges in release 1.0, and detailed
+routing again ends with 0 violations. The pending row carries the new
+figure.
