@@ -21,8 +21,12 @@ set block [ord::get_db_block]
 set fanout_limit        8
 set clock_reach         60.0
 set tree_reach          150.0
+set gate_tap_reach      400.0
+# Hold is repaired first on placement estimates and then once more on the
+# extracted routed top, where a smaller margin suffices.
+set routed_hold_margin  0.02
 set eco_buffer          sg13g2_buf_4
-set eco_clock_buffer    sg13g2_buf_4
+set eco_clock_buffer    sg13g2_buf_8
 set anchor_iterations   40
 
 proc um {value} {
@@ -82,6 +86,10 @@ foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
         lappend start_dont_touch $inst
     }
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
 }
 remove_fillers
 set held_insts [$block getInsts]
@@ -585,18 +593,49 @@ set scan_enable_root [[$block findBTerm scan_en] getNet]
 set reset_reference [$block findInst [lindex $eco_changed_pins 0 0]]
 lassign [tree_root [[$reset_reference findITerm RESET_B] getNet]] reset_root reset_polarity
 
-# gated clocks: each new clock gate drives new buffers of eight flops
+# gated clocks: each new clock gate drives new buffers of eight flops,
+# grouped by halving the flops' bounding box along its longer side
+proc split_groups {pins size} {
+    if {[llength $pins] <= $size} {
+        return [list $pins]
+    }
+    set xs [lmap iterm $pins {lindex [location_of $iterm] 0}]
+    set ys [lmap iterm $pins {lindex [location_of $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {expr {[lindex [location_of $a] $axis] - [lindex [location_of $b] $axis]}}} $axis] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_groups [lrange $sorted 0 $half-1] $size] [split_groups [lrange $sorted $half end] $size]
+}
+
+set clock_gates {}
 foreach inst $new_insts {
     if {[$inst findITerm GCLK] eq "NULL"} {
         continue
     }
+    lappend clock_gates $inst
     set gated [[$inst findITerm GCLK] getNet]
     $gated setSigType CLOCK
     set flops [loads_of $gated]
     foreach iterm $flops {
         $iterm disconnect
     }
-    join_tree clock $flops [list $gated] 0.0 0 $eco_clock_buffer
+    foreach group [split_groups $flops $fanout_limit] {
+        set xs [lmap iterm $group {lindex [location_of $iterm] 0}]
+        set ys [lmap iterm $group {lindex [location_of $iterm] 1}]
+        set buffer [odb::dbInst_create $block [$db findMaster $eco_clock_buffer] "eco_clock_buffer_$buffer_index"]
+        set output [odb::dbNet_create $block "eco_clock_net_$buffer_index"]
+        incr buffer_index
+        lappend new_insts $buffer
+        $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $output
+        $output setSigType CLOCK
+        foreach iterm $group {
+            $iterm connect $output
+        }
+    }
+    note [format "clock gate %s drives %d buffers" [$inst getName] [llength [loads_of $gated]]]
 }
 
 set pins_by_class [dict create clock {} reset {} scan_enable {}]
@@ -608,6 +647,85 @@ join_tree clock [dict get $pins_by_class clock] [tree_nets $clock_root 0] $clock
 join_tree reset [dict get $pins_by_class reset] [tree_nets $reset_root $reset_polarity] $tree_reach 0 $eco_buffer
 join_tree scan_enable [dict get $pins_by_class scan_enable] [tree_nets $scan_enable_root 0] $tree_reach 0 $eco_buffer
 place_new_cells
+
+# ---------------------------------------------------------------------
+# Clock gates' tap
+# ---------------------------------------------------------------------
+# A gate and its buffers delay the counters' clock, so each gate moves up
+# the tree to the net whose arrival brings its flops nearest the mean
+# arrival of the register block's flops, which sets the port skew.
+estimate_parasitics -placement
+proc pin_arrival {inst pin} {
+    set found [get_pins -quiet -of_objects [get_cells [list [$inst getName]]] -filter "lib_pin_name == $pin"]
+    if {[llength $found] != 1} {
+        error "no pin $pin on [$inst getName]"
+    }
+    get_property $found arrival_max_rise
+}
+
+set arrivals {}
+foreach inst $held_insts {
+    if {[string match "u_registers.*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"
+        && [$inst findITerm GCLK] eq "NULL"} {
+        set arrival [pin_arrival $inst CLK]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+}
+if {![llength $arrivals]} {
+    error "no clock arrival found at the register block's flops"
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+note [format "register block: mean clock arrival %.3f ns over %d flops" $target [llength $arrivals]]
+
+set clock_candidates {}
+foreach net [tree_nets $clock_root 0] {
+    set loads [loads_of $net]
+    if {[llength [$net getBTerms]] || [llength $loads] >= $fanout_limit} {
+        continue
+    }
+    if {[llength [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]]} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        continue
+    }
+    lappend clock_candidates [list $net [pin_arrival [$driver getInst] X] [net_xy $net]]
+}
+
+foreach gate $clock_gates {
+    set flops {}
+    foreach buffer_iterm [loads_of [[$gate findITerm GCLK] getNet]] {
+        lappend flops {*}[loads_of [[[$buffer_iterm getInst] findITerm X] getNet]]
+    }
+    set flop_arrivals [lmap iterm $flops {pin_arrival [$iterm getInst] CLK}]
+    set subtree [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals] - [pin_arrival $gate CLK]}]
+    set wanted [expr {$target - $subtree}]
+    set xy [location_of [$gate findITerm CLK]]
+    set best ""
+    foreach candidate $clock_candidates {
+        lassign $candidate net arrival net_xy
+        if {[distance $xy $net_xy] > [um $gate_tap_reach] || ![string is double -strict $arrival]
+            || [llength [loads_of $net]] >= $fanout_limit} {
+            continue
+        }
+        if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+            set best $candidate
+        }
+    }
+    if {$best eq ""} {
+        error "no clock net within reach of [$gate getName]"
+    }
+    lassign $best net arrival
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    touch $net
+    note [format "clock gate %s: subtree %.3f ns, tap wanted at %.3f ns, taken at %.3f ns on %s" \
+        [$gate getName] $subtree $wanted $arrival [$net getName]]
+}
 
 # ---------------------------------------------------------------------
 # Scan chains
@@ -667,10 +785,44 @@ set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed
 set total [expr {[llength $ordered] + [tcl::mathop::+ {*}[dict values $lengths]]}]
 set target [expr {int(ceil(double($total) / [llength $core_chains]))}]
 set next 0
+set groups [dict create]
 foreach chain $core_chains {
     set take [expr {max(0, min($target - [dict get $lengths $chain], [llength $ordered] - $next))}]
-    set group [lrange $ordered $next [expr {$next + $take - 1}]]
+    dict set groups $chain [lrange $ordered $next [expr {$next + $take - 1}]]
     incr next $take
+}
+
+# The last flop of a chain drives its scan_out port, which makes it a port
+# register whose clock must arrive near the mean. The counters' gated clock
+# arrives late, so each chain ends on a flop of the free clock, taken from
+# another chain's group where its own has none.
+proc gated {inst} {
+    string match "*g_stall_counter*" [$inst getName]
+}
+foreach chain $core_chains {
+    set group [dict get $groups $chain]
+    set free [lmap inst $group {expr {[gated $inst] ? [continue] : $inst}}]
+    if {![llength $free]} {
+        foreach other $core_chains {
+            set others [lmap inst [dict get $groups $other] {expr {[gated $inst] ? [continue] : $inst}}]
+            if {[llength $others] > 1} {
+                set moved [lindex $others 0]
+                dict set groups $other [lsearch -all -inline -not -exact [dict get $groups $other] $moved]
+                lappend group $moved
+                set free [list $moved]
+                break
+            }
+        }
+    }
+    if {![llength $free]} {
+        error "no flop of the free clock left to end chain $chain"
+    }
+    set last [lindex $free end]
+    dict set groups $chain [concat [lsearch -all -inline -not -exact $group $last] [list $last]]
+}
+
+foreach chain $core_chains {
+    set group [dict get $groups $chain]
     if {![llength $group]} {
         continue
     }
@@ -698,12 +850,47 @@ foreach chain $core_chains {
     }
     note [format "scan chain %d: %d + %d = %d flops" $chain [dict get $lengths $chain] [llength $group] $length]
 }
-if {$next != [llength $ordered]} {
-    error "[expr {[llength $ordered] - $next}] new flops found no chain"
+set spliced [tcl::mathop::+ {*}[lmap chain $core_chains {llength [dict get $groups $chain]}]]
+if {$spliced != [llength $ordered]} {
+    error "[expr {[llength $ordered] - $spliced}] new flops found no chain"
 }
-foreach chain $core_chains {
-    note [format "scan chain %d traced: %d flops" $chain [chain_length $block $chain]]
+# The chain report takes the release's form, so that the scan shift check
+# reads the new lengths. Each chain is traced again from its scan_out.
+proc chain_ends {block chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set flops {}
+    for {set step 0} {$step < 100000} {incr step} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            lappend flops $inst
+            set net [[$inst findITerm SCD] getNet]
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    return $flops
 }
+
+set chain_report [open $report_dir/scan_chains.rpt w]
+puts $chain_report [format "%-6s %-9s %6s  %-48s %s" chain clock flops first last]
+set chain 0
+foreach {clock count} $scan_chain_plan {
+    for {set index 0} {$index < $count} {incr index} {
+        set flops [chain_ends $block $chain]
+        if {[llength $flops] > $scan_chain_limit} {
+            error "chain $chain holds [llength $flops] flops, more than $scan_chain_limit"
+        }
+        puts $chain_report [format "%-6d %-9s %6d  %-48s %s" $chain $clock [llength $flops] \
+            [[lindex $flops end] getName] [[lindex $flops 0] getName]]
+        note [format "scan chain %d traced: %d flops" $chain [llength $flops]]
+        incr chain
+    }
+}
+close $chain_report
 
 # ---------------------------------------------------------------------
 # Repair on the new cells
@@ -717,13 +904,31 @@ foreach inst $held_insts {
         lappend held_for_repair $inst
     }
 }
+# Timing repair may change the new nets only. A buffer on a release net
+# (the reset tree, say) would move every path through it.
+proc hold_start_nets {held} {
+    global block start_nets
+    set changed {}
+    foreach net [$block getNets] {
+        if {[dict exists $start_nets [$net getName]] && [$net isDoNotTouch] != $held} {
+            $net setDoNotTouch $held
+            lappend changed $net
+        }
+    }
+    return $changed
+}
+
 estimate_parasitics -placement
 repair_design
+set held_nets [hold_start_nets 1]
 if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
 if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 foreach inst $held_for_repair {
     $inst setDoNotTouch 0
@@ -779,10 +984,55 @@ detailed_route \
 check_antennas -report_file $report_dir/antenna_routed.rpt
 
 # ---------------------------------------------------------------------
-# Fill and check
+# Fill, extraction and a last hold round
 # ---------------------------------------------------------------------
+# Hold was repaired on placement estimates. Once the routed top is
+# extracted, any endpoint still short of hold gets delay cells in one more
+# round on the routed database, with the release's cells held as before.
+proc route_changed {} {
+    global report_dir signal_layers
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_hold.rpt
+    detailed_route \
+        -output_drc $report_dir/route_drc_hold.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] end] \
+        -verbose 1
+}
+
+proc extract_routed {} {
+    global platform eco_dir
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $eco_dir/final.spef
+    read_spef  $eco_dir/final.spef
+}
+
 filler_placement $fill_cells
 global_connect
+extract_routed
+set routed_hold [worst_slack -min]
+note [format "hold after routing: %.3f ns" $routed_hold]
+if {$routed_hold < 0} {
+    foreach inst $held_insts {
+        $inst setDoNotTouch 1
+    }
+    remove_fillers
+    global_route -start_incremental
+    set held_nets [hold_start_nets 1]
+    repair_timing -hold -hold_margin $routed_hold_margin
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    foreach inst $held_for_repair {
+        $inst setDoNotTouch 0
+    }
+    place_new_cells
+    route_changed
+    check_antennas -report_file $report_dir/antenna_routed.rpt
+    filler_placement $fill_cells
+    global_connect
+    extract_routed
+    note [format "hold after the last round: %.3f ns" [worst_slack -min]]
+}
 check_placement -verbose
 
 set moved 0
@@ -813,12 +1063,8 @@ write_def     $eco_dir/final.def
 write_verilog $eco_dir/final.v
 
 # ---------------------------------------------------------------------
-# Extracted timing
+# Reports on the extracted top
 # ---------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/final.spef
-read_spef  $eco_dir/final.spef
-
 report_top_clock $report_dir/final_tree.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/final_hold.rpt
