@@ -910,15 +910,21 @@ The port's input delay is given against the mean clock arrival at the
 band's registers, so the capture flop sees no extra clock latency, and
 hold on this path needs no delay cells.
 
-The new flops and gates take ``clk_core`` from leaf nets of the existing
-tree that stand near them and drive fewer than 8 loads, and a new leaf
-buffer hangs on the tree where no leaf within 60 um has room. Each
-counter's clock gate drives 4 new buffers of 8 flops each. ``scan_en`` and
+The new flops of the free clock take ``clk_core`` from leaf nets of the
+existing tree that stand near them and drive fewer than 8 loads, and a new
+leaf buffer hangs on the tree where no leaf within 60 um has room. Each
+counter's clock gate drives 4 new buffers of 8 flops each, grouped by
+location, and the gate and its buffers delay the counters' clock by about
+0.9 ns. Each gate therefore hangs on the tree net, within 400 um and with
+room, whose arrival brings its flops nearest the mean clock arrival of the
+register block, because a chain's last flop drives a scan port and counts
+as a port register. ``scan_en`` and
 the core reset are taken from nets of their existing buffer trees of the
 same polarity, within the same fanout limit. The new flops are placed as
 scan flops and joined at the ends of the four ``clk_core`` chains of the
 top in the order of their position, spread so that no chain exceeds 800
-flops (753 or 754 flops in release 1.0.1, 794 or 795 after the ECO). The
+flops (753 or 754 flops in release 1.0.1, 794 or 795 after the ECO). Each
+chain ends on a flop of the free clock. The
 clock gates take ``scan_en`` as their test enable.
 
 11.4 Change method
@@ -933,7 +939,10 @@ between the two netlists, and a cone's inputs are joined to the nets that
 the routed database gives the same drivers. Logic cells of the release that then
 drive nothing are removed. Fill is taken out first and put back after
 routing. Only the new cells are placed, and every cell of the release stays
-locked where it stands through placement, repair and antenna repair. The new flops are swapped to scan flops
+locked where it stands through placement, repair and antenna repair.
+Timing repair may change only the ECO's own nets, so that no buffer lands
+on a tree or path of the release, and hold is repaired once more on the
+extracted routed top. The new flops are swapped to scan flops
 and stitched, the clock, reset and scan enable are joined as above, and
 timing is repaired on the new nets only. Routing is incremental, and fill
 and the stream follow as in the release flow.
