@@ -42,4 +42,5 @@ stompbox_fec_eco,period_ns,10
 stompbox_fec_eco,power_mw,47.3708
 stompbox_fec_eco,setup_slack_ns,0.415586
 stompbox_fec_eco,synth_cells,18180
+stompbox_fec_eco,timed_endpoints,17714
 stompbox_fec_eco,wire_length_um,1.76642e+06
