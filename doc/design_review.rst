@@ -77,7 +77,7 @@ S6   medium   The monitor clears ``count`` when ``enable`` falls,    The monitor
 S7   low      The monitor's Liberty drew 0.2 mA from ``VDD_MON``,   The views' static power is 0.4 mA times the corner's      Top sign-off ``ir`` on ``VDD_MON``;
               half of its specified 0.4 mA, so any drop figure on   voltage, written in the views' own power unit, and        ``make monitor-views``
               ``VDD_MON`` read from the views came out too low.     ``make monitor-views`` fails on a view that draws
-                                                                     another current.
+                                                                    another current.
 ==== ======== ===================================================== ========================================================= =====================================================
 
 3 Review of the release 1.1 change
@@ -116,7 +116,8 @@ E7   low      The plan named no start commit, cited a section that  Section 11 n
               did not exist, and left the rerouted and resized      results, and the ECO's goals hold the moved and resized
               cells of the release unbounded.                       release cells at 0 and the added cells near the plan.
 E8   low      The registers case reads 0x015 as an unlisted         No change. The case holds every ``decN_ready`` high, so    ``registers`` on the patched copy
-              address, which from release 1.1 is ``DECODER_STALL0``. no stall occurs and 0 is still the right value.
+              address, which from release 1.1 is                    no stall occurs and 0 is still the right value.
+              ``DECODER_STALL0``.
 E9   low      A counter that skips the stall sample (counts one     Listed as a weakness of the bench. The core's access      bench mutation run, ``runs/eco_decoder_stall.rst``
               cycle early) passes the case, because the core's      cycle is not seen at the ports.
               access cycle is not seen at the ports and the read
@@ -138,10 +139,12 @@ R2   ``bank_switch`` passes, with the grant on each new frame's first word found
 R3   ``ready_drops`` passes on both seeds, with every word once and in order and each offered
      word held until taken.
 R4   With the map banks in the band's southwest corner and Metal3 at the flow's 0.50
-     adjustment, the band's global route in the release build ends with 85 gcell edges
-     over the adjusted capacity (at most 3 tracks, none short of physical tracks), against
-     2,395 for the banks in the middle. Detailed routing ends with no violation. Listed as
-     pending; congestion runs and map in ``runs/top_congestion.rst``.
+     adjustment, the band's global route ends with 97 gcell edges over the adjusted
+     capacity in release 1.0.1 (85 in release 1.0; at most 3 tracks, none short of
+     physical tracks), against 2,395 for the banks in the middle. Guides for the shifter
+     and the dispatcher's lane registers moved the overflow without lowering it.
+     Detailed routing ends with no violation. Listed as pending; congestion runs and map
+     in ``runs/top_congestion.rst``.
 R5   ``offsets`` passes, and the one-word-a-cycle assertions never fire.
 R6   Hold passes at both corners in both sign-off runs. At the slow corner the codeword
      banks lead their interface flops by 0.97 ns and the map banks by 1.11 ns.
@@ -163,4 +166,20 @@ S7   Release 1.0 still drew a thousandth of 0.4 mA, because the generator wrote 
      corner (``make monitor-views`` checks it within 1% and failed on the old views). The
      top's sign-off then reads 0.172 mV of drop on ``VDD_MON`` (0.014%), all of it from
      the east pin to the monitor's own pin.
+E1   The ECO joins the stall gates to the held port nets and holds them again. The
+     frozen comparison of the ECO's sign-off passes, with no release cell moved or resized.
+E2   The stall nets run 2.3 to 3.0 mm through the channels between lanes 0 and 1 and
+     lanes 1 and 2, with setup slack of about 3.2 ns on the flow's extraction, and the
+     ECO's sign-off passes ``routing``, ``slack`` and ``electrical``.
+E3   ``decoder_stall`` passes on the patched copy, and the interface document gives the
+     rules it checks.
+E4   The ECO's ``rtl`` check passes against the patched RTL, and ``make eco-equivalence``
+     proves the routed netlist equal to it. Sign-off's ``equiv`` leaves 6 correlator
+     registers undecided, which is listed (``runs/eco_decoder_stall.rst``).
+E5   ``frozen`` passes: only the 153 listed cells are removed, and fill is redrawn.
+E6   Hold on the stall path needs no delay cells. The hold buffers that the ECO adds sit
+     on the scan links into the gated counters.
+E7   The goals hold: 0 cells moved, 0 resized, 928 added against at most 980.
+E8   ``registers`` passes on the patched copy.
+E9   The mutant survives, as listed.
 ==== =========================================================================================

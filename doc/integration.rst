@@ -15,12 +15,15 @@ two 256x32 map banks and the analog team's process monitor. The ports and
 their protocols are given in the *Stompbox-FEC interface*, and the
 behaviour behind them in the *Stompbox-FEC specification*.
 
-Every measured figure in these notes comes from the release build, commit
-74af826, which was built from a clean checkout with the map banks in the
-band's southwest corner and the lane buses on Metal4 and above. The whole
-sign-off of both levels was run on that build. Figures marked as sign-off
-are read from those runs, and the others from the layout flow's reports and
-the project's own checks on the same layouts.
+Every measured figure in these notes comes from release 1.1, which is the
+routed top of release 1.0.1 with the decoder stall counters added by a
+functional ECO. Both come from commit c9c71e3, built from a clean checkout
+by ``make signoff``, which ran the whole sign-off of the lane, of the
+release 1.0.1 top and of the ECO. Figures marked as sign-off are read from
+those runs, and the others from the layout flow's reports and the
+project's own checks on the same layouts. Release 1.1 adds the registers
+``DECODER_STALL0`` to ``DECODER_STALL3`` (interface, section 8) and changes
+no port, pin or outline.
 
 2 Outline
 =========
@@ -136,17 +139,14 @@ Rail            Lane share    Top share      Measured (lane,     Total
 =============== ============= ============== =================== =========
 ``VDD``         1.0%          2.0%           0.045%, 0.147%      0.192%
 ``VSS``         1.0%          2.0%           0.052%, 0.092%      0.144%
-``VDD_MON``     -             2.0%           -, 0%               0%
+``VDD_MON``     -             2.0%           -, 0.014%           0.014%
 =============== ============= ============== =================== =========
 
-The drops come from the sign-off runs of the release build, with the
-workload's activity at the typical corner. The monitor's views draw 0.4 mA
-from ``VDD_MON`` at 1.2 V (*Stompbox-FEC design review*, item S7), but
-sign-off reads 0 mV on ``VDD_MON`` because it assigns that supply no
-current. By hand, 0.4 mA along the TopMetal2 strap, 8 um wide and 124 um
-long at 0.0145 ohm per square, drops about 0.09 mV, which is 0.008% of
-1.2 V. The chip's own drop up to the block's pins comes on top of these
-figures.
+The drops come from the sign-off runs of release 1.1, with the workload's
+activity at the typical corner. The monitor's views draw 0.4 mA from
+``VDD_MON`` at 1.2 V, and sign-off reads a drop of 0.172 mV on it, from the
+block's ``VDD_MON`` pin to the monitor's own pin. The chip's own drop up to
+the block's pins comes on top of these figures.
 
 5 Clocks
 ========
@@ -164,27 +164,34 @@ The uncertainty is 300 ps for setup on ``clk_core``, 600 ps on ``clk_reg``
 and 50 ps for hold on both. Every port budget is counted from the mean
 clock arrival at the block's registers, so the chip sees each budget at
 the clock pin plus the insertion delay below. The following table gives
-the insertion delay of the release build.
+the insertion delay of release 1.1, from its sign-off unless the row names
+another source. The rows from the clock report and the flat timing are
+those of release 1.0.1, which the ECO leaves unchanged but for the added
+loads.
 
 =================================== ============== ============== ===========
 Figure (ns)                         Slow           Fast           Source
 =================================== ============== ============== ===========
-``clk_core``, top registers, mean   2.423          0.974          sign-off
-``clk_core``, top registers, skew   0.157          -              sign-off
-``clk_core``, port registers,       0.044          0.031          sign-off
+``clk_core``, top registers, mean   2.381          0.987          sign-off
+``clk_core``, top registers, skew   1.052          -              sign-off
+``clk_core``, port registers,       0.166          0.054          sign-off
 largest offset from the mean
 (functional)
-``clk_core``, port registers,       0.079          0.050          sign-off
+``clk_core``, port registers,       0.625          0.202          sign-off
 largest offset from the mean
 (shift, scan ports included)
 ``clk_core``, lane registers, mean  2.024 to 2.065 0.882 to 0.903 flat timing
 ``clk_core`` at the lane clock pins 0.599          0.273          clock report
-``clk_reg``, registers, mean        0.489          0.208          sign-off
+``clk_reg``, registers, mean        0.558          0.230          sign-off
 ``clk_reg``, registers, skew        0.006          0.002          clock report
-``clk_reg``, port registers,        0.006          0.004          sign-off
+``clk_reg``, port registers,        0.008          0.002          sign-off
 largest offset from the mean
 Map bank clock lead                 1.271          0.524          clock report
 =================================== ============== ============== ===========
+
+The skew of release 1.1 counts the stall counters' gated branch, whose
+flops arrive up to 0.63 ns after the mean at the slow corner. The skew of
+release 1.0.1 was 0.119 ns.
 
 Sign-off gives one skew figure for all corners, counted over the top's own
 registers. The lane figures come from the flat timing of both levels, one
@@ -193,7 +200,7 @@ and late arrival. The rest is printed by the top's clock report at the end
 of the layout flow (``reports/final_tree.rpt`` in the top's build folder).
 
 Timed flat across both levels on the sign-off extraction, the block has a
-worst setup slack of +1.566 ns and a worst hold slack of +0.048 ns over
+worst setup slack of +0.258 ns and a worst hold slack of +0.040 ns over
 both modes and both corners.
 
 6 Resets
@@ -225,17 +232,19 @@ and in ``test_mode`` every synchronized reset follows its port directly.
 ======
 
 Every flop is a scan flop. The block has 25 chains, each on one clock, as
-the following table gives. The lengths are those of the release build.
+the following table gives. The lengths are those of release 1.1.
 
 =========== ============ ======================= ==========================
 Chains      Clock        Flops                   Location
 =========== ============ ======================= ==========================
-0 to 3      ``clk_core`` 753, 754, 754, 754      top
+0 to 3      ``clk_core`` 795, 795, 795, 794      top
 4           ``clk_reg``  133                     top
 5 to 24     ``clk_core`` 601, 602, 601, 602, 602 lane ``N`` on 5N+5 to 5N+9
 =========== ============ ======================= ==========================
 
-The longest chain holds 754 flops, against the specification's 800. A shift
+The longest chain holds 795 flops, against the specification's 800. The
+stall counters' 164 flops of release 1.1 end the four top chains of
+``clk_core``, and each chain ends on a flop of the free clock. A shift
 is done as follows.
 
 1. Hold ``test_mode`` and ``scan_en`` at 1 and both resets high.
@@ -246,7 +255,7 @@ is done as follows.
 
 The scan shift simulation shifts a pattern through every chain of a
 routed netlist (``make scanshift-lane`` and ``make scanshift-top``), and it
-passed at both levels of the release build. Capture patterns are not part
+passed at both levels of release 1.1. Capture patterns are not part
 of the block.
 
 8 Process monitor
@@ -267,9 +276,9 @@ A measurement is started and read over the register port as follows.
 The monitor holds its count steady while ``done`` is high, and the copy is
 taken only behind the synchronized ``done``, so the count crosses without
 an edge relation, bounded by 10 ns. The pulse width at the ``gate`` pin
-differs from ``N`` times 10 ns by -23.8 ps at the slow corner and -9.9 ps
-at the fast corner (``make pulsewidth`` on the release build), against
-the specification's 150 ps.
+differs from ``N`` times 10 ns by -23.7 ps at the slow corner and -9.7 ps
+at the fast corner on the parasitics that sign-off extracted (``make
+pulsewidth`` on release 1.1), against the specification's 150 ps.
 
 9 Routing layers
 ================
@@ -307,7 +316,7 @@ kit's corner libraries.
   leakage and the drop on ``VDD_MON``) rests on the team's LEF and Liberty
   views, which describe a macro whose analog netlist is not part of this
   block.
-* The power (46.8 mW on the workload from the top's sign-off, with each
+* The power (47.37 mW on the workload from the top's sign-off, with each
   lane counted at the 6.83 mW of its own sign-off) and the static drops are
   computed at the typical corner only.
 * The SRAMs are timed with the kit's Liberty views at the slow, typical and
@@ -316,13 +325,13 @@ kit's corner libraries.
 11 Not run or not checked
 =========================
 
-The following was not run on the release build, or not checked at all.
+The following was not run on release 1.1, or not checked at all.
 
-* The drop on ``VDD_MON`` as sign-off computes it, because sign-off
-  assigns that supply no current. Only the estimate by hand of section 4
-  stands for it.
 * The chip's drop up to the block's pins.
-* The monitor pulse width on the sign-off extraction. ``make pulsewidth``
-  times it on the layout flow's extraction of the top.
+* The read-back of the top's hand-off views fails on the output hold of
+  ``dm_ready`` and the decoder outputs, because it takes the views' longest
+  clock path, the stall counters' gated branch in release 1.1, as the
+  launching registers' latency. Sign-off's timing with the port budgets
+  passes.
 * Chip routing over the block, and any chip-level check of the pin
   positions against the neighbouring blocks.

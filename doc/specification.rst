@@ -812,10 +812,10 @@ straps.
 
 Release 1.1 adds four read-only counters, ``DECODER_STALL0`` to
 ``DECODER_STALL3`` at addresses 0x015 to 0x018. They are a functional ECO on
-the routed top of release 1.0.1. The RTL of release 1.0.1 and its layout
-scripts stay unchanged, and the change is a patch in ``eco/decoder_stall``
-that the build applies to a copy (section 11.4). Release 1.0.1 reads 0 at
-these addresses.
+the routed top of release 1.0.1 (commit c9c71e3), which ``make finish-top``
+builds. The RTL of release 1.0.1 and its layout scripts stay unchanged,
+and the change is a patch in ``eco/decoder_stall`` that the build applies
+to a copy (section 11.4). Release 1.0.1 reads 0 at these addresses.
 
 11.1 Function
 -------------
@@ -867,18 +867,18 @@ The following table gives the cells that the patch is planned to add, before
 the layout's buffers. They are estimates from the RTL, and section 11.5 gives
 what the ECO added.
 
-==================================== ======== =================================================
-Part                                 Cells    Note
-==================================== ======== =================================================
-Stall gates                          4        one beside each lane's ``decN_ready`` buffer
-Stall samples and their clock gates  8        4 flops, 4 clock gates
-Counters                             450      128 flops, four 32-bit incrementers
-Read register and select             170      32 flops, a 4-to-1 select of 32 bits
-``read_hold`` next state             100      replaces about 70 cells of the release
-Clock, scan and reset buffers        40       section 11.3
-Hold and repair buffers              up to 80 mostly on the four stall nets
+==================================== ========== =================================================
+Part                                 Cells      Note
+==================================== ========== =================================================
+Stall gates                          4          one beside each lane's ``decN_ready`` buffer
+Stall samples and their clock gates  8          4 flops, 4 clock gates
+Counters                             450        128 flops, four 32-bit incrementers
+Read register and select             170        32 flops, a 4-to-1 select of 32 bits
+``read_hold`` next state             100        replaces about 70 cells of the release
+Clock, scan and reset buffers        40         section 11.3
+Hold and repair buffers              up to 80   mostly on the four stall nets
 Total                                about 850
-==================================== ======== =================================================
+==================================== ========== =================================================
 
 11.3 Floorplan, clock and scan
 ------------------------------
@@ -952,4 +952,29 @@ the patched RTL and testbench, and a frozen comparison against the routed
 top of release 1.0.1 for ports, pins, pin order, outline and the placement of
 every start cell. The added cells and the removed cells of ``read_hold``'s
 old cone are listed there with the reason.
+
+11.5 Result
+-----------
+
+The following table gives what the ECO added in the release 1.1 build
+against the plan of section 11.2. The counts come from the ECO's layout
+against the release 1.0.1 top, and ``runs/eco_decoder_stall.rst`` records
+the run.
+
+==================================== ========== =====
+Part                                 Plan       Built
+==================================== ========== =====
+Logic from the patched netlist       about 630  517
+Flops and clock gates                168        168
+Clock, scan and reset buffers        40         25
+Repair and hold buffers              up to 80   215
+Total added                          about 850  925
+Removed from ``read_hold``'s cone    about 70   153
+==================================== ========== =====
+
+Repair remapped 102 of the copied gates on the incrementers' paths, which
+is why the logic count fell and the repair count rose. No cell of the
+release moved or changed size. The worst setup slack of the top fell from
++1.493 ns to +0.416 ns, on a counter's incrementer, and the worst hold
+slack stayed at +0.065 ns.
 

@@ -49,6 +49,12 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``top_congestion.rst`` held  GDS              +1.454 0.000 +0.056 1259     0     -
 ``top_congestion.rst`` guide GDS              +1.322 0.000 +0.058 87       0     -
 ``top_congestion.rst`` lanes GDS              +1.364 0.000 +0.055 180      0     -
+``release_1.0.1.rst`` flow   GDS              +1.691 0.000 +0.034 97       0     -
+``release_1.0.1.rst`` top    GDS, sign-off    +1.493 0.000 +0.064 97       0     363,829
+``release_1.0.1.rst`` flat   GDS, both levels +1.327 0.000 +0.055 -        -     -
+``eco_decoder_stall.rst`` 1  ECO, flow        +0.618 0.000 +0.008 823      0     -
+``release_1.1.rst`` signoff  ECO, sign-off    +0.416 0.000 +0.065 902      0     380,690
+``release_1.1.rst`` flat     ECO, both levels +0.258 0.000 +0.040 -        -     -
 ============================ ================ ====== ===== ====== ======== ===== =========
 
 2 RTL freeze

@@ -41,7 +41,7 @@ Hold slack, worst (ns)           +0.131         +0.062
 Power on the workload (mW)       6.83           46.80
 Static drop, ``VDD`` (%)         0.052          0.147
 Static drop, ``VSS`` (%)         -              0.092
-Static drop, ``VDD_MON`` (%)     -              0 (no current assigned)
+Static drop, ``VDD_MON`` (%)     -              0 (views at 0.4 uA, section 5)
 Lines, branches covered (%)      100, 100       98.8, 98.7
 Mutants caught, all and control  29/30, 20/20   29/30, 17/20
 Router, DRC, LVS violations      0, 0, 0        0, 0, 0
@@ -122,3 +122,15 @@ was read on the flow's own extraction, not on sign-off's. The hand-off views wer
 and read back from the same build (``runs/handoff.rst``), but the chip's
 own routing over the block and its drop up to the block's pins were not
 checked.
+
+5 Erratum
+=========
+
+The monitor's views of this release drew 0.4 uA from ``VDD_MON``, not the
+specified 0.4 mA: the generator wrote the static power in pW as 4.0e5
+times the voltage, a thousandth of the intended figure. Sign-off did assign
+that current, and its ``ir/VDD_MON.log`` reads a total power of 4.80e-07 W
+and a worst drop of 1.72e-07 V, so the statements above that sign-off
+assigns ``VDD_MON`` no current and reads 0 mV are wrong. Release 1.0.1
+corrects the views and reads the drop (``runs/release_1.0.1.rst``).
+
