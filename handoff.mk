@@ -13,7 +13,8 @@ HANDOFF_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/, $(1).gds $(1).lef \
                 $(foreach view,$(VIEW_NAMES),$(1)_$(view).lib) \
-                $(1).v $(1)_power.v $(1).spef $(1)_func.sdc $(1)_shift.sdc)
+                $(1).v $(1)_power.v $(foreach view,$(VIEW_NAMES),$(1)_$(view).spef) \
+                $(1)_func.sdc $(1)_shift.sdc)
 HANDOFF_FILES := $(call handoff_views,fec_lane) $(call handoff_views,stompbox_fec)
 
 handoff: $(HANDOFF)/manifest.tsv
@@ -22,13 +23,22 @@ handoff: $(HANDOFF)/manifest.tsv
 # ---------------------------------------------------------------------
 # Views of either level
 # ---------------------------------------------------------------------
-# Layout, netlist, parasitics and constraints are taken as the flow wrote
-# them. The GDS is the last file that the flow writes for a level, so the
-# netlist and the SPEF follow it. The netlist with supply pins is written
+# Layout, netlist, typical parasitics and constraints are taken as the flow
+# wrote them. The GDS is the last file that the flow writes for a level, so
+# the netlist and the SPEF follow it. The netlist with supply pins is written
 # from the routed database.
 # From release 1.1 the top is the ECO's database.
 HANDOFF_DIR_fec_lane     := build/fec_lane
 HANDOFF_DIR_stompbox_fec := build/eco
+
+# The slow and fast SPEF are those of the level's sign-off run, which must
+# have read the level's final.def as it stands. The copy is redone on every
+# call, so that a run folder that has gone or a layout that has changed
+# since fails the hand-off.
+SIGNOFF_DIR_fec_lane     ?= build/signoff/fec_lane
+SIGNOFF_DIR_stompbox_fec ?= build/signoff/stompbox_fec_eco
+SIGNOFF_CORNERS          := slow_1p08V_125C fast_1p32V_m40C
+FLOW_CORNER              := typ_1p20V_25C
 
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_DIR_$(1))/final.gds
@@ -39,9 +49,13 @@ $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_DIR_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $(HANDOFF_DIR_$(1))/final.v $$@
 
-$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_DIR_$(1))/final.gds
+$(HANDOFF)/$(1)/$(1)_$(FLOW_CORNER).spef: $(HANDOFF_DIR_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $(HANDOFF_DIR_$(1))/final.spef $$@
+
+$(foreach corner,$(SIGNOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): \
+        $(HANDOFF)/$(1)/$(1)_%.spef: scripts/handoff/parasitics.tcl scripts/signoff_layout.tcl FORCE
+	tclsh scripts/handoff/parasitics.tcl $(SIGNOFF_DIR_$(1)) $(HANDOFF_DIR_$(1))/final.def $$* $$@
 
 $(HANDOFF)/$(1)/$(1)_power.v: $(HANDOFF_DIR_$(1))/final.gds scripts/handoff/netlist.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
@@ -92,8 +106,13 @@ $(HANDOFF)/stompbox_fec/stompbox_fec_%.lib: $(TOP_VIEWS_DIR)/stompbox_fec_%.lib
 # ---------------------------------------------------------------------
 # Manifest
 # ---------------------------------------------------------------------
-$(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff/manifest.tcl
-	tclsh scripts/handoff/manifest.tcl $(HANDOFF) $@ $(HANDOFF_FILES)
+# The manifest gives each sign-off SPEF the run folder and the checksum of
+# the layout that the run read, and so reads each level's folders.
+HANDOFF_LEVELS := fec_lane stompbox_fec
+
+$(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff/manifest.tcl scripts/signoff_layout.tcl
+	$(foreach level,$(HANDOFF_LEVELS),SIGNOFF_DIR_$(level)=$(SIGNOFF_DIR_$(level)) LAYOUT_DIR_$(level)=$(HANDOFF_DIR_$(level))) \
+	    tclsh scripts/handoff/manifest.tcl $(HANDOFF) $@ $(HANDOFF_FILES)
 
 # ---------------------------------------------------------------------
 # Read-back

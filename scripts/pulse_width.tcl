@@ -3,6 +3,7 @@
 # =====================================================================
 
 source flow/top/settings.tcl
+source scripts/signoff_layout.tcl
 
 foreach name {CORNER OUT} {
     if {![info exists ::env($name)]} {
@@ -68,17 +69,8 @@ if {[file readable $top_dir/final.def]} {
     if {$source eq "signoff"} {
         # The sign-off run must have read this very layout.
         set spef [require $signoff_dir/parasitics/${view_corner}.spef]
-        package require json
-        set channel [open [require $signoff_dir/report.json]]
-        set inputs [dict get [json::json2dict [read $channel]] inputs]
-        close $channel
-        if {![dict exists $inputs $top_dir/final.def]} {
-            puts "FAIL  the sign-off run in $signoff_dir did not read $top_dir/final.def"
-            exit 1
-        }
-        set layout_sum [lindex [exec sha256sum $top_dir/final.def] 0]
-        if {[dict get $inputs $top_dir/final.def] ne $layout_sum} {
-            puts "FAIL  the sign-off run in $signoff_dir read another $top_dir/final.def: run sign-off on this layout first"
+        if {[catch {signoff_layout_sum $signoff_dir $top_dir/final.def} message]} {
+            puts "FAIL  $message"
             exit 1
         }
         set figure pulse_width_error_${corner}_ps
