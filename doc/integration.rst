@@ -302,7 +302,39 @@ its supply straps at a pitch of 128 um. The block leaves no layer free
 for chip routing above it. Chip wires that cross the block on TopMetal2
 between its straps were not considered and are not checked.
 
-10 Models behind the figures
+10 Hand-off views
+=================
+
+``make handoff`` delivers each level in its own folder (``fec_lane`` and
+``stompbox_fec``), with a manifest that gives each file's generating
+command, source, commit and MD5 sum. The top's files come from the ECO's
+database of release 1.1. The following table lists the files of one level
+(``LEVEL``), where ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C``.
+
+======================================= ======== ======================================
+File                                    Corner   Content
+======================================= ======== ======================================
+``LEVEL.gds``                           all      layout
+``LEVEL.lef``                           all      abstract
+``LEVEL_CORNER.lib``                    each     timing view, written on the flow's
+                                                 extraction
+``LEVEL.v``, ``LEVEL_power.v``          all      netlist without and with supply pins
+``LEVEL_slow_1p08V_125C.spef``          slow     sign-off's extraction
+``LEVEL_typ_1p20V_25C.spef``            typical  the flow's extraction
+``LEVEL_fast_1p32V_m40C.spef``          fast     sign-off's extraction
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` all      constraints of each mode
+======================================= ======== ======================================
+
+The slow and fast SPEF are those on which the level was signed off. They
+hold one extraction with its capacitance scaled by 1.12 and 0.88, and equal
+resistance. The manifest names their sign-off run and the sha256 of the
+final DEF that the run read, and the hand-off fails unless that DEF is the
+level's layout. The typical SPEF is the flow's nominal extraction, which
+is tied to no sign-off run. It reads 3.1% (lane) and 2.0% (top) more wire
+capacitance than sign-off's typical figure.
+
+11 Models behind the figures
 ============================
 
 The following figures rest on a model other than the routed layout and the
@@ -321,8 +353,10 @@ kit's corner libraries.
   computed at the typical corner only.
 * The SRAMs are timed with the kit's Liberty views at the slow, typical and
   fast corners. No figure rests on a typical-only SRAM model.
+* The hand-off timing views of both levels are written on the flow's
+  nominal extraction at every corner, not on sign-off's scaled one.
 
-11 Not run or not checked
+12 Not run or not checked
 =========================
 
 The following was not run on release 1.1, or not checked at all.
@@ -333,5 +367,6 @@ The following was not run on release 1.1, or not checked at all.
   clock path, the stall counters' gated branch in release 1.1, as the
   launching registers' latency. Sign-off's timing with the port budgets
   passes.
+* The hand-off SPEF is not read into a timer by the read-back.
 * Chip routing over the block, and any chip-level check of the pin
   positions against the neighbouring blocks.

@@ -11,12 +11,14 @@ Hand-off views
 
 ``make handoff`` collects the views of the routed lane and the routed top
 into ``build/handoff/``, one folder a level, and writes
-``build/handoff/manifest.tsv``. Layout, netlist, SPEF and constraints are
-taken as the flow wrote them. The lane's abstract and timing views are
-those of ``make views-lane``. The top's are written from its routed
-database by ``scripts/handoff/top_views.tcl`` in the same way, one corner a
-session, from a copy of the functional SDC without ``set_driving_cell``.
-The netlist with supply pins is written from each routed database.
+``build/handoff/manifest.tsv``. Layout, netlist, typical SPEF and
+constraints are taken as the flow wrote them. The slow and fast SPEF are
+copied from the level's sign-off run (section 7). The lane's abstract and
+timing views are those of ``make views-lane``. The top's are written from
+its routed database by ``scripts/handoff/top_views.tcl`` in the same way,
+one corner a session, from a copy of the functional SDC without
+``set_driving_cell``. The netlist with supply pins is written from each
+routed database.
 
 The run below was made on commit 3674435 with both levels rebuilt from
 that commit, so the manifest records a clean worktree. The whole target took
@@ -34,24 +36,30 @@ File                           View              Corner           Lane, top (MB)
 ``LEVEL_fast_1p32V_m40C.lib``  timing            fast             0.68, 1.63
 ``LEVEL.v``                    netlist           all              2.6, 3.7
 ``LEVEL_power.v``              netlist, supplies all              3.7, 5.0
-``LEVEL.spef``                 parasitics        slow, typ, fast  16.5, 35.5
+``LEVEL_slow_1p08V_125C.spef`` parasitics        slow             12.8, 27.1
+``LEVEL_typ_1p20V_25C.spef``   parasitics        typical          16.5, 41.4
+``LEVEL_fast_1p32V_m40C.spef`` parasitics        fast             12.8, 27.1
 ``LEVEL_func.sdc``             constraints func  all              0.003, 0.008
 ``LEVEL_shift.sdc``            constraints shift all              0.003, 0.007
 ============================== ================= ================ ================
 
-The manifest gives each file's view, corner, generating command, commit,
-worktree state and MD5 sum, for example:
+The SPEF sizes are those of release 1.1 (section 7). The manifest gives
+each file's view, corner, generating command, source, commit, worktree
+state and MD5 sum. The source is given for the SPEF only, for example:
 
 .. code-block:: text
 
-   fec_lane/fec_lane.spef  parasitics  slow typ fast  make finish-lane (flow/finish.tcl,
-       extract_parasitics with rcx_patterns.rules)  367443514c89...  clean  73231334bd37...
+   fec_lane/fec_lane_slow_1p08V_125C.spef  parasitics  slow  signoff run signoff/fec_lane.toml
+       (parasitics of the corner)  sign-off run build/signoff/fec_lane, final.def sha256
+       0594207bc8ff...  24e09ee774c0...  clean  a47bf1d53e39...
+   fec_lane/fec_lane_typ_1p20V_25C.spef  parasitics  typ  make finish-lane (flow/finish.tcl,
+       extract_parasitics with rcx_patterns.rules)  flow extraction  24e09ee774c0...  clean
+       73231334bd37...
 
 The flow extracts each level once with the platform's ``rcx_patterns.rules``,
-which holds a single model (``DensityRate 1 0``). The level's one SPEF
-therefore serves all three corners, and the timing views were written on
-the same SPEF. Min and max RC parasitics are not produced by the flow, so
-they are not handed off.
+which holds a single model (``DensityRate 1 0``), so its SPEF stands for the
+typical corner only. The timing views of all three corners are still
+written on that SPEF.
 
 The top's abstract carries ``VDD``, ``VSS`` and ``VDD_MON`` on TopMetal2
 and obstructions on Metal1 to TopMetal2. The lane's carries ``VDD`` and
@@ -170,13 +178,16 @@ restored. The moved pin along its own edge passes the read-back, which checks th
 edge and layer only, and is caught by the GDS check. The wrong Liberty was
 given to all three corners' sessions, so the typical and fast sessions also
 failed on its library name. A missing file, a script error or a log without
-a result line fails each check.
+a result line fails each check. The checks on the sign-off SPEF were seen
+to fail as section 7 describes.
 
 5 Not checked
 =============
 
 The SPEF, the SDC copies and the netlist with supply pins are handed off
-as written and are not read back. The GDS check compares the outline, pin
+as written and are not read back. The slow and fast SPEF are tied to the
+layout by the checksum that their sign-off run recorded, and the typical
+SPEF only by the order of the flow. The GDS check compares the outline, pin
 shapes and labels only. Antenna data in the abstracts is not checked. The
 views are functional, so the scan inputs behind ``scan_en`` and the resets
 have no timed path in them and no budget is checked for them, and no view
@@ -299,3 +310,105 @@ A copy of the model that counts once more when ``done`` rises fails the
 ``monitor`` run::
 
     %Error: process_monitor_model.sv:63: Assertion failed in stompbox_fec_tb.dut.u_monitor: process monitor: count changed to 731 while done was high
+
+7 Sign-off parasitics at the slow and fast corners
+==================================================
+
+The hand-off of release 1.1 gave each level one SPEF, the flow's
+extraction, marked for all three corners. Sign-off times each level on its
+own extraction, scaled to each corner, so the slow and fast parasitics
+that the chip team received were not those on which the block was signed
+off.
+
+``make handoff`` now copies ``parasitics/slow_1p08V_125C.spef`` and
+``parasitics/fast_1p32V_m40C.spef`` from the level's sign-off run folder,
+given by ``SIGNOFF_DIR_fec_lane`` (default ``build/signoff/fec_lane``) and
+``SIGNOFF_DIR_stompbox_fec`` (default ``build/signoff/stompbox_fec_eco``,
+the ECO's configuration). The copy fails unless the folder, its
+``report.json`` and the corner's SPEF exist, and unless the sha256 that the
+report records under ``inputs`` for the level's ``final.def`` equals that
+of the file as it stands. This is the check that ``make pulsewidth``
+makes, and ``scripts/signoff_layout.tcl`` now holds it for both. It is
+made again at every call of ``make handoff`` and ``make handoff-check``,
+and a failed check removes the earlier copy. The manifest checks the sum
+once more when it names the source of each SPEF. The typical SPEF stays
+the flow's extraction. The run folders of the release clone also hold a
+typical SPEF, but the lane's run folder of the main build does not, so
+none is required.
+
+The run was made on commit 24e09ee in a worktree on 2 threads, with the
+lane's build, the lane's sign-off run and the ECO's database copied from
+the main build. The ECO's run folder of the main build has no
+``report.json``, so the copy failed there as it should (table below). The
+passing run took the ECO's run folder of the release 1.1 clone, whose
+report records the same ``build/eco/final.def`` (sha256 78f77983...). The
+whole target took 15 s and printed, among others::
+
+    handoff: build/handoff/fec_lane/fec_lane_slow_1p08V_125C.spef copied from
+        build/signoff/fec_lane/parasitics/slow_1p08V_125C.spef (run on build/fec_lane/final.def,
+        sha256 0594207bc8ff)
+
+The following table compares the total wire capacitance of each hand-off
+SPEF before and after the change. Each figure is the sum of the nets'
+``*D_NET`` totals times the file's ``C_UNIT``, and the sign-off figures
+equal the ``wire_capacitance`` figures of their runs.
+
+============ ======= ===================== =====================
+Level        Corner  Before (pF)           After (pF)
+============ ======= ===================== =====================
+``fec_lane`` slow    98.94, flow           107.44, sign-off
+``fec_lane`` typ     98.94, flow           98.94, flow
+``fec_lane`` fast    98.94, flow           84.42, sign-off
+Top (ECO)    slow    326.02, flow          358.09, sign-off
+Top (ECO)    typ     326.02, flow          326.02, flow
+Top (ECO)    fast    326.02, flow          281.36, sign-off
+============ ======= ===================== =====================
+
+The slow and fast files of one run differ only in their ``C_UNIT`` line
+(1.12 PF against 0.88 PF), so the resistances are equal at both corners.
+Sign-off's typical figure is 95.93 pF for the lane and 319.72 pF for the
+top, and the flow's typical SPEF reads 3.1% and 2.0% more.
+
+``make handoff-check`` does not read the SPEF and was left as it was. Run
+again on the new hand-off folder, it gave the result of release 1.1: the
+lane's views and both GDS checks pass, and the top's views fail the output
+hold of ``demapper_ready`` and ``decoder_out`` at every corner (-0.067 and
+-0.285 ns at the slow corner). ``make pulsewidth`` on the ECO's database
+with the release clone's run folder still gives -23.7 ps slow and -9.7 ps
+fast.
+
+Each new check was seen to fail once. The run folders were given by
+``SIGNOFF_DIR_fec_lane`` and ``SIGNOFF_DIR_stompbox_fec``. Each
+``final.def`` was changed by one appended comment line in the worktree's
+own copy of the build folder and restored afterwards, after which ``make
+handoff`` passed again. The following table lists the inputs and what was
+printed. ``make`` exited with 2 wherever it ran.
+
+=============================================== ===============================================================
+Wrong input                                     Result
+=============================================== ===============================================================
+lane run folder that does not exist             ``handoff: no sign-off run folder build/signoff/no_such_run``
+ECO run folder of the main build, no report     ``handoff: the sign-off run in build/signoff/stompbox_fec_eco
+                                                has no report.json``
+folder with the lane run's report only          ``handoff: the sign-off run in build/scratch_run wrote no
+                                                slow_1p08V_125C.spef``
+lane ``final.def`` with a line appended         ``handoff: the sign-off run in build/signoff/fec_lane read
+                                                another build/fec_lane/final.def (sha256 0594207b..., now
+                                                a9c9ce2c...): run sign-off on this layout first``
+ECO ``final.def`` with a line appended          the same for ``build/eco/final.def`` (now 459321ca...), and
+                                                the pulse width script printed it after ``FAIL``, exit 1
+release 1.0.1 top's run folder for the ECO      ``handoff: the sign-off run in .../stompbox_fec did not read
+                                                build/eco/final.def``
+manifest alone, main build's ECO run folder     ``manifest: .../stompbox_fec_fast_1p32V_m40C.spef: the
+                                                sign-off run in build/signoff/stompbox_fec_eco has no
+                                                report.json``, exit 1
+=============================================== ===============================================================
+
+The following remains unchecked. The timing views of every corner are
+still written on the flow's extraction, not on sign-off's. No hand-off
+SPEF is read into a timer by ``make handoff-check``. The report's key is
+the path that the sign-off configuration names (``build/eco/final.def``),
+so a level folder given under another path fails with "did not read" even
+when its content is the same. A hand-off folder written before this change
+keeps its single ``LEVEL.spef``, which the manifest no longer lists, so
+``build/handoff/`` should be emptied first.
