@@ -9,7 +9,7 @@ ci_comma := ,
 ci_space := $(subst ,, )
 
 .PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec ci-function-stompbox_fec_eco \
-        ci-placed ci-equivalence \
+        ci-unit-stompbox_fec_eco ci-placed ci-equivalence \
         ci-early-fec_lane ci-early-stompbox_fec
 
 # ---------------------------------------------------------------------
@@ -33,7 +33,7 @@ ci-installed:
 # Every step runs even after a failure, so that one landing shows all its
 # faults. Each prints its time, and the run fails if any step failed.
 CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec ci-function-stompbox_fec_eco \
-            global-lane ci-placed check-lane \
+            ci-unit-stompbox_fec_eco global-lane ci-placed check-lane \
             ci-equivalence ci-early-fec_lane synth-top ci-early-stompbox_fec
 
 ci:
@@ -86,6 +86,10 @@ ci-function-fec_lane ci-function-stompbox_fec ci-function-stompbox_fec_eco: ci-f
 	status=$${PIPESTATUS[0]}; \
 	$(call ci_survivors,$(CI_DIR)/$*); \
 	$(call ci_verdict,$(CI_DIR)/$*.log,$$status)
+
+# Unit benches of the patched copy, with the stall counters' own bench
+ci-unit-stompbox_fec_eco:
+	$(MAKE) --no-print-directory ECO_UNIT_THREADS=$(CI_THREADS) eco-unit
 
 # ---------------------------------------------------------------------
 # Placed lane

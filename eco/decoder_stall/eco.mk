@@ -31,6 +31,26 @@ $(ECO_SOURCE)/patched.txt: $(call stamp,$(ECO_FROZEN) $(ECO_PATCHES))
 $(ECO_RTL): $(ECO_SOURCE)/patched.txt
 
 # ---------------------------------------------------------------------
+# Unit benches and mutations of the patched copy
+# ---------------------------------------------------------------------
+# Lint, the stall counter bench and the release's unit benches, built
+# and run inside the copy.
+ECO_UNIT_THREADS ?= 4
+
+.PHONY: eco-unit eco-mutants
+eco-unit: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE)/tb/unit OUT=$(abspath $(ECO_DIR))/unit THREADS=$(ECO_UNIT_THREADS) all
+
+# Each mutation is applied to its own copy of the patched sources and run
+# on the stall counter bench and the top case decoder_stall. The run fails
+# on a survivor, on a mutation that does not apply and when the unmutated
+# copy fails.
+ECO_MUTANTS := $(ECO_DIR)/mutants
+
+eco-mutants: eco-source
+	THREADS=$(ECO_UNIT_THREADS) bash $(ECO_PLAN)/mutants.sh $(ECO_SOURCE) $(ECO_MUTANTS) $(ECO_PLAN)/mutations
+
+# ---------------------------------------------------------------------
 # Synthesis of the patched top
 # ---------------------------------------------------------------------
 $(ECO_DIR)/synth.v: $(call stamp,$(ECO_SOURCE)/patched.txt $(TOP_SDC) tools/synth_top.tcl $(TOP_LIBS) $(TOP_LEFS))
