@@ -118,9 +118,9 @@ E7   low      The plan named no start commit, cited a section that  Section 11 n
 E8   low      The registers case reads 0x015 as an unlisted         No change. The case holds every ``decN_ready`` high, so    ``registers`` on the patched copy
               address, which from release 1.1 is                    no stall occurs and 0 is still the right value.
               ``DECODER_STALL0``.
-E9   low      A counter that skips the stall sample (counts one     Listed as a weakness of the bench. The core's access      bench mutation run, ``runs/eco_decoder_stall.rst``
-              cycle early) passes the case, because the core's      cycle is not seen at the ports.
-              access cycle is not seen at the ports and the read
+E9   low      A counter that skips the stall sample (counts one     The unit bench ``stall_counters`` of the patched copy     unit bench ``stall_counters`` (``make eco-unit``), ECO
+              cycle early) passes the case, because the core's      sees the core's access cycle and checks every read        mutation run (``make eco-mutants``),
+              access cycle is not seen at the ports and the read    exactly against the count of that cycle.                  ``runs/eco_decoder_stall.rst``
               window covers it.
 ==== ======== ===================================================== ========================================================= =====================================================
 
@@ -181,5 +181,7 @@ E6   Hold on the stall path needs no delay cells. The hold buffers that the ECO 
      on the scan links into the gated counters.
 E7   The goals hold: 0 cells moved, 0 resized, 928 added against at most 980.
 E8   ``registers`` passes on the patched copy.
-E9   The mutant survives, as listed.
+E9   The unit bench ``stall_counters`` catches the mutant in the second cycle after the
+     start-up reset, and ``decoder_stall`` still passes it. ``make eco-mutants`` catches all
+     ten mutations of ``runs/eco_decoder_stall.rst``, section 4.
 ==== =========================================================================================

@@ -158,27 +158,112 @@ between the counts at the rise of ``reg_req`` and of ``reg_ack``.
 beside them. Over the run the ports stalled 1,537, 2,412, 991 and 2,309
 cycles.
 
-The case was run on mutated copies of the patched RTL. The following table
-gives the outcome.
+The unit bench ``stall_counters`` (``tb/unit/stall_counters_tb.sv``, in the
+same patch) holds the register bridge and ``control_registers`` of the
+patched copy. It drives ``decoder_stall`` at each falling edge of
+``clk_core``, with each port off, always stalled, in its pattern above, or
+stalled at random in one cycle of four. Its reference keeps a stall sample
+and a count for each port as the specification, section 11.1, gives them.
+The bench sees the cycle in which the core performs each access, so every
+read is checked exactly against the count of that cycle and not against a
+window. Most reads are made by the bench itself on the core side of the
+access port, which lets it read a counter in every cycle. The rest go
+through the register port, where ``reg_rdata`` must equal what the core
+read for the acknowledged access. The following table gives the parts of
+the bench.
 
 =============================================== ============================================
-Mutation                                        Outcome
+Part                                            Checked
 =============================================== ============================================
-Lane 0 and 1 stall nets swapped                 caught (``DECODER_STALL1 read 125``)
-Stall formed as valid and ready                 caught
-Counter not cleared by the core reset           caught (first read after the reset)
-Counter cleared by ``rst_reg_n``                caught
-Read register not cleared by other accesses     caught (``read 014 gave 0000007d``)
-Address decode 0x014 to 0x017                   caught
-Ready alone, valid ignored                      caught
-A write clears the counter                      caught
-Address decode 0x016 to 0x019                   caught
-Stall sample skipped (count one cycle early)    survives
+Start-up reset with every port stalled          each counter read in the 24 cycles after it
+Periodic patterns                               each counter read in 400 cycles running
+Random stalls                                   3,000 steps of counter reads, reads of
+                                                0x000, 0x013, 0x014 and 0x019 just after
+                                                them, and ignored writes to the counters
+Wrap                                            each counter loaded with 2\ :sup:`32` - 4 - N
+                                                and read in every cycle across the wrap
+Core reset alone in mid-traffic (8)             read in every cycle from the first after it
+Reads through the register port                 200 rounds with reads of 0x014 and 0x019
+                                                and writes to the counters
+Core reset alone, then a read (8)               read in the first ``clk_reg`` cycle after it
+Core reset in mid-access of a read (12)         the acknowledge carries its own access's count
+``clk_reg`` reset alone in mid-traffic (8)      running count read in its first cycle after
+``clk_reg`` reset in mid-access of a read (8)   request held, the new access checked
 =============================================== ============================================
 
-The surviving mutant stays inside every read window, because the core's
-access cycle cannot be seen at the ports (review item E9). The 32-bit wrap
-is not simulated, since it takes 2\ :sup:`32` stall cycles.
+The count has no write path at the register port, so the bench forces each
+counter's flops to its load value for one cycle in which no stall is
+sampled. In the run at commit 96e4c25 the bench made 5,458 counter reads at
+the core side, 9 of them in the first cycle after a core reset, and counted
+252 counter reads through the register port. It checked 966 reads just
+after a counter read and 499 writes, and saw each counter pass 0xFFFFFFFF,
+wrap to 0 and count on. It fails when any of these figures falls below its
+floor.
+
+``make eco-mutants`` applies each of the ten mutations in
+``eco/decoder_stall/mutations/`` to its own copy of the patched sources and
+runs the unit bench and the top case ``decoder_stall`` on that copy, once
+both have passed on an unmutated copy. It fails on a survivor, on a
+mutation that does not apply and on an unmutated copy that fails. The run
+at commit 96e4c25 took 333 s on 4 threads and gave the following table.
+
+=============================================== ============ ============= ========
+Mutation                                        Unit bench   decoder_stall Outcome
+=============================================== ============ ============= ========
+None (unmutated copy)                           pass         pass          -
+Lane 0 and 1 stall nets swapped                 pass         FAIL          caught
+Stall formed as valid and ready                 pass         FAIL          caught
+Counter not cleared by the core reset           FAIL         FAIL          caught
+Counter cleared by ``rst_reg_n``                FAIL         FAIL          caught
+Read register not cleared by other accesses     FAIL         FAIL          caught
+Address decode 0x014 to 0x017                   FAIL         FAIL          caught
+Ready alone, valid ignored                      pass         FAIL          caught
+A write clears the counter                      FAIL         FAIL          caught
+Address decode 0x016 to 0x019                   FAIL         FAIL          caught
+Stall sample skipped (count one cycle early)    FAIL         pass          caught
+=============================================== ============ ============= ========
+
+The unit bench stops at its first error. For the skipped sample and the
+held read register it reported::
+
+    access to 0x015 (write 0) gave read data 0x00000001, expected 0x00000000
+    access to 0x019 (write 0) gave read data 0x0000019c, expected 0x00000000
+
+The first is the second cycle after the start-up reset, so the skipped
+sample is now caught by the unit bench, while the top case still passes it.
+The unit bench holds no stall gates, so the three mutations of the gates in
+the top pass it and only the top case catches them. The ``rst_reg_n``
+mutation adds a port to ``control_registers`` that the unit bench leaves
+open. The open input reads 0 and holds the counters clear, so the unit
+bench fails that mutant without testing a ``clk_reg`` reset, and only the
+top case catches it on its merits.
+
+Each check of the unit bench was seen to fail once. The mutations fail the
+read data check, and edited copies failed the others: the bridge returning
+``read_hold`` with bit 0 inverted, ``access_done`` dropped at addresses with
+bit 3 set, the bridge accessing the address with bit 0 inverted, the
+acknowledge synchronizer reset by ``rst_reg_n`` instead of the core reset
+(``reg_ack`` in core reset, and an acknowledge with no access completed), a
+counter load with every port stalled, the bench's phases cut (every floor),
+and a bridge that never acknowledges (watchdog). The mutation run exited 1
+on an unmutated copy that carried the skipped sample (``the unmutated copy
+does not pass``), on a mutation whose context no longer matched (``does not
+apply``) and on a change of a comment alone (``survived``).
+
+The following table gives the run times on 4 threads.
+
+============================================================= =======
+Run                                                           Time
+============================================================= =======
+``make eco-unit``: lint and three unit benches, built anew    33 s
+CI step ``ci-unit-stompbox_fec_eco`` from a new patched copy  39 s
+Stall counter bench alone, build and run                      7-11 s
+``make eco-mutants``: 11 copies, both benches on each         333 s
+============================================================= =======
+
+CI runs ``make eco-unit`` as the step ``ci-unit-stompbox_fec_eco`` after
+the ECO's function checks. The release's register bridge bench connects the
+new ``decoder_stall`` input to 0 in the patched copy.
 
 5 Sign-off and own checks
 =========================
@@ -200,6 +285,6 @@ passed through all 25 chains (15,344 flops, longest 795).
 
 The read-back of the top's hand-off views fails on output hold, because it
 takes the views' longest clock path, now the counters' gated branch, as the
-register latency (``runs/release_1.1.rst``, section 2). The 32-bit wrap of
-the counters was not simulated. The ECO was built at 8 threads only. The
-kit's stricter antenna deck was not run on the ECO's GDS.
+register latency (``runs/release_1.1.rst``, section 2). The ECO was built at
+8 threads only. The kit's stricter antenna deck was not run on the ECO's
+GDS. ``make eco-mutants`` runs outside CI and outside ``make signoff``.
