@@ -72,7 +72,7 @@ ECO_LEFS    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_LE
 $(ECO_DIR)/cones.tcl: $(call stamp,$(ECO_DIR)/synth.v $(TOP_DIR)/final.v $(ECO_PLAN)/changed_registers.txt $(ECO_PLAN)/cones.py)
 	python3 $(ECO_PLAN)/cones.py $(ECO_DIR)/synth.v $(TOP_DIR)/final.v $(ECO_PLAN)/changed_registers.txt $@ $(ECO_LEFS)
 
-$(ECO_DIR)/final.odb: $(call stamp,$(ECO_START) $(ECO_DIR)/cones.tcl $(TOP_FLOW) $(TOP_SHIFT_SDC) $(ECO_PLAN)/eco_top.tcl flow/top/clock_report.tcl tools/net_layers.tcl)
+$(ECO_DIR)/final.odb: $(call stamp,$(ECO_START) $(TOP_DIR)/final.spef $(ECO_DIR)/cones.tcl $(TOP_FLOW) $(TOP_SHIFT_SDC) $(ECO_PLAN)/eco_top.tcl $(ECO_PLAN)/counter_clock.tcl flow/top/clock_report.tcl tools/net_layers.tcl)
 	ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) $(call layout,$(ECO_PLAN)/eco_top.tcl,$(ECO_DIR)/eco.log)
 
 # The lanes, the banks and the cells are streamed as for the release top.
