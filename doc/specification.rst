@@ -900,8 +900,19 @@ on its west side and runs east to the channel between lanes 0 and 1). It is
 held to Metal4 to TopMetal1 like every net over 300 um, and it is driven
 from the port row and buffered again where it enters the band, the only
 places where cells can stand. The counters, the samples and the read
-register stand in the band beside the register block, because their 128
-count bits and 32 read bits go only to the read data path there.
+register stand in the band near the register block, because their 128
+count bits and 32 read bits go only to the read data path there. From
+release 1.1.1 each counter stands as one compact group, with its flops in
+bit order so that the incrementer's carry runs from flop to flop, in sites
+that the release left free between the band's overflow columns at x = 825,
+1,075 to 1,100 and 1,400 to 1,425 um. The counters of lanes 0 and 1, whose
+stall nets come down the channel at x = 745 um, stand west of the bridge at
+x = 880 to 1,000 um, those of lanes 2 and 3, whose nets come down the
+channel at x = 1,495 um, at x = 1,285 to 1,405 um, and the read register
+between them at x = 1,200 to 1,310 um. Each group's region holds twice its
+cell area in free sites. The read multiplexer's first level stands with the
+two counters that it selects, so that 32 of its nets cross to the read
+register and not 64.
 
 The decoder ports keep their 4.5 ns budgets. The stall path from
 ``decN_ready`` (4.5 ns after the clock at the port) to ``stall_sample``
@@ -910,15 +921,24 @@ The port's input delay is given against the mean clock arrival at the
 band's registers, so the capture flop sees no extra clock latency, and
 hold on this path needs no delay cells.
 
-The new flops of the free clock take ``clk_core`` from leaf nets of the
-existing tree that stand near them and drive fewer than 8 loads, and a new
-leaf buffer hangs on the tree where no leaf within 60 um has room. Each
-counter's clock gate drives 4 new buffers of 8 flops each, grouped by
+Each counter's clock gate drives 4 new buffers of 8 flops each, grouped by
 location, and the gate and its buffers delay the counters' clock by about
-0.9 ns. Each gate therefore hangs on the tree net, within 400 um and with
-room, whose arrival brings its flops nearest the mean clock arrival of the
-register block, because a chain's last flop drives a scan port and counts
-as a port register. ``scan_en`` and
+0.7 ns. A chain's last flop drives a scan port and counts as a port
+register, and the skew of ``clk_core`` is judged over every register, so
+each counter's flops must arrive near the mean clock arrival of the
+register block. From release 1.1.1 each gate is driven by a new tap buffer
+that stands beside the driver of the tree net it hangs from, so that the
+tree net gains only a short stub and keeps its other loads' arrival. The
+tap is chosen on the timer's arrivals to come early, and once the top is
+routed and extracted, a trim buffer beside the gate adds what is missing.
+A tree net takes at most two taps, and the tree's first three levels and
+the banks' early clock take none, because rerouting a trunk moves the clock
+of every flop beneath it. The read register's 32 flops get 4 leaf buffers
+of their own, tapped and trimmed in the same way, and every other new flop
+of the free clock joins a leaf of the tree that takes one new load at most.
+The ECO times its extraction with the capacitance of the kit's nominal
+rules scaled by 1.12 at the slow and 0.88 at the fast corner, as sign-off
+does. ``scan_en`` and
 the core reset are taken from nets of their existing buffer trees of the
 same polarity, within the same fanout limit. The new flops are placed as
 scan flops and joined at the ends of the four ``clk_core`` chains of the

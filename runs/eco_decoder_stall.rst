@@ -6,106 +6,123 @@
 ECO: decoder stall counters
 =============================
 
-Release 1.1 adds the four decoder stall counters of the specification,
+Release 1.1 added the four decoder stall counters of the specification,
 section 11, to the routed top of release 1.0.1 by a scripted ECO
-(``make eco-top``). The RTL change and the bench case are patches in
-``eco/decoder_stall/``, which the build applies to a copy of the frozen
-sources, so ``make finish-top`` still rebuilds the release's database
-exactly. The lane is not touched. This record gives the build of the ECO
-in the release 1.1 run (commit c9c71e3) unless a paragraph names another.
+(``make eco-top``), and release 1.1.1 rebuilds the same change with the
+counters grouped and their clock balanced. The RTL change and the bench
+case are patches in ``eco/decoder_stall/``, which the build applies to a
+copy of the frozen sources, so ``make finish-top`` still rebuilds the
+release's database exactly. The lane is not touched. Figures of release
+1.1 come from its run at commit c9c71e3, and those of release 1.1.1 from
+the release run that ``runs/release_1.1.1.rst`` names, unless a paragraph
+names another run.
 
 1 Method
 ========
 
-The patched top was synthesized with the release's script. ``cones.py``
-took from that netlist the 164 new flops, the 4 new clock gates and the 32
+The patched top is synthesized with the release's script. ``cones.py``
+takes from that netlist the 164 new flops, the 4 new clock gates and the 32
 bits of the bridge's ``read_hold``, whose next-state logic the patch
-changes, and walked each register's data and enable pins back to register
-outputs, ports, macro pins and the reset tree. That gave 602 logic cells,
-46 of them synthesis buffers. ``eco_top.tcl`` then read the release's
-routed top, took out the fill, and locked every other cell for the rest of
-the run. It created the copied cells with the registers' own names and
-joined each cone input to the net that the routed top gives the same
-driver, behind the input buffer for a port. It moved each ``read_hold``
-data pin to its new cone and removed the 153 cells of the old cones that
-then drove nothing.
+changes, and walks each register's data and enable pins back to register
+outputs, ports, macro pins and the reset tree. That gives 602 logic cells.
+``eco_top.tcl`` then reads the release's routed top and its extraction,
+takes out the fill, and locks every other cell for the rest of the run. It
+creates the copied cells with the registers' own names, joins each cone
+input to the net that the routed top gives the same driver, behind the
+input buffer for a port, moves each ``read_hold`` data pin to its new cone
+and removes the 153 cells of the old cones that then drive nothing.
 
-The stall gates, whose inputs all come from the release, started at the
-mean of their drivers in the port row, and the other new cells at the
-``read_hold`` flops, from where they moved to the mean of their short nets
-before legalization. Clock, reset and scan enable pins were joined to the
-nearest net of their tree with fewer than 8 loads, and new buffers took
-the rest. Each new clock gate drives 4 new buffers of 8 flops. The new
-flops were placed as scan flops and spliced onto the ends of the four
-``clk_core`` chains in placed order. Repair then ran with every release
-cell held, the nets that gained or lost a pin were routed again with the
-release's layer adjustments (new nets over 300 um on Metal4 and above),
-antenna repair and detailed routing followed, and the rows were refilled.
+The stall gates, whose inputs all come from the release, stand at the mean
+of their drivers in the port row. Every other new cell belongs to a group:
+a counter (its sample flop, clock gate, 32 flops and incrementer), the read
+register with its multiplexer, or the new cone of ``read_hold``. Registers
+are grouped by name and logic by the registers that its outputs reach. Each
+counter group and the read register have a region in free sites of the
+release (specification, section 11.3), grown round a given centre until it
+holds twice the group's cell area free. The flops stand in a serpentine
+grid over their region in bit order, and the logic moves to the mean of the
+pins it shares with nets of at most 16 pins and stays in its region. The
+multiplexer's first level stands with the two counters that it selects.
+
+Clock, reset and scan enable pins join their trees as the specification,
+section 11.3, gives. Each clock gate drives 4 new buffers of 8 flops, and
+the read register's 32 flops get 4 leaf buffers. Each of these 8 clock
+units is driven by a new tap buffer beside the driver of a tree net, chosen
+on the timer's placement estimates to come 0.19 ns before the register
+block's mean, and once the top is routed and extracted, a unit whose flops
+come early by more than 0.03 ns gets a trim buffer in front of its clock
+pin, for at most two rounds. The ECO times its extraction with the kit's
+capacitance scaled by 1.12 and 0.88 at the slow and fast corners, as
+sign-off does. The new flops are placed as scan flops and spliced onto the
+ends of the four ``clk_core`` chains in placed order, each chain ending on a
+flop of the free clock. Repair runs with every release cell held and may
+change only the ECO's own nets, to a setup margin of 1.2 ns. The nets that
+gained or lost a pin are routed again, with new nets over 300 um on Metal4
+and above, and a release clock net keeps its wiring unless its pins
+changed. Antenna repair, detailed routing and fill follow, and one more
+hold round runs on the extracted top if hold is short.
 
 2 Result
 ========
 
-The following table gives the cells that the ECO added, by kind. The
-counts come from the ECO's DEF against the release's, fill aside.
+The following table gives the cells that release 1.1.1 adds, by kind, from
+the ECO's database against the release's, fill aside.
 
-=================================== ======= =============================================
+=================================== ======= ==========================================
 Kind                                Cells   Note
-=================================== ======= =============================================
-Logic from the patched netlist      517     of 602 copied; repair remapped the rest
+=================================== ======= ==========================================
+Logic from the patched netlist      602     the copied cones, none remapped by repair
 Scan flops                          164     4 samples, 128 count bits, 32 read bits
 Clock gates                         4       one per counter
-Clock buffers                       17      4 under each gate, 1 leaf buffer
-Reset and scan enable buffers       8       1 reset, 7 scan enable
-Repair: remapped gates              102     setup repair of the incrementers
-Repair: fanout and slew buffers     82      fanout 53, rebuffer 26, load slew 3
-Repair: hold buffers                31      scan links into the gated counters
-Antenna diodes                      3
-Total                               928     plan 850, goal at most 980
-=================================== ======= =============================================
+Clock buffers                       20      4 under each gate, 4 leaves of the read
+                                            register
+Tap buffers                         8       one for each clock unit
+Trim buffers                        9       added on the extracted top
+Reset and scan enable buffers       7       2 reset, 5 scan enable
+Repair: fanout and slew buffers     61      fanout 52, load slew 9
+Total                               875     plan 850, goal at most 980
+=================================== ======= ==========================================
 
-The ECO removed 153 cells, all of ``read_hold``'s old next-state logic, and
-moved and resized none of the release's cells. The scan chains end as
-follows::
+The ECO removes 153 cells, all of ``read_hold``'s old next-state logic, and
+moves and resizes none of the release's cells. The chains hold 795, 795,
+795 and 794 flops, each ending on a flop of the read register.
 
-    chain  clock      flops  first                                            last
-    0      clk_core     795  u_bridge.access_address\[5\]$_DFFE_PP0P_         u_registers.stall_sample\[3\]$_DFF_PP0_
-    1      clk_core     795  u_aligner.queue_grant\[0\]\[45\]$_DFFE_PP_       u_registers.stall_read_data\[7\]$_DFFE_PP0P_
-    2      clk_core     795  u_aligner.queue_grant\[1\]\[62\]$_DFFE_PP_       u_registers.stall_read_data\[5\]$_DFFE_PP0P_
-    3      clk_core     794  u_shifter.out_late_data\[25\]$_DFFE_PP_          u_registers.stall_read_data\[31\]$_DFFE_PP0P_
-    4      clk_reg      133  u_bridge.command_address\[4\]$_DFFE_PP_          u_bridge.command_wdata\[28\]$_DFFE_PP_
+The groups stand in these regions, which ``eco.rpt`` gives:
 
-The four stall nets run as the following table gives, on the flow's
-extraction at the slow corner. Each leaves its gate in the port row, is
-driven along the row to a channel's mouth, runs down the channel and is
-buffered again where it enters the band.
+=========== ===== ======== ============================= ==========
+Group       Cells Area um2 Region (x0 y0 x1 y1, um)      Free um2
+=========== ===== ======== ============================= ==========
+Counter 0   97    2,836    880 130 1000 250              6,664
+Counter 1   97    2,836    885 7 995 117                 6,190
+Counter 2   97    2,834    1285 130 1405 250             6,523
+Counter 3   97    2,836    1285 4 1405 122               6,639
+Read        112   2,709    1200 73 1310 183              6,234
+=========== ===== ======== ============================= ==========
 
-===== ======================== ========= ================
-Lane  Gate (x, y in um)        Wire (um) Setup slack (ns)
-===== ======================== ========= ================
-0     50, 1858 (channel 0/1)   2,924     -
-1     801, 1858 (channel 0/1)  2,264     +3.316
-2     1550, 1858 (channel 1/2) 2,293     +3.196
-3     2297, 1858 (channel 1/2) 2,983     +3.222
-===== ======================== ========= ================
+The clock units end as follows on the ECO's extraction at the slow corner
+(``counter_clock.rpt``, arrivals against the register block's mean of 2.288
+ns; the same figures at the fast corner lie between -0.063 and -0.007 ns).
+The first column of taps is the tree net, the others the ECO's own.
 
-The slack of lane 0's net was not printed by the script that read the
-others. Sign-off's own figures follow in section 3.
+=================== ============================ ============================= ================
+Unit                Tap                          Trims                         Flops (ns)
+=================== ============================ ============================= ================
+Counter 0 gate      buf_4 on clknet_3_0_0        buf_4                         +0.050 to +0.064
+Counter 1 gate      buf_8 on clknet_3_0_0        buf_1, buf_4                  +0.020 to +0.033
+Counter 2 gate      buf_16 on counter 1's tap    buf_4                         +0.057 to +0.063
+Counter 3 gate      buf_16 on counter 1's tap    none                          -0.069 to -0.040
+Read leaf 16        buf_8 on clknet_leaf_3       buf_1, buf_4                  +0.035
+Read leaf 17        buf_16 on clknet_7_0_0       buf_1                         -0.049
+Read leaf 18        buf_4 on clknet_6_3_0        buf_4                         -0.020
+Read leaf 19        buf_16 on clknet_7_0_0       buf_1                         -0.042
+=================== ============================ ============================= ================
 
-The clock gates' tap was chosen from the timer's arrivals on placement
-estimates. The gate and its buffers delay the counters' clock by 0.89 to
-0.98 ns, so three gates hang on a net at 1.499 ns and the fourth, whose
-first choice was full, on one at 0.933 ns, against a wanted tap of 1.22 to
-1.31 ns for the register block's mean of 2.197 ns::
-
-    clock gate u_registers.g_stall_counter\[0\].u_gate_counter.u_cell: subtree 0.912 ns, tap wanted at 1.285 ns, taken at 1.499 ns on clknet_6_2__f_clk_core
-    clock gate u_registers.g_stall_counter\[3\].u_gate_counter.u_cell: subtree 0.982 ns, tap wanted at 1.215 ns, taken at 0.933 ns on clknet_3_0_0_clk_core
-
-The incremental global route left 902 gcell edges over the adjusted
-capacity by 1,206 tracks, all with free physical tracks, in the rows round
-the added cells, and detailed routing ended with 0 violations. The picture
-``doc/images/stompbox_fec_eco.png`` marks the added cells: all but the
-stall gates and their drivers stand in the band east of the map banks,
-from x = 950 to 1,300 um.
+Every ``clk_core`` flop arrives between 2.218 and 2.369 ns there, and the
+release's own flops moved by -0.005 to +0.035 ns (before 2.230 to 2.358
+ns). The incremental global route ends with 64 gcell edges over the
+adjusted capacity (902 in release 1.1), all with free physical tracks, and
+detailed routing with 0 violations. The picture
+``doc/images/stompbox_fec_eco.png`` marks the added cells.
 
 .. image:: ../doc/images/stompbox_fec_eco.png
    :width: 600
@@ -113,36 +130,75 @@ from x = 950 to 1,300 um.
 3 Runs that decided the ECO
 ===========================
 
+3.1 Release 1.1
+---------------
+
 The first build tapped each clock gate on the nearest leaf and put a
 ``sg13g2_buf_4`` under it for each eight flops. Sign-off then failed the
 port skew, because a chain's last flop drives ``scan_out`` and counts as a
-port register, and the counters' clock arrived 1.2 ns after the mean::
+port register, and the counters' clock arrived 1.2 ns after the mean.
+Taps chosen by arrival and ``sg13g2_buf_8`` groups brought that to 0.597
+ns, and ending each chain on a flop of the free clock passed the check. In
+the release the gates hung directly on tree nets at 1.499 and 0.933 ns
+against a wanted 1.22 to 1.31 ns, because the wanted nets had no free load
+or lay out of reach, so the counters came up to 0.6 ns after the mean,
+sign-off read 1.052 ns of ``clk_core`` skew, and the hand-off read-back
+failed on output hold. The 928 new cells had all started at ``read_hold``
+and were legalized round it over x = 950 to 1,300 um, in and beside the
+band's overflow column at 1,075 to 1,100 um, so each incrementer spread
+over about 300 um (worst setup +0.416 ns) and the incremental route left
+902 edges over.
 
-    fail port_skew/func/slow_1p08V_125C/clk_core: 1.1987 ns (at most 0.5), u_registers.g_stall_counter[3].count[16]$_DFF_PP0_/CLK at 3.559, mean 2.36; 3 of 148 port registers over
+3.2 Release 1.1.1
+-----------------
 
-Taps chosen by arrival and ``sg13g2_buf_8`` groups split by location
-brought that to 0.597 ns and the clock slew at the counters from 180 to
-under 150 ps. Ending each chain on a flop of the free clock then passed the
-check. The same build first lost 17 ps of hold after routing on the scan
-links from the read register into the counters, and a hold buffer that
-repair had put on the reset tree cut the block's recovery slack from 2.2
-to 0.25 ns. Repair now changes only the ECO's own nets, and one more hold
-round on the extracted routed top closes the links. Spreading the new cells
-with a free site on each side left the overflow at 898 edges and added 63
-cells, so it was dropped.
+Each change below was judged at the incremental global route
+(``ECO_STAGE=global``) or on the ECO's routed top, one build a change, on 8
+threads. Figures are the flow's, at the slow corner.
 
-The equivalence check of sign-off leaves 6 registers undecided, all in
-the marker correlator, which the ECO does not touch::
+======================================================= ======== ======== ==========================================
+Build                                                   Overflow Setup ns Clock
+======================================================= ======== ======== ==========================================
+Groups in free sites, gates tapped directly             45       +0.762   units -0.055 to +0.104 ns (estimates)
+                                                                 (global)
++ first multiplexer level with its counters,            56       +1.360
+repair to a 1.2 ns margin                                        (global)
+Routed                                                  -        +1.445   flops 1.789 to 2.418 ns, release flops
+                                                                          moved up to +0.221 ns
+Taps through tap buffers beside the tree net's driver   -        -        release flops moved up to +0.092 ns
+Read register on its own leaves, one new load a leaf    47       +1.413   sign-off: skew 0.300 ns, 530 release
+                                                                          flops moved by more than 0.03 ns
+Extraction scaled as sign-off, re-tap on the routed top -        -        register block mean moved 2.279 to
+                                                                          2.337 ns over the rounds, dropped
+Taps only on short nets, one a net                      49       -        units +0.06 to +0.32 ns, none early
+Trim buffers, taps aimed early, early taps preferred    58       +1.076   one unit on a level-1 net with 4 delay
+                                                                          cells, dropped
+No tap on the first three levels or the banks' clock,   64       +1.056   flops 2.218 to 2.369 ns, kept
+two taps a net, at most two trims
+======================================================= ======== ======== ==========================================
 
-    error registers: 6 of 3312 registers' next states are undecided: u_correlator.stage3_end_high[4], u_correlator.stage3_end_high[5], u_correlator.stage3_end_low[4], u_correlator.stage3_end_low[5], u_correlator.stage3_end_low[6] and 1 more
+The direct taps loaded upper tree nets with long stubs, which delayed the
+release's flops beneath them by up to 0.22 ns. A tap buffer beside the tree
+net's driver keeps the stub short, but any tree net whose pins change is
+rerouted, and rerouting a trunk moved hundreds of the release's flops at
+sign-off, so the taps now avoid the tree's first three levels and a tree
+net takes two taps at most. The placement estimates read the new clock
+wires 0.03 to 0.13 ns short against the extraction, and on the build with
+the read register's own leaves the flow's nominal extraction gave 0.215 ns
+of ``clk_core`` skew where sign-off gave 0.300 ns, so the taps aim early on estimates and the trims close the rest on
+the scaled extraction, where only the ECO's own nets change. A re-tap on
+the routed top was dropped because each round rerouted tree nets again and
+moved the register block's mean by up to 0.06 ns. Delay cells are kept out
+of the final build: the only unit that needed them hung on a level-1 net.
 
-The same routed netlist compared with the release's own synthesis differs
-only in the 32 changed ``read_hold`` bits and lacks a partner only for the
-164 new flops, so the correlator's cells are the release's, and the patched
-RTL's new synthesis maps its sums differently. ``make eco-equivalence``
-proves the routed netlist equal to the patched RTL with both clocks (58 s,
-equivalent), and fails on a copy with one incrementer gate changed from an
-XOR to an AND (not equivalent). The item stands in ``signoff/pending``.
+The equivalence check of sign-off leaves registers undecided, all in the
+marker correlator, which the ECO does not touch (section 5). The same
+routed netlist compared with the release's own synthesis differs only in
+the 32 changed ``read_hold`` bits and lacks a partner only for the 164 new
+flops, so the correlator's cells are the release's, and the patched RTL's
+new synthesis maps its sums differently. ``make eco-equivalence`` proves
+the routed netlist equal to the patched RTL with both clocks, and fails on
+a copy with one incrementer gate changed from an XOR to an AND.
 
 4 Function
 ==========
@@ -193,7 +249,7 @@ Core reset in mid-access of a read (12)         the acknowledge carries its own 
 
 The count has no write path at the register port, so the bench forces each
 counter's flops to its load value for one cycle in which no stall is
-sampled. In the run at commit 96e4c25 the bench made 5,458 counter reads at
+sampled. In the run at commit 52c4aba the bench made 5,458 counter reads at
 the core side, 9 of them in the first cycle after a core reset, and counted
 252 counter reads through the register port. It checked 966 reads just
 after a counter read and 499 writes, and saw each counter pass 0xFFFFFFFF,
@@ -205,7 +261,7 @@ floor.
 runs the unit bench and the top case ``decoder_stall`` on that copy, once
 both have passed on an unmutated copy. It fails on a survivor, on a
 mutation that does not apply and on an unmutated copy that fails. The run
-at commit 96e4c25 took 333 s on 4 threads and gave the following table.
+at commit 52c4aba took 333 s on 4 threads and gave the following table.
 
 =============================================== ============ ============= ========
 Mutation                                        Unit bench   decoder_stall Outcome
