@@ -134,6 +134,13 @@ module stompbox_fec (
   logic        mon_busy;
   logic        mon_result_valid;
   logic [15:0] mon_result_count;
+  logic [3:0]  decoder_stall;
+
+  // decoder stalls, formed at the ports
+  assign decoder_stall[0] = dec0_valid & ~dec0_ready;
+  assign decoder_stall[1] = dec1_valid & ~dec1_ready;
+  assign decoder_stall[2] = dec2_valid & ~dec2_ready;
+  assign decoder_stall[3] = dec3_valid & ~dec3_ready;
 
   control_registers u_registers (
     .clk_core            (clk_core),
@@ -169,7 +176,8 @@ module stompbox_fec (
     .mon_window          (mon_window),
     .mon_busy            (mon_busy),
     .mon_result_valid    (mon_result_valid),
-    .mon_result_count    (mon_result_count)
+    .mon_result_count    (mon_result_count),
+    .decoder_stall       (decoder_stall)
   );
 
   // =====================================================================
