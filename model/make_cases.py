@@ -38,6 +38,8 @@ MONITOR_CONTROL = 0x011
 MONITOR_SETTLE  = 0x012
 MONITOR_WINDOW  = 0x013
 MONITOR_RESULT  = 0x014
+DECODER_STALL   = 0x015
+UNLISTED        = 0x019
 MAP_BANK        = [0x100, 0x200]
 
 ID_VALUE = 0x5BFEC001
@@ -67,13 +69,15 @@ OP_READ_RANGE       = 0x0C
 OP_HOLD_PORTS       = 0x0D
 OP_WAIT_STALL       = 0x0E
 OP_EXPECT_FLOW      = 0x0F
+OP_READ_STALL       = 0x10
 OP_END              = 0xFF
 
 # settings word flags
-FLAG_RANDOM_READY = 0x1
-FLAG_HOLD_READY   = 0x2
-FLAG_THROUGHPUT   = 0x4
-FLAG_SWEEP        = 0x8
+FLAG_RANDOM_READY  = 0x1
+FLAG_HOLD_READY    = 0x2
+FLAG_THROUGHPUT    = 0x4
+FLAG_SWEEP         = 0x8
+FLAG_PATTERN_READY = 0x10
 
 # ring period of the process monitor model in ps
 MONITOR_RING_PS = 1370
@@ -223,13 +227,14 @@ class Case:
         self.marks = 0
         self.resets = 0
         self.ports = [[] for _ in range(model.LANES)]
+        self.ready_patterns = []
 
     # register script
     def command(self, op, address=0, a=0, b=0, c=0, flags=0):
         self.script.append((op, flags, address, a, b, c))
 
-    def write(self, address, value):
-        self.command(OP_WRITE, address, value)
+    def write(self, address, value, check_read_data=False):
+        self.command(OP_WRITE, address, value, flags=int(check_read_data))
 
     def read(self, address, expect=0, mask=0xFFFFFFFF):
         self.command(OP_READ, address, expect, mask)
@@ -239,6 +244,9 @@ class Case:
 
     def read_range(self, address, low, high, mask):
         self.command(OP_READ_RANGE, address, low, high, mask)
+
+    def read_stall(self, port, exact=False):
+        self.command(OP_READ_STALL, DECODER_STALL + port, flags=int(exact))
 
     def wait_input(self, index):
         self.command(OP_WAIT_INPUT, a=index)
@@ -385,6 +393,8 @@ class Case:
                   for segment, codeword in codewords])
             dump("port%d_words.hex" % port,
                  ["%016x" % word for _, codeword in codewords for word in codeword.words])
+        for low, period in self.ready_patterns:
+            settings.append((low << 16) | period)
         dump("settings.hex", ["%08x" % value for value in settings])
 
 
@@ -989,11 +999,117 @@ def case_monitor():
     finish(case, result)
 
 
+def case_decoder_stall():
+    case = Case("decoder_stall", 111, FLAG_PATTERN_READY)
+    rng = case.rng
+
+    # ready low for the first cycles of each period, another rate per port
+    case.ready_patterns = [(1, 3), (3, 8), (7, 29), (40, 97)]
+    monitor_count = 100 * 10000 // MONITOR_RING_PS
+    monitor_low = 0x80000000 | (monitor_count - 1)
+    monitor_high = 0x80000000 | (monitor_count + 1)
+
+    def traffic(identity):
+        segment = Segment(rng, {"scales": [4, 5, 4, 9]})
+        # every third burst a medium, so that the mediums move round the lanes
+        specs = [dict(size=rng.randint(106, 400) if index % 3 == 1 else short_size(rng),
+                      burst_id=identity + index, profile=rng.randrange(4))
+                 for index in range(28)]
+        plan = chain(0, specs, gap=lambda burst: rng.choice([0, 7, 40]))
+        length = frame_length(plan)
+        segment.add_frame(length, plan)
+        segment.add_frame(length, plan)
+        return segment
+
+    def read_counters(first=0, exact=False):
+        for step in range(model.LANES):
+            case.read_stall((first + step) % model.LANES, exact)
+
+    # the stall read register is followed by other accesses at once
+    def read_neighbours(measured):
+        if measured:
+            case.read_range(MONITOR_RESULT, monitor_low, monitor_high, 0xFFFFFFFF)
+        else:
+            case.read(MONITOR_RESULT, 0)
+        case.read(UNLISTED, 0)
+
+    # first access after the start-up reset, then reads in mid-traffic
+    before = traffic(0xB000)
+    base = len(case.inputs)
+    case.read_stall(1)
+    read_counters()
+    first = case.configure(before, check_defaults=True)
+    case.add_segment(before, first)
+    for share in (2, 4, 6, 8):
+        case.wait_input(base + len(before.words) * share // 10)
+        read_counters(share // 2)
+        read_neighbours(False)
+
+    # core reset alone in mid-traffic, read in its first clk_reg cycle
+    case.core_reset(12, len(case.inputs))
+    read_counters()
+    read_neighbours(False)
+
+    middle = traffic(0xB100)
+    base = len(case.inputs)
+    first = case.configure(middle)
+    case.add_segment(middle, first)
+    for share in (2, 4):
+        case.wait_input(base + len(middle.words) * share // 10)
+        read_counters(share)
+        read_neighbours(False)
+
+    # register port reset alone in mid-traffic, read in its first cycle
+    case.wait_input(base + len(middle.words) // 2)
+    case.reg_reset(6)
+    read_counters(3)
+    read_neighbours(False)
+    case.wait_input(base + len(middle.words) * 7 // 10)
+    read_counters(1)
+    case.reg_reset(3)
+    read_counters(2)
+    read_neighbours(False)
+
+    # second core reset, read of another counter first
+    case.wait_input(base + len(middle.words) * 85 // 100)
+    case.core_reset(5, len(case.inputs))
+    read_counters(2)
+    read_neighbours(False)
+
+    # last period with a monitor result beside the counters
+    after = traffic(0xB200)
+    base = len(case.inputs)
+    first = case.configure(after)
+    _, result = case.add_segment(after, first)
+    case.wait_input(base + 100)
+    case.write(MONITOR_CONTROL, 1)
+    case.poll(STATUS, STATUS_VALID | STATUS_ACTIVE, 0x1F, limit=2000)
+    read_neighbours(True)
+    for share in (3, 6, 9):
+        case.wait_input(base + len(after.words) * share // 10)
+        read_counters(share)
+        read_neighbours(True)
+
+    # exact counts with the traffic stopped, writes ignored
+    case.wait_drain()
+    case.check_counters(result)
+    read_counters(0, exact=True)
+    read_neighbours(True)
+    for port in range(model.LANES):
+        case.write(DECODER_STALL + port, 0xFFFFFFFF if port % 2 else 0, check_read_data=True)
+        case.read_stall(port, exact=True)
+        case.write(UNLISTED, 0xFFFFFFFF, check_read_data=True)
+        read_neighbours(True)
+    read_counters(3, exact=True)
+    case.end()
+    case.emit()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (case_workload, case_back_to_back, case_offsets, case_ready_drops,
                   case_markers, case_bank_switch, case_registers, case_resets,
-                  case_reset_sweep, case_monitor):
+                  case_reset_sweep, case_monitor, case_decoder_stall):
         build()
 
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
