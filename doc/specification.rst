@@ -810,12 +810,15 @@ straps.
 11 Decoder stall counters
 =========================
 
-Release 1.1 adds four read-only counters, ``DECODER_STALL0`` to
-``DECODER_STALL3`` at addresses 0x015 to 0x018. They are a functional ECO on
-the routed top of release 1.0.1 (commit c9c71e3), which ``make finish-top``
-builds. The RTL of release 1.0.1 and its layout scripts stay unchanged,
-and the change is a patch in ``eco/decoder_stall`` that the build applies
-to a copy (section 11.4). Release 1.0.1 reads 0 at these addresses.
+Four read-only counters, ``DECODER_STALL0`` to ``DECODER_STALL3`` at
+addresses 0x015 to 0x018, count the stall cycles of the decoder ports.
+Release 1.1 added them as a functional ECO on the routed top of release
+1.0.1 (commit c9c71e3). That ECO left the RTL of release 1.0.1 and its
+layout scripts unchanged, and its change was a patch in
+``eco/decoder_stall`` that the build applied to a copy (section 11.4).
+From release 1.2 the counters are part of the RTL, in ``control_registers``
+and ``stompbox_fec``, and sections 11.3 to 11.5 record the ECO of release
+1.1. Release 1.0.1 reads 0 at these addresses.
 
 11.1 Function
 -------------
@@ -998,3 +1001,25 @@ release moved or changed size. The worst setup slack of the top fell from
 +1.493 ns to +0.416 ns, on a counter's incrementer, and the worst hold
 slack stayed at +0.065 ns.
 
+12 Revisions
+============
+
+The following table lists the releases of the block.
+
+======= ========= ==========================================================
+Release Commit    Change
+======= ========= ==========================================================
+1.0     74af826   First release, built from the RTL frozen at commit
+                  12a967f.
+1.0.1   c9c71e3   The monitor's views draw 0.4 mA from ``VDD_MON``, and the
+                  gate pulse width is read on sign-off's parasitics. The RTL
+                  is unchanged.
+1.1     c9c71e3   The decoder stall counters of section 11 are added by a
+                  functional ECO on the routed top of release 1.0.1, with
+                  the RTL and testbench change as a patch.
+1.2     -         The decoder stall counters are merged from the release 1.1
+                  patch into the RTL, the model, the testbench and the
+                  cases, so section 11 describes logic in the RTL. The RTL
+                  freeze was reopened for this merge alone and is closed
+                  again at release 1.2.
+======= ========= ==========================================================
