@@ -116,6 +116,14 @@ global_route -congestion_iterations $route_iterations -congestion_report_file $r
 # port row with delay cells.
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# The tree was balanced on placement estimates. On the global routes its
+# branches at the band's west end, over and beside the map banks, came out
+# up to 0.15 ns later than those at the east end, so the tree is balanced
+# again on the routes before hold is repaired.
+source tools/clock_balance.tcl
+balance_clock_trees $clock_skew_limit
+
 repair_design
 if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin

@@ -87,7 +87,8 @@ $(TOP_DIR)/global_route.guide: $(call stamp,$(TOP_DIR)/placed.odb $(TOP_FLOW) fl
 $(TOP_DIR)/cts.odb: $(call stamp,$(TOP_DIR)/placed.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/cts.tcl flow/top/clock_report.tcl flow/bank_clock.tcl)
 	$(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log)
 
-$(TOP_DIR)/groute.odb: $(call stamp,$(TOP_DIR)/cts.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/global_route.tcl flow/top/clock_report.tcl flow/bank_clock.tcl)
+$(TOP_DIR)/groute.odb: $(call stamp,$(TOP_DIR)/cts.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/global_route.tcl flow/top/clock_report.tcl flow/bank_clock.tcl \
+                                 tools/net_layers.tcl tools/clock_balance.tcl)
 	$(call layout,flow/top/global_route.tcl,$(TOP_DIR)/global_route.log)
 
 $(TOP_DIR)/routed.odb: $(call stamp,$(TOP_DIR)/groute.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/detail_route.tcl)
