@@ -48,6 +48,10 @@ set shift_sdc_file        constraints/stompbox_fec_shift.sdc
 set site_name             CoreSite
 set utilization           0.53
 set aspect_ratio          1.6
+# The outline was frozen at RTL freeze with a band of 68 rows, and the die
+# area goal holds it there. Cells added since then raise the band's
+# utilization instead of the outline.
+set band_rows             68
 set core_margin_x         3.84
 set core_margin_y         3.78
 set lane_channel          20.16
