@@ -119,6 +119,53 @@ foreach inst $lanes {
 }
 
 # ---------------------------------------------------------------------
+# Decoder stall gates
+# ---------------------------------------------------------------------
+# Each lane's stall gate loads its dec_valid and dec_ready nets, which are
+# held against repair once the decoder port buffers stand. It must stand in
+# the port row above its own lane, beside that lane's decoder port, or one
+# of those held nets runs down to the band without a buffer.
+set lane_bottom [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]
+set port_row_bottom ""
+foreach row [$block getRows] {
+    set row_y [[$row getBBox] yMin]
+    if {$row_y > $lane_bottom && ($port_row_bottom eq "" || $row_y < $port_row_bottom)} {
+        set port_row_bottom $row_y
+    }
+}
+foreach inst $lanes {
+    set valid [$inst findITerm dec_valid]
+    set ready [$inst findITerm dec_ready]
+    if {$valid eq "NULL" || $ready eq "NULL" || [$valid getNet] eq "NULL" || [$ready getNet] eq "NULL"} {
+        fail "[$inst getName] has no dec_valid or dec_ready net"
+        continue
+    }
+    set ready_loads {}
+    foreach iterm [[$ready getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+            lappend ready_loads [[$iterm getInst] getName]
+        }
+    }
+    set gate_pins {}
+    foreach iterm [[$valid getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $inst && [[$iterm getInst] getName] in $ready_loads} {
+            lappend gate_pins $iterm
+        }
+    }
+    if {[llength $gate_pins] != 1} {
+        fail "[$inst getName] has [llength $gate_pins] cells on both its dec_valid and dec_ready nets, one stall gate expected"
+        continue
+    }
+    set gate [[lindex $gate_pins 0] getInst]
+    set gate_box [$gate getBBox]
+    set lane_box [$inst getBBox]
+    set in_row [expr {$port_row_bottom ne "" && [$gate_box yMin] >= $port_row_bottom}]
+    set above  [expr {[$gate_box xMin] >= [$lane_box xMin] && [$gate_box xMax] <= [$lane_box xMax]}]
+    check {$in_row && $above} [format "stall gate %s of %s at x %.2f, y %.2f, in the port row above its lane" \
+        [$gate getName] [$inst getName] [um [$gate_box xMin]] [um [$gate_box yMin]]]
+}
+
+# ---------------------------------------------------------------------
 # Map banks
 # ---------------------------------------------------------------------
 set banks [instances_of $block $map_master]
