@@ -55,6 +55,10 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``eco_decoder_stall.rst`` 1  ECO, flow        +0.618 0.000 +0.008 823      0     -
 ``release_1.1.rst`` signoff  ECO, sign-off    +0.416 0.000 +0.065 902      0     380,690
 ``release_1.1.rst`` flat     ECO, both levels +0.258 0.000 +0.040 -        -     -
+``floorplan_1.2.rst`` first  global route     +2.072 0.000 -0.095 23       -     -
+``floorplan_1.2.rst`` tree   global route     +1.974 0.000 -0.065 23       -     -
+``floorplan_1.2.rst`` rows   global route     +2.203 0.000 +0.046 102      -     -
+``floorplan_1.2.rst`` final  GDS, timing      +1.852 0.000 +0.070 102      0     -
 ============================ ================ ====== ===== ====== ======== ===== =========
 
 2 RTL freeze
