@@ -139,26 +139,35 @@ clean-lane:
 -include scripts.mk
 -include handoff.mk
 
-# Functional ECO of release 1.1
--include eco/decoder_stall/eco.mk
+# ---------------------------------------------------------------------
+# Unit benches
+# ---------------------------------------------------------------------
+# Lint and the benches of the register bridge, the monitor control and the
+# stall counters
+UNIT_THREADS ?= 4
+
+.PHONY: unit stall-mutants
+unit:
+	$(MAKE) --no-print-directory -C tb/unit OUT=$(abspath build/unit) THREADS=$(UNIT_THREADS) all
+
+# Each stall counter mutation on its own copy of the sources, run on the
+# unit bench and the top case decoder_stall
+stall-mutants:
+	THREADS=$(UNIT_THREADS) bash eco/decoder_stall/mutants.sh . build/stall_mutants eco/decoder_stall/mutations
 
 # ---------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------
 # Every level from its sources to GDS, the lane first because the top reads
-# its views and its sign-off verdict, then the ECO on the routed top, then
-# the project's own checks on the release top and on the ECO's database.
+# its views and its sign-off verdict, then the project's own checks.
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-lane views-lane
 	signoff run signoff/fec_lane.toml
 	$(MAKE) finish-top
 	signoff run signoff/stompbox_fec.toml
-	$(MAKE) eco-top
-	signoff run signoff/stompbox_fec_eco.toml
 	status=0; \
 	$(MAKE) -k fourstate utilization halo scanshift-lane scanshift-top pulsewidth flat-timing \
 	    stage3-masking startup-window picture-lane picture-top || status=1; \
 	$(MAKE) FLAT_SCOPE=fec_lane flat-timing || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status

@@ -8,8 +8,8 @@ CI_THREADS := 4
 ci_comma := ,
 ci_space := $(subst ,, )
 
-.PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec ci-function-stompbox_fec_eco \
-        ci-unit-stompbox_fec_eco ci-placed ci-equivalence \
+.PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec \
+        ci-unit ci-placed ci-equivalence \
         ci-early-fec_lane ci-early-stompbox_fec
 
 # ---------------------------------------------------------------------
@@ -32,8 +32,8 @@ ci-installed:
 # ---------------------------------------------------------------------
 # Every step runs even after a failure, so that one landing shows all its
 # faults. Each prints its time, and the run fails if any step failed.
-CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec ci-function-stompbox_fec_eco \
-            ci-unit-stompbox_fec_eco global-lane ci-placed check-lane \
+CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec \
+            ci-unit global-lane ci-placed check-lane \
             ci-equivalence ci-early-fec_lane synth-top ci-early-stompbox_fec
 
 ci:
@@ -76,10 +76,7 @@ ci_survivors = if [ -f $(1)/mutants/mutants.csv ]; then \
 CI_COVERAGE := coverage
 CI_CHECKS   := $(subst $(ci_space),$(ci_comma),$(strip lock design bench mutants $(CI_COVERAGE)))
 
-# The ECO's configuration runs the patched copy of the RTL and testbench.
-ci-function-stompbox_fec_eco: eco-source
-
-ci-function-fec_lane ci-function-stompbox_fec ci-function-stompbox_fec_eco: ci-function-%:
+ci-function-fec_lane ci-function-stompbox_fec: ci-function-%:
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/$* \
 	    2>&1 | tee $(CI_DIR)/$*.log; \
@@ -87,9 +84,10 @@ ci-function-fec_lane ci-function-stompbox_fec ci-function-stompbox_fec_eco: ci-f
 	$(call ci_survivors,$(CI_DIR)/$*); \
 	$(call ci_verdict,$(CI_DIR)/$*.log,$$status)
 
-# Unit benches of the patched copy, with the stall counters' own bench
-ci-unit-stompbox_fec_eco:
-	$(MAKE) --no-print-directory ECO_UNIT_THREADS=$(CI_THREADS) eco-unit
+# Unit benches of the register block, the monitor control and the stall
+# counters
+ci-unit:
+	$(MAKE) --no-print-directory UNIT_THREADS=$(CI_THREADS) unit
 
 # ---------------------------------------------------------------------
 # Placed lane

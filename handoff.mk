@@ -27,16 +27,15 @@ handoff: $(HANDOFF)/manifest.tsv
 # wrote them. The GDS is the last file that the flow writes for a level, so
 # the netlist and the SPEF follow it. The netlist with supply pins is written
 # from the routed database.
-# From release 1.1 the top is the ECO's database.
 HANDOFF_DIR_fec_lane     := build/fec_lane
-HANDOFF_DIR_stompbox_fec := build/eco
+HANDOFF_DIR_stompbox_fec := build/stompbox_fec
 
 # The slow and fast SPEF are those of the level's sign-off run, which must
 # have read the level's final.def as it stands. The copy is redone on every
 # call, so that a run folder that has gone or a layout that has changed
 # since fails the hand-off.
 SIGNOFF_DIR_fec_lane     ?= build/signoff/fec_lane
-SIGNOFF_DIR_stompbox_fec ?= build/signoff/stompbox_fec_eco
+SIGNOFF_DIR_stompbox_fec ?= build/signoff/stompbox_fec
 SIGNOFF_CORNERS          := slow_1p08V_125C fast_1p32V_m40C
 FLOW_CORNER              := typ_1p20V_25C
 

@@ -70,7 +70,8 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=monitor"
+      "+test=monitor",
+      "+test=decoder_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,13 +40,13 @@ set commands {
     fec_lane,signoff_parasitics     {signoff run signoff/fec_lane.toml (parasitics of the corner)}
     fec_lane,constraints_func       {copy of constraints/fec_lane_func.sdc}
     fec_lane,constraints_shift      {copy of constraints/fec_lane_shift.sdc}
-    stompbox_fec,layout             {make eco-top (flow/top/merge_gds.py on build/eco/final.def, the ECO on the routed top)}
+    stompbox_fec,layout             {make finish-top (flow/top/merge_gds.py on build/stompbox_fec/final.def)}
     stompbox_fec,abstract           {make handoff (scripts/handoff/top_views.tcl, slow session, write_abstract_lef)}
     stompbox_fec,timing             {make handoff (scripts/handoff/top_views.tcl, VIEW_CORNER, write_timing_model)}
-    stompbox_fec,netlist            {make eco-top (eco/decoder_stall/eco_top.tcl, write_verilog)}
+    stompbox_fec,netlist            {make finish-top (flow/top/finish.tcl, write_verilog)}
     stompbox_fec,netlist_power      {make handoff (scripts/handoff/netlist.tcl, write_verilog -include_pwr_gnd)}
-    stompbox_fec,parasitics         {make eco-top (eco/decoder_stall/eco_top.tcl, extract_parasitics with rcx_patterns.rules)}
-    stompbox_fec,signoff_parasitics {signoff run signoff/stompbox_fec_eco.toml (parasitics of the corner)}
+    stompbox_fec,parasitics         {make finish-top (flow/top/finish.tcl, extract_parasitics with rcx_patterns.rules)}
+    stompbox_fec,signoff_parasitics {signoff run signoff/stompbox_fec.toml (parasitics of the corner)}
     stompbox_fec,constraints_func   {copy of constraints/stompbox_fec_func.sdc}
     stompbox_fec,constraints_shift  {copy of constraints/stompbox_fec_shift.sdc}
 }
