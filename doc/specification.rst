@@ -807,6 +807,93 @@ map bank has two pairs of Metal5 stripes, one over its array supply pins
 and one over its periphery supply pins, which rise to the band's TopMetal1
 straps.
 
+10.1 Decoder stall counters
+---------------------------
+
+The decoder stall counters of section 11 are part of the top's RTL from
+release 1.2 and are placed with the rest of the band. Each stall is formed
+at the decoder port, sampled at the top of the band below its lane, and
+counted beside the register block, which is the only reader of the counts.
+
+Each lane's stall gate stands in the port row above its own lane, within
+16 um of its ``decN_ready`` pin and port buffer. Both of its inputs are
+decoder port nets there, and these nets are held against repair from the
+clock tree on, so a gate anywhere else would leave one of them running
+unbuffered down to the band. The placer puts the gates there without a constraint, and the
+floorplan check fails a placed top in which a stall gate stands outside the
+port row or above another lane.
+
+The stall net is the only part of the stall path that carries the 4.5 ns
+input budget. It runs from the gate along the port row to the gap west of
+its lane and down that gap on Metal4 to the top row of the band, where the
+placer puts the lane's ``stall_sample`` flop. Lanes 1 to 3 take the channel
+west of them. Lane 0 has no channel on its west side and takes the 4.3 um
+strip between the die edge and the lane, in which no other net runs. Repair
+drives each net from a buffer in the port row at the top of its gap, and
+the net needs no buffer in the band, because its flop stands at the gap's
+foot. The long run along the band to the register block is the path from
+``stall_sample`` to the counter's clock gate, which has the whole period.
+
+The following table gives the stall paths of the release 1.2 build at the
+global route after the clock tree, at the slow corner for setup and the
+fast corner for hold.
+
+===== ===================== ===================== ========= ======== =========
+Lane  Stall gate (x, y um)  Sample flop (x, y um) Gap       Setup    Hold
+                                                            (ns)     (ns)
+===== ===================== ===================== ========= ======== =========
+0     55, 1859              65, 249               die edge  +3.705   +0.249
+1     792, 1859             790, 253              lanes 0/1 +3.617   +0.240
+2     1541, 1859            1488, 253             lanes 1/2 +3.645   +0.243
+3     2301, 1859            2252, 223             lanes 2/3 +3.643   +0.270
+===== ===================== ===================== ========= ======== =========
+
+The paths from the samples to the clock gates have 7.43 to 8.07 ns of
+setup slack.
+
+The four counters, their clock gates and the read register are left to the
+placer without a region, because a region keeps every other cell out of its
+box in this flow and the placer already puts them where their data goes.
+They stand at x = 1,144 to 1,306 um over the band's height, beside the
+register bridge's ``read_hold`` (x = 1,014 to 1,246 um) and east of the
+event counters (x = 899 to 1,142 um). The worst counter path is the
+incrementer of a counter, from ``count[1]`` to ``count[31]``, with 2.272 ns
+of setup slack at the global route. The 164 new flops are stitched by
+location with the rest, and the four ``clk_core`` chains hold 794 or 795
+flops.
+
+Each counter's clock gate hangs on a leaf net of the register tree like the
+event counters' gates, and the tree builder balances the four gated
+branches with the rest. At the global route their mean arrivals lie within
+0.03 ns of the mean arrival of all ``clk_core`` registers. The tree is
+built on placement estimates, and on the global routes its branches at the
+band's west end, over and beside the map banks, came out up to 0.15 ns
+later than those at the east end. The global route stage therefore
+balances the tree again on the routes, within the same skew limit of
+0.15 ns, before hold is repaired.
+
+The following table gives the ``clk_core`` arrivals of the top's registers
+at the slow corner in ns.
+
+=============================== ========= ========= ========= =========
+Stage                           Minimum   Maximum   Mean      Skew
+=============================== ========= ========= ========= =========
+Global route, before balance    1.931     2.146     2.015     0.215
+Global route, after balance     1.996     2.137     2.044     0.142
+Extracted, routed top           1.970     2.092     2.043     0.122
+=============================== ========= ========= ========= =========
+
+Sign-off reads 2.145 ns of insertion delay, 0.125 ns of skew and 0.069 ns
+of port register skew on the same layout.
+
+The counters add 14,375 um2 of cells with scan flops, and the band at 53%
+would need two more rows. The outline stays at the 68 rows of the band
+frozen at RTL freeze, because the die area limit of 5,572,000 um2 admits no
+more, and the band's utilization rises from 0.5199 to 0.5424 in the
+floorplan report. The utilization check counts 0.5446, which is 0.0004
+inside its tolerance of 0.015 around 53%, so any further growth of the
+top's cells needs a decision on the outline.
+
 11 Decoder stall counters
 =========================
 
