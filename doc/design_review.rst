@@ -185,3 +185,9 @@ E9   The unit bench ``stall_counters`` catches the mutant in the second cycle af
      start-up reset, and ``decoder_stall`` still passes it. ``make eco-mutants`` catches all
      ten mutations of ``runs/eco_decoder_stall.rst``, section 4.
 ==== =========================================================================================
+
+From release 1.2 the ECO's RTL, bench case, model change and unit bench are merged into
+``rtl/``, ``model/``, ``tb/`` and ``tests/`` as items E1 to E9 reviewed them. The top's
+sign-off bench runs ``decoder_stall`` with the other cases, ``make unit`` runs the unit
+benches, and ``make stall-mutants`` runs the ten mutations on the merged sources
+(``runs/release_1.2.rst``).

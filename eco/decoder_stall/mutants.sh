@@ -6,7 +6,7 @@
 set -uo pipefail
 
 if [ $# -ne 3 ]; then
-  echo "usage: mutants.sh PATCHED_SOURCE WORK_FOLDER MUTATION_FOLDER" >&2
+  echo "usage: mutants.sh SOURCE WORK_FOLDER MUTATION_FOLDER" >&2
   exit 2
 fi
 source_dir=$(realpath "$1")
