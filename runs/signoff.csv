@@ -16,19 +16,19 @@ fec_lane,timed_endpoints,13058
 fec_lane,wire_length_um,704501
 stompbox_fec,bench_coded_mbps,1600
 stompbox_fec,bench_cycles,24913
-stompbox_fec,cell_area_um2,368570
+stompbox_fec,cell_area_um2,380013
 stompbox_fec,core_area_um2,5.53446e+06
 stompbox_fec,die_area_um2,5.57131e+06
 stompbox_fec,excepted_endpoints,388
 stompbox_fec,exceptions,25
-stompbox_fec,hold_slack_ns,0.064173
+stompbox_fec,hold_slack_ns,0.070452
 stompbox_fec,max_delays_ns,10
 stompbox_fec,period_ns,10
-stompbox_fec,power_mw,47.3885
-stompbox_fec,setup_slack_ns,1.49339
-stompbox_fec,synth_cells,17659
-stompbox_fec,timed_endpoints,16720
-stompbox_fec,wire_length_um,1.58821e+06
+stompbox_fec,power_mw,47.4039
+stompbox_fec,setup_slack_ns,1.85185
+stompbox_fec,synth_cells,18180
+stompbox_fec,timed_endpoints,17714
+stompbox_fec,wire_length_um,1.6707e+06
 stompbox_fec_eco,bench_coded_mbps,1600
 stompbox_fec_eco,bench_cycles,24913
 stompbox_fec_eco,cell_area_um2,380532
