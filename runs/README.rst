@@ -55,6 +55,9 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``eco_decoder_stall.rst`` 1  ECO, flow        +0.618 0.000 +0.008 823      0     -
 ``release_1.1.rst`` signoff  ECO, sign-off    +0.416 0.000 +0.065 902      0     380,690
 ``release_1.1.rst`` flat     ECO, both levels +0.258 0.000 +0.040 -        -     -
+``eco_decoder_stall.rst`` 2  ECO, flow        +1.056 0.000 +0.017 64       0     -
+``release_1.1.1.rst`` signoff ECO, sign-off   +1.431 0.000 +0.047 64       0     380,532
+``release_1.1.1.rst`` flat   ECO, both levels +1.173 0.000 +0.015 -        -     -
 ``floorplan_1.2.rst`` first  global route     +2.072 0.000 -0.095 23       -     -
 ``floorplan_1.2.rst`` tree   global route     +1.974 0.000 -0.065 23       -     -
 ``floorplan_1.2.rst`` rows   global route     +2.203 0.000 +0.046 102      -     -

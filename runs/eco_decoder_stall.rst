@@ -324,23 +324,21 @@ new ``decoder_stall`` input to 0 in the patched copy.
 5 Sign-off and own checks
 =========================
 
-The release 1.1 run gave the ECO's configuration SIGNOFF OPEN with 31
-checks passed and the equivalence item open, and its frozen comparison
-figures read 925 cells added, 153 removed, 0 resized, 0 moved and 2,127
-nets rerouted (the script's own count of 928 added includes 3 antenna
-diodes that the comparison leaves out). The goals hold: no release cell
-moved or resized, and 925 cells added against at most 980. Setup and hold
-of the top before and after the ECO at each mode and corner, the flat
-timing and the own checks on the ECO's database are tabled in
-``runs/release_1.1.rst``: worst setup went from +1.493 to +0.416 ns, on a
-counter's incrementer, and worst hold from +0.064 to +0.065 ns. Scan shift
-passed through all 25 chains (15,344 flops, longest 795).
+The release 1.1.1 run gave the ECO's configuration SIGNOFF OPEN with 31
+checks passed and the equivalence item open, with 6 of 3,312 registers
+undecided (7 in release 1.1), all in the marker correlator. Its frozen
+comparison reads 875 cells added, 153 removed, 0 resized, 0 moved and
+1,743 nets rerouted, so the goals hold. Worst setup went from +1.493 ns in
+release 1.0.1 (+0.416 ns in release 1.1) to +1.431 ns, on a counter's
+incrementer, worst hold from +0.064 to +0.047 ns, and ``clk_core`` skew
+from 0.119 ns (1.052 ns in release 1.1) to 0.192 ns. Flat timing across
+both levels gives +1.173 ns of setup and +0.015 ns of hold. Scan shift
+passed through all 25 chains (15,344 flops, longest 795), and the hand-off
+read-back passed at every corner. ``runs/release_1.1.1.rst`` tables each
+mode and corner against releases 1.0.1 and 1.1.
 
 6 Not run
 =========
 
-The read-back of the top's hand-off views fails on output hold, because it
-takes the views' longest clock path, now the counters' gated branch, as the
-register latency (``runs/release_1.1.rst``, section 2). The ECO was built at
-8 threads only. The kit's stricter antenna deck was not run on the ECO's
+The ECO was built at 8 threads only. The kit's stricter antenna deck was not run on the ECO's
 GDS. ``make eco-mutants`` runs outside CI and outside ``make signoff``.

@@ -412,3 +412,30 @@ so a level folder given under another path fails with "did not read" even
 when its content is the same. A hand-off folder written before this change
 keeps its single ``LEVEL.spef``, which the manifest no longer lists, so
 ``build/handoff/`` should be emptied first.
+
+8 Read-back of release 1.1.1
+============================
+
+The release 1.1.1 clone (commit b3c160c) ran ``make handoff handoff-check
+monitor-views`` after its ``make signoff``, with each level's slow and fast
+SPEF copied from that run's sign-off folders (``build/signoff/fec_lane``
+and ``build/signoff/stompbox_fec_eco``), and the target exited 0 in about
+a minute. The top's views are written from the ECO's database, whose
+counters are now tapped onto the register block's mean arrival, and the
+read-back passed every group at every corner of both levels. The following
+table gives the two output groups that failed on release 1.1, as hold
+margins in ns.
+
+======================== ============= ============= =============
+Output group             Slow          Typical       Fast
+======================== ============= ============= =============
+``demapper_ready``, 1.1  -0.067        -0.077        -0.057
+``demapper_ready``       +0.471        +0.266        +0.152
+Decoder outputs, 1.1     -0.285        -0.211        -0.129
+Decoder outputs          +0.262        +0.142        +0.087
+======================== ============= ============= =============
+
+The read-back script was not changed. The typical SPEF of both levels is
+still the flow's extraction, and the timing views of every corner are
+still written on it.
+
