@@ -15,14 +15,13 @@ two 256x32 map banks and the analog team's process monitor. The ports and
 their protocols are given in the *Stompbox-FEC interface*, and the
 behaviour behind them in the *Stompbox-FEC specification*.
 
-Every measured figure in these notes comes from release 1.1.1, which is
-the routed top of release 1.0.1 with the decoder stall counters added by a
-functional ECO, their cells grouped and their clock balanced. It comes from
-commit b3c160c, built from a clean checkout by ``make signoff``, which ran
-the whole sign-off of the lane, of the release 1.0.1 top and of the ECO.
+Every measured figure in these notes comes from release 1.2, whose top is
+built from sources that hold the decoder stall counters, with the lane of
+release 1.0.1. It comes from commit 1c4b06a, built from a clean checkout by
+``make signoff``, which ran the whole sign-off of both levels.
 Figures marked as sign-off are read from those runs, and the others from
 the layout flow's reports and the project's own checks on the same
-layouts. Releases 1.1 and 1.1.1 add the registers ``DECODER_STALL0`` to
+layouts. Releases 1.1 and later add the registers ``DECODER_STALL0`` to
 ``DECODER_STALL3`` (interface, section 8) and change no port, pin or
 outline.
 
@@ -138,12 +137,12 @@ drops that sign-off measured.
 Rail            Lane share    Top share      Measured (lane,     Total
                                              top, sign-off)
 =============== ============= ============== =================== =========
-``VDD``         1.0%          2.0%           0.045%, 0.146%      0.191%
-``VSS``         1.0%          2.0%           0.052%, 0.074%      0.126%
+``VDD``         1.0%          2.0%           0.045%, 0.144%      0.189%
+``VSS``         1.0%          2.0%           0.052%, 0.068%      0.120%
 ``VDD_MON``     -             2.0%           -, 0.014%           0.014%
 =============== ============= ============== =================== =========
 
-The drops come from the sign-off runs of release 1.1.1, with the workload's
+The drops come from the sign-off runs of release 1.2, with the workload's
 activity at the typical corner. The monitor's views draw 0.4 mA from
 ``VDD_MON`` at 1.2 V, and sign-off reads a drop of 0.172 mV on it, from the
 block's ``VDD_MON`` pin to the monitor's own pin. The chip's own drop up to
@@ -165,20 +164,19 @@ The uncertainty is 300 ps for setup on ``clk_core``, 600 ps on ``clk_reg``
 and 50 ps for hold on both. Every port budget is counted from the mean
 clock arrival at the block's registers, so the chip sees each budget at
 the clock pin plus the insertion delay below. The following table gives
-the insertion delay of release 1.1.1, from its sign-off unless the row
+the insertion delay of release 1.2, from its sign-off unless the row
 names another source. The rows from the clock report and the flat timing
-are those of release 1.0.1, which the ECO leaves unchanged but for the
-added taps.
+are those of release 1.0.1 and were not read again on release 1.2.
 
 =================================== ============== ============== ===========
 Figure (ns)                         Slow           Fast           Source
 =================================== ============== ============== ===========
-``clk_core``, top registers, mean   2.341          0.973          sign-off
-``clk_core``, top registers, skew   0.192          -              sign-off
-``clk_core``, port registers,       0.068          0.025          sign-off
+``clk_core``, top registers, mean   2.145          0.890          sign-off
+``clk_core``, top registers, skew   0.125          -              sign-off
+``clk_core``, port registers,       0.045          0.016          sign-off
 largest offset from the mean
 (functional)
-``clk_core``, port registers,       0.117          0.104          sign-off
+``clk_core``, port registers,       0.069          0.043          sign-off
 largest offset from the mean
 (shift, scan ports included)
 ``clk_core``, lane registers, mean  2.024 to 2.065 0.882 to 0.903 flat timing
@@ -190,11 +188,10 @@ largest offset from the mean
 Map bank clock lead                 1.271          0.524          clock report
 =================================== ============== ============== ===========
 
-The skew counts the stall counters' clock units, which the ECO taps and
-trims onto the register block's mean arrival, within -0.069 to +0.064 ns
-of it at the slow corner on the ECO's extraction. The skew of release
-1.0.1 was 0.119 ns, and that of release 1.1, with the counters' gated
-branch up to 0.63 ns late, 1.052 ns.
+The stall counters' gated branches are built and balanced by the tree
+builder with the rest, and the tree is balanced again on the global routes
+(specification, section 10.1). The skew of release 1.0.1 was 0.119 ns,
+that of the ECO of release 1.1.1 0.192 ns.
 
 Sign-off gives one skew figure for all corners, counted over the top's own
 registers. The lane figures come from the flat timing of both levels, one
@@ -203,7 +200,7 @@ and late arrival. The rest is printed by the top's clock report at the end
 of the layout flow (``reports/final_tree.rpt`` in the top's build folder).
 
 Timed flat across both levels on the sign-off extraction, the block has a
-worst setup slack of +1.173 ns and a worst hold slack of +0.015 ns over
+worst setup slack of +1.702 ns and a worst hold slack of +0.030 ns over
 both modes and both corners.
 
 6 Resets
@@ -235,19 +232,19 @@ and in ``test_mode`` every synchronized reset follows its port directly.
 ======
 
 Every flop is a scan flop. The block has 25 chains, each on one clock, as
-the following table gives. The lengths are those of release 1.1.1.
+the following table gives. The lengths are those of release 1.2.
 
 =========== ============ ======================= ==========================
 Chains      Clock        Flops                   Location
 =========== ============ ======================= ==========================
-0 to 3      ``clk_core`` 795, 795, 795, 794      top
+0 to 3      ``clk_core`` 794, 795, 795, 795      top
 4           ``clk_reg``  133                     top
 5 to 24     ``clk_core`` 601, 602, 601, 602, 602 lane ``N`` on 5N+5 to 5N+9
 =========== ============ ======================= ==========================
 
 The longest chain holds 795 flops, against the specification's 800. The
-stall counters' 164 flops end the four top chains of ``clk_core``, and
-each chain ends on a flop of the free clock. A shift
+stall counters' 164 flops are stitched by location with the other top
+flops. A shift
 is done as follows.
 
 1. Hold ``test_mode`` and ``scan_en`` at 1 and both resets high.
@@ -258,7 +255,7 @@ is done as follows.
 
 The scan shift simulation shifts a pattern through every chain of a
 routed netlist (``make scanshift-lane`` and ``make scanshift-top``), and it
-passed at both levels of release 1.1.1. Capture patterns are not part
+passed at both levels of release 1.2. Capture patterns are not part
 of the block.
 
 8 Process monitor
@@ -281,7 +278,7 @@ taken only behind the synchronized ``done``, so the count crosses without
 an edge relation, bounded by 10 ns. The pulse width at the ``gate`` pin
 differs from ``N`` times 10 ns by -23.7 ps at the slow corner and -9.7 ps
 at the fast corner on the parasitics that sign-off extracted (``make
-pulsewidth`` on release 1.1.1), against the specification's 150 ps.
+pulsewidth`` on release 1.2), against the specification's 150 ps.
 
 9 Routing layers
 ================
@@ -310,8 +307,8 @@ between its straps were not considered and are not checked.
 
 ``make handoff`` delivers each level in its own folder (``fec_lane`` and
 ``stompbox_fec``), with a manifest that gives each file's generating
-command, source, commit and MD5 sum. The top's files come from the ECO's
-database of release 1.1.1. The following table lists the files of one level
+command, source, commit and MD5 sum. The top's files come from the top of
+release 1.2. The following table lists the files of one level
 (``LEVEL``), where ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
 ``fast_1p32V_m40C``.
 
@@ -351,7 +348,7 @@ kit's corner libraries.
   leakage and the drop on ``VDD_MON``) rests on the team's LEF and Liberty
   views, which describe a macro whose analog netlist is not part of this
   block.
-* The power (47.58 mW on the workload from the top's sign-off, with each
+* The power (47.40 mW on the workload from the top's sign-off, with each
   lane counted at the 6.83 mW of its own sign-off) and the static drops are
   computed at the typical corner only.
 * The SRAMs are timed with the kit's Liberty views at the slow, typical and
@@ -362,9 +359,12 @@ kit's corner libraries.
 12 Not run or not checked
 =========================
 
-The following was not run on release 1.1.1, or not checked at all.
+The following was not run on release 1.2, or not checked at all.
 
 * The chip's drop up to the block's pins.
 * The hand-off SPEF is not read into a timer by the read-back.
 * Chip routing over the block, and any chip-level check of the pin
   positions against the neighbouring blocks.
+* Lane 0's stall net runs on Metal4 at x = 3.36 um, in the 4.3 um strip
+  between the die edge and lane 0, for 1.6 mm. No chip-level check of
+  wires so near the block's edge was made.

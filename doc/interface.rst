@@ -526,7 +526,8 @@ last value accepted, and a write during a pending switch is not accepted
 bit 0 set asks for a measurement (specification, section 8).
 
 The counters ``BURSTS_FOUND`` to ``FRAMES`` are cleared only by the core
-reset and wrap to 0 after their largest value. From release 1.1 the same
+reset and wrap to 0 after their largest value. From release 1.1 (by an
+ECO in releases 1.1 and 1.1.1, in the RTL from release 1.2) the same
 holds for ``DECODER_STALL0`` to ``DECODER_STALL3`` (0x015 to 0x018), which
 count the ``clk_core`` cycles in which ``decN_valid`` is high and
 ``decN_ready`` is low. A stall in cycle ``t`` is included in every access
@@ -563,7 +564,7 @@ following table gives what is seen at the ports around each of them.
      - ``dm_ready``, every ``decN_valid`` and ``decN_last`` fall. Words in
        the input buffer, the pipeline, the lane FIFOs and the codeword
        stores are lost. Configuration, counters (the decoder stall counters
-       of release 1.1 too), ``STATUS`` and the monitor return to their reset
+       too, from release 1.1), ``STATUS`` and the monitor return to their reset
        values, and map bank 0 becomes the active bank. The map banks keep their contents. The register port keeps
        running, and an access that is pending completes after the reset.
    * - ``clk_reg`` reset alone

@@ -1104,7 +1104,10 @@ Release Commit    Change
 1.1     c9c71e3   The decoder stall counters of section 11 are added by a
                   functional ECO on the routed top of release 1.0.1, with
                   the RTL and testbench change as a patch.
-1.2     -         The decoder stall counters are merged from the release 1.1
+1.1.1   b3c160c   The same ECO with each counter placed as one group in
+                  the band's free sites and its clock tapped and trimmed
+                  onto the register block's mean arrival (11.3).
+1.2     1c4b06a   The decoder stall counters are merged from the release 1.1
                   patch into the RTL, the model, the testbench and the
                   cases, so section 11 describes logic in the RTL. The RTL
                   freeze was reopened for this merge alone and is closed

@@ -56,7 +56,7 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 ``release_1.1.rst`` signoff  ECO, sign-off    +0.416 0.000 +0.065 902      0     380,690
 ``release_1.1.rst`` flat     ECO, both levels +0.258 0.000 +0.040 -        -     -
 ``eco_decoder_stall.rst`` 2  ECO, flow        +1.056 0.000 +0.017 64       0     -
-``release_1.1.1.rst`` signoff ECO, sign-off   +1.431 0.000 +0.047 64       0     380,532
+``release_1.1.1.rst`` top    ECO, sign-off    +1.431 0.000 +0.047 64       0     380,532
 ``release_1.1.1.rst`` flat   ECO, both levels +1.173 0.000 +0.015 -        -     -
 ``floorplan_1.2.rst`` first  global route     +2.072 0.000 -0.095 23       -     -
 ``floorplan_1.2.rst`` tree   global route     +1.974 0.000 -0.065 23       -     -
@@ -67,7 +67,9 @@ Run                          Stage reached    WNS    TNS   Hold   Overflow DRC  
 2 RTL freeze
 ============
 
-The RTL is frozen at commit 12a967f, the last commit that changed
-``rtl/``. Both signed-off layouts were built from that RTL. A later RTL
-change needs a reason from a report, a review or a failing test, written
-in its commit message.
+The RTL was frozen at commit 12a967f, and releases 1.0 to 1.1.1 were built
+from that RTL, with the stall counters of releases 1.1 and 1.1.1 as a
+patch beside it. The freeze was reopened for the merge of that patch alone
+(commit 42b6fe4, from the release 1.1 review items E1 to E9) and is closed
+again at release 1.2, commit 1c4b06a. A later RTL change needs a reason
+from a report, a review or a failing test, written in its commit message.

@@ -439,3 +439,15 @@ The read-back script was not changed. The typical SPEF of both levels is
 still the flow's extraction, and the timing views of every corner are
 still written on it.
 
+9 Read-back of release 1.2
+==========================
+
+The release 1.2 clone (commit 1c4b06a) ran ``make handoff handoff-check
+monitor-views`` after its ``make signoff``, with the top's views written
+from its own routed database and each level's slow and fast SPEF copied
+from that run's sign-off folders (``build/signoff/fec_lane`` and
+``build/signoff/stompbox_fec``). The target exited 0, and the read-back
+passed every group at every corner of both levels. The output hold of
+``demapper_ready`` is +1.128, +0.660 and +0.416 ns and that of the decoder
+outputs +0.458, +0.253 and +0.146 ns at the slow, typical and fast
+corners.
