@@ -166,7 +166,7 @@ clock arrival at the block's registers, so the chip sees each budget at
 the clock pin plus the insertion delay below. The following table gives
 the insertion delay of release 1.2, from its sign-off unless the row
 names another source. The rows from the clock report and the flat timing
-are those of release 1.0.1 and were not read again on release 1.2.
+are read from the same run of ``make signoff`` at commit 1c4b06a.
 
 =================================== ============== ============== ===========
 Figure (ns)                         Slow           Fast           Source
@@ -179,13 +179,13 @@ largest offset from the mean
 ``clk_core``, port registers,       0.069          0.043          sign-off
 largest offset from the mean
 (shift, scan ports included)
-``clk_core``, lane registers, mean  2.024 to 2.065 0.882 to 0.903 flat timing
-``clk_core`` at the lane clock pins 0.599          0.273          clock report
+``clk_core``, lane registers, mean  2.017 to 2.103 0.858 to 0.891 flat timing
+``clk_core`` at the lane clock pins 0.632          0.270          clock report
 ``clk_reg``, registers, mean        0.558          0.230          sign-off
-``clk_reg``, registers, skew        0.006          0.002          clock report
+``clk_reg``, registers, skew        0.008          0.005          clock report
 ``clk_reg``, port registers,        0.008          0.002          sign-off
 largest offset from the mean
-Map bank clock lead                 1.271          0.524          clock report
+Map bank clock lead                 1.104          0.468          clock report
 =================================== ============== ============== ===========
 
 The stall counters' gated branches are built and balanced by the tree
