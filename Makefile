@@ -156,6 +156,15 @@ stall-mutants:
 	THREADS=$(UNIT_THREADS) bash eco/decoder_stall/mutants.sh . build/stall_mutants eco/decoder_stall/mutations
 
 # ---------------------------------------------------------------------
+# Release tags
+# ---------------------------------------------------------------------
+# A clone holds branch main alone: the tags come from the README's release
+# table, checked against the release records in runs/.
+.PHONY: release-tags
+release-tags:
+	python3 scripts/release_tags.py
+
+# ---------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------
 # Every level from its sources to GDS, the lane first because the top reads

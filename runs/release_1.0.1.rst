@@ -15,6 +15,10 @@ checks on both tops. Release 1.0.1 is the top that ``make finish-top``
 builds, and this record covers the lane and that top. The commits after
 the tag add only records and the documents' figures.
 
+The full commit id of release 1.0.1 is ``c9c71e3f6d663e3f5093edcae01c80180bbb58d2``.
+A clone holds branch main alone, and ``make release-tags`` creates the
+tag ``v1.0.1`` on it.
+
 The release differs from 1.0 in three things.
 
 * The monitor's Liberty views draw the specified 0.4 mA from ``VDD_MON`` at

@@ -13,6 +13,10 @@ then of the top on the final testbench, and the project's own checks. The
 commits after the tag add only this record, the README and the documents'
 figures, and change no input of the build.
 
+The full commit id of release 1.0 is ``74af8267f3ee60ee4e8455a99130947469aef29f``.
+A clone holds branch main alone, and ``make release-tags`` creates the
+tag ``v1.0`` on it.
+
 1 Sign-off
 ==========
 

@@ -18,6 +18,10 @@ sign-off configuration and the project's own checks on both tops, and then
 ``make handoff handoff-check monitor-views``. The commits after the tag add
 only records and the documents' figures.
 
+The full commit id of release 1.1.1 is ``b3c160c554fb3fe2b79ddcd671b007c510bbf5e8``.
+A clone holds branch main alone, and ``make release-tags`` creates the
+tag ``v1.1.1`` on it.
+
 1 Sign-off
 ==========
 

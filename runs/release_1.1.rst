@@ -17,6 +17,10 @@ checks on the ECO's database. ``runs/eco_decoder_stall.rst`` describes the
 ECO. The commits after the tag add only records and the documents'
 figures.
 
+The full commit id of release 1.1 is ``c9c71e3f6d663e3f5093edcae01c80180bbb58d2``.
+A clone holds branch main alone, and ``make release-tags`` creates the
+tag ``v1.1`` on it.
+
 1 Sign-off
 ==========
 

@@ -17,6 +17,10 @@ levels to GDS, signed off each and ran the project's own checks, and then
 ``make handoff handoff-check monitor-views``. The commits after the tag add
 only records and the documents' figures.
 
+The full commit id of release 1.2 is ``1c4b06a3b538ae3d153464f0588c866c43ac7367``.
+A clone holds branch main alone, and ``make release-tags`` creates the
+tag ``v1.2`` on it.
+
 1 Sign-off
 ==========
 
