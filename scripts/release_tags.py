@@ -44,7 +44,7 @@ if not releases:
     fail(f"no release rows with a tag and a full commit id in {readme}")
 
 # Each release record names its table commit
-records = sorted(pathlib.Path(options.records).glob("release_*.rst"))
+records = sorted(pathlib.Path(options.records).glob("release_[0-9]*.rst"))
 if not records:
     fail(f"no release records in {options.records}")
 for record in records:
