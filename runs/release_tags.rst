@@ -15,7 +15,7 @@ each record against it, and creates every missing tag on its commit.
 1 Run in a fresh clone
 ======================
 
-A clone of main at commit 4a901cd, taken on 2026-12-23 with no tags, ran
+A clone of main at commit 8872e16, taken on 2026-12-23 with no tags, ran
 ``make release-tags`` and then ``git checkout v1.2``::
 
     created  v1.0  74af8267f3ee60ee4e8455a99130947469aef29f
