@@ -4,7 +4,8 @@
 
 include tools/scripts.mk
 
-.PHONY: fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo stage3-masking startup-window
+.PHONY: fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo stage3-masking startup-window \
+        speed-study
 
 SCRIPTS_DIR := build/scripts
 
@@ -97,3 +98,35 @@ scanshift-lane:
 
 scanshift-top:
 	@scripts/scanshift.sh stompbox_fec $(SCRIPTS_DIR)/scanshift/stompbox_fec $(SCRIPT_THREADS)
+
+# ---------------------------------------------------------------------
+# Speed study of a built release at another clk_core period
+# ---------------------------------------------------------------------
+# RELEASE_BUILD is the build folder of the release, with its sign-off runs
+# and lane views. Each level, mode and corner is timed in its own session.
+PERIOD         ?= 10.0
+RELEASE_BUILD  ?= build
+STUDY_SESSIONS ?= 6
+STUDY_THREADS  ?= 2
+STUDY_DIR       = $(SCRIPTS_DIR)/speed_study/$(PERIOD)
+STUDY_LEVELS   := lane lane_scaled top flat
+
+speed-study:
+	@mkdir -p $(STUDY_DIR)
+	@rm -f $(STUDY_DIR)/top/registers_clk_reg.txt $(STUDY_DIR)/power.txt $(STUDY_DIR)/summary_*
+	@for level in $(STUDY_LEVELS); do for mode in func shift; do for corner in slow fast; do \
+	    echo $$level $$mode $$corner; done; done; done | \
+	xargs -P $(STUDY_SESSIONS) -L 1 sh -c 'level=$$0 mode=$$1 corner=$$2; \
+	    log=$(STUDY_DIR)/$$level/$${mode}_$$corner.log; mkdir -p $(STUDY_DIR)/$$level; \
+	    rm -f $(STUDY_DIR)/$$level/$${mode}_$$corner.* $(STUDY_DIR)/$$level/$${mode}_$${corner}_*; \
+	    LEVEL=$${level%_scaled} LANE_BUDGETS=$$(case $$level in *_scaled) echo scaled;; *) echo committed;; esac) \
+	    MODE=$$mode CORNER=$$corner PERIOD=$(PERIOD) RELEASE=$(RELEASE_BUILD) OUT=$(STUDY_DIR)/$$level \
+	        timeout 1800 openroad -no_init -no_splash -threads $(STUDY_THREADS) -exit scripts/speed_study/timing.tcl \
+	        > $$log 2>&1; \
+	    grep -sE "^(FIGURE|FAIL|pass|fail|info) " $$log | sed "s/^/$$level: /"; \
+	    grep -qsE "^(pass|fail) " $$log || { echo "FAIL  $$level $$mode $$corner gave no result ($$log)"; exit 1; }'; \
+	status=$$?; \
+	tclsh scripts/speed_study/summary.tcl $(STUDY_DIR) "$(STUDY_LEVELS)" || status=1; \
+	tclsh scripts/speed_study/power.tcl $(RELEASE_BUILD) $(STUDY_DIR)/top/registers_clk_reg.txt $(PERIOD) \
+	    > $(STUDY_DIR)/power.txt || { cat $(STUDY_DIR)/power.txt; status=1; }; \
+	exit $$status
