@@ -16,53 +16,56 @@ are loaded. Overflow is the global router's count of overflowing gcell
 edges. Area is the standard-cell area in um2 without macros. A record of
 each run is in the file named in the first column.
 
-============================ ================ ====== ===== ====== ======== ===== =========
-Run                          Stage reached    WNS    TNS   Hold   Overflow DRC   Area
-============================ ================ ====== ===== ====== ======== ===== =========
-``sizing.rst`` lane          synthesis        -      -     -      -        -     194,000
-``sizing.rst`` top           synthesis        -1.70  -     -      -        -     -
-``lane_placed.rst`` 53 %     detail placement +1.245 0.000 -0.689 -        -     -
-``lane_placed.rst`` 700 um   global route     +1.818 0.000 +0.100 0        -     -
-``top_placed.rst``           global route     +1.494 0.000 -0.560 1010     -     -
-``lane_routed.rst`` flow     routed, ECO      +2.048 0.000 +0.121 0        0     -
-``lane_routed.rst`` sign-off GDS              +2.060 0.000 +0.120 0        0     270,415
-``top_congestion.rst`` strip global route     +1.793 0.000 -0.393 6176     -     -
-``top_congestion.rst`` order global route     +1.880 0.000 -0.560 1830     -     -
-``top_congestion.rst`` lane  global route     +1.663 0.000 -0.558 208      -     -
-``top_routed.rst`` port row  global route     failed -     failed 1982     -     -
-``top_routed.rst`` flow      GDS              +2.071 0.000 +0.049 7        0     358,515
-``top_routed.rst`` partial   GDS              +1.931 0.000 +0.055 7        -     358,515
-``top_routed.rst`` last RTL  GDS              +1.713 0.000 +0.048 1203     0     368,993
-``top_routed.rst`` sign-off  GDS              +1.761 0.000 +0.054 1203     0     368,993
-``lane_signoff.rst`` 729 um  GDS, sign-off    +2.006 0.000 +0.131 0        0     271,120
-``top_signoff.rst`` flow     GDS              +1.843 0.000 +0.026 1318     0     368,570
-``top_signoff.rst`` sign-off GDS, sign-off    +1.948 0.000 +0.094 1318     0     368,570
-``top_signoff.rst`` flat     GDS, both levels +1.895 0.000 +0.026 -        -     -
-``port_groups.rst`` flat     GDS, both levels +1.989 0.000 +0.105 -        -     -
-``top_congestion.rst`` mid   global route     -      -     -      2395     -     -
-``top_congestion.rst`` east  global route     +1.507 0.000 +0.064 235      -     -
-``top_congestion.rst`` west  GDS              +1.440 0.000 +0.097 53       0     -
-``top_congestion.rst`` long  GDS              +2.188 0.000 +0.064 47       0     -
-``release_1.0.rst`` flow     GDS              +1.957 0.000 +0.019 85       0     -
-``release_1.0.rst`` sign-off GDS, sign-off    +1.723 0.000 +0.062 85       0     363,361
-``release_1.0.rst`` flat     GDS, both levels +1.566 0.000 +0.048 -        -     -
-``top_congestion.rst`` held  GDS              +1.454 0.000 +0.056 1259     0     -
-``top_congestion.rst`` guide GDS              +1.322 0.000 +0.058 87       0     -
-``top_congestion.rst`` lanes GDS              +1.364 0.000 +0.055 180      0     -
-``release_1.0.1.rst`` flow   GDS              +1.691 0.000 +0.034 97       0     -
-``release_1.0.1.rst`` top    GDS, sign-off    +1.493 0.000 +0.064 97       0     363,829
-``release_1.0.1.rst`` flat   GDS, both levels +1.327 0.000 +0.055 -        -     -
-``eco_decoder_stall.rst`` 1  ECO, flow        +0.618 0.000 +0.008 823      0     -
-``release_1.1.rst`` signoff  ECO, sign-off    +0.416 0.000 +0.065 902      0     380,690
-``release_1.1.rst`` flat     ECO, both levels +0.258 0.000 +0.040 -        -     -
-``eco_decoder_stall.rst`` 2  ECO, flow        +1.056 0.000 +0.017 64       0     -
-``release_1.1.1.rst`` top    ECO, sign-off    +1.431 0.000 +0.047 64       0     380,532
-``release_1.1.1.rst`` flat   ECO, both levels +1.173 0.000 +0.015 -        -     -
-``floorplan_1.2.rst`` first  global route     +2.072 0.000 -0.095 23       -     -
-``floorplan_1.2.rst`` tree   global route     +1.974 0.000 -0.065 23       -     -
-``floorplan_1.2.rst`` rows   global route     +2.203 0.000 +0.046 102      -     -
-``floorplan_1.2.rst`` final  GDS, timing      +1.852 0.000 +0.070 102      0     -
-============================ ================ ====== ===== ====== ======== ===== =========
+============================ ================ ====== ======== ====== ======== ===== =========
+Run                          Stage reached    WNS    TNS      Hold   Overflow DRC   Area
+============================ ================ ====== ======== ====== ======== ===== =========
+``sizing.rst`` lane          synthesis        -      -        -      -        -     194,000
+``sizing.rst`` top           synthesis        -1.70  -        -      -        -     -
+``lane_placed.rst`` 53 %     detail placement +1.245 0.000    -0.689 -        -     -
+``lane_placed.rst`` 700 um   global route     +1.818 0.000    +0.100 0        -     -
+``top_placed.rst``           global route     +1.494 0.000    -0.560 1010     -     -
+``lane_routed.rst`` flow     routed, ECO      +2.048 0.000    +0.121 0        0     -
+``lane_routed.rst`` sign-off GDS              +2.060 0.000    +0.120 0        0     270,415
+``top_congestion.rst`` strip global route     +1.793 0.000    -0.393 6176     -     -
+``top_congestion.rst`` order global route     +1.880 0.000    -0.560 1830     -     -
+``top_congestion.rst`` lane  global route     +1.663 0.000    -0.558 208      -     -
+``top_routed.rst`` port row  global route     failed -        failed 1982     -     -
+``top_routed.rst`` flow      GDS              +2.071 0.000    +0.049 7        0     358,515
+``top_routed.rst`` partial   GDS              +1.931 0.000    +0.055 7        -     358,515
+``top_routed.rst`` last RTL  GDS              +1.713 0.000    +0.048 1203     0     368,993
+``top_routed.rst`` sign-off  GDS              +1.761 0.000    +0.054 1203     0     368,993
+``lane_signoff.rst`` 729 um  GDS, sign-off    +2.006 0.000    +0.131 0        0     271,120
+``top_signoff.rst`` flow     GDS              +1.843 0.000    +0.026 1318     0     368,570
+``top_signoff.rst`` sign-off GDS, sign-off    +1.948 0.000    +0.094 1318     0     368,570
+``top_signoff.rst`` flat     GDS, both levels +1.895 0.000    +0.026 -        -     -
+``port_groups.rst`` flat     GDS, both levels +1.989 0.000    +0.105 -        -     -
+``top_congestion.rst`` mid   global route     -      -        -      2395     -     -
+``top_congestion.rst`` east  global route     +1.507 0.000    +0.064 235      -     -
+``top_congestion.rst`` west  GDS              +1.440 0.000    +0.097 53       0     -
+``top_congestion.rst`` long  GDS              +2.188 0.000    +0.064 47       0     -
+``release_1.0.rst`` flow     GDS              +1.957 0.000    +0.019 85       0     -
+``release_1.0.rst`` sign-off GDS, sign-off    +1.723 0.000    +0.062 85       0     363,361
+``release_1.0.rst`` flat     GDS, both levels +1.566 0.000    +0.048 -        -     -
+``top_congestion.rst`` held  GDS              +1.454 0.000    +0.056 1259     0     -
+``top_congestion.rst`` guide GDS              +1.322 0.000    +0.058 87       0     -
+``top_congestion.rst`` lanes GDS              +1.364 0.000    +0.055 180      0     -
+``release_1.0.1.rst`` flow   GDS              +1.691 0.000    +0.034 97       0     -
+``release_1.0.1.rst`` top    GDS, sign-off    +1.493 0.000    +0.064 97       0     363,829
+``release_1.0.1.rst`` flat   GDS, both levels +1.327 0.000    +0.055 -        -     -
+``eco_decoder_stall.rst`` 1  ECO, flow        +0.618 0.000    +0.008 823      0     -
+``release_1.1.rst`` signoff  ECO, sign-off    +0.416 0.000    +0.065 902      0     380,690
+``release_1.1.rst`` flat     ECO, both levels +0.258 0.000    +0.040 -        -     -
+``eco_decoder_stall.rst`` 2  ECO, flow        +1.056 0.000    +0.017 64       0     -
+``release_1.1.1.rst`` top    ECO, sign-off    +1.431 0.000    +0.047 64       0     380,532
+``release_1.1.1.rst`` flat   ECO, both levels +1.173 0.000    +0.015 -        -     -
+``floorplan_1.2.rst`` first  global route     +2.072 0.000    -0.095 23       -     -
+``floorplan_1.2.rst`` tree   global route     +1.974 0.000    -0.065 23       -     -
+``floorplan_1.2.rst`` rows   global route     +2.203 0.000    +0.046 102      -     -
+``floorplan_1.2.rst`` final  GDS, timing      +1.852 0.000    +0.070 102      0     -
+``speed_study.rst`` 8.15 ns  GDS, both levels +0.002 0.000    +0.055 -        -     -
+``speed_study.rst`` 8.0 ns   GDS, both levels -0.148 -0.148   +0.055 -        -     -
+``speed_study.rst`` 7.0 ns   GDS, both levels -1.148 -365.022 +0.055 -        -     -
+============================ ================ ====== ======== ====== ======== ===== =========
 
 2 RTL freeze
 ============
