@@ -60,7 +60,7 @@ set against a 10 ns cycle:
 The lane is timed twice. The committed budgets keep the dispatcher bus
 and credit delays at 3.00 and 6.00 ns, and the scaled budgets multiply
 both by P/10. The flat top decides paths across the lane boundary. Every
-figure below comes from ``make speed-study`` at commit c692b70 on
+figure below comes from ``make speed-study`` with the scripts of commit 15aa9e3 on
 2026-12-23, run on the build folder of a clean clone of commit 1c4b06a
 (tag ``v1.2``) after its release ``make signoff``, unless the text names
 another run.
