@@ -58,18 +58,18 @@ OP_WRITE            = 0x01
 OP_READ             = 0x02
 OP_POLL             = 0x03
 OP_WAIT_INPUT       = 0x04
-OP_WAIT_REG         = 0x05
 OP_MARK             = 0x06
 OP_CORE_RESET       = 0x07
 OP_REG_RESET        = 0x08
 OP_CORE_RESET_SWEEP = 0x09
 OP_REG_RESET_ACCESS = 0x0A
 OP_WAIT_DRAIN       = 0x0B
-OP_READ_RANGE       = 0x0C
 OP_HOLD_PORTS       = 0x0D
 OP_WAIT_STALL       = 0x0E
 OP_EXPECT_FLOW      = 0x0F
 OP_READ_STALL       = 0x10
+OP_READ_MONITOR     = 0x11
+OP_WAIT_CORE        = 0x12
 OP_END              = 0xFF
 
 # settings word flags
@@ -79,8 +79,15 @@ FLAG_THROUGHPUT    = 0x4
 FLAG_SWEEP         = 0x8
 FLAG_PATTERN_READY = 0x10
 
-# ring period of the process monitor model in ps
-MONITOR_RING_PS = 1370
+# The bench works out the monitor count from the window, its clk_core period
+# and the model's ring period, within this many counts either way.
+MONITOR_TOLERANCE = 1
+
+# MONITOR_WINDOW after reset
+MONITOR_WINDOW_RESET = 100
+
+# clk_core cycles for a lane to drain a frame of the ready_drops case
+FRAME_DRAIN_CYCLES = 2000
 
 
 # ---------------------------------------------------------------------
@@ -242,8 +249,8 @@ class Case:
     def poll(self, address, expect, mask, limit=400):
         self.command(OP_POLL, address, expect, mask, limit)
 
-    def read_range(self, address, low, high, mask):
-        self.command(OP_READ_RANGE, address, low, high, mask)
+    def read_monitor(self, window, mask):
+        self.command(OP_READ_MONITOR, MONITOR_RESULT, window, MONITOR_TOLERANCE, mask)
 
     def read_stall(self, port, exact=False):
         self.command(OP_READ_STALL, DECODER_STALL + port, flags=int(exact))
@@ -251,8 +258,8 @@ class Case:
     def wait_input(self, index):
         self.command(OP_WAIT_INPUT, a=index)
 
-    def wait_reg(self, cycles):
-        self.command(OP_WAIT_REG, a=cycles)
+    def wait_core(self, cycles):
+        self.command(OP_WAIT_CORE, a=cycles)
 
     def mark(self):
         self.marks += 1
@@ -593,32 +600,39 @@ def case_ready_drops():
     case.poll(STATUS, STATUS_ACTIVE, STATUS_PENDING | STATUS_ACTIVE)
     case.load_map(0, stall_plan)
     case.write(BANK_SELECT, 0)
+
+    # Frame 2 starts only once frame 1 has left every lane, so that it meets
+    # the same state however long the map load took.
+    case.wait_input(first_word[2])
+    case.wait_core(FRAME_DRAIN_CYCLES)
     segment.waits[2] = (case.mark(), 50)
     case.switch_map(segment, 2, 0, stall_plan)
 
     # all ports held until the input stalls on a full store, then released
-    # one by one, each time until the next lane stalls the input
+    # one by one, each time until the next lane stalls the input. The waits
+    # are in clk_core cycles, so that the holds meet the traffic at the same
+    # cycle at any clk_core period.
     case.hold_ports(*range(model.LANES))
     for lane in range(model.LANES):
         case.wait_stall()
-        case.wait_reg(300)
+        case.wait_core(600)
         case.hold_ports(*range(port + lane + 1, port + model.LANES))
 
     # two ports held on shorts until the input stalls
     case.hold_ports(port + 1, port + 2)
     case.wait_stall()
-    case.wait_reg(300)
+    case.wait_core(600)
     case.hold_ports()
 
     # the last lane's queue filled to its limit and released
     case.wait_input(first_word[2] + pauses[0])
-    case.wait_reg(1500)
+    case.wait_core(3000)
     case.hold_ports(port + 3)
     segment.pauses[segment.frame_base(2) + pauses[0]] = (case.mark(), 0)
     case.wait_input(first_word[2] + pauses[1])
-    case.wait_reg(300)
+    case.wait_core(600)
     case.hold_ports()
-    case.wait_reg(20)
+    case.wait_core(40)
     case.expect_flow(True)
     segment.pauses[segment.frame_base(2) + pauses[1]] = (case.mark(), 0)
     case.wait_input(first_word[2] + flow_end)
@@ -985,15 +999,13 @@ def case_monitor():
     # two measurements while traffic runs
     case.wait_input(base + 100)
     for settle, window in ((16, 100), (5, 1000), (0, 300)):
-        count = window * 10000 // MONITOR_RING_PS
         case.write(MONITOR_SETTLE, settle)
         case.write(MONITOR_WINDOW, window)
         case.write(MONITOR_CONTROL, 1)
         case.read(STATUS, STATUS_BUSY | STATUS_ACTIVE, STATUS_BUSY | STATUS_ACTIVE)
         case.read(MONITOR_CONTROL, 0)
         case.poll(STATUS, STATUS_VALID | STATUS_ACTIVE, 0x1F, limit=2000)
-        case.read_range(MONITOR_RESULT, 0x80000000 | (count - 1), 0x80000000 | (count + 1),
-                        0x8000FFFF)
+        case.read_monitor(window, 0x8000FFFF)
 
     _, result = case.add_segment(segment, first)
     finish(case, result)
@@ -1005,9 +1017,6 @@ def case_decoder_stall():
 
     # ready low for the first cycles of each period, another rate per port
     case.ready_patterns = [(1, 3), (3, 8), (7, 29), (40, 97)]
-    monitor_count = 100 * 10000 // MONITOR_RING_PS
-    monitor_low = 0x80000000 | (monitor_count - 1)
-    monitor_high = 0x80000000 | (monitor_count + 1)
 
     def traffic(identity):
         segment = Segment(rng, {"scales": [4, 5, 4, 9]})
@@ -1028,7 +1037,7 @@ def case_decoder_stall():
     # the stall read register is followed by other accesses at once
     def read_neighbours(measured):
         if measured:
-            case.read_range(MONITOR_RESULT, monitor_low, monitor_high, 0xFFFFFFFF)
+            case.read_monitor(MONITOR_WINDOW_RESET, 0xFFFFFFFF)
         else:
             case.read(MONITOR_RESULT, 0)
         case.read(UNLISTED, 0)
@@ -1128,6 +1137,21 @@ The seeds are fixed, so the output is the same on every run.
 Each case folder holds the register script (``script.hex``), the input words
 with sideband, valid gaps and synchronization marks (``input.hex``), the
 expected codewords and words of each decoder port and the case settings.
+
+Each line of a script is one operation of 128 bits, in hexadecimal. From
+the top it holds the operation code (8 bits), its flags (8 bits), a
+register address (16 bits) and three arguments of 32 bits each. Waits are
+counted in clock cycles, so the cases hold at any ``clk_core`` period. Only
+the reset sweeps (operations 09 and 0A) give a time, the delay in ps from
+the rise of ``reg_req`` to the reset.
+
+The monitor result is read with operation 11, whose arguments are the
+window in ``clk_core`` cycles, the tolerance in counts and the mask of the
+compared bits. The testbench expects the result valid, with a count within
+the tolerance of the window's length divided by the ring period of the
+monitor model and rounded down. It takes the length from the period that it
+applies, and the ring period from the package ``process_monitor_timing``
+in ``tb/models/process_monitor_model.sv``.
 """
 
 

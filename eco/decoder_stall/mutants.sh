@@ -15,7 +15,7 @@ mutation_dir=$(realpath "$3")
 threads=${THREADS:-4}
 table=$work/mutants.txt
 
-for folder in rtl tb tests model; do
+for folder in rtl tb tests model designs; do
   if [ ! -d "$source_dir/$folder" ]; then
     echo "mutants: $source_dir has no $folder folder" >&2
     exit 1
@@ -67,7 +67,7 @@ run_benches() {
 copy_source() {
   local copy=$1
   mkdir -p "$copy"
-  cp -r "$source_dir"/rtl "$source_dir"/tb "$source_dir"/tests "$source_dir"/model "$copy"/
+  cp -r "$source_dir"/rtl "$source_dir"/tb "$source_dir"/tests "$source_dir"/model "$source_dir"/designs "$copy"/
 }
 
 status=0
