@@ -36,7 +36,13 @@ done
 # Run
 # ---------------------------------------------------------------------
 log=$work/run.log
-timeout 600 "$@" -f "$files" --top "$bench" > "$log" 2>&1
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  designs/stompbox_fec.json)
+if [ -z "$period" ]; then
+  echo "FAIL  no clk_core period in designs/stompbox_fec.json"
+  exit 1
+fi
+timeout 600 "$@" -f "$files" --top "$bench" +period_ns=$period > "$log" 2>&1
 status=$?
 
 # ---------------------------------------------------------------------
