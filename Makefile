@@ -146,9 +146,17 @@ clean-lane:
 # stall counters
 UNIT_THREADS ?= 4
 
-.PHONY: unit stall-mutants
+.PHONY: unit datapath-bench stall-mutants
 unit:
 	$(MAKE) --no-print-directory -C tb/unit OUT=$(abspath build/unit) THREADS=$(UNIT_THREADS) all
+
+# Burst datapath bench in Verilator and in the four-state simulator, at the
+# design description's clk_core period
+datapath-bench:
+	@status=0; \
+	THREADS=$(UNIT_THREADS) tb/top/run.sh || status=1; \
+	SIMULATOR="$(four_state_simulate)" tb/top/run.sh || status=1; \
+	exit $$status
 
 # Each stall counter mutation on its own copy of the sources, run on the
 # unit bench and the top case decoder_stall
