@@ -211,7 +211,107 @@ bench check on it with CI's four threads. From a clean clone of commit
 failed the step with ``SIGNOFF FAIL`` on ``test=monitor`` and
 ``test=decoder_stall``.
 
-7 Open points and what was not run
+7 Datapath bench
+================
+
+The datapath bench ``tb/top/burst_datapath_tb.sv`` checks the skid buffer,
+correlator, aligner, shifter and dispatcher against a model of the map
+banks and the lanes. With the two races of release 1.2 removed it passed at
+6.0, 7.0, 8.0, 10 and 12.5 ns in the four-state simulator, and failed in
+Verilator at each of them with::
+
+    %Error: burst_datapath_tb.sv:562: Assertion failed in burst_datapath_tb: run armed before the first grants arrived
+
+The stimulus set the inputs right at the rising edge with nonblocking
+assignments in its initial block. Verilator runs these as blocking
+assignments, and its build said so 19 times (``INITIALDLY``). A log of the
+first edges at 10 ns showed the effect. The aligner's registers took
+``cfg_run`` as high at the edge at which the bench set it, one edge early,
+while the map read request, which is combinational from ``cfg_run``, was
+sampled at that edge before it had been recomputed. The head reads of the
+rise never reached the map bank model, so no grant had arrived when run
+was armed. An earlier trial of the same file with a constant 5 ns half
+period had passed, so the outcome rested on the order in which Verilator
+woke the processes at the edge.
+
+Every input of the datapath now changes a quarter period after the rising
+edge (the task ``next_cycle``), so that each edge samples values that have
+stood for a quarter period in either simulator. The stimulus no longer
+reads ``dm_ready`` after an edge. It reads ``word_accepted``, which an
+``always_ff`` block loads with ``dm_valid && dm_ready`` at the edge, and
+which therefore holds the same handshake that the former bench read. The
+immediate assertions on ``switch_pending`` and ``active_bank`` now read the
+state after the edge at which a frame's last word is taken instead of
+before it. The next frame's start is not offered until later, so neither
+flag can change at that edge. No check or expected value was changed.
+
+The four-state simulator had also warned that ``errors``, ``cycle``,
+``credits_owed``, ``starts`` and ``expected`` had a second writer beside an
+``always_ff`` block, which the language does not allow. The three checking
+blocks that share the expected words, start cycles and error count with the
+stimulus are now plain ``always`` blocks on the same edge, and the credits
+start from their declaration. The warnings are gone.
+
+In the four-state simulator at 10 ns, seed 1, every input of the datapath,
+its ready, lane valids and credits and its four arming flags were logged at
+each edge for the former and the new bench. The two logs agree at all
+109,195 edges, and the new log has one edge more at its end because the
+run now stops a quarter period after the last edge. The control columns of
+the new bench in Verilator agree with the four-state log for the first
+29,932 edges, until the two simulators' random gaps and credit delays
+part.
+
+The following table gives the runs of the bench at each period. The former
+bench ran once in each simulator, and the new one with seeds 1, 2 and 3 of
+each simulator (``+verilator+seed+N`` and the four-state simulator's
+``--seed``).
+
+====== =============== =============== ============== ====================
+Period Verilator,      Four-state,     Verilator, now Four-state, now
+(ns)   before          before
+====== =============== =============== ============== ====================
+6.0    fail            pass            3 of 3 pass    3 of 3 pass
+7.0    fail            pass            3 of 3 pass    3 of 3 pass
+8.0    fail            pass            3 of 3 pass    3 of 3 pass
+10.0   fail            pass            3 of 3 pass    3 of 3 pass
+12.5   fail            pass            3 of 3 pass    3 of 3 pass
+====== =============== =============== ============== ====================
+
+Each run checked 61,181 words of 113 codewords with 67 delayed last words
+and a worst start latency of 7 cycles. For each simulator and seed the
+stall count was the same at every period (45,536, 45,519 and 45,457 in
+Verilator and 45,279, 44,907 and 44,733 in the four-state simulator), so
+the bench runs the same cycles at any period. Seed 1 also passed at 4.0,
+7.4, 13.3 and 25 ns in both simulators.
+
+``make datapath-bench`` runs ``tb/top/run.sh`` in Verilator and in the
+four-state simulator at the design description's period. A run passes only
+with a zero exit and ``BENCH PASS`` as its last line of its own. The
+following table gives the bad inputs that were tried and the failing
+lines. Items 1 to 4 failed in both simulators, and item 5 concerns the
+four-state run alone.
+
+=== ============================================== ======================================================
+No. Bad input                                      Failing line
+=== ============================================== ======================================================
+1   Aligner copy arming run at ``run_age >= 6``    ``run armed in cycle 7 of its rise``, and in the
+                                                   four-state simulator also ``run armed before the
+                                                   first grants arrived``
+2   Bench copy bounding the start latency by 6     ``burst at word 4: first word left after 7 cycles``
+3   Bench copy printing ``BENCH DONE``             ``FAIL  burst datapath at 10 ns (exit 0, ...)``
+4   Design description missing from a clone       ``FAIL  no clk_core period in designs/stompbox_fec.json``
+5   Four-state command empty                       ``FAIL  SIMULATOR is set but empty``
+=== ============================================== ======================================================
+
+Items 1 and 2 ran at 8.0 and 10 ns, item 1 also through ``make ci`` with
+only the new step, which printed ``ci-datapath-bench FAIL 11 s``.
+
+The CI step ``ci-datapath-bench`` runs ``make datapath-bench`` with CI's
+four threads. From a clean clone with an empty build folder it passed in
+11 s and 12 s in two runs, of which the Verilator build takes most and each
+run under a second.
+
+8 Open points and what was not run
 ==================================
 
 * The locked goal ``bench_coded_mbps`` of at least 1600 is in Mb/s. At
@@ -219,17 +319,8 @@ failed the step with ``SIGNOFF FAIL`` on ``test=monitor`` and
   although every cycle carries a word. A full sign-off at another period
   needs that goal restated per cycle in the limits, which this work did not
   change.
-* The datapath bench ``tb/top/burst_datapath_tb.sv`` is not run by any make
-  target. With the two races removed it passes at 6.0, 7.0, 8.0, 10 and
-  12.5 ns in the four-state simulator, which had failed its release 1.2
-  form at 10 ns with 53 errors ``first word left after 8 cycles``. In
-  Verilator it now fails at every period, 10 ns included, with ``run
-  armed before the first grants arrived``, and the same file with a
-  constant 5 ns half period passes. With the period read at run time,
-  Verilator lets the aligner sample ``cfg_run`` at the very edge at which
-  the bench's initial block sets it with a nonblocking assignment, which
-  the language's scheduling order forbids. The bench was not rewritten to
-  drive its inputs away from the clock edge.
+* The datapath bench runs in CI at the design description's period only.
+  The other periods of section 7 were run by hand.
 * The lane bench ``tb/lane/fec_lane_tb.sv`` is not run by any make target.
   Run by hand, its four tests passed at each of the five periods with the
   same cycle counts.
