@@ -1112,9 +1112,11 @@ Release Commit    Change
                   cases, so section 11 describes logic in the RTL. The RTL
                   freeze was reopened for this merge alone and is closed
                   again at release 1.2.
-1.2     3b57a6d   The testbench's reference changes, not the design. The
+1.2     b0c05de   The testbench's reference changes, not the design. The
                   bench and its cases take every expectation that depends
                   on time from the ``clk_core`` period of the run, so they
                   hold at any period, and CI also runs the bench at 8 ns.
-                  The RTL, constraints and layout are those of release 1.2.
+                  The burst datapath bench drives its inputs a quarter
+                  period after the clock edge and runs in CI. The RTL,
+                  constraints and layout are those of release 1.2.
 ======= ========= ==========================================================

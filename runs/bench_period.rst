@@ -15,7 +15,8 @@ period and target changed, and a copy of the sign-off configuration with
 the same limits file that names it (``scripts/period_config.py``), and ran
 ``signoff run CONFIG --only bench --out DIR -j 6``. The RTL, constraints,
 layout and sign-off limits are those of release 1.2. The changes are in
-commits 3b57a6d, 680de11 and 2973322.
+commits b0c05de, 89bdd76 and a793666, and the datapath bench's in
+commits 2963e88, adf7291 and 90f6d22.
 
 1 Fault
 =======
@@ -205,9 +206,11 @@ of 131, 153, 175 and 274 for its 30-cycle window.
 
 The CI step ``ci-bench-8ns`` writes the 8.0 ns copy of the top's design
 description and configuration into ``build/ci/period_8.0`` and runs the
-bench check on it with CI's four threads. From a clean clone of commit
-2973322 with an empty build folder, ``make ci-bench-8ns`` passed in
-16.8 s. The same clone with the bench expecting a window one cycle long
+bench check on it with CI's four threads. From a clean clone of the
+change as first committed, whose bench, cases and CI files are those of
+commit a793666, with an empty build folder, ``make ci-bench-8ns`` passed
+in 16.8 s, and in 15 s within the whole of ``.ci/run`` on a clean clone of
+commit f130d22. The same clone with the bench expecting a window one cycle long
 failed the step with ``SIGNOFF FAIL`` on ``test=monitor`` and
 ``test=decoder_stall``.
 
@@ -314,11 +317,12 @@ run under a second.
 8 Open points and what was not run
 ==================================
 
-* The locked goal ``bench_coded_mbps`` of at least 1600 is in Mb/s. At
-  12.5 ns ``--only bench,goals`` fails it with ``1280 (at least 1600)``,
-  although every cycle carries a word. A full sign-off at another period
-  needs that goal restated per cycle in the limits, which this work did not
-  change.
+* The locked goal ``bench_coded_mbps`` of at least 1600 is the
+  specification's throughput in Mb/s. At 12.5 ns ``--only bench,goals``
+  fails it with ``1280 (at least 1600)``, because one word a cycle at
+  80 MHz carries 1280 Mb/s. The goal holds at 10 ns and at any shorter
+  period, and the bench's own check asks for one word in every cycle at
+  any period.
 * The datapath bench runs in CI at the design description's period only.
   The other periods of section 7 were run by hand.
 * The lane bench ``tb/lane/fec_lane_tb.sv`` is not run by any make target.
