@@ -5,6 +5,7 @@
 lassign $argv threads top netlist sdc reports macros
 set sources [lrange $argv 6 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 set_thread_count $threads
 
@@ -12,7 +13,7 @@ set_thread_count $threads
 # Libraries
 # ---------------------------------------------------------------------
 # The cell library comes first because it sets the units; macros go last.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }

@@ -5,6 +5,7 @@
 lassign $argv threads top netlist sdc reports libraries lefs
 set sources [lrange $argv 7 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 set_thread_count $threads
 
@@ -14,7 +15,7 @@ set_thread_count $threads
 # The cell library comes first because it sets the units. The lane, the
 # monitor and the map banks follow as cells of their own Liberty views, so
 # that their RTL is not read and their instances stay black boxes.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach library $libraries {
     read_liberty $library
 }
