@@ -128,7 +128,7 @@ ci-placed: $(LANE_DIR)/global.odb
 # Equivalence of the placed lane
 # ---------------------------------------------------------------------
 CI_KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CI_LANE_LIBRARY := $(CI_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+CI_LANE_LIBRARY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(foreach macro,$(LANE_MACROS),$(CI_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 ci-equivalence: ci-placed

@@ -5,7 +5,7 @@
 # ---------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------
-create_clock -name clk_core -period 10.0 [get_ports clk_core]
+create_clock -name clk_core -period 8.0 [get_ports clk_core]
 create_clock -name clk_reg  -period 20.0 [get_ports clk_reg]
 
 set_clock_uncertainty -setup 0.30 [get_clocks clk_core]
@@ -62,9 +62,9 @@ set_input_delay  {*}$core_outside -min 0.00 [get_ports dec*_ready]
 set core_chains {0 1 2 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24}
 set core_scan_in  [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
 set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
-set_input_delay  {*}$core_outside -max 4.00 $core_scan_in
+set_input_delay  {*}$core_outside -max 3.20 $core_scan_in
 set_input_delay  {*}$core_outside -min 0.00 $core_scan_in
-set_output_delay {*}$core_outside -max 4.00 $core_scan_out
+set_output_delay {*}$core_outside -max 3.20 $core_scan_out
 set_output_delay {*}$core_outside -min 0.00 $core_scan_out
 
 # ---------------------------------------------------------------------
@@ -89,8 +89,12 @@ set_output_delay {*}$reg_outside -min 0.00 [get_ports {scan_out[4]}]
 # Resets
 # ---------------------------------------------------------------------
 # Both resets are released asynchronously into two-flop synchronizers, in
-# the top and in each lane, so their paths are bounded by 10 ns.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# the top and in each lane. The core reset is bounded by one clk_core period
+# (8 ns), so its release reaches every synchronizer within one cycle.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_core_n]
+# The register port's reset is bounded by half a clk_reg period (10 ns, the
+# longest bound allowed).
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_reg_n]
 # The release is resynchronized, so removal at the synchronizers is not timed.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
@@ -98,33 +102,38 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # Crossings: register bridge
 # ---------------------------------------------------------------------
 # The request level enters clk_core through a two-flop synchronizer, so its
-# path is bounded by 10 ns instead of an edge relation.
-set_max_delay 10.0 -ignore_clock_latency \
+# path is bounded by one clk_core period (8 ns) instead of an edge relation.
+set_max_delay 8.0 -ignore_clock_latency \
     -from [get_cells u_bridge.request_level*] -to [get_cells u_bridge.u_request_sync.stage1*]
 # Metastability at the request synchronizer is resolved by its second stage, so hold is not timed.
 set_false_path -hold \
     -from [get_cells u_bridge.request_level*] -to [get_cells u_bridge.u_request_sync.stage1*]
 
 # The acknowledge level enters clk_reg through a two-flop synchronizer, so
-# its path is bounded by 10 ns instead of an edge relation.
+# its path is bounded instead of an edge relation, by half a clk_reg period
+# (10 ns, the longest bound allowed).
 set_max_delay 10.0 -ignore_clock_latency \
     -from [get_cells u_bridge.acknowledge_level*] -to [get_cells u_bridge.u_acknowledge_sync.stage1*]
 # Metastability at the acknowledge synchronizer is resolved by its second stage, so hold is not timed.
 set_false_path -hold \
     -from [get_cells u_bridge.acknowledge_level*] -to [get_cells u_bridge.u_acknowledge_sync.stage1*]
 
-# The command is held in clk_reg from before the request is raised until
-# after the acknowledge is seen, so clk_core samples it stable at least two
-# core cycles after it changed. The bound keeps it under 10 ns.
-set_max_delay 10.0 -ignore_clock_latency \
+# The command is held in clk_reg from the edge that raises the request until
+# after the acknowledge is seen. clk_core loads it no earlier than two core
+# cycles (16 ns) after that edge, since the request first passes two
+# synchronizer stages. A bound of one core cycle (8 ns) leaves the other
+# cycle as margin.
+set_max_delay 8.0 -ignore_clock_latency \
     -from [get_cells u_bridge.command_*] -to [get_cells {u_bridge.access_we* u_bridge.access_address* u_bridge.access_wdata*}]
 # The held command does not change while clk_core samples it, so hold is not timed.
 set_false_path -hold \
     -from [get_cells u_bridge.command_*] -to [get_cells {u_bridge.access_we* u_bridge.access_address* u_bridge.access_wdata*}]
 
-# The read data is held in clk_core from before the acknowledge is raised
-# until the next access, so clk_reg samples it stable two register cycles
-# after it changed. The bound keeps it under 10 ns.
+# The read data is held in clk_core from the edge that raises the
+# acknowledge until the next access. clk_reg loads it no earlier than two
+# register cycles (40 ns, five core cycles at the 2.5 : 1 ratio) after that
+# edge, so the bound of 10 ns, the longest allowed, keeps it settled well
+# ahead of the load.
 set_max_delay 10.0 -ignore_clock_latency \
     -from [get_cells u_bridge.read_hold*] -to [get_cells u_bridge.reg_rdata*]
 # The held read data does not change while clk_reg samples it, so hold is not timed.
@@ -136,8 +145,9 @@ set_false_path -hold \
 # ---------------------------------------------------------------------
 # done and count come from the monitor's own oscillator domain. done enters
 # clk_core through a two-flop synchronizer and count is read only while done
-# is high, so both are bounded by 10 ns instead of an edge relation.
-set_max_delay 10.0 -ignore_clock_latency -through [get_pins {u_monitor/done u_monitor/count[*]}]
+# is high, so both are bounded by one clk_core period (8 ns) instead of an
+# edge relation.
+set_max_delay 8.0 -ignore_clock_latency -through [get_pins {u_monitor/done u_monitor/count[*]}]
 # done is resynchronized and count is quasi-static long after gate falls,
 # so neither is timed for hold. Falling enable clears count on the edge that
 # captures it, so hold from enable through count stays timed. The monitor's

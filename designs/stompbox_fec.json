@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "clk_reg",

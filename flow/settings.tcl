@@ -18,14 +18,16 @@ set tech_lef    $platform/lef/sg13g2_tech.lef
 set cell_lef    $platform/lef/sg13g2_stdcell.lef
 set bank_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set macro_lefs  [list $platform/lef/$bank_master.lef]
+# The cells' Liberty is the platform's, the one that sign-off times with.
+# The bank's is the kit's, which sign-off's copy of the platform's equals.
 set slow_libs   [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib]
 set typ_libs    [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit/sg13g2_sram/lib/${bank_master}_typ_1p20V_25C.lib]
 set fast_libs   [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${bank_master}_fast_1p32V_m55C.lib]
 set shift_sdc_file constraints/fec_lane_shift.sdc
 
@@ -89,7 +91,7 @@ set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_skew_limit   0.15
 set bank_clock_buffer  sg13g2_buf_8
-set bank_clock_lead    1.0
+set bank_clock_lead    1.20
 set bank_clock_step    0.15
 set clock_delay_cell   sg13g2_buf_4
 

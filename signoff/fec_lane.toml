@@ -31,30 +31,30 @@ load_ff = 10
 
 [[timing.port]]
 name      = "in_*"
-input_ns  = [0.20, 3.00]
-output_ns = [0.00, 6.00]
+input_ns  = [0.20, 3.20]
+output_ns = [0.00, 4.00]
 
 [[timing.port]]
 name      = "dec_*"
-input_ns  = [0.00, 4.80]
-output_ns = [0.00, 4.80]
+input_ns  = [0.00, 5.00]
+output_ns = [0.00, 4.90]
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.00, 4.00]
-output_ns = [0.00, 4.00]
+input_ns  = [0.00, 4.40]
+output_ns = [0.00, 4.70]
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [0.00, 10.00]
-output_ns = [0.00, 10.00]
+input_ns  = [0.00, 11.00]
+output_ns = [0.00, 11.50]
 
 [[timing.port]]
 name      = "rst_core_n"
 modes     = ["shift"]
-input_ns  = [0.00, 10.00]
+input_ns  = [0.00, 12.00]
 
 # ---------------------------------------------------------------------
 # Macros

@@ -34,8 +34,8 @@ load_ff = 10
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.00, 4.00]
-output_ns = [0.00, 4.00]
+input_ns  = [0.00, 3.20]
+output_ns = [0.00, 3.20]
 
 [[timing.port]]
 name      = "scan_*"

@@ -33,9 +33,10 @@ set corners {
     typ    sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C     typ_1p20V_25C
     fast   sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C   fast_1p32V_m40C
 }
+# The cells' Liberty is the platform's, the one that sign-off times with.
 foreach {name cell_corner sram_corner view_corner} $corners {
     set ${name}_libs [list \
-        $kit/sg13g2_stdcell/lib/$cell_corner.lib \
+        $platform/lib/$cell_corner.lib \
         $kit/sg13g2_sram/lib/${map_master}_$sram_corner.lib \
         $view_dir/${lane_master}_$view_corner.lib \
         views/${monitor_master}_$view_corner.lib]
