@@ -31,7 +31,7 @@ load_ff = 10
 
 [[timing.port]]
 name      = "in_*"
-input_ns  = [0.20, 3.20]
+input_ns  = [0.00, 3.20]
 output_ns = [0.00, 4.00]
 
 [[timing.port]]
@@ -48,8 +48,8 @@ output_ns = [0.00, 4.70]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [0.00, 11.00]
-output_ns = [0.00, 11.50]
+input_ns  = [0.00, 12.00]
+output_ns = [0.00, 12.00]
 
 [[timing.port]]
 name      = "rst_core_n"

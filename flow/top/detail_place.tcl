@@ -9,6 +9,16 @@ source flow/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------------
+# Stall gates
+# ---------------------------------------------------------------------
+# Each lane's stall gate must stay in the port row beside its decoder pins
+# (specification 10.1). Repair may otherwise remap it into the band, which
+# runs the decN_ready net down the whole lane.
+set stall_gates [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports dec*_ready]] -filter "direction == input"] -filter "ref_name != fec_lane"]
+set_dont_touch $stall_gates
+puts "stall gates held: [llength $stall_gates]"
+
+# ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------
 estimate_parasitics -placement
