@@ -65,7 +65,7 @@ if {$corner ni {slow fast} || $row < 0 || $mode ni {func shift}} {
 }
 lassign [lrange $corners $row+1 $row+3] cell_corner sram_corner view_corner
 
-read_liberty [require $kit/sg13g2_stdcell/lib/$cell_corner.lib]
+read_liberty [require $platform/lib/$cell_corner.lib]
 foreach master [list $bank_master $map_master] {
     read_liberty [require $kit/sg13g2_sram/lib/${master}_$sram_corner.lib]
 }

@@ -41,7 +41,7 @@ read_lef [require $cell_lef]
 foreach lef $macro_lefs {
     read_lef [require $lef]
 }
-read_liberty [require $kit/sg13g2_stdcell/lib/$cell_corner.lib]
+read_liberty [require $platform/lib/$cell_corner.lib]
 read_liberty [require $kit/sg13g2_sram/lib/${map_master}_$sram_corner.lib]
 read_liberty [require $view_dir/${lane_master}_$view_corner.lib]
 read_liberty [require views/${monitor_master}_$view_corner.lib]

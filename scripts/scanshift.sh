@@ -9,6 +9,7 @@ level=$1
 work=$2
 threads=$3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+platform=$FLOW_HOME/platforms/ihp-sg13g2
 lane_dir=${LANE_DIR:-build/fec_lane}
 top_dir=${TOP_BUILD:-build/stompbox_fec}
 mkdir -p "$work"
@@ -76,10 +77,11 @@ echo "info  $level: ${netlists[*]}"
 # ---------------------------------------------------------------------
 # Cell models
 # ---------------------------------------------------------------------
-# The cells' functions come from the Liberty. Its clock gate has no
-# function there, so the project's model stands in for it.
+# The cells' functions come from the platform's Liberty, the one that the
+# flow and sign-off time with. Its clock gate has no function there, so the
+# project's model stands in for it.
 cells=$work/cells.v
-yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
              proc; write_verilog -noattr $cells.liberty" > "$work/cells.log" 2>&1 \
   || fail "cannot write cell models ($work/cells.log)"
 awk '/^module sg13g2_slgcp_1\(/ {skip = 1} !skip {print} /^endmodule/ {skip = 0}' "$cells.liberty" > "$cells"
