@@ -3,6 +3,7 @@
 # =====================================================================
 
 source flow/top/settings.tcl
+source scripts/sdc_budgets.tcl
 
 foreach name {SCOPE MODE CORNER OUT} {
     if {![info exists ::env($name)]} {
@@ -16,8 +17,9 @@ set corner $::env(CORNER)
 set out    $::env(OUT)
 file mkdir $out
 
-set lane_dir [expr {[info exists ::env(LANE_DIR)] ? $::env(LANE_DIR) : "build/fec_lane"}]
-set top_dir  [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/stompbox_fec"}]
+set lane_dir        [expr {[info exists ::env(LANE_DIR)] ? $::env(LANE_DIR) : "build/fec_lane"}]
+set top_dir         [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/stompbox_fec"}]
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
 
 proc require {path} {
@@ -84,7 +86,7 @@ switch -- $scope {
         read_verilog $top_netlist
         read_verilog $lane_netlist
         link_design stompbox_fec
-        set sdc [require constraints/stompbox_fec_$mode.sdc]
+        set sdc [require $constraints_dir/stompbox_fec_$mode.sdc]
         set spefs [list $top_spef {}]
         foreach instance $lane_instances {
             lappend spefs $lane_spef $instance
@@ -94,7 +96,7 @@ switch -- $scope {
     fec_lane {
         read_verilog $lane_netlist
         link_design fec_lane
-        set sdc [require constraints/fec_lane_$mode.sdc]
+        set sdc [require $constraints_dir/fec_lane_$mode.sdc]
         set spefs [list $lane_spef {}]
         set sources $lane_source
     }
@@ -102,6 +104,71 @@ switch -- $scope {
         puts "FAIL  SCOPE must be stompbox_fec or fec_lane, not '$scope'"
         exit 1
     }
+}
+
+# ---------------------------------------------------------------------
+# Lane port budgets
+# ---------------------------------------------------------------------
+# Each group's budget is read from the lane's SDC of the mode, in ns from
+# the mean clock arrival at the lane's registers. The reset has no budget in
+# functional mode, where both levels bound it by a maximum delay instead.
+# group      direction ports                                                       budgeted in
+set port_groups {
+    in_bus    in  {in_valid in_first in_last in_data[*] in_desc[*] in_scale[*]}   {func shift}
+    in_credit out {in_credit}                                                      {func shift}
+    dec_out   out {dec_valid dec_last dec_data[*] dec_desc[*]}                     {func shift}
+    dec_ready in  {dec_ready}                                                      {func shift}
+    scan_in   in  {scan_in[*]}                                                     {func shift}
+    scan_out  out {scan_out[*]}                                                    {func shift}
+    reset     in  {rst_core_n}                                                     {shift}
+}
+
+set lane_sdc_file [require $constraints_dir/fec_lane_$mode.sdc]
+if {[catch {sdc_read $lane_sdc_file} lane_sdc]} {
+    puts "FAIL  $lane_sdc"
+    exit 1
+}
+
+set budgets [dict create]
+set budget_failures 0
+set first_lane [lindex $lane_instances 0]
+foreach {group direction ports modes} $port_groups {
+    if {$mode ni $modes} {
+        continue
+    }
+    if {$scope eq "stompbox_fec"} {
+        set names [lmap pin [get_pins -quiet [lmap port $ports {string cat $first_lane/$port}]] {
+            string range [get_full_name $pin] [string length $first_lane/] end
+        }]
+    } else {
+        set names [lmap port [get_ports -quiet $ports] {get_full_name $port}]
+    }
+    if {$names eq ""} {
+        puts "FAIL  no lane port of group $group"
+        incr budget_failures
+        continue
+    }
+    if {[catch {sdc_budget $lane_sdc [dict get {in input out output} $direction] $names} budget]} {
+        puts "FAIL  $lane_sdc_file, group $group: $budget"
+        incr budget_failures
+        continue
+    }
+    lassign $budget clock budget_max budget_min
+    dict set budgets $group [list $budget_max $budget_min]
+    puts [format "info  lane budget %-9s %-5s max %6.2f min %6.2f ns (%s, %d ports)" \
+        $group $mode $budget_max $budget_min $clock [llength $names]]
+}
+
+# clk_core setup and hold uncertainty and period of the lane's budgets
+if {[catch {
+    set uncertainty [dict create max [sdc_clock $lane_sdc clk_core setup] min [sdc_clock $lane_sdc clk_core hold]]
+    set lane_period [sdc_clock $lane_sdc clk_core period]
+} message]} {
+    puts "FAIL  $lane_sdc_file: $message"
+    incr budget_failures
+}
+if {$budget_failures > 0} {
+    exit 1
 }
 
 proc read_parasitics {spefs} {
@@ -146,29 +213,18 @@ puts [format "info  %-6s %-5s setup WNS %8.3f TNS %9.3f  hold WNS %8.3f TNS %9.3
 # ---------------------------------------------------------------------
 # Lane port groups
 # ---------------------------------------------------------------------
-# Budgets of constraints/fec_lane_func.sdc and _shift.sdc, in ns from the
-# mean clock arrival at the lane's registers. The reset has no budget in
-# functional mode, where both levels bound it by a maximum delay of 10 ns.
-# group      direction ports                                                         func         shift
-set port_groups {
-    in_bus    in  {in_valid in_first in_last in_data[*] in_desc[*] in_scale[*]}     {3.00 0.20}  {3.00 0.20}
-    in_credit out {in_credit}                                                        {6.00 0.00}  {6.00 0.00}
-    dec_out   out {dec_valid dec_last dec_data[*] dec_desc[*]}                       {4.80 0.00}  {4.80 0.00}
-    dec_ready in  {dec_ready}                                                        {4.80 0.00}  {4.80 0.00}
-    scan_in   in  {scan_in[*]}                                                       {4.00 0.00}  {10.00 0.00}
-    scan_out  out {scan_out[*]}                                                      {4.00 0.00}  {10.00 0.00}
-    reset     in  {rst_core_n}                                                       {}           {10.00 0.00}
-}
-
 # Every group is timed in both modes, except the reset's hold in functional
 # mode, whose removal is not timed.
 proc expected_group {group mode delay} {
     expr {!($group eq "reset" && $mode eq "func" && $delay eq "min")}
 }
 
-# Setup and hold uncertainty of clk_core in both lane constraint files
+# The lane's budgets must hold at the clk_core period that is timed here.
 set period [get_property [get_clocks clk_core] period]
-set uncertainty [dict create max 0.30 min 0.05]
+if {abs($period - $lane_period) > 1e-6} {
+    puts [format "FAIL  %s budgets clk_core at %g ns, but %s times it at %g ns" $lane_sdc_file $lane_period $sdc $period]
+    exit 1
+}
 
 # Mean rising clock arrival at each lane's registers, midway between early and late
 proc lane_clock_means {instances} {
@@ -288,8 +344,8 @@ if {$scope eq "stompbox_fec"} {
     dict for {instance mean} $lane_means {
         puts [format "info  %-6s %-5s %s registers at %.3f ns mean clock arrival" $mode $corner $instance $mean]
     }
-    foreach {group direction ports func_budget shift_budget} $port_groups {
-        set budget [expr {$mode eq "func" ? $func_budget : $shift_budget}]
+    foreach {group direction ports modes} $port_groups {
+        set budget [expr {[dict exists $budgets $group] ? [dict get $budgets $group] : ""}]
         foreach delay {max min} check {setup hold} {
             set expected [expected_group $group $mode $delay]
             set worst [dict create flat 1e9 top 1e9 lane 1e9 flat_at ""]
@@ -322,7 +378,7 @@ if {$scope eq "stompbox_fec"} {
         }
     }
 } else {
-    foreach {group direction ports func_budget shift_budget} $port_groups {
+    foreach {group direction ports modes} $port_groups {
         set pins [get_ports $ports]
         foreach delay {max min} check {setup hold} {
             set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]

@@ -2,11 +2,14 @@
 # read_back.tcl   hand-off abstract and timing view read back
 # =====================================================================
 
+source scripts/sdc_budgets.tcl
+
 set level   $::env(LEVEL)
 set corner  $::env(CORNER)
 set folder  $::env(HANDOFF_DIR)/$level
 set lef     [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$folder/$level.lef"}]
 set netlist $folder/$level.v
+set sdc_file [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]/${level}_func.sdc
 set failures 0
 
 proc fail {text} {
@@ -18,9 +21,10 @@ proc fail {text} {
 # ---------------------------------------------------------------------
 # Expected ports, sides, layers and budgets
 # ---------------------------------------------------------------------
-# Budgets are the outside delay in ns, max and min, counted from the
-# register clock arrival (lane: specification section 9.1, top: interface
-# document). A port with no budget row must be a clock or a static input.
+# Each group's clock and outside delay, max and min, counted from the
+# register clock arrival, are those that the level's functional SDC sets on
+# every port of the group. A port with no budget row must be a clock or a
+# static input.
 
 # level        pattern                                     side  layer
 set sides {
@@ -31,21 +35,21 @@ set sides {
     stompbox_fec {.}                                         south Metal4
 }
 
-# level        group          clock    dir    max    min   ports
+# level        group          dir    ports
 set budgets {
-    fec_lane     lane_bus       clk_core input  3.00  0.20  {^in_(valid|first|last|data|desc|scale)}
-    fec_lane     credit         clk_core output 6.00  0.00  {^in_credit$}
-    fec_lane     decoder_out    clk_core output 4.80  0.00  {^dec_(valid|last|data|desc)}
-    fec_lane     decoder_ready  clk_core input  4.80  0.00  {^dec_ready$}
-    fec_lane     scan_out       clk_core output 4.00  0.00  {^scan_out}
-    stompbox_fec demapper_in    clk_core input  4.00  0.00  {^dm_(valid|llr|side)}
-    stompbox_fec demapper_ready clk_core output 4.00  0.00  {^dm_ready$}
-    stompbox_fec decoder_out    clk_core output 4.50  0.00  {^dec[0-3]_(valid|last|data|desc)}
-    stompbox_fec decoder_ready  clk_core input  4.50  0.00  {^dec[0-3]_ready$}
-    stompbox_fec register_in    clk_reg  input  10.00 0.00  {^reg_(req|we|addr|wdata)}
-    stompbox_fec register_out   clk_reg  output 10.00 0.00  {^reg_(ack|rdata)}
-    stompbox_fec scan_out_reg   clk_reg  output 8.00  0.00  {^scan_out\[4\]$}
-    stompbox_fec scan_out       clk_core output 4.00  0.00  {^scan_out}
+    fec_lane     lane_bus       input  {^in_(valid|first|last|data|desc|scale)}
+    fec_lane     credit         output {^in_credit$}
+    fec_lane     decoder_out    output {^dec_(valid|last|data|desc)}
+    fec_lane     decoder_ready  input  {^dec_ready$}
+    fec_lane     scan_out       output {^scan_out}
+    stompbox_fec demapper_in    input  {^dm_(valid|llr|side)}
+    stompbox_fec demapper_ready output {^dm_ready$}
+    stompbox_fec decoder_out    output {^dec[0-3]_(valid|last|data|desc)}
+    stompbox_fec decoder_ready  input  {^dec[0-3]_ready$}
+    stompbox_fec register_in    input  {^reg_(req|we|addr|wdata)}
+    stompbox_fec register_out   output {^reg_(ack|rdata)}
+    stompbox_fec scan_out_reg   output {^scan_out\[4\]$}
+    stompbox_fec scan_out       output {^scan_out}
 }
 
 # Ports that the functional view leaves without a timed path: clocks,
@@ -59,7 +63,23 @@ set signal_layers [dict get {
     stompbox_fec {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 } $level]
 set top_layer [dict get {fec_lane TopMetal1 stompbox_fec TopMetal2} $level]
-set clocks [dict get {fec_lane {clk_core 10.0 0.30} stompbox_fec {clk_core 10.0 0.30 clk_reg 20.0 0.60}} $level]
+
+# clocks of the level's functional SDC
+if {[catch {
+    set sdc [sdc_read $sdc_file]
+    set clocks {}
+    foreach clock [dict keys [dict get $sdc clocks]] {
+        lappend clocks $clock [sdc_clock $sdc $clock sources] [sdc_clock $sdc $clock period] \
+            [sdc_clock $sdc $clock setup] [sdc_clock $sdc $clock hold]
+    }
+} message]} {
+    fail "$sdc_file: $message"
+    exit 1
+}
+if {$clocks eq ""} {
+    fail "$sdc_file creates no clock"
+    exit 1
+}
 
 # ---------------------------------------------------------------------
 # Netlist ports
@@ -234,21 +254,21 @@ link_design read_back_$level
 # ---------------------------------------------------------------------
 # Constraints from the budgets
 # ---------------------------------------------------------------------
-foreach {clock period uncertainty} $clocks {
-    set latency [insertion $liberty $clock]
-    create_clock -name $clock -period $period [get_ports $clock]
+foreach {clock port period setup hold} $clocks {
+    set latency [insertion $liberty $port]
+    create_clock -name $clock -period $period [get_ports $port]
     set_propagated_clock [get_clocks $clock]
     create_clock -name ${clock}_registers -period $period
     set_clock_latency -source $latency [get_clocks ${clock}_registers]
-    set_clock_uncertainty -setup $uncertainty [get_clocks "$clock ${clock}_registers"]
-    set_clock_uncertainty -hold  0.05 [get_clocks "$clock ${clock}_registers"]
-    puts [format "info  %s insertion %.3f ns" $clock $latency]
+    set_clock_uncertainty -setup $setup [get_clocks "$clock ${clock}_registers"]
+    set_clock_uncertainty -hold  $hold  [get_clocks "$clock ${clock}_registers"]
+    puts [format "info  %s period %g ns, uncertainty %g / %g ns, insertion %.3f ns" $clock $period $setup $hold $latency]
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_load 0.010 [all_outputs]
 
 set grouped {}
-foreach {rule_level group clock direction maximum minimum pattern} $budgets {
+foreach {rule_level group direction pattern} $budgets {
     if {$rule_level ne $level} {
         continue
     }
@@ -263,6 +283,12 @@ foreach {rule_level group clock direction maximum minimum pattern} $budgets {
         fail "budget group $group matches no port"
         continue
     }
+    if {[catch {sdc_budget $sdc $direction $members} budget]} {
+        fail "$sdc_file, group $group: $budget"
+        continue
+    }
+    lassign $budget clock maximum minimum
+    puts [format "info  budget %-14s %-8s max %6.2f min %6.2f ns (%d ports)" $group $clock $maximum $minimum [llength $members]]
     dict set group_ports $group $members
     set objects [get_ports $members]
     if {$direction eq "input"} {
