@@ -15,8 +15,9 @@ aligner of an EPON-over-coax line terminal. It takes the soft bits of one
 upstream map, cuts the burst into LDPC codewords, and hands whole,
 deinterleaved and scaled codewords to four decoder ports.
 
-The block is built in IHP SG13G2 and runs its datapath on one 100 MHz clock,
-``clk_core``. Configuration and map writes arrive over a request and
+The block is built in IHP SG13G2 and runs its datapath on one clock,
+``clk_core``, at 125 MHz in release 2.0 (section 12) and at 100 MHz in the
+releases before it. Configuration and map writes arrive over a request and
 acknowledge register port on ``clk_reg`` (50 MHz), which is asynchronous to
 ``clk_core``.
 
@@ -1088,7 +1089,147 @@ release moved or changed size. The worst setup slack of the top fell from
 +1.493 ns to +0.416 ns, on a counter's incrementer, and the worst hold
 slack stayed at +0.065 ns.
 
-12 Revisions
+12 Speed grade 125 MHz
+======================
+
+Release 2.0 is the 125 MHz speed grade of the block. ``clk_core`` runs at
+8.0 ns, one word of 16 coded LLR bits a cycle gives 2.0 Gb/s of coded input,
+and everything else stays as in release 1.2. The speed study of release 1.2
+(``runs/speed_study.rst``) chose the grade: at 8.0 ns the present codeword
+memory, floorplan and outline carry every path class, while 7.0 ns needs
+another codeword memory and floorplan.
+
+12.1 Targets
+------------
+
+The following table lists the grade's targets. The 10 ns period of the
+block's limits stays the longest period allowed.
+
+=========================================== ==================================================
+Item                                        Target at 8.0 ns
+=========================================== ==================================================
+``clk_core`` period                         8.0 ns in both levels' design descriptions and
+                                            every functional constraint file
+``clk_reg`` period                          20 ns (ratio 2.5 : 1 to ``clk_core``)
+Scan shift                                  40 ns on both clocks
+Uncertainty                                 0.30 ns (``clk_core``), 0.60 ns (``clk_reg``)
+                                            setup, 0.05 ns hold
+Derates                                     5% early and late, cells and nets
+Demapper, decoder and register port budgets 4.0 ns, 4.5 ns and 10 ns outside, in ns
+Coded input throughput                      at least 2000 Mb/s (``bench_coded_mbps``), beside
+                                            the 1600 Mb/s of the block's limits
+Start latency                               13 ``clk_core`` cycles (4.5), 104 ns
+Outlines, pins, macros, monitor and halo    as release 1.2
+Scan                                        full scan, at most 800 flops a chain
+Static drop                                 lane 1.0%, top 2.0%, ``VDD_MON`` 2.0%
+Monitor gate pulse width                    within 150 ps at the slow and fast corners
+=========================================== ==================================================
+
+The demapper's, the decoders' and the register port's budgets are the
+neighbours' own timing, so they stay in ns and are not scaled with the
+period. The test ports keep 40% of the functional period (3.20 ns) and 25%
+of the shift period (10 ns) at the top's own pins.
+
+12.2 Cell library
+-----------------
+
+Every stage of the layout flow, synthesis, the lane's timing views and the
+project's own timing scripts read the cell Liberty of the flow platform
+(revision 0.1.3), which is the one that sign-off times with. Release 1.2
+read the kit's revision 0.1.4 in the flow and its own scripts, which timed
+release 1.2's paths 6 to 149 ps slower in setup than sign-off. The memory
+Liberty is the kit's at both levels, because the platform's copy of the
+codeword memory differs from it only in the unit of one capacitance limit,
+which sign-off corrects to the kit's value.
+
+12.3 Lane budgets
+-----------------
+
+The lane's budgets are derived again from the top's measured paths in the
+flat timing of release 1.2 (commit 1c4b06a), whose top-side delays in ns do
+not depend on the period. Each budget is set so that the top's share of
+the flat slack is positive with at least 0.07 ns, and the lane keeps the
+rest of the 8.0 ns period. The top's own paths are the ones in the table
+of 9.1.
+
+The following table gives the top's part of each path from release 1.2,
+the budget at 8.0 ns and the share that these leave each side, in ns.
+For setup, the top's part is its delay from its launching flop or port to
+the lane pin, or from the lane pin to its capturing flop or port, counted
+from the lanes' mean register clock arrival. For hold, it is the top's
+share at a budget of zero. Setup is at the slow corner and hold
+at the fast corner, in functional mode.
+
+============= ===== ======== =========== ======== ========= ==========
+Ports         Check Top part Budget 1.2  Budget   Top share Lane share
+                                         2.0      at 2.0    at 2.0
+============= ===== ======== =========== ======== ========= ==========
+``in_*``      setup 3.005    3.00        3.20     0.195     2.820
+``in_*``      hold  0.085    0.20        0.00     0.085     0.061
+``in_credit`` setup 1.799    6.00        4.00     2.201     2.014
+``dec_*`` out setup 4.763    4.80        4.90     0.137     1.841
+``dec_*`` out hold  -0.022   0.00        -0.10    0.078     0.007
+``dec_ready`` setup 4.849    4.80        5.00     0.151     0.756
+``dec_ready`` hold  -0.027   0.00        -0.10    0.073     0.210
+``scan_in``   setup 4.126    4.00        4.40     0.274     1.769
+``scan_out``  setup 4.555    4.00        4.70     0.145     0.188
+============= ===== ======== =========== ======== ========= ==========
+
+The lane shares in the table are release 1.2's lane at the new budgets and
+period. The lane of release 2.0 is laid out and repaired against the new
+budgets, so its hold shares include at least the repair margin of 0.10 ns.
+The test ports' budgets in functional mode are the top's 3.20 ns plus the
+top's wire from its pin to the lane pin. In shift mode the lane's scan
+ports and its reset take 12.0 ns, which covers the top's wire of up to
+1.36 ns on top of the top's 10 ns. The core reset is bounded by one period
+(8.0 ns) in functional mode at both levels.
+
+``make flat-timing`` gives both shares of every group on the release
+layout, and the flat top must meet both.
+
+12.4 Timing exceptions
+----------------------
+
+Every exception of the functional constraints was read again at 8.0 ns.
+The crossings of the register bridge and the monitor keep their
+synchronizers, and only their maximum delays change with the clock ratio. The following table gives each bound and its derivation.
+
+===================================== ======= ======= ==================================================
+Crossing                              1.2     2.0     Derivation at 8.0 ns
+===================================== ======= ======= ==================================================
+``rst_core_n`` to its synchronizers   10.0    8.0     one ``clk_core`` period, so the release reaches
+                                                      every stage within one cycle
+``rst_reg_n`` to its synchronizer     10.0    10.0    half a ``clk_reg`` period, the longest bound
+                                                      allowed
+Request level into ``clk_core``       10.0    8.0     one ``clk_core`` period
+Acknowledge level into ``clk_reg``    10.0    10.0    half a ``clk_reg`` period
+Held command into ``clk_core``        10.0    8.0     loaded no earlier than two ``clk_core`` cycles
+                                                      (16 ns) after it changes, one cycle left as margin
+Held read data into ``clk_reg``       10.0    10.0    loaded no earlier than two ``clk_reg`` cycles
+                                                      (40 ns, five ``clk_core`` cycles)
+Monitor ``done`` and ``count``        10.0    8.0     one ``clk_core`` period into the synchronizer
+===================================== ======= ======= ==================================================
+
+The false hold paths and the case analysis of the modes are unchanged,
+because none of them depends on the period. The shift constraints keep
+their 40 ns clocks and bounds.
+
+12.5 Codeword memory clock
+--------------------------
+
+The codeword memory's read takes 7.35 ns from ``A_CLK`` at the slow corner,
+7.72 ns with the late derate. At 8.0 ns the read data reaches the capture
+flops only because the memory's clock leads the lane's register tree
+(9.3). Release 1.2's lead of 0.92 ns left the read 6 ps at 8.0 ns. The lead
+of release 2.0 is set to 1.20 ns at the slow corner, which gives the read
+about 0.25 ns more, and the flow stops within half a delay-cell step of it.
+The lead costs the memory's write inputs the same time, which leave their
+flops one stage ahead of the memory and have over 5 ns of slack at 8.0 ns.
+At the fast corner the lead falls to about 0.5 ns, and the read's access
+time of over 2 ns keeps its hold, while the write inputs' hold gains the
+lead.
+
+13 Revisions
 ============
 
 The following table lists the releases of the block.
