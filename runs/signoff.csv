@@ -1,19 +1,20 @@
 name,figure,value
-fec_lane,bench_coded_mbps,1600
-fec_lane,bench_cycles,24913
-fec_lane,cell_area_um2,271119
+fec_lane,bench_coded_bits_per_cycle,16
+fec_lane,bench_coded_mbps,2000
+fec_lane,bench_cycles,25314
+fec_lane,cell_area_um2,270690
 fec_lane,core_area_um2,590908
 fec_lane,die_area_um2,1.15479e+06
 fec_lane,excepted_endpoints,8
 fec_lane,exceptions,6
-fec_lane,hold_slack_ns,0.130842
-fec_lane,max_delays_ns,10
-fec_lane,period_ns,10
-fec_lane,power_mw,6.82978
-fec_lane,setup_slack_ns,2.00584
-fec_lane,synth_cells,7863
+fec_lane,hold_slack_ns,0.128789
+fec_lane,max_delays_ns,8
+fec_lane,period_ns,8
+fec_lane,power_mw,8.65327
+fec_lane,setup_slack_ns,0.48876
+fec_lane,synth_cells,7838
 fec_lane,timed_endpoints,13058
-fec_lane,wire_length_um,704501
+fec_lane,wire_length_um,681087
 stompbox_fec,bench_coded_mbps,1600
 stompbox_fec,bench_cycles,24913
 stompbox_fec,cell_area_um2,380013

@@ -17,7 +17,12 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------
 # Port buffers
 # ---------------------------------------------------------------------
+# The stall gates are held from placement on, which would keep buffer_ports
+# off the decoder ready ports, so they are freed for it and held again.
+set stall_gates [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports dec*_ready]] -filter "direction == input"] -filter "ref_name != fec_lane"]
+unset_dont_touch $stall_gates
 buffer_ports -inputs -outputs
+set_dont_touch $stall_gates
 
 # The decoder ports' buffers fill the port row above the lanes, one to a
 # pin, and their paths keep over a nanosecond of setup and 0.1 ns of hold.

@@ -18,6 +18,23 @@ set stall_gates [get_cells -of_objects [get_pins -of_objects [get_nets -of_objec
 set_dont_touch $stall_gates
 puts "stall gates held: [llength $stall_gates]"
 
+# Lane 0's stall net comes down the channel between lanes 0 and 1, since the
+# strip west of the lane is obstructed for routing. Its sample flop goes to
+# the foot of that channel, in the band's top row, where the other lanes'
+# flops stand at the foot of theirs.
+set block [ord::get_db_block]
+set lane0_box [[$block findInst u_lane0] getBBox]
+set lane1_box [[$block findInst u_lane1] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_registers\.stall_sample\\?\[0\\?\]} [$inst getName]]} {
+        set channel_x [expr {([$lane0_box xMax] + [$lane1_box xMin]) / 2}]
+        set band_top [expr {[$lane0_box yMin] - [ord::microns_to_dbu $lane_halo] - $row_height}]
+        $inst setLocation $channel_x $band_top
+        puts "lane 0 stall sample [$inst getName] at [ord::dbu_to_microns $channel_x], [ord::dbu_to_microns $band_top]"
+    }
+}
+
 # ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------

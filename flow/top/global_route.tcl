@@ -96,6 +96,19 @@ puts "lane bus nets on $lane_bus_layers: [llength $lane_bus_nets]"
 route_nets_on_layers $lane_bus_nets $lane_bus_layers
 
 # ---------------------------------------------------------------------
+# Strip west of lane 0
+# ---------------------------------------------------------------------
+# Only lane 0's stall net could use the strip between the die edge and the
+# lane. It is obstructed, so that the net comes down the channel between
+# lanes 0 and 1 inside the core like the other lanes' stall nets.
+set lane0 [$block findInst u_lane0]
+set lane0_box [$lane0 getBBox]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+        0 [$lane0_box yMin] [$lane0_box xMin] [$lane0_box yMax]
+}
+
+# ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------
 # Metal2 and Metal3 carry most pin access, so they are held back most.
