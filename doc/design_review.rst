@@ -124,7 +124,37 @@ E9   low      A counter that skips the stall sample (counts one     The unit ben
               window covers it.
 ==== ======== ===================================================== ========================================================= =====================================================
 
-4 Results
+4 Review of the 125 MHz grade
+=============================
+
+The plan of the 125 MHz grade (specification, section 12) was reviewed by
+reading, before the grade was built. The cases below were found.
+
+==== ======== ===================================================== ========================================================= =====================================================
+ID   Severity Failing case                                          Fix                                                       Covered by
+==== ======== ===================================================== ========================================================= =====================================================
+G1   medium   ``scripts/flat_timing.tcl`` and                       Both scripts read the clocks, the uncertainties and       ``make flat-timing`` (both scopes) and
+              ``scripts/handoff/read_back.tcl`` typed in 10 ns and  every port budget from each level's SDC, and fail on a    ``make handoff-check`` at 8.0 ns; each seen failing
+              the lane's budgets of release 1.2, so the flat        budget that is missing or set two ways.                   on a copy of the SDC with a budget line removed or
+              shares and the hand-off read-back would be judged                                                               doubled
+              at the old figures.
+G2   medium   The band's worst paths launch 0.15 to 0.27 ns later   The tree is judged by the skew after common path          Top sign-off ``slack`` and ``clocks``, flat timing in
+              than they capture. That is the 5% derate on about     pessimism removal. The band's tree is not changed in      both modes at both corners
+              2.15 ns of insertion delay that launch and capture    release 2.0, because the rebuilt top meets 8.0 ns with
+              do not share, not the tree's spread, and the          the derate share in place.
+              derates are locked.
+G3   medium   The band of release 1.2 had about 254 um2 of room     The band's utilization is reported at the new synthesis.  ``make utilization``
+              under its tolerance of 0.545, so a synthesis at       Above the tolerance it is listed, and no unit is shrunk
+              8.0 ns could take it over.                            and no lane moved.
+G4   low      The top's ``clk_core`` chains use 3,179 of 3,200      An RTL change may add flops only within the room left.    ``make check-top`` chain lengths, ``make scanshift-top``
+              places, and the chain count is fixed by the pins,     Release 2.0 needs no RTL change.
+              so flops that an RTL fix adds may not fit.
+G5   medium   Regions that hold whole units' registers took the     No region is used. The placement density is set to the    Top global route report, sign-off ``routing``
+              band's overflow from 208 to 3,732 edges, so a         band's use, judged at the global route.
+              grouping for timing can cost more than it gains.
+==== ======== ===================================================== ========================================================= =====================================================
+
+5 Results
 =========
 
 The following table gives the outcome of each covering test or run on the
