@@ -12,6 +12,11 @@ synth = "build/stompbox_fec/synth.v"
 def   = "build/stompbox_fec/final.def"
 gds   = "build/stompbox_fec/final.gds"
 
+# The 125 MHz grade takes one word of 16 coded bits every 8.0 ns cycle.
+[[goal]]
+figure = "bench_coded_mbps"
+min    = 2000
+
 # ---------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------

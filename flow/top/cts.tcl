@@ -24,6 +24,42 @@ unset_dont_touch $stall_gates
 buffer_ports -inputs -outputs
 set_dont_touch $stall_gates
 
+# Repair before the tree rebuffered the core reset at 8 ns and left logic
+# on its port net, which buffer_ports passes over. Such an input gets one
+# buffer at its pin.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_reg}} {
+        continue
+    }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    set held [lmap iterm [$net getITerms] {expr {[[$iterm getInst] isDoNotTouch] ? 1 : [continue]}}]
+    if {[llength $held] || ([llength $masters] == 1 && [regexp {^sg13g2_buf_} [lindex $masters 0]])} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name port_buffer -net_name [$net getName]_buffered
+    puts "port buffer added on [$bterm getName]"
+}
+
+# Every port net that now ends on one buffer is held, so that repair keeps
+# the buffer at the port.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr port_nets
+    }
+}
+puts "port nets held: $port_nets"
+
 # The decoder ports' buffers fill the port row above the lanes, one to a
 # pin, and their paths keep over a nanosecond of setup and 0.1 ns of hold.
 # Repair must not pad or resize them, or the row overflows.

@@ -146,6 +146,7 @@ set route_adjust_upper    0.15
 set route_iterations      50
 set antenna_margin        10
 set diode_reach           20.0
+set port_buffer           sg13g2_buf_4
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set dont_use_cells {
     sg13g2_lgcp_1
