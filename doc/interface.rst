@@ -11,7 +11,9 @@ Stompbox-FEC interface
 
 Stompbox-FEC has one demapper input, four decoder outputs and a register
 port. The demapper and decoder ports run on ``clk_core``, and the register
-port runs on ``clk_reg``, which is asynchronous to it. Inside the top level
+port runs on ``clk_reg``, which is asynchronous to it. From release 2.0
+``clk_core`` runs at 125 MHz (8.0 ns) and ``clk_reg`` at 50 MHz, and the
+budgets below are those of release 2.0. Inside the top level
 ``stompbox_fec`` the dispatcher drives four copies of the partition
 ``fec_lane`` over lane buses with credit return, and each lane drives one
 decoder port.
@@ -223,14 +225,16 @@ The following table gives the budgets of the test and reset ports in ns.
 ================================= ============ ========== ========== =========
 Ports                             Clock        Functional Shift      Minimum
 ================================= ============ ========== ========== =========
-chains 0 to 3 and 5 to 24         ``clk_core`` 4.0        10.0       0
+chains 0 to 3 and 5 to 24         ``clk_core`` 3.2        10.0       0
 chain 4                           ``clk_reg``  8.0        10.0       0
 ``rst_core_n``                    ``clk_core`` async      10.0       0
 ``rst_reg_n``                     ``clk_reg``  async      10.0       0
 ================================= ============ ========== ========== =========
 
 In functional mode each reset reaches its synchronizers asynchronously,
-with a path of at most 10 ns.
+with a path of at most 8.0 ns for ``rst_core_n`` and 10 ns for
+``rst_reg_n``. The test ports' functional budget is 40% of the
+``clk_core`` period, 4.0 ns in the releases before 2.0.
 
 3 Lane ports
 ============
@@ -238,7 +242,8 @@ with a path of at most 10 ns.
 The following table lists the ports of ``fec_lane``. The top connects lane
 ``N``'s decoder side to the ``decN`` ports and its lane bus to the
 dispatcher. Every budget of this table is given, with its derivation, in the
-specification, section 9 (Lane port budgets).
+specification, section 9 (Lane port budgets), and for release 2.0 in
+section 12.3.
 
 .. list-table::
    :header-rows: 1
