@@ -8,7 +8,7 @@ CI_THREADS := 4
 ci_comma := ,
 ci_space := $(subst ,, )
 
-.PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec ci-bench-8ns \
+.PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec ci-bench-10ns \
         ci-unit ci-datapath-bench ci-placed ci-equivalence \
         ci-early-fec_lane ci-early-stompbox_fec
 
@@ -32,7 +32,7 @@ ci-installed:
 # ---------------------------------------------------------------------
 # Every step runs even after a failure, so that one landing shows all its
 # faults. Each prints its time, and the run fails if any step failed.
-CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec ci-bench-8ns \
+CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec ci-bench-10ns \
             ci-unit ci-datapath-bench global-lane ci-placed check-lane \
             ci-equivalence ci-early-fec_lane synth-top ci-early-stompbox_fec
 
@@ -88,12 +88,13 @@ ci-function-fec_lane ci-function-stompbox_fec: ci-function-%:
 # Bench at another clk_core period
 # ---------------------------------------------------------------------
 # The bench and its cases must hold at any clk_core period, so the top's
-# bench also runs at 8 ns, from a copy of the design description and the
-# configuration made here from the committed ones.
-CI_PERIOD_NS  := 8.0
+# bench also runs at 10 ns, the period of the 100 MHz grade, from a copy of
+# the design description and the configuration made here from the
+# committed ones.
+CI_PERIOD_NS  := 10.0
 CI_PERIOD_DIR := $(CI_DIR)/period_$(CI_PERIOD_NS)
 
-ci-bench-8ns:
+ci-bench-10ns:
 	python3 scripts/period_config.py stompbox_fec $(CI_PERIOD_NS) $(CI_PERIOD_DIR)
 	signoff run $(CI_PERIOD_DIR)/stompbox_fec.toml -j $(CI_THREADS) --only bench \
 	    --out $(CI_PERIOD_DIR)/stompbox_fec 2>&1 | tee $(CI_PERIOD_DIR)/stompbox_fec.log; \
