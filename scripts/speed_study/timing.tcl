@@ -112,7 +112,7 @@ set derived   $out/${mode}_$corner.sdc
 
 set patterns {}
 if {$mode eq "func"} {
-    lappend patterns {^(create_clock -name clk_core -period )10\.0(\s)} [format %.3f $period]
+    lappend patterns {^(create_clock -name clk_core -period )[0-9.]+(\s)} [format %.3f $period]
     if {$level eq "lane" && $budgets eq "scaled"} {
         lappend patterns {^(set_input_delay  \{\*\}\$outside -max )3\.00( \$lane_bus)$} \
             [format %.3f [expr {3.0 * $period / 10.0}]]
