@@ -37,7 +37,7 @@ set outside [at_mean_arrival clk_core]
 # Dispatcher bus
 # ---------------------------------------------------------------------
 set lane_bus [get_ports {in_valid in_first in_last in_data[*] in_desc[*] in_scale[*]}]
-set_input_delay  {*}$outside -max 3.20 $lane_bus
+set_input_delay  {*}$outside -max 4.00 $lane_bus
 set_input_delay  {*}$outside -min 0.00 $lane_bus
 set_output_delay {*}$outside -max 4.00 [get_ports in_credit]
 set_output_delay {*}$outside -min 0.00 [get_ports in_credit]

@@ -1164,7 +1164,7 @@ at the fast corner, in functional mode.
 Ports         Check Top part Budget 1.2  Budget   Top share Lane share
                                          2.0      at 2.0    at 2.0
 ============= ===== ======== =========== ======== ========= ==========
-``in_*``      setup 3.005    3.00        3.20     0.195     2.820
+``in_*``      setup 3.005    3.00        4.00     0.995     2.020
 ``in_*``      hold  0.085    0.20        0.00     0.085     0.061
 ``in_credit`` setup 1.799    6.00        4.00     2.201     2.014
 ``dec_*`` out setup 4.763    4.80        4.90     0.137     1.841
@@ -1176,7 +1176,11 @@ Ports         Check Top part Budget 1.2  Budget   Top share Lane share
 ============= ===== ======== =========== ======== ========= ==========
 
 The lane shares in the table are release 1.2's lane at the new budgets and
-period. The lane of release 2.0 is laid out and repaired against the new
+period. The lane bus budget was first set to 3.20 ns from release 1.2's
+paths, but the rebuilt top's dispatcher path to lane 0 took 3.831 ns in its
+flat timing, because the top's own flow times the bus only against the
+lane's view. The budget is therefore 4.00 ns, which the lane meets with
+about 2 ns to spare. The lane of release 2.0 is laid out and repaired against the new
 budgets, so its hold shares include at least the repair margin of 0.10 ns.
 The test ports' budgets in functional mode are the top's 3.20 ns plus the
 top's wire from its pin to the lane pin. In shift mode the lane's scan

@@ -31,7 +31,7 @@ load_ff = 10
 
 [[timing.port]]
 name      = "in_*"
-input_ns  = [0.00, 3.20]
+input_ns  = [0.00, 4.00]
 output_ns = [0.00, 4.00]
 
 [[timing.port]]
