@@ -156,7 +156,7 @@ The following table gives the clocks.
 ============ =========== =========== ============================================
 Clock        Functional  Scan shift  Use
 ============ =========== =========== ============================================
-``clk_core`` 100 MHz     25 MHz      datapath, demapper and decoder ports
+``clk_core`` 125 MHz     25 MHz      datapath, demapper and decoder ports
 ``clk_reg``  50 MHz      25 MHz      register port, asynchronous to ``clk_core``
 ============ =========== =========== ============================================
 
@@ -225,7 +225,8 @@ Reset           What it does alone
 =============== ==================================================================
 
 Both resets may be released at any time relative to either clock. In
-functional mode each reset path is bounded by 10 ns to its synchronizers,
+functional mode the core reset's path is bounded by 8.0 ns and the register
+port reset's by 10 ns to their synchronizers,
 and in ``test_mode`` every synchronized reset follows its port directly.
 
 7 Scan
@@ -271,7 +272,7 @@ A measurement is started and read over the register port as follows.
    The block sets it once the monitor's ``done`` has passed its two-flop
    synchronizer and the count has been copied.
 4. Read the count from ``MONITOR_RESULT[15:0]``. The oscillator frequency is
-   the count divided by ``N`` times 10 ns.
+   the count divided by ``N`` times the ``clk_core`` period (8.0 ns).
 
 The monitor holds its count steady while ``done`` is high, and the copy is
 taken only behind the synchronized ``done``, so the count crosses without

@@ -828,8 +828,11 @@ The stall net is the only part of the stall path that carries the 4.5 ns
 input budget. It runs from the gate along the port row to the gap west of
 its lane and down that gap on Metal4 to the top row of the band, where the
 placer puts the lane's ``stall_sample`` flop. Lanes 1 to 3 take the channel
-west of them. Lane 0 has no channel on its west side and takes the 4.3 um
-strip between the die edge and the lane, in which no other net runs. Repair
+west of them. Lane 0 has no channel on its west side. Up to release 1.2 it
+took the 4.3 um strip between the die edge and the lane, in which no other
+net runs. From release 2.0 that strip is obstructed for routing, lane 0's
+net runs east along the port row and down the channel between lanes 0 and
+1, and its ``stall_sample`` flop is placed at the foot of that channel. Repair
 drives each net from a buffer in the port row at the top of its gap, and
 the net needs no buffer in the band, because its flop stands at the gap's
 foot. The long run along the band to the register block is the path from
