@@ -56,7 +56,7 @@ set_input_delay  {*}$outside -min -0.10 [get_ports dec_ready]
 # ---------------------------------------------------------------------
 set_input_delay  {*}$outside -max 4.40 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0.00 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4.70 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 5.10 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[*]}]
 
 # The reset is released asynchronously into the lane's reset synchronizer, so its

@@ -1175,7 +1175,7 @@ Ports         Check Top part Budget 1.2  Budget   Top share Lane share
 ``dec_ready`` setup 4.849    4.80        5.00     0.151     0.756
 ``dec_ready`` hold  -0.027   0.00        -0.10    0.073     0.210
 ``scan_in``   setup 4.126    4.00        4.40     0.274     1.769
-``scan_out``  setup 4.555    4.00        4.70     0.145     0.188
+``scan_out``  setup 4.555    4.00        5.10     0.545     -
 ============= ===== ======== =========== ======== ========= ==========
 
 The lane shares in the table are release 1.2's lane at the new budgets and
@@ -1183,7 +1183,10 @@ period. The lane bus budget was first set to 3.20 ns from release 1.2's
 paths, but the rebuilt top's dispatcher path to lane 0 took 3.831 ns in its
 flat timing, because the top's own flow times the bus only against the
 lane's view. The budget is therefore 4.00 ns, which the lane meets with
-about 2 ns to spare. The lane of release 2.0 is laid out and repaired against the new
+about 2 ns to spare. For the same reason the lane's ``scan_out`` budget
+in functional mode went from 4.70 to 5.10 ns, since the rebuilt top took
+4.953 ns from the lane pin to its ``scan_out`` port (a top share of
+-0.253 ns). The lane of release 2.0 is laid out and repaired against the new
 budgets, so its hold shares include at least the repair margin of 0.10 ns.
 The test ports' budgets in functional mode are the top's 3.20 ns plus the
 top's wire from its pin to the lane pin. In shift mode the lane's scan

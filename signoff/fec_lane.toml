@@ -43,7 +43,7 @@ output_ns = [0.00, 4.90]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.00, 4.40]
-output_ns = [0.00, 4.70]
+output_ns = [0.00, 5.10]
 
 [[timing.port]]
 name      = "scan_*"
