@@ -2,35 +2,35 @@ name,figure,value
 fec_lane,bench_coded_bits_per_cycle,16
 fec_lane,bench_coded_mbps,2000
 fec_lane,bench_cycles,25314
-fec_lane,cell_area_um2,270667
+fec_lane,cell_area_um2,270694
 fec_lane,core_area_um2,590908
 fec_lane,die_area_um2,1.15479e+06
 fec_lane,excepted_endpoints,8
 fec_lane,exceptions,6
-fec_lane,hold_slack_ns,0.133791
+fec_lane,hold_slack_ns,0.128518
 fec_lane,max_delays_ns,8
 fec_lane,period_ns,8
-fec_lane,power_mw,8.6541
-fec_lane,setup_slack_ns,0.513794
+fec_lane,power_mw,8.50342
+fec_lane,setup_slack_ns,0.447026
 fec_lane,synth_cells,7838
 fec_lane,timed_endpoints,13058
-fec_lane,wire_length_um,684663
+fec_lane,wire_length_um,682137
 stompbox_fec,bench_coded_bits_per_cycle,16
 stompbox_fec,bench_coded_mbps,2000
 stompbox_fec,bench_cycles,25314
-stompbox_fec,cell_area_um2,380354
+stompbox_fec,cell_area_um2,379843
 stompbox_fec,core_area_um2,5.53446e+06
 stompbox_fec,die_area_um2,5.57131e+06
-stompbox_fec,excepted_endpoints,388
+stompbox_fec,excepted_endpoints,384
 stompbox_fec,exceptions,26
-stompbox_fec,hold_slack_ns,0.056983
+stompbox_fec,hold_slack_ns,0.058362
 stompbox_fec,max_delays_ns,18
 stompbox_fec,period_ns,8
-stompbox_fec,power_mw,59.4555
-stompbox_fec,setup_slack_ns,0.539742
-stompbox_fec,synth_cells,18183
-stompbox_fec,timed_endpoints,17714
-stompbox_fec,wire_length_um,1.72336e+06
+stompbox_fec,power_mw,58.9092
+stompbox_fec,setup_slack_ns,0.551659
+stompbox_fec,synth_cells,18192
+stompbox_fec,timed_endpoints,17712
+stompbox_fec,wire_length_um,1.72383e+06
 stompbox_fec_eco,bench_coded_mbps,1600
 stompbox_fec_eco,bench_cycles,24913
 stompbox_fec_eco,cell_area_um2,380532
