@@ -38,6 +38,8 @@ Run                          Stage reached    WNS    TNS      Hold   Overflow DR
 ``top_signoff.rst`` flow     GDS              +1.843 0.000    +0.026 1318     0     368,570
 ``top_signoff.rst`` sign-off GDS, sign-off    +1.948 0.000    +0.094 1318     0     368,570
 ``top_signoff.rst`` flat     GDS, both levels +1.895 0.000    +0.026 -        -     -
+``release_2.0.rst`` lane     GDS, sign-off    +0.447 0.000    +0.129 12       0     270,694
+``release_2.0.rst`` top      GDS, sign-off    +0.552 0.000    +0.058 115      0     379,843
 ``port_groups.rst`` flat     GDS, both levels +1.989 0.000    +0.105 -        -     -
 ``top_congestion.rst`` mid   global route     -      -        -      2395     -     -
 ``top_congestion.rst`` east  global route     +1.507 0.000    +0.064 235      -     -
