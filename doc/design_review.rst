@@ -214,6 +214,23 @@ E8   ``registers`` passes on the patched copy.
 E9   The unit bench ``stall_counters`` catches the mutant in the second cycle after the
      start-up reset, and ``decoder_stall`` still passes it. ``make eco-mutants`` catches all
      ten mutations of ``runs/eco_decoder_stall.rst``, section 4.
+G1   At 8.0 ns ``make flat-timing`` and ``make handoff-check`` read every budget from the
+     constraints and pass on release 2.0 (``runs/release_2.0.rst``). Both scripts failed
+     on copies of the SDC with a budget line removed, a budget set two ways, an
+     uncertainty removed and a lane period that differs from the top's. The flat run
+     also found two lane budgets that left the top's share negative, and they were
+     derived again (specification, section 12.3).
+G2   The top signs off at 8.0 ns with setup +0.552 ns and flat timing with
+     +0.477 ns at the slow corner. Its insertion delay rose to 2.333 ns with the
+     lanes' tree, and its skew is 0.121 ns. A shorter band tree is not built and is
+     listed among the weaknesses in the README.
+G3   ``make utilization`` reads 0.5460 for the band of release 2.0, above 0.545. It is
+     listed in ``signoff/pending``, and no unit was shrunk and no lane moved.
+G4   No RTL change was needed. The top's ``clk_core`` chains hold 794, 795, 795 and 795 flops, and
+     ``make scanshift-top`` shifts every chain.
+G5   No region was used. The placement density of 0.55 took the first 8.0 ns build from
+     553 to 124 edges at the global route, and the release ends with 115, a rise from
+     99 that is listed in ``signoff/pending``.
 ==== =========================================================================================
 
 From release 1.2 the ECO's RTL, bench case, model change and unit bench are merged into

@@ -15,10 +15,11 @@ two 256x32 map banks and the analog team's process monitor. The ports and
 their protocols are given in the *Stompbox-FEC interface*, and the
 behaviour behind them in the *Stompbox-FEC specification*.
 
-Every measured figure in these notes comes from release 1.2, whose top is
-built from sources that hold the decoder stall counters, with the lane of
-release 1.0.1. It comes from commit 1c4b06a, built from a clean checkout by
-``make signoff``, which ran the whole sign-off of both levels.
+Every measured figure in these notes comes from release 2.0, the 125 MHz
+grade with ``clk_core`` at 8.0 ns, whose top and lane are both built at that
+period from the sources of release 1.2. It comes from commit 949635a, built
+from a clean checkout by ``make signoff``, which ran the whole sign-off of
+both levels. Release 1.2 (commit 1c4b06a) is the 100 MHz grade.
 Figures marked as sign-off are read from those runs, and the others from
 the layout flow's reports and the project's own checks on the same
 layouts. Releases 1.1 and later add the registers ``DECODER_STALL0`` to
@@ -137,12 +138,12 @@ drops that sign-off measured.
 Rail            Lane share    Top share      Measured (lane,     Total
                                              top, sign-off)
 =============== ============= ============== =================== =========
-``VDD``         1.0%          2.0%           0.045%, 0.144%      0.189%
-``VSS``         1.0%          2.0%           0.052%, 0.068%      0.120%
+``VDD``         1.0%          2.0%           0.051%, 0.177%      0.228%
+``VSS``         1.0%          2.0%           0.060%, 0.130%      0.190%
 ``VDD_MON``     -             2.0%           -, 0.014%           0.014%
 =============== ============= ============== =================== =========
 
-The drops come from the sign-off runs of release 1.2, with the workload's
+The drops come from the sign-off runs of release 2.0, with the workload's
 activity at the typical corner. The monitor's views draw 0.4 mA from
 ``VDD_MON`` at 1.2 V, and sign-off reads a drop of 0.172 mV on it, from the
 block's ``VDD_MON`` pin to the monitor's own pin. The chip's own drop up to
@@ -164,34 +165,28 @@ The uncertainty is 300 ps for setup on ``clk_core``, 600 ps on ``clk_reg``
 and 50 ps for hold on both. Every port budget is counted from the mean
 clock arrival at the block's registers, so the chip sees each budget at
 the clock pin plus the insertion delay below. The following table gives
-the insertion delay of release 1.2, from its sign-off unless the row
+the insertion delay of release 2.0, from its sign-off unless the row
 names another source. The rows from the clock report and the flat timing
-are read from the same run of ``make signoff`` at commit 1c4b06a.
+are read from the same run of ``make signoff`` at commit 949635a.
 
 =================================== ============== ============== ===========
 Figure (ns)                         Slow           Fast           Source
 =================================== ============== ============== ===========
-``clk_core``, top registers, mean   2.145          0.890          sign-off
-``clk_core``, top registers, skew   0.125          -              sign-off
-``clk_core``, port registers,       0.045          0.016          sign-off
+``clk_core``, top registers, mean   2.333          0.978          sign-off
+``clk_core``, top registers, skew   0.121          -              sign-off
+``clk_core``, port registers,       0.067          -              sign-off
 largest offset from the mean
-(functional)
-``clk_core``, port registers,       0.069          0.043          sign-off
-largest offset from the mean
-(shift, scan ports included)
-``clk_core``, lane registers, mean  2.017 to 2.103 0.858 to 0.891 flat timing
-``clk_core`` at the lane clock pins 0.632          0.270          clock report
-``clk_reg``, registers, mean        0.558          0.230          sign-off
-``clk_reg``, registers, skew        0.008          0.005          clock report
-``clk_reg``, port registers,        0.008          0.002          sign-off
-largest offset from the mean
-Map bank clock lead                 1.104          0.468          clock report
+``clk_core``, lane registers, mean  2.247 to 2.265 0.966 to 0.983 flat timing
+``clk_core`` at the lane clock pins 0.621          0.263          clock report
+``clk_reg``, registers, mean        0.561          0.231          sign-off
+``clk_reg``, registers, skew        0.003          0.002          clock report
+Map bank clock lead                 1.114          0.459          clock report
 =================================== ============== ============== ===========
 
-The stall counters' gated branches are built and balanced by the tree
-builder with the rest, and the tree is balanced again on the global routes
-(specification, section 10.1). The skew of release 1.0.1 was 0.119 ns,
-that of the ECO of release 1.1.1 0.192 ns.
+The insertion delay is 0.19 ns longer than in release 1.2 (2.145 ns),
+because the lanes' own tree carries the codeword memories' longer clock
+lead of release 2.0 and the top balances its registers to the lanes'
+registers.
 
 Sign-off gives one skew figure for all corners, counted over the top's own
 registers. The lane figures come from the flat timing of both levels, one
@@ -200,8 +195,8 @@ and late arrival. The rest is printed by the top's clock report at the end
 of the layout flow (``reports/final_tree.rpt`` in the top's build folder).
 
 Timed flat across both levels on the sign-off extraction, the block has a
-worst setup slack of +1.702 ns and a worst hold slack of +0.030 ns over
-both modes and both corners.
+worst setup slack of +0.477 ns and a worst hold slack of +0.058 ns over
+both modes and both corners, with ``clk_core`` at 8.0 ns.
 
 6 Resets
 ========
@@ -233,7 +228,7 @@ and in ``test_mode`` every synchronized reset follows its port directly.
 ======
 
 Every flop is a scan flop. The block has 25 chains, each on one clock, as
-the following table gives. The lengths are those of release 1.2.
+the following table gives. The lengths are those of release 2.0.
 
 =========== ============ ======================= ==========================
 Chains      Clock        Flops                   Location
@@ -256,7 +251,7 @@ is done as follows.
 
 The scan shift simulation shifts a pattern through every chain of a
 routed netlist (``make scanshift-lane`` and ``make scanshift-top``), and it
-passed at both levels of release 1.2. Capture patterns are not part
+passed at both levels of release 2.0. Capture patterns are not part
 of the block.
 
 8 Process monitor
@@ -276,10 +271,10 @@ A measurement is started and read over the register port as follows.
 
 The monitor holds its count steady while ``done`` is high, and the copy is
 taken only behind the synchronized ``done``, so the count crosses without
-an edge relation, bounded by 10 ns. The pulse width at the ``gate`` pin
-differs from ``N`` times 10 ns by -23.7 ps at the slow corner and -9.7 ps
+an edge relation, bounded by 8.0 ns. The pulse width at the ``gate`` pin
+differs from ``N`` times 8.0 ns by -24.6 ps at the slow corner and -10.2 ps
 at the fast corner on the parasitics that sign-off extracted (``make
-pulsewidth`` on release 1.2), against the specification's 150 ps.
+pulsewidth`` on release 2.0), against the specification's 150 ps.
 
 9 Routing layers
 ================
@@ -309,7 +304,7 @@ between its straps were not considered and are not checked.
 ``make handoff`` delivers each level in its own folder (``fec_lane`` and
 ``stompbox_fec``), with a manifest that gives each file's generating
 command, source, commit and MD5 sum. The top's files come from the top of
-release 1.2. The following table lists the files of one level
+release 2.0. The following table lists the files of one level
 (``LEVEL``), where ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
 ``fast_1p32V_m40C``.
 
@@ -332,8 +327,9 @@ hold one extraction with its capacitance scaled by 1.12 and 0.88, and equal
 resistance. The manifest names their sign-off run and the sha256 of the
 final DEF that the run read, and the hand-off fails unless that DEF is the
 level's layout. The typical SPEF is the flow's nominal extraction, which
-is tied to no sign-off run. It reads 3.1% (lane) and 2.0% (top) more wire
-capacitance than sign-off's typical figure.
+is tied to no sign-off run. Release 1.2's read 3.1% (lane) and 2.0% (top) more wire
+capacitance than sign-off's typical figure, and release 2.0's was not
+compared.
 
 11 Models behind the figures
 ============================
@@ -349,9 +345,9 @@ kit's corner libraries.
   leakage and the drop on ``VDD_MON``) rests on the team's LEF and Liberty
   views, which describe a macro whose analog netlist is not part of this
   block.
-* The power (47.40 mW on the workload from the top's sign-off, with each
-  lane counted at the 6.83 mW of its own sign-off) and the static drops are
-  computed at the typical corner only.
+* The power (58.91 mW on the workload at 8.0 ns from the top's sign-off,
+  with each lane counted at the 8.50 mW of its own sign-off) and the static
+  drops are computed at the typical corner only.
 * The SRAMs are timed with the kit's Liberty views at the slow, typical and
   fast corners. No figure rests on a typical-only SRAM model.
 * The hand-off timing views of both levels are written on the flow's
@@ -360,12 +356,11 @@ kit's corner libraries.
 12 Not run or not checked
 =========================
 
-The following was not run on release 1.2, or not checked at all.
+The following was not run on release 2.0, or not checked at all.
 
 * The chip's drop up to the block's pins.
 * The hand-off SPEF is not read into a timer by the read-back.
 * Chip routing over the block, and any chip-level check of the pin
   positions against the neighbouring blocks.
-* Lane 0's stall net runs on Metal4 at x = 3.36 um, in the 4.3 um strip
-  between the die edge and lane 0, for 1.6 mm. No chip-level check of
-  wires so near the block's edge was made.
+* The strip between the die edge and lane 0 is obstructed for the block's
+  routing from release 2.0, and lane 0's stall net runs inside the core.

@@ -1270,4 +1270,9 @@ Release Commit    Change
                   The burst datapath bench drives its inputs a quarter
                   period after the clock edge and runs in CI. The RTL,
                   constraints and layout are those of release 1.2.
+2.0     949635a   The 125 MHz grade of section 12: ``clk_core`` at 8.0 ns,
+                  the lane budgets and crossing bounds derived again, one
+                  cell library for the flow and sign-off, and both levels
+                  laid out again. The RTL and testbench are those of
+                  release 1.2.
 ======= ========= ==========================================================
