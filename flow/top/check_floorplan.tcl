@@ -119,6 +119,29 @@ foreach inst $lanes {
 }
 
 # ---------------------------------------------------------------------
+# Band rows
+# ---------------------------------------------------------------------
+# The band has its whole height of rows, the top one at the lanes' row
+# clearance: the row cut must not have taken a row that no halo needs.
+if {[llength $lane_boxes]} {
+    set lane_floor [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]
+    set band_ys [dict create]
+    set band_ceiling ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $lane_floor} {
+            dict set band_ys [$box yMin] 1
+            set band_ceiling [expr {$band_ceiling eq "" ? [$box yMax] : max($band_ceiling, [$box yMax])}]
+        }
+    }
+    check {[dict size $band_ys] >= $band_rows} "[dict size $band_ys] band rows under the lanes, $band_rows expected"
+    if {$band_ceiling ne ""} {
+        set clearance [um [expr {$lane_floor - $band_ceiling}]]
+        check {$clearance >= $lane_row_clearance - 0.001} [format "band rows end %.2f um under the lanes, %.2f um at least" $clearance $lane_row_clearance]
+    }
+}
+
+# ---------------------------------------------------------------------
 # Decoder stall gates
 # ---------------------------------------------------------------------
 # Each lane's stall gate loads its dec_valid and dec_ready nets, which are

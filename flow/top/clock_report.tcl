@@ -4,6 +4,12 @@
 
 source flow/bank_clock.tcl
 
+# The timer's pin of a database terminal. The database escapes the
+# brackets in names that the timer gives bare.
+proc iterm_pin {iterm} {
+    get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
 # ---------------------------------------------------------------------
 # Clock arrival of one clock
 # ---------------------------------------------------------------------
@@ -134,4 +140,69 @@ proc report_monitor_gate {file} {
     }
     close $report
     puts [exec cat $file]
+}
+
+# ---------------------------------------------------------------------
+# Lane alignment
+# ---------------------------------------------------------------------
+# The top registers that exchange data with the lanes (the dispatcher's
+# outputs, the credit and stall captures) are held within a tolerance of
+# the lanes' register mean arrival, which the lane budgets of specification
+# section 12.3 count from, and the four lane clock pins within the lane
+# branch's tolerance of each other. Returns the number of misses.
+proc lane_exchange_clock_pins {} {
+    global lane_master
+    set lanes [get_cells -filter "ref_name == $lane_master"]
+    set outputs [get_pins -of_objects $lanes -filter "direction == output"]
+    set inputs  [lmap pin [get_pins -of_objects $lanes -filter "direction == input"] \
+        {expr {[get_name $pin] in {clk_core} ? [continue] : $pin}}]
+    set cells [dict create]
+    foreach cell [concat \
+        [get_fanout -from $outputs -endpoints_only -only_cells -flat] \
+        [get_fanin -to $inputs -startpoints_only -only_cells -flat]] {
+        if {[get_property $cell ref_name] ne $lane_master && [get_property $cell is_sequential]} {
+            dict set cells [get_full_name $cell] 1
+        }
+    }
+    set pins {}
+    foreach name [dict keys $cells] {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin ne ""} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc report_lane_alignment {file tolerance pin_tolerance} {
+    global block
+    set pins [lane_exchange_clock_pins]
+    set misses 0
+    set report [open $file w]
+    puts $report [format "%-10s %9s %9s %9s %9s %9s %9s %9s" \
+        scene "lane regs" "band mean" offset "io min" "io max" "io dev" "pin sprd"]
+    foreach scene {func_slow func_fast} {
+        set lanes [lane_register_arrivals $block $scene]
+        set lane_mean [expr {[tcl::mathop::+ {*}[lmap row $lanes {lindex $row 2}]] / [llength $lanes]}]
+        set lane_pins [lmap row $lanes {lindex $row 1}]
+        set spread [expr {[tcl::mathfunc::max {*}$lane_pins] - [tcl::mathfunc::min {*}$lane_pins]}]
+        set arrivals [lmap pin $pins {expr {[clock_arrival $pin clk_core $scene] - $lane_mean}}]
+        set low  [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        set deviation [expr {max(abs($low), abs($high))}]
+        puts $report [format "%-10s %9.3f %9.3f %+9.3f %+9.3f %+9.3f %9.3f %9.3f" $scene $lane_mean \
+            [band_register_mean $scene] [expr {[band_register_mean $scene] - $lane_mean}] $low $high $deviation $spread]
+        if {$deviation > $tolerance} {
+            puts $report [format "MISS %s: a lane exchange register lies %.3f ns from the lanes' register mean, %.3f allowed" $scene $deviation $tolerance]
+            incr misses
+        }
+        if {$spread > $pin_tolerance} {
+            puts $report [format "FAIL %s: the lane clock pins spread over %.3f ns, %.3f allowed" $scene $spread $pin_tolerance]
+            incr misses
+        }
+    }
+    puts $report "[llength $pins] lane exchange registers"
+    close $report
+    puts [exec cat $file]
+    return $misses
 }

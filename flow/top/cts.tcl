@@ -7,6 +7,8 @@ set stage_corners {slow fast}
 set flow_level top
 source flow/load.tcl
 source flow/top/clock_report.tcl
+source flow/top/clock_trunk.tcl
+source flow/top/clock_paths.tcl
 read_scenes
 read_constraints
 
@@ -80,15 +82,43 @@ foreach bank $banks {
 }
 
 # ---------------------------------------------------------------------
-# Register and lane tree
+# Hand-built upper levels
 # ---------------------------------------------------------------------
-# The lanes' views carry their own tree as insertion delay at the lane clock
-# pin, so the tree reaches those pins that much earlier than the top flops.
+# The lane branch and the band trunk (clock_trunk.tcl) stand before the
+# tree builder runs, so that it builds only below the trunk's tap.
+lassign [build_band_trunk $block $trunk_stages] band_net gate_net
+set lane_clock_cells [build_lane_branch $block]
+
+# ---------------------------------------------------------------------
+# Leaf trees
+# ---------------------------------------------------------------------
+# One call builds every tree that the hand-built levels leave: the band's
+# leaf tree below the trunk's tap, the trees behind the band's clock gates,
+# and clk_reg's. Gated trees are listed by the gates' outputs.
+set clock_nets [list [get_full_name $band_net] [get_full_name $gate_net] [[[$block findBTerm clk_reg] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+puts "tree builder nets: [llength $clock_nets]"
 clock_tree_synthesis \
+    -clk_nets $clock_nets \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
-    -max_skew $clock_skew_limit
+    -max_skew $clock_skew_limit \
+    -no_tree_balance \
+    -no_insertion_delay
+set_dont_touch [lmap cell $lane_clock_cells {get_full_name $cell}]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------
+# Trunk length
+# ---------------------------------------------------------------------
+# Set before the bank lead, which counts from the band's interface flops.
+balance_gates $block "clock tree" {estimate_parasitics -placement} 1
+align_trunk $block "clock tree" {estimate_parasitics -placement}
 
 # ---------------------------------------------------------------------
 # Map bank clock tap
@@ -143,6 +173,7 @@ puts [format "bank clock lead %.3f ns at the slow corner after %d delay cells" $
 
 # Repair must leave the hand-made taps as they are.
 set_dont_touch $clock_cells
+
 
 # The monitor gate flop keeps its cell and place from here on, so that
 # repair leaves the gate pulse's edges as they are.
@@ -224,6 +255,8 @@ estimate_parasitics -placement
 # Clock and timing reports
 # ---------------------------------------------------------------------
 report_top_clock $report_dir/cts_tree.rpt
+report_shared_clock $report_dir/cts_shared_clock.rpt func_slow 20
+report_lane_alignment $report_dir/cts_lane_alignment.rpt $lane_exchange_tolerance $lane_pin_tolerance
 report_monitor_gate $report_dir/cts_monitor_gate.rpt
 
 report_clock_latency -digits 3                  > $report_dir/cts_latency.rpt

@@ -29,7 +29,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {
     if {[regexp {^u_registers\.stall_sample\\?\[0\\?\]} [$inst getName]]} {
         set channel_x [expr {([$lane0_box xMax] + [$lane1_box xMin]) / 2}]
-        set band_top [expr {[$lane0_box yMin] - [ord::microns_to_dbu $lane_halo] - $row_height}]
+        set band_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {expr {[[$row getBBox] yMax] <= [$lane0_box yMin] ? [[$row getBBox] yMin] : [continue]}}]]
         $inst setLocation $channel_x $band_top
         puts "lane 0 stall sample [$inst getName] at [ord::dbu_to_microns $channel_x], [ord::dbu_to_microns $band_top]"
     }

@@ -93,6 +93,71 @@ make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
 source flow/top/place_macros.tcl
 cut_rows -halo_width_x $map_halo -halo_width_y $map_halo
 
+# The lanes hang from the rows' north edge, which lies 2.52 um under the
+# core's (491 whole rows), so they stand 2.52 um lower than the outline puts
+# them, and the cut with the halo of 10.08 um takes the band's top row.
+# Every band row segment is restored that no map bank or monitor halo
+# overlaps and that keeps the lanes' row clearance (two rows).
+set restored_rows 0
+set core_box [$block getCoreArea]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo_dbu [dbu [expr {[[$inst getMaster] getName] eq $lane_master ? $lane_row_clearance : $map_halo}]]
+        lappend keepouts [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+            [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+    }
+}
+set site_dbu [$site getWidth]
+for {set index 0} {$index < $band_rows} {incr index} {
+    set row_y0 [dbu [expr {$core_margin_y + $index * $row_height}]]
+    set row_y1 [dbu [expr {$core_margin_y + ($index + 1) * $row_height}]]
+    set free [list [list [$core_box xMin] [$core_box xMax]]]
+    foreach keepout $keepouts {
+        lassign $keepout kx0 ky0 kx1 ky1
+        if {$ky0 >= $row_y1 || $ky1 <= $row_y0} {
+            continue
+        }
+        set next {}
+        foreach span $free {
+            lassign $span fx0 fx1
+            if {$kx1 <= $fx0 || $kx0 >= $fx1} {
+                lappend next $span
+                continue
+            }
+            if {$kx0 > $fx0} { lappend next [list $fx0 $kx0] }
+            if {$kx1 < $fx1} { lappend next [list $kx1 $fx1] }
+        }
+        set free $next
+    }
+    set standing [lmap row [$block getRows] {expr {[[$row getBBox] yMin] == $row_y0 ? $row : [continue]}}]
+    foreach span $free {
+        lassign $span fx0 fx1
+        set covered 0
+        foreach row $standing {
+            set box [$row getBBox]
+            if {[$box xMin] < $fx1 && [$box xMax] > $fx0} {
+                set covered 1
+            }
+        }
+        if {$covered} {
+            continue
+        }
+        set x0 [expr {[$core_box xMin] + int(ceil(double($fx0 - [$core_box xMin]) / $site_dbu)) * $site_dbu}]
+        set sites [expr {($fx1 - $x0) / $site_dbu}]
+        if {$sites <= 0} {
+            continue
+        }
+        odb::dbRow_create $block band_row_${index}_$restored_rows $site $x0 $row_y0 \
+            [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $sites $site_dbu
+        puts [format "band row %d restored: y %.2f um, x %.2f to %.2f um" $index \
+            [um $row_y0] [um $x0] [um [expr {$x0 + $sites * $site_dbu}]]]
+        incr restored_rows
+    }
+}
+puts "band row segments restored after the cut: $restored_rows"
+
 # Rows beside the lanes are removed, so that the channels stay free for the
 # lane buses and the clock. All top cells stand in the band, but for the
 # decoder ports' buffers in the row above the lanes.
@@ -116,10 +181,15 @@ source flow/top/place_pins.tcl
 # Utilization
 # ---------------------------------------------------------------------
 set row_area 0.0
+set band_row_ys {}
 foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] <= $band_top} {
+        dict set band_row_ys [[$row getBBox] yMin] 1
+    }
     set box [$row getBBox]
     set row_area [expr {$row_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
 }
+set band_row_count [dict size $band_row_ys]
 set report [open $report_dir/floorplan.rpt w]
 puts $report [format "%-32s %12.2f um2" "cell area with scan flops" $cell_area]
 puts $report [format "%-32s %12.2f um2" "map bank keep-out"          $map_keepout]
@@ -134,6 +204,8 @@ puts $report [format "%-32s %12.2f um"  "lane width, derived"        $derived_la
 puts $report [format "%-32s %12.2f um"  "lane width, abstract"       $lane_width]
 puts $report [format "%-32s %12.2f um"  "lane channel"               $lane_channel]
 puts $report [format "%-32s %12.2f um"  "lane row end gap"           $row_end_gap]
+puts $report [format "%-32s %12d"      "band rows"                  $band_row_count]
+puts $report [format "%-32s %12d"      "band row segments restored" $restored_rows]
 puts $report [format "%-32s %12.2f um2" "placeable area"             $row_area]
 puts $report [format "%-32s %12.4f"     "utilization"                [expr {$cell_area / $row_area}]]
 close $report

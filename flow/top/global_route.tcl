@@ -8,6 +8,8 @@ set stage_scenes  1
 set flow_level top
 source flow/load.tcl
 source flow/top/clock_report.tcl
+source flow/top/clock_trunk.tcl
+source flow/top/clock_paths.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set db    [ord::get_db]
@@ -137,6 +139,17 @@ global_route -start_incremental
 source tools/clock_balance.tcl
 balance_clock_trees $clock_skew_limit
 
+# The routes move the leaf trees, so the clock gates' groups and the
+# trunk's head are set again on them (clock_trunk.tcl). Each change is
+# routed before it is judged.
+set reroute {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+}
+balance_gates $block "global route" $reroute 0
+align_trunk $block "global route" $reroute
+
 repair_design
 if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
@@ -146,6 +159,28 @@ if {[worst_slack -min] < $hold_margin} {
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# Each incremental round reroutes the nets round the edges still over
+# capacity. Rounds go on while they lower the count of such edges in the
+# router's report.
+proc congestion_entries {file} {
+    set channel [open $file]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
+}
+set entries [congestion_entries $report_dir/congestion_repair.rpt]
+for {set round 1} {$round <= $route_repair_rounds && $entries > 0} {incr round} {
+    file copy -force $report_dir/congestion_repair.rpt $report_dir/congestion_previous.rpt
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+    set next [congestion_entries $report_dir/congestion_repair.rpt]
+    puts "routing round $round: $next congested edges in the report, $entries before"
+    if {$next >= $entries} {
+        break
+    }
+    set entries $next
+}
 
 # ---------------------------------------------------------------------
 # Antennas
@@ -159,6 +194,8 @@ check_antennas -report_file $report_dir/antenna_global.rpt
 # ---------------------------------------------------------------------
 estimate_parasitics -global_routing
 report_top_clock $report_dir/global_route_tree.rpt
+report_shared_clock $report_dir/global_route_shared_clock.rpt func_slow 20
+report_lane_alignment $report_dir/global_route_lane_alignment.rpt $lane_exchange_tolerance $lane_pin_tolerance
 report_monitor_gate $report_dir/global_route_monitor_gate.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/global_route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/global_route_hold.rpt

@@ -57,6 +57,9 @@ set core_margin_x         3.84
 set core_margin_y         3.78
 set lane_channel          20.16
 set lane_halo             10.08
+# The band's rows end two rows under the lanes, which stand 2.52 um under
+# the place that the outline's halo gives them (specification 13.1).
+set lane_row_clearance    7.56
 set port_rows             1
 set map_orientation       MX
 set map_halo              10.08
@@ -115,6 +118,27 @@ set bank_clock_buffer     sg13g2_buf_8
 set bank_clock_lead       1.0
 set bank_clock_step       0.15
 set clock_delay_cell      sg13g2_buf_4
+# Hand-built upper levels of clk_core (clock_trunk.tcl): the lane branch's
+# buffers, and the band trunk's cell, first length and stage pitch. The
+# trunk stands outside the column at x = 1,450 to 1,550 um, where the
+# dispatcher's buses cross the band and global routing is crowded.
+set lane_clock_buffer     sg13g2_buf_16
+set lane_pin_tolerance    0.030
+set lane_exchange_tolerance 0.10
+set trunk_buffer          sg13g2_buf_4
+set trunk_stages          6
+set trunk_pitch           8.0
+set trunk_column          {1450.0 1550.0}
+set trunk_column_clearance 20.0
+# The clock gates' tap lies this many trunk stages ahead of the band's tap
+# at first; gated groups are balanced to within the tolerance.
+set gate_tap_stages       3
+set clock_gate_tolerance  0.035
+set gate_delay_cell       sg13g2_buf_2
+# The routed layout's clock is tuned again on extracted wires in up to
+# this many rounds, with these sizes for the trunk's head.
+set clock_eco_rounds      2
+set trunk_head_cells      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # ---------------------------------------------------------------------
 # Repair
@@ -144,6 +168,7 @@ set route_adjust_metal2   0.65
 set route_adjust_metal3   0.50
 set route_adjust_upper    0.15
 set route_iterations      50
+set route_repair_rounds   10
 set antenna_margin        10
 set diode_reach           20.0
 set port_buffer           sg13g2_buf_4

@@ -5,7 +5,7 @@
 include tools/top.mk
 
 .PHONY: synth-top floorplan-top scan-top grid-top global-top place-top \
-        route-demand-top cts-top groute-top route-top finish-top check-top picture-top clean-top
+        route-demand-top cts-top groute-top route-top eco-top finish-top check-top picture-top clean-top
 
 # ---------------------------------------------------------------------
 # Top level
@@ -46,6 +46,7 @@ route-demand-top: $(TOP_DIR)/global_route.guide
 cts-top:          $(TOP_DIR)/cts.odb
 groute-top:       $(TOP_DIR)/groute.odb
 route-top:        $(TOP_DIR)/routed.odb
+eco-top:          $(TOP_DIR)/eco.odb
 finish-top:       $(TOP_DIR)/final.gds
 
 # ---------------------------------------------------------------------
@@ -84,17 +85,20 @@ $(TOP_DIR)/global_route.guide: $(call stamp,$(TOP_DIR)/placed.odb $(TOP_FLOW) fl
 	grep -A11 -m1 'Final congestion report' $(TOP_DIR)/route_demand.log > $(TOP_DIR)/reports/routing_demand.rpt
 	cat $(TOP_DIR)/reports/routing_demand.rpt
 
-$(TOP_DIR)/cts.odb: $(call stamp,$(TOP_DIR)/placed.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/cts.tcl flow/top/clock_report.tcl flow/bank_clock.tcl)
+$(TOP_DIR)/cts.odb: $(call stamp,$(TOP_DIR)/placed.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/cts.tcl flow/top/clock_report.tcl flow/top/clock_trunk.tcl flow/top/clock_paths.tcl flow/bank_clock.tcl)
 	$(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log)
 
-$(TOP_DIR)/groute.odb: $(call stamp,$(TOP_DIR)/cts.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/global_route.tcl flow/top/clock_report.tcl flow/bank_clock.tcl \
+$(TOP_DIR)/groute.odb: $(call stamp,$(TOP_DIR)/cts.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/global_route.tcl flow/top/clock_report.tcl flow/top/clock_trunk.tcl flow/top/clock_paths.tcl flow/bank_clock.tcl \
                                  tools/net_layers.tcl tools/clock_balance.tcl)
 	$(call layout,flow/top/global_route.tcl,$(TOP_DIR)/global_route.log)
 
 $(TOP_DIR)/routed.odb: $(call stamp,$(TOP_DIR)/groute.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/detail_route.tcl)
 	$(call layout,flow/top/detail_route.tcl,$(TOP_DIR)/detail_route.log)
 
-$(TOP_DIR)/final.odb: $(call stamp,$(TOP_DIR)/routed.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/finish.tcl flow/top/clock_report.tcl flow/bank_clock.tcl)
+$(TOP_DIR)/eco.odb: $(call stamp,$(TOP_DIR)/routed.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/eco.tcl flow/top/clock_report.tcl flow/top/clock_trunk.tcl flow/bank_clock.tcl)
+	$(call layout,flow/top/eco.tcl,$(TOP_DIR)/eco.log)
+
+$(TOP_DIR)/final.odb: $(call stamp,$(TOP_DIR)/eco.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/finish.tcl flow/top/clock_report.tcl flow/top/clock_trunk.tcl flow/top/clock_paths.tcl flow/bank_clock.tcl)
 	$(call layout,flow/top/finish.tcl,$(TOP_DIR)/finish.log)
 
 # The lanes' own layout and the kit's cell and bank layouts replace their

@@ -1,0 +1,69 @@
+# =====================================================================
+# eco.tcl   clock tuning of the routed top on extracted wires
+# =====================================================================
+
+set stage_input   build/stompbox_fec/routed.odb
+set stage_corners {slow fast}
+set stage_scenes  1
+set flow_level top
+source flow/load.tcl
+source flow/top/clock_report.tcl
+source flow/top/clock_trunk.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------
+# Rounds on extracted wires
+# ---------------------------------------------------------------------
+# The global route's estimates put the leaf trees' ends up to 0.2 ns off
+# their extracted arrivals, more on the big band tree than on the small
+# gated ones, so the gates' delay cells and the trunk's head are set again
+# here. Each round extracts, edits the cells that stand off, and routes the
+# nets whose pins changed.
+proc extract_routed {} {
+    global platform build_dir
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/eco.spef
+    read_spef  $build_dir/eco.spef
+}
+
+remove_fillers
+for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
+    extract_routed
+    set ::touched_nets [dict create]
+    global_route -start_incremental
+    set changes [retune_routed_clock $block "clock round $round"]
+    if {$changes == 0} {
+        global_route -end_incremental
+        break
+    }
+    detailed_placement
+    check_placement -verbose
+    foreach name [dict keys $::touched_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route \
+        -output_drc $report_dir/eco_drc.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] end] \
+        -verbose 1
+    puts "clock round $round: $changes cells changed, [dict size $::touched_nets] nets routed again"
+}
+extract_routed
+lassign [trunk_offsets $block] slow fast
+puts [format "clock after tuning: band register mean less the lanes' %+.3f ns slow, %+.3f ns fast" $slow $fast]
+check_antennas -report_file $report_dir/antenna_eco.rpt
+
+# ---------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/eco.odb
