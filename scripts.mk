@@ -4,7 +4,7 @@
 
 include tools/scripts.mk
 
-.PHONY: fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo stage3-masking startup-window \
+.PHONY: power-split fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo stage3-masking startup-window \
         speed-study
 
 SCRIPTS_DIR := build/scripts
@@ -69,6 +69,18 @@ flat-timing:
 	cat $(FLAT_DIR)/*.log | awk '/^FIGURE flat_/ {n++; if (n == 1 || $$3 < worst) worst = $$3} \
 	    END {if (n) printf "FIGURE flat_slack_ns %.3f\n", worst}'; \
 	exit $$status
+
+# ---------------------------------------------------------------------
+# Top power by group
+# ---------------------------------------------------------------------
+# Reads the top's and the lane's sign-off runs.
+POWER_OUT   ?= build/signoff/stompbox_fec
+LANE_REPORT ?= build/signoff/fec_lane/report.json
+
+power-split:
+	@POWER_OUT=$(POWER_OUT) LANE_REPORT=$(LANE_REPORT) openroad -no_init -no_splash -threads $(SCRIPT_THREADS) \
+	    -exit scripts/power_split.tcl > $(POWER_OUT)/power_split.log 2>&1 || { tail -3 $(POWER_OUT)/power_split.log; exit 1; }
+	@cat $(POWER_OUT)/power_split.txt
 
 # ---------------------------------------------------------------------
 # Monitor gate pulse width
