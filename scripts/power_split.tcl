@@ -116,7 +116,7 @@ foreach inst [sta::network_leaf_instances] {
     } elseif {$cell eq "fec_lane"} {
         set group lanes
         incr lane_count
-    } elseif {[regexp {^sg13g2_(s?df|s?dl)} $cell]} {
+    } elseif {[regexp {^sg13g2_(s?df|dl[lh])} $cell]} {
         set group registers
         lappend registers $inst
     } else {

@@ -104,6 +104,25 @@ proc build_lane_branch {block} {
     return [list $west $east $middle $root]
 }
 
+# On the routed layout the branch's root, which drives the one wire to the
+# middle, is sized down to save power: the others drive a long wire and a
+# lane pair each. Returns the cells changed.
+proc size_lane_root {block cell} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![string match lane_clock_root* [$inst getName]] || [[$inst getMaster] getName] eq $cell} {
+            continue
+        }
+        touch_net [[$inst findITerm A] getNet]
+        touch_net [[$inst findITerm X] getNet]
+        $inst setDoNotTouch 0
+        replace_cell [get_cells [$inst getName]] $cell
+        $inst setDoNotTouch 1
+        incr changed
+    }
+    return $changed
+}
+
 # ---------------------------------------------------------------------
 # Band trunk
 # ---------------------------------------------------------------------
@@ -429,7 +448,7 @@ proc gate_offsets {block scene} {
 
 # At the clock tree, the gate tap moves ahead along the trunk until no
 # gated group trails the ungated registers by more than the tolerance.
-# Then each group that leads by more gets delay cells ahead of its gate,
+# Then each group that leads by more gets delay cells after its gate,
 # and each that trails by more loses one, one cell at a time, while that
 # brings it nearer.
 proc balance_gates {block label update move_tap} {
@@ -463,7 +482,10 @@ proc balance_gates {block label update move_tap} {
             }
             eval $update
             set next [expr {[mean_of $pins func_slow] - $base}]
-            if {abs($next) >= abs($offset)} {
+            # The first cell after a gate takes the tree's load off the gate,
+            # which then switches faster, so that cell alone gains little; it
+            # is judged together with the next one.
+            if {abs($next) >= abs($offset) && !($count eq "added" && [gate_delay_count $block $gate] == 1)} {
                 eval $undo
                 eval $update
                 break
@@ -478,62 +500,89 @@ proc balance_gates {block label update move_tap} {
         $label [gate_tap_stages_ahead $block] $added $removed [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# Delay cells stand right after a gate's clock output, ahead of its tree,
+# where they switch only while the gate is open.
+proc gate_output_net {gate} {
+    [$gate findITerm GCLK] getNet
+}
+
 proc add_gate_delay {block gate} {
     global gate_delay_cell
-    touch_net [[$gate findITerm CLK] getNet]
-    set clock_pin [get_pins [string map {\\ {}} [$gate getName]]/CLK]
-    lassign [dbu_point {*}[$gate getLocation]] x y
-    set cell [insert_buffer -buffer_cell $gate_delay_cell -load_pins [list $clock_pin] \
-        -location [list $x $y] -buffer_name gate_clock_delay -net_name gate_clock_delay]
-    [$block findInst [get_full_name $cell]] setDoNotTouch 1
-}
-
-# Delay cells in a row right ahead of a gate's clock pin.
-proc gate_delay_count {block gate} {
-    set count 0
-    set iterm [$gate findITerm CLK]
-    while 1 {
-        set driver ""
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
+    set net [gate_output_net $gate]
+    touch_net $net
+    set loads {}
+    set held {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [iterm_pin $iterm]
+            if {[[$iterm getInst] isDoNotTouch]} {
+                lappend held [$iterm getInst]
+                [$iterm getInst] setDoNotTouch 0
             }
         }
-        if {$driver eq "" || ![string match gate_clock_delay* [$driver getName]]} {
-            return $count
-        }
-        incr count
-        set iterm [$driver findITerm A]
+    }
+    lassign [dbu_point {*}[$gate getLocation]] x y
+    set cell [insert_buffer -buffer_cell $gate_delay_cell -load_pins $loads \
+        -location [list $x $y] -buffer_name gate_clock_delay -net_name gate_clock_delay]
+    [$block findInst [get_full_name $cell]] setDoNotTouch 1
+    foreach inst $held {
+        $inst setDoNotTouch 1
     }
 }
 
-# Removes the delay cell right ahead of a gate's clock pin.
+# Delay cells in a row right after a gate's clock output.
+proc gate_delay_next {net} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match gate_clock_delay* [[[lindex $loads 0] getInst] getName]]} {
+        return [[lindex $loads 0] getInst]
+    }
+    return ""
+}
+
+proc gate_delay_count {block gate} {
+    set count 0
+    set net [gate_output_net $gate]
+    while {[set delay [gate_delay_next $net]] ne ""} {
+        incr count
+        set net [[$delay findITerm X] getNet]
+    }
+    return $count
+}
+
+# Removes the delay cell right after a gate's clock output.
 proc remove_gate_delay {block gate} {
-    set clock [$gate findITerm CLK]
-    set net [$clock getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+    set net [gate_output_net $gate]
+    set delay [gate_delay_next $net]
+    if {$delay eq ""} {
+        error "clock gate [$gate getName] has no delay cell after it"
+    }
+    set output [[$delay findITerm X] getNet]
+    touch_net $net
+    $delay setDoNotTouch 0
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set held {}
+    foreach iterm $loads {
+        if {[[$iterm getInst] isDoNotTouch]} {
+            lappend held [$iterm getInst]
+            [$iterm getInst] setDoNotTouch 0
         }
+        $iterm disconnect
     }
-    if {$driver eq "" || ![string match gate_clock_delay* [$driver getName]]} {
-        error "clock gate [$gate getName] has no delay cell ahead of it"
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    foreach iterm $loads {
+        $iterm connect $net
     }
-    set feed [[$driver findITerm A] getNet]
-    touch_net $feed
-    $clock disconnect
-    $driver setDoNotTouch 0
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    $clock connect $feed
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
 }
 
 # ---------------------------------------------------------------------
 # Routed layout
 # ---------------------------------------------------------------------
 # On the extracted layout each edit is counted ahead from the delay of one
-# stage of its kind, and made all at once: delay cells ahead of the gates
+# stage of its kind, and made all at once: delay cells after the gates
 # whose groups lie off the ungated registers by more than the tolerance,
 # then the trunk stages that bring the band's mean nearest the lanes' at
 # the slow and the fast corner. Returns the number of cells changed.
@@ -557,7 +606,7 @@ proc lane_exchange_window {block} {
 }
 
 proc retune_routed_clock {block label} {
-    global clock_gate_tolerance trunk_head_cells
+    global clock_gate_tolerance
     set changes 0
     set delays [get_cells -quiet gate_clock_delay*]
     if {[llength $delays]} {
@@ -567,6 +616,9 @@ proc retune_routed_clock {block label} {
                 continue
             }
             set count [expr {-round($offset / $cell_delay)}]
+            if {$count > 0 && [gate_delay_count $block $gate] == 0} {
+                incr count
+            }
             if {$count < 0} {
                 set count [expr {max($count, -[gate_delay_count $block $gate])}]
             }
@@ -581,57 +633,38 @@ proc retune_routed_clock {block label} {
             puts [format "%s: gate %s %+.3f ns, %+d delay cells of %.3f ns" $label [$gate getName] $offset $count $cell_delay]
         }
     }
-    # The trunk: stage count and the head cell's size are chosen together so
-    # that the registers that exchange data with the lanes lie nearest the
-    # lanes' register mean at both corners. A size is timed in place on the
-    # extracted wires; a stage is counted at the delay of a middle stage.
-    set middle [lindex [trunk_cells $block] 1]
-    set step_slow [stage_delay [get_cells [$middle getName]] func_slow]
-    set step_fast [stage_delay [get_cells [$middle getName]] func_fast]
-    set head [lindex [trunk_cells $block] 0]
-    set original [[$head getMaster] getName]
-    set best {}
-    foreach master $trunk_head_cells {
-        $head setDoNotTouch 0
-        replace_cell [get_cells [$head getName]] $master
-        $head setDoNotTouch 1
-        lassign [lane_exchange_window $block] slow_low slow_high fast_low fast_high
-        for {set count -3} {$count <= 3} {incr count} {
-            set cost [expr {max(abs($slow_low + $count * $step_slow), abs($slow_high + $count * $step_slow), \
-                                abs($fast_low + $count * $step_fast), abs($fast_high + $count * $step_fast))}]
-            if {$best eq "" || $cost < [lindex $best 0] - 0.002} {
-                set best [list $cost $master $count]
-            }
+    # The trunk: the stage count that puts the registers that exchange data
+    # with the lanes nearest the lanes' register mean at both corners, a
+    # stage counted at the median delay of the trunk's inner stages (the one
+    # that also feeds the gate tap is slower).
+    set inner [lrange [trunk_cells $block] 1 end-1]
+    if {[llength $inner] == 0} {
+        error "band trunk: no inner stage to time"
+    }
+    set slow_steps [lsort -real [lmap inst $inner {stage_delay [get_cells [$inst getName]] func_slow}]]
+    set fast_steps [lsort -real [lmap inst $inner {stage_delay [get_cells [$inst getName]] func_fast}]]
+    set step_slow [lindex $slow_steps [expr {[llength $slow_steps] / 2}]]
+    set step_fast [lindex $fast_steps [expr {[llength $fast_steps] / 2}]]
+    lassign [lane_exchange_window $block] slow_low slow_high fast_low fast_high
+    set best 0
+    set best_cost [expr {max(abs($slow_low), abs($slow_high), abs($fast_low), abs($fast_high))}]
+    for {set count -3} {$count <= 3} {incr count} {
+        set cost [expr {max(abs($slow_low + $count * $step_slow), abs($slow_high + $count * $step_slow), \
+                            abs($fast_low + $count * $step_fast), abs($fast_high + $count * $step_fast))}]
+        if {$cost < $best_cost - 0.005} {
+            set best $count
+            set best_cost $cost
         }
     }
-    $head setDoNotTouch 0
-    replace_cell [get_cells [$head getName]] $original
-    $head setDoNotTouch 1
-    lassign [lane_exchange_window $block] slow_low slow_high fast_low fast_high
-    set now [expr {max(abs($slow_low), abs($slow_high), abs($fast_low), abs($fast_high))}]
-    lassign $best cost master count
-    if {$now - $cost < 0.005} {
-        set master $original
-        set count 0
-    }
-    for {set i 0} {$i < $count} {incr i} {
+    for {set i 0} {$i < $best} {incr i} {
         add_trunk_stage $block
         incr changes
     }
-    for {set i 0} {$i < -$count} {incr i} {
+    for {set i 0} {$i < -$best} {incr i} {
         remove_trunk_stage $block
         incr changes
     }
-    set head [lindex [trunk_cells $block] 0]
-    if {[[$head getMaster] getName] ne $master} {
-        touch_net [[$head findITerm A] getNet]
-        touch_net [[$head findITerm X] getNet]
-        $head setDoNotTouch 0
-        replace_cell [get_cells [$head getName]] $master
-        $head setDoNotTouch 1
-        incr changes
-    }
-    puts [format "%s: lane exchange registers %+.3f to %+.3f ns slow, %+.3f to %+.3f ns fast from the lanes' mean; %+d trunk stages of %.3f / %.3f ns, head %s, %.3f ns expected" \
-        $label $slow_low $slow_high $fast_low $fast_high $count $step_slow $step_fast $master $cost]
+    puts [format "%s: lane exchange registers %+.3f to %+.3f ns slow, %+.3f to %+.3f ns fast from the lanes' mean; %+d trunk stages of %.3f / %.3f ns, %.3f ns expected" \
+        $label $slow_low $slow_high $fast_low $fast_high $best $step_slow $step_fast $best_cost]
     return $changes
 }

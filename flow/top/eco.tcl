@@ -19,7 +19,9 @@ set block [ord::get_db_block]
 # The global route's estimates put the leaf trees' ends up to 0.2 ns off
 # their extracted arrivals, more on the big band tree than on the small
 # gated ones, so the gates' delay cells and the trunk's head are set again
-# here. Each round extracts, edits the cells that stand off, and routes the
+# here. The first round also sizes the lane branch's root down
+# (clock_trunk.tcl), which saves power and moves the lanes' registers a
+# little, so that the trunk follows them in the same round. Each round extracts, edits the cells that stand off, and routes the
 # nets whose pins changed.
 proc extract_routed {} {
     global platform build_dir
@@ -33,7 +35,12 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     extract_routed
     set ::touched_nets [dict create]
     global_route -start_incremental
-    set changes [retune_routed_clock $block "clock round $round"]
+    set changes 0
+    if {$round == 1} {
+        set changes [size_lane_root $block $lane_clock_routed_cell]
+        puts "clock round 1: lane branch root sized to $lane_clock_routed_cell"
+    }
+    incr changes [retune_routed_clock $block "clock round $round"]
     if {$changes == 0} {
         global_route -end_incremental
         break

@@ -125,6 +125,9 @@ set clock_delay_cell      sg13g2_buf_4
 set lane_clock_buffer     sg13g2_buf_16
 set lane_pin_tolerance    0.030
 set lane_exchange_tolerance 0.10
+# On the routed layout the branch's root is sized down to save power
+# (eco.tcl).
+set lane_clock_routed_cell sg13g2_buf_8
 set trunk_buffer          sg13g2_buf_4
 set trunk_stages          6
 set trunk_pitch           8.0
@@ -136,9 +139,8 @@ set gate_tap_stages       3
 set clock_gate_tolerance  0.035
 set gate_delay_cell       sg13g2_buf_2
 # The routed layout's clock is tuned again on extracted wires in up to
-# this many rounds, with these sizes for the trunk's head.
-set clock_eco_rounds      2
-set trunk_head_cells      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# this many rounds.
+set clock_eco_rounds      3
 
 # ---------------------------------------------------------------------
 # Repair
