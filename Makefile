@@ -176,13 +176,15 @@ release-tags:
 # Whole sign-off
 # ---------------------------------------------------------------------
 # Every level from its sources to GDS, the lane first because the top reads
-# its views and its sign-off verdict, then the project's own checks.
+# its views and its sign-off verdict, the top's power by group, then the
+# project's own checks.
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-lane views-lane
 	signoff run signoff/fec_lane.toml
 	$(MAKE) finish-top
 	signoff run signoff/stompbox_fec.toml
+	$(MAKE) power-split
 	status=0; \
 	$(MAKE) -k fourstate utilization halo scanshift-lane scanshift-top pulsewidth flat-timing \
 	    stage3-masking startup-window picture-lane picture-top || status=1; \

@@ -107,6 +107,7 @@ clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_buffer $clock_leaf_buffer \
     -max_skew $clock_skew_limit \
     -no_tree_balance \
     -no_insertion_delay
@@ -193,10 +194,13 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 # Flat timing counts the port budgets from the mean clock arrival over every
-# register, the lanes' too, which lies about 0.1 ns before the top's own
-# mean at the fast corner. The registers that capture a top input within a
-# few cells are therefore repaired against more hold uncertainty, and the
-# constraint's own figure is set back after repair.
+# register, the lanes' too. Release 2.0's tree put that mean about 0.1 ns
+# before the top's own at the fast corner, and the registers that capture a
+# top input within a few cells were repaired against 0.15 ns more hold
+# uncertainty. With the trunk the lanes' registers arrive 0.04 to 0.08 ns
+# after the band's at the fast corner, so the flat mean lies after the top's
+# and a smaller margin is kept. The constraint's own figure is set back
+# after repair.
 proc input_register_clocks {block depth} {
     set nets {}
     foreach bterm [$block getBTerms] {

@@ -113,6 +113,9 @@ set monitor_strap_offset  21.00
 set clock_root_buffer     sg13g2_buf_16
 set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size    8
+# The leaves drive at most eight register clock pins, which a two-drive
+# buffer serves; larger leaves took a third of the clock network's power.
+set clock_leaf_buffer     sg13g2_buf_2
 set clock_skew_limit      0.15
 set bank_clock_buffer     sg13g2_buf_8
 set bank_clock_lead       1.0
@@ -148,7 +151,7 @@ set clock_eco_rounds      3
 set setup_margin          0.10
 set hold_margin           0.03
 set hold_uncertainty      0.05
-set flat_port_margin      0.15
+set flat_port_margin      0.05
 
 # ---------------------------------------------------------------------
 # Placement and routing
