@@ -668,3 +668,116 @@ proc retune_routed_clock {block label} {
         $label $slow_low $slow_high $fast_low $fast_high $best $step_slow $step_fast $best_cost]
     return $changes
 }
+
+# ---------------------------------------------------------------------
+# Lane budgets on the routed layout
+# ---------------------------------------------------------------------
+# The lane budgets of specification section 12.3 split each path across a
+# lane's pins into the top's share and the lane's. The top's flow times the
+# lanes by their views and does not see the budgets, so the routed stage
+# holds the two shares that the trunk moves, on extracted wires:
+#   - the lane bus inputs' hold at the fast corner: the earliest arrival at
+#     each pin less the lane's register mean (budget 0.00 ns) is kept at
+#     lane_hold_share or more by a delay cell at the pin, where the pin's
+#     setup share at the slow corner has room for it;
+#   - the core reset's shift-mode path to the lanes: buffers on it whose
+#     output slew passes reset_slew_limit are sized up.
+proc data_window {pin scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 4 $pin
+    }
+    set early {}
+    set late {}
+    foreach {match rise_early rise_late fall_early fall_late} \
+        [regexp -all -inline {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text] {
+        lappend early $rise_early $fall_early
+        lappend late $rise_late $fall_late
+    }
+    if {[llength $early] == 0} {
+        return {}
+    }
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
+proc hold_lane_inputs {block label} {
+    global lane_hold_share lane_input_budget lane_hold_cell
+    set changes 0
+    set fast_means [dict create]
+    set slow_means [dict create]
+    foreach row [lane_register_arrivals $block func_fast] {
+        dict set fast_means [lindex $row 0] [lindex $row 2]
+    }
+    foreach row [lane_register_arrivals $block func_slow] {
+        dict set slow_means [lindex $row 0] [lindex $row 2]
+    }
+    set worst 1e9
+    foreach iterm [lane_clock_iterms $block] {
+        set lane [$iterm getInst]
+        set name [$lane getName]
+        foreach input [$lane getITerms] {
+            set port [[$input getMTerm] getName]
+            if {![regexp {^in_(valid|first|last|data|desc|scale)} $port] || [$input getNet] eq "NULL"} {
+                continue
+            }
+            set pin [iterm_pin $input]
+            set fast [data_window $pin func_fast]
+            set slow [data_window $pin func_slow]
+            if {$fast eq "" || $slow eq ""} {
+                continue
+            }
+            set share [expr {[lindex $fast 0] - [dict get $fast_means $name]}]
+            set setup_share [expr {[dict get $slow_means $name] + $lane_input_budget - [lindex $slow 1]}]
+            set worst [expr {min($worst, $share)}]
+            if {$share >= $lane_hold_share || $setup_share < 1.0} {
+                continue
+            }
+            touch_net [$input getNet]
+            lassign [dbu_point {*}[lrange [$input getAvgXY] 1 2]] x y
+            set cell [insert_buffer -buffer_cell $lane_hold_cell -load_pins [list $pin] \
+                -location [list $x [expr {$y - 10.0}]] -buffer_name lane_hold -net_name lane_hold]
+            [$block findInst [get_full_name $cell]] setDoNotTouch 1
+            incr changes
+        }
+    }
+    puts [format "%s: lane bus inputs' hold share at the fast corner %+.3f ns at worst, %d delay cells added" $label $worst $changes]
+    return $changes
+}
+
+proc size_reset_path {block label} {
+    global reset_slew_limit reset_buffer_sizes
+    set changes 0
+    set seen [dict create]
+    foreach iterm [lane_clock_iterms $block] {
+        set input [[$iterm getInst] findITerm rst_core_n]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set net [$input getNet]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName]]} {
+                break
+            }
+            set name [$driver getName]
+            if {![dict exists $seen $name] && ![$driver isDoNotTouch]} {
+                dict set seen $name 1
+                set slew [get_property [get_pins $name/X] slew_max]
+                set master [[$driver getMaster] getName]
+                if {$slew > $reset_slew_limit && [dict exists $reset_buffer_sizes $master]} {
+                    touch_net [[$driver findITerm A] getNet]
+                    touch_net [[$driver findITerm X] getNet]
+                    replace_cell [get_cells $name] [dict get $reset_buffer_sizes $master]
+                    incr changes
+                }
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    puts "$label: $changes buffers on the core reset's path to the lanes sized up"
+    return $changes
+}

@@ -39,8 +39,12 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     if {$round == 1} {
         set changes [size_lane_root $block $lane_clock_routed_cell]
         puts "clock round 1: lane branch root sized to $lane_clock_routed_cell"
+        incr changes [size_reset_path $block "clock round 1"]
     }
     incr changes [retune_routed_clock $block "clock round $round"]
+    if {$round > 1} {
+        incr changes [hold_lane_inputs $block "clock round $round"]
+    }
     if {$changes == 0} {
         global_route -end_incremental
         break

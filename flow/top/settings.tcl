@@ -131,6 +131,13 @@ set lane_exchange_tolerance 0.10
 # On the routed layout the branch's root is sized down to save power
 # (eco.tcl).
 set lane_clock_routed_cell sg13g2_buf_8
+# Lane budgets held on the routed layout (clock_trunk.tcl): the lane bus
+# inputs' hold share and the core reset's path to the lanes.
+set lane_hold_share       0.070
+set lane_input_budget     4.00
+set lane_hold_cell        sg13g2_dlygate4sd1_1
+set reset_slew_limit      0.40
+set reset_buffer_sizes    {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8}
 set trunk_buffer          sg13g2_buf_4
 set trunk_stages          6
 set trunk_pitch           8.0
