@@ -739,7 +739,8 @@ is 1.6 times the die height. The band then follows from ``(die width - 2 mx) h =
 solved for ``h`` and rounded up to whole rows. The lane width that fills
 the row is the core width less three channels, divided by four.
 
-The following table gives the figures of the release layout.
+The following table gives the figures of the release 1.0 layout, and of
+release 2.1 where the rows changed (section 13.1).
 
 ================================= ============= ==========================================
 Figure                            Value         Source
@@ -748,19 +749,26 @@ Top cell area with scan flops     331,649 um2   netlist, flops counted as scan f
 Map bank keep-out                 115,170 um2   two banks with 10.08 um halos
 Monitor keep-out                  15,400 um2    120 x 90 um with a 20 um halo
 Lane height                       1583.82 um    the lane's abstract (its SRAM column)
-Band height                       257.04 um     68 rows
+Band height                       257.04 um     68 rows of 3.78 um
+Placeable band rows               67            releases 1.0 to 2.0: the row cut took row 67
+Placeable band rows, release 2.1  68            row 67 restored after the cut (13.1)
 Core margins ``mx``, ``my``       3.84, 3.78 um
 Die width                         2985.60 um    aspect ratio 1.5999
 Die height                        1866.06 um
 Lane width, derived               729.36 um     the lane's width setting
 Lane width, abstract              729.12 um     on the 0.48 um site grid
 Band utilization                  0.5199        floorplan report; 0.5220 by ``make utilization``
+Row area, release 2.1             649,181 um2   floorplan report, band and port row
+Band utilization, release 2.1     0.5343        floorplan report; 0.5365 by ``make utilization``
 ================================= ============= ==========================================
 
 A lane of the derived width is wider than its own 53% figure needs,
 because its height is set by its SRAM column. The lane is built to the
 derived width so that the row fills the die. The band is rounded up to
-whole rows, so its utilization lies just under 53%.
+whole rows, so its utilization lies just under 53%. Releases 1.0 to 2.0 had
+67 placeable band rows, not 68, because the lanes stand 2.52 um under the
+place the outline gives them and their halo cut the top row (13.1); their
+records keep the figures they measured.
 
 The map banks stand side by side in the southwest core corner, mirrored
 (MX) so that their pins face north, from x = 3.84 to 857.28 um and up to
@@ -1239,7 +1247,206 @@ At the fast corner the lead falls to about 0.5 ns, and the read's access
 time of over 2 ns keeps its hold, while the write inputs' hold gains the
 lead.
 
-13 Revisions
+13 Release 2.1: band rows and band clock trunk
+==============================================
+
+Release 2.1 lays the top out again at 8.0 ns in the outline of RTL freeze.
+The RTL, the testbench and its cases, the lane and its database, the outline,
+the pins, the macro places and every limit are those of release 2.0. This
+section replaces the top's rows of section 10 and the top's clock of
+section 9.3 for release 2.1; the lane's tree of section 9.3 is unchanged.
+
+13.1 Band rows
+--------------
+
+Release 2.0's floorplan (``build/stompbox_fec/floorplan.odb``, read by row)
+has 67 band rows, at y = 3.78 to 253.26 um, and the port row at 1858.50 um:
+
+==================== ===================== ==================================
+Rows                 x (um)                Cut by
+==================== ===================== ==================================
+0 to 26              867.36 to 2851.68     map bank halos, monitor halo
+27 to 34             867.36 to 2981.76     map bank halos
+35 to 66             3.84 to 2981.76       nothing
+67 (257.04 um)       none                  the lanes' halo
+port row             3.84 to 2981.76       made after the cut
+==================== ===================== ==================================
+
+The rows hold 637,925 um2, and the band's cells of 346,866 um2 with scan
+flops stand at 0.5437 in the floorplan report and 0.5460 by ``make
+utilization``, which counts the placeable area without the rows' overlap
+with blockages. Releases 1.0 to 2.0 had 67 placeable band rows.
+
+The outline of section 10 puts the lanes 10.08 um above the band's 68 rows,
+at y = 270.90 um. The rows of the core end on whole rows, though: 491 rows
+end at y = 1859.76 um, 2.52 um under the core's north edge of 1862.28 um,
+and the lanes hang from the rows' edge, so they stand at y = 268.38 um. Their
+halo of 10.08 um begins at 258.30 um and overlaps row 67 (257.04 to
+260.82 um) by 2.52 um, and the row cut takes the row for that overlap, not
+for a touch. The port row above the lanes stands 6.30 um clear of them
+instead of one row (3.78 um).
+
+Two ways bring row 67 back. With the lanes at the outline's y = 270.90 um
+the cut keeps the row, but the power grid then finds a channel of 1.98 um on
+TopMetal1 between the lanes and the port row that no strap fits, and stops
+(``Unable to repair all channels``). Release 2.1 keeps the lanes where
+releases 1.0 to 2.0 placed them and restores row 67 after the cut, as the
+port row is made, at a clearance of two rows (7.56 um) under the lanes: the
+restore step puts back every band row segment that no map bank or monitor
+halo overlaps and that keeps that clearance. The halo between the lanes and
+the band is thus 7.56 um as laid, while the outline still counts 10.08 um.
+The band's top row holds the lane branch of the clock (13.2), the diodes
+of the lane pins and the lane 0 stall sample flop, and the lane buses leave
+the lanes' south edge on Metal4 and above.
+
+================================= ============= ==============================
+Figure                            Release 2.0   Release 2.1
+================================= ============= ==============================
+Band rows                         67            68
+Row area, band and port row       637,925 um2   649,181 um2
+Utilization, floorplan report     0.5437        0.5343
+Utilization, ``make utilization`` 0.5460        0.5365
+================================= ============= ==============================
+
+The floorplan check (``make check-top``) counts the band's rows under the
+lanes and fails on fewer than 68, and checks the rows' clearance under the
+lanes. On release 2.0's placed top it fails: ``67 band rows under the lanes,
+68 expected``.
+
+A first form of this plan grew the outline to 70 band rows (2997.60 by
+1873.62 um, 5,616,364 um2). It breaks the die area goal of 5,572,000 um2
+that RTL freeze fixed and was not taken. The channels stay 20.16 um.
+
+13.2 Band clock trunk
+---------------------
+
+In release 2.0 the tree builder balanced the top's registers against the
+lanes' registers from the ``clk_core`` port, about 2.3 ns at the slow
+corner, and the launch and capture clocks of two band registers could part
+anywhere in the tree's upper levels: on sign-off's parasitics the worst
+band path (``cfg_run`` to the aligner's ``fetch_done``, +0.552 ns) parted at
+1.285 ns and had 1.064 ns of launch and 1.021 ns of capture clock below that
+point. In release 2.1 the upper levels of the top's ``clk_core`` tree are
+built by hand (``flow/top/clock_trunk.tcl``), and the port feeds three
+branches:
+
+* The lane branch: a ``sg13g2_buf_16`` in the band's top row midway between
+  the four lane clock pins, one midway between the pins of lanes 0 and 1
+  and one midway between those of lanes 2 and 3, which drive the pins, and a
+  root buffer beside the port that drives the middle one. The lanes are
+  alike and stand at one pitch, so the branch is mirrored about its middle.
+  Its tolerance across the four pins is 0.030 ns at the slow and the fast
+  corner: the clock report checks it, and the final stage stops on a larger
+  spread. Each lane's registers lie behind its pin by the lane view's longest
+  clock path (``max_clock_tree_path`` at the pin's slew), which the reports
+  add to the pin's arrival. Repeaters on the branch's long wires were tried
+  and put the pins 0.22 ns later on placement estimates; they were not kept.
+  On the routed layout the root, which drives the one wire to the middle,
+  is sized down to ``sg13g2_buf_8`` to save power.
+* The map bank taps with their lead, as in release 2.0 (9.3).
+* The band trunk: a chain of ``sg13g2_buf_4`` cells at an 8 um pitch, its
+  tap at the centre of the band's clock sinks moved out of the column at
+  x = 1,450 to 1,550 um, where the dispatcher's buses cross the band. The
+  release's trunk has seven stages at x = 1,827 to 1,831 um, y = 94 to
+  140 um. The tap drives the band's leaf tree. The 17 clock gates hang on a
+  tap of their own, fed from the trunk five stages ahead of the band's tap,
+  because a gated register trails its gate by the gate and its own tree.
+
+One call of the tree builder then builds every tree that the hand-built
+levels leave: the band's leaf tree below the tap, the gate tap's tree, the
+17 gated trees behind the gates and ``clk_reg``'s tree, each net listed in
+``-clk_nets``, so that no root is left unbuilt. The tree builder is told not
+to wait for another tree and not to count the time behind the gates: with
+both, its first builds padded the band's tree to 2.4 ns, 15 levels deep,
+against gated trees that it had timed long. The leaves are ``sg13g2_buf_2``
+cells, since a leaf drives at most eight clock pins under the fanout limit,
+and the larger leaves that the tree builder chose took a third of the clock
+network's power. The gates are balanced by hand: each gated group gets
+delay cells (``sg13g2_buf_2``) right after its gate, where they switch only
+while the gate is open, until its mean arrival lies within 0.035 ns of the
+ungated registers' mean. Delay cells ahead of the gates were tried first
+and took 0.215 mW on the workload.
+
+The trunk's delay follows from the lanes' registers. At the slow corner on
+the release's extracted wires the lanes' registers arrive at
+
+    lane pin 0.687 ns + lane view's clock path 1.557 ns = 2.244 ns,
+
+and the band's registers at
+
+    port to trunk 0.096 ns + trunk 1.198 ns + leaf tree 0.942 ns = 2.236 ns,
+
+so the trunk carries what the lanes' registers need beyond the port and the
+leaf tree, 2.244 - 0.096 - 0.942 = 1.21 ns: seven stages of about 0.12 ns
+and the one that also drives the gate tap's wire, 0.26 ns.
+
+The stage count is set three times: after the tree, on placement
+estimates; at the global route, after the tree is balanced on the routes,
+with each change routed before it is judged; and on the routed layout, on
+extracted wires, in up to three rounds of a routed clock stage
+(``flow/top/eco.tcl``), where the gates' delay cells are set again too. The
+routed rounds choose the stage count that puts the registers that exchange
+data with the lanes nearest the lanes' register mean at both corners. A
+stage costs about 0.124 ns at the slow corner but 0.052 ns at the fast one,
+while the lanes' branch and tree hold more wire, whose delay changes little
+between the corners, so the band's mean lies 0.008 ns before the lanes' at
+the slow corner and 0.058 ns before at the fast one. The global route
+estimates the band's tree shorter than extraction finds it, and the small
+gated trees up to 0.2 ns off, which the routed rounds take up.
+
+13.3 Clock targets
+------------------
+
+The following table gives the targets of the top's clock and the figures of
+the release run, on the flow's extraction of the final layout unless the row
+says otherwise.
+
+=============================================== ============ =================
+Target                                          Limit        Release 2.1
+=============================================== ============ =================
+Unshared clock path, 20 worst band paths, slow  1.0 ns       0.787 ns; 0.861
+                                                             on sign-off's
+Top register skew, slow                         0.15 ns      0.119 ns; 0.140
+                                                             by sign-off
+Lane exchange registers from the lanes' mean    0.10 ns      0.041 ns slow,
+                                                             0.075 ns fast
+Lane clock pin spread                           0.030 ns     0.013 ns slow,
+                                                             0.017 ns fast
+Decoder port hold                               met          met; flat share
+                                                             +0.135 ns
+=============================================== ============ =================
+
+The lane exchange registers are the 420 top registers that a lane output
+reaches or that reach a lane input: the dispatcher's outputs and the
+credit and stall captures. The decoder ports' buffers are held against
+repair as in release 2.0.
+
+13.4 Power by group
+-------------------
+
+``make power-split`` splits the top's power on the workload by group from a
+sign-off power run: the clock network (clock buffers, clock gates and the
+registers' clock pins), the registers without their clock pins,
+combinational logic, the map memories, the monitor and the lanes, which
+count at their own sign-off run's power as the top's sign-off counts them.
+The registers' clock pin power is their internal power once the activity
+of every other register pin is set to zero. Release 2.0 and 2.1 are
+compared in ``runs/release_2.1.rst``.
+
+13.5 Routing
+------------
+
+The band's global route is to end with no overflow at the flow's layer
+adjustments (section 12). After repair the router now runs further
+incremental rounds while they lower the count of edges in its report. The
+release ends with 97 gcell edges over the adjusted capacity (109 tracks,
+at most 3 on an edge; release 2.0: 115), which stays listed with its columns and
+cause: the neck over the map banks' east halo at x = 800 to 900 um, where
+the band's east-west wiring above the banks runs in the upper half of the
+band, the dispatcher's columns at x = 1,050 to 1,200 and 1,400 to 1,500 um,
+and the monitor's pin corridors.
+
+14 Revisions
 ============
 
 The following table lists the releases of the block.
@@ -1275,4 +1482,8 @@ Release Commit    Change
                   cell library for the flow and sign-off, and both levels
                   laid out again. The RTL and testbench are those of
                   release 1.2.
+2.1     c94d8f7   Section 13: the band's top row restored, the band's
+                  registers on a hand-built clock trunk, two-drive clock
+                  leaves, and the top laid out again. The RTL, testbench,
+                  lane and limits are those of release 2.0.
 ======= ========= ==========================================================
