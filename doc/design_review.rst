@@ -154,7 +154,38 @@ G5   medium   Regions that hold whole units' registers took the     No region is
               grouping for timing can cost more than it gains.
 ==== ======== ===================================================== ========================================================= =====================================================
 
-5 Results
+5 Review of the release 2.1 plan
+================================
+
+The plan of release 2.1 (specification, section 13) was reviewed by
+reading, before the top was laid out again. Its first form grew the outline
+to 70 band rows. The cases below were found.
+
+==== ======== ===================================================== ========================================================= =====================================================
+ID   Severity Failing case                                          Fix                                                       Covered by
+==== ======== ===================================================== ========================================================= =====================================================
+T1   high     The plan's first form grew the outline to 70 band     The outline and the goal stay. The band's top row, which  ``make check-top`` (68 band rows, seen failing on
+              rows, 2997.60 by 1873.62 um (5,616,364 um2), 44,364   the row cut removes, is restored after the cut, as the    release 2.0's floorplan), the floorplan report and
+              um2 over the locked die area goal of 5,572,000 um2.   port row is made.                                         ``make utilization`` at the 2.1 synthesis and
+              Meanwhile the row cut removes the band's top row                                                                placement
+              (row 67), so the band has 67 placeable rows.
+T2   medium   A tree builder call with ``-clk_nets`` naming only    ``clk_reg``'s net and the gated nets are listed in the    Sign-off ``electrical`` and ``clocks`` at the top;
+              the band's trunk tap leaves ``clk_reg`` (133 flops)   same call. The lane branch is built by hand, mirrored,    the clock report's lane pin arrivals
+              on its port net against the fanout limit of 8, and    with a tolerance of 0.030 ns across the four pins that
+              the lane clock pins unbuilt.                          the final stage checks.
+T3   medium   A trunk set once on placement estimates drifts after  The trunk's head is set again at the global route after   Clock report and lane alignment report after the
+              routing (1.2's first build: +0.13 to +0.29 ns from    the tree is balanced on the routes, and again on          tree, at the global route and on extraction, at both
+              the tree to the global route), which breaks the       extracted wires in a routed clock stage, at both          corners; hold on the decoder ports in sign-off
+              0.10 ns alignment and the decoder port hold.          corners.
+T4   low      The plan's overflow target was weaker than section    No overflow stays the target; what remains is listed      Top global route report and congestion map
+              12's rule of no overflow, and a trunk near            with its cause. The trunk stands outside the column.
+              ``clk_core`` would stand in the overflowing column
+              at x = 1,450 to 1,550 um.
+T5   low      With a wider die the lane width rule gives 732.36 um  Moot once T1 keeps the outline; the channels stay         ``make check-top`` lane positions and channel widths
+              and not the reused 729.12 um.                         20.16 um.
+==== ======== ===================================================== ========================================================= =====================================================
+
+6 Results
 =========
 
 The following table gives the outcome of each covering test or run on the
@@ -231,6 +262,25 @@ G4   No RTL change was needed. The top's ``clk_core`` chains hold 794, 795, 795 
 G5   No region was used. The placement density of 0.55 took the first 8.0 ns build from
      553 to 124 edges at the global route, and the release ends with 115, a rise from
      99 that is listed in ``signoff/pending``.
+T1   The 70-row outline was not taken. Release 2.0's floorplan has 67 placeable band rows:
+     the lanes stand at y = 268.38 um, 2.52 um under the outline's place, and their halo
+     overlaps row 67 by 2.52 um, so the cut took it for an overlap. Moving the lanes to
+     the outline's place stopped the power grid (a 1.98 um TopMetal1 channel above the
+     lanes), so row 67 is restored at two rows under the lanes. ``make check-top``
+     failed on release 2.0's placed top (``67 band rows under the lanes, 68 expected``)
+     and passes on release 2.1; ``make utilization`` reads 0.5365 (specification, 13.1).
+T2   One tree builder call builds the band's leaf tree, the gate tap's tree, the 17 gated
+     trees and ``clk_reg``'s tree. The top's sign-off ``electrical`` and ``clocks`` pass,
+     and the lane clock pins spread over 0.013 ns at the slow corner and 0.017 ns at
+     the fast one on the flow's extraction, within the branch's 0.030 ns.
+T3   The trunk is set after the tree, at the global route with each change routed, and
+     in up to three routed rounds on extracted wires. The lane exchange registers lie
+     within 0.041 ns (slow) and 0.075 ns (fast) of the lanes' register mean on the
+     flow's extraction, and decoder port hold passes in the top's sign-off.
+T4   The trunk stands at x = 1,827 to 1,831 um. The band's global route ends with 97
+     edges over after repair (2.0: 115), listed with its columns and cause.
+T5   The outline is kept; ``make check-top`` reads 20.16 um channels and the lanes in
+     their row.
 ==== =========================================================================================
 
 From release 1.2 the ECO's RTL, bench case, model change and unit bench are merged into
