@@ -13,8 +13,11 @@ Each row is a run that decided something. Slack is in ns at the slow
 corner (``slow_1p08V_125C``) in mode ``func`` as the flow reports it,
 unless the row says otherwise, hold at the fast corner once both corners
 are loaded. Overflow is the global router's count of overflowing gcell
-edges. Area is the standard-cell area in um2 without macros. A record of
-each run is in the file named in the first column.
+edges after repair where the run got that far, else in the router's last
+round. Area is the standard-cell area in um2 without macros. A record of
+each run is in the file named in the first column, where its short name is
+explained. Rows marked "sign-off" give sign-off's setup and hold where only
+its timing and power groups were run.
 
 ============================ ================ ====== ======== ====== ======== ===== =========
 Run                          Stage reached    WNS    TNS      Hold   Overflow DRC   Area
@@ -67,6 +70,45 @@ Run                          Stage reached    WNS    TNS      Hold   Overflow DR
 ``speed_study.rst`` 8.15 ns  GDS, both levels +0.002 0.000    +0.055 -        -     -
 ``speed_study.rst`` 8.0 ns   GDS, both levels -0.148 -0.148   +0.055 -        -     -
 ``speed_study.rst`` 7.0 ns   GDS, both levels -1.148 -365.022 +0.055 -        -     -
+``release_1.2.rst`` lane     GDS, sign-off    +2.006 0.000    +0.131 0        0     271,120
+``release_1.2.rst`` top      GDS, sign-off    +1.852 0.000    +0.070 99       0     380,010
+``release_1.2.rst`` flat     GDS, both levels +1.702 0.000    +0.030 -        -     -
+``release_2.0.rst`` 0.60     global route     +0.519 -        -      557      -     -
+``release_2.0.rst`` held     global route     +0.280 -        -      553      -     -
+``release_2.0.rst`` 0.85     global route     +0.407 -        -      572      -     -
+``release_2.0.rst`` 0.56     global route     +0.296 -        -      310      -     -
+``release_2.0.rst`` 0.55     global route     +0.278 -        -      124      -     -
+``release_2.0.rst`` span 200 global route     +0.278 -        -      124      -     -
+``release_2.0.rst`` main     GDS              +0.240 -        -      124      -     -
+``release_2.0.rst`` lane 0   GDS              +0.368 -        -      135      -     -
+``release_2.0.rst`` Metal3   global route     +0.508 -        -      130      -     -
+``release_2.0.rst`` span 1mm global route     +0.495 -        -      138      -     -
+``release_2.0.rst`` ports    GDS              +0.326 -        -      95       -     -
+``release_2.0.rst`` 4.00 ns  GDS              +0.280 -        -      125      -     -
+``release_2.0.rst`` release  GDS              +0.646 0.000    +0.063 115      0     -
+``release_2.0.rst`` flat     GDS, both levels +0.477 0.000    +0.058 -        -     -
+``release_2.1.rst`` lanes up power grid       failed -        -      -        -     -
+``release_2.1.rst`` balanced clock tree       +0.363 0.000    +0.040 -        -     -
+``release_2.1.rst`` repeat   clock tree       +0.404 0.000    +0.047 -        -     -
+``release_2.1.rst`` branch   clock tree       +0.696 0.000    +0.048 -        -     -
+``release_2.1.rst`` estimate global route     +0.532 0.000    +0.083 -        -     -
+``release_2.1.rst`` routed   global route     +0.539 0.000    +0.083 -        -     -
+``release_2.1.rst`` rounds   GDS              +0.609 0.000    +0.068 71       -     -
+``release_2.1.rst`` window   GDS              +0.789 0.000    +0.068 71       -     -
+``release_2.1.rst`` repeatGR GDS              +0.788 0.000    +0.068 65       -     -
+``release_2.1.rst`` after    GDS, sign-off    +0.550 0.000    +0.063 71       -     -
+``release_2.1.rst`` buf_8    GDS              +0.694 0.000    +0.069 119      -     -
+``release_2.1.rst`` slew     GDS              +0.684 0.000    +0.071 125      -     -
+``release_2.1.rst`` resize   GDS              +0.538 0.000    +0.067 71       -     -
+``release_2.1.rst`` attach   GDS              +0.291 0.000    +0.046 88       -     -
+``release_2.1.rst`` margin 0 GDS, sign-off    +0.646 0.000    +0.060 118      -     -
+``release_2.1.rst`` 0.05     GDS, sign-off    +0.707 0.000    +0.071 82       -     -
+``release_2.1.rst`` leaves   GDS, sign-off    +0.505 0.000    +0.065 125      -     -
+``release_2.1.rst`` kept     GDS, sign-off    +0.626 0.000    +0.061 97       -     -
+``release_2.1.rst`` budgets  GDS, sign-off    +0.625 0.000    +0.061 97       -     -
+``release_2.1.rst`` lane     GDS, sign-off    +0.447 0.000    +0.129 12       0     270,694
+``release_2.1.rst`` top      GDS, sign-off    +0.625 0.000    +0.061 97       0     384,119
+``release_2.1.rst`` flat     GDS, both levels +0.475 0.000    +0.029 -        -     -
 ============================ ================ ====== ======== ====== ======== ===== =========
 
 2 RTL freeze
