@@ -15,11 +15,13 @@ two 256x32 map banks and the analog team's process monitor. The ports and
 their protocols are given in the *Stompbox-FEC interface*, and the
 behaviour behind them in the *Stompbox-FEC specification*.
 
-Every measured figure in these notes comes from release 2.0, the 125 MHz
-grade with ``clk_core`` at 8.0 ns, whose top and lane are both built at that
-period from the sources of release 1.2. It comes from commit 949635a, built
-from a clean checkout by ``make signoff``, which ran the whole sign-off of
-both levels. Release 1.2 (commit 1c4b06a) is the 100 MHz grade.
+Every measured figure in these notes comes from release 2.1, the 125 MHz
+grade with ``clk_core`` at 8.0 ns: the lane of release 2.0 and the top laid
+out again with its band's top row restored and its registers on a
+hand-built clock trunk. It comes from commit c94d8f7, built from a clean
+checkout by ``make signoff``, which ran the whole sign-off of both levels.
+Release 2.0 (commit 949635a) has the same lane, pins and outline, and
+release 1.2 (commit 1c4b06a) is the 100 MHz grade.
 Figures marked as sign-off are read from those runs, and the others from
 the layout flow's reports and the project's own checks on the same
 layouts. Releases 1.1 and later add the registers ``DECODER_STALL0`` to
@@ -138,12 +140,12 @@ drops that sign-off measured.
 Rail            Lane share    Top share      Measured (lane,     Total
                                              top, sign-off)
 =============== ============= ============== =================== =========
-``VDD``         1.0%          2.0%           0.051%, 0.177%      0.228%
-``VSS``         1.0%          2.0%           0.060%, 0.130%      0.190%
+``VDD``         1.0%          2.0%           0.051%, 0.175%      0.226%
+``VSS``         1.0%          2.0%           0.060%, 0.103%      0.163%
 ``VDD_MON``     -             2.0%           -, 0.014%           0.014%
 =============== ============= ============== =================== =========
 
-The drops come from the sign-off runs of release 2.0, with the workload's
+The drops come from the sign-off runs of release 2.1, with the workload's
 activity at the typical corner. The monitor's views draw 0.4 mA from
 ``VDD_MON`` at 1.2 V, and sign-off reads a drop of 0.172 mV on it, from the
 block's ``VDD_MON`` pin to the monitor's own pin. The chip's own drop up to
@@ -165,28 +167,29 @@ The uncertainty is 300 ps for setup on ``clk_core``, 600 ps on ``clk_reg``
 and 50 ps for hold on both. Every port budget is counted from the mean
 clock arrival at the block's registers, so the chip sees each budget at
 the clock pin plus the insertion delay below. The following table gives
-the insertion delay of release 2.0, from its sign-off unless the row
+the insertion delay of release 2.1, from its sign-off unless the row
 names another source. The rows from the clock report and the flat timing
-are read from the same run of ``make signoff`` at commit 949635a.
+are read from the same run of ``make signoff`` at commit c94d8f7.
 
 =================================== ============== ============== ===========
 Figure (ns)                         Slow           Fast           Source
 =================================== ============== ============== ===========
-``clk_core``, top registers, mean   2.333          0.978          sign-off
-``clk_core``, top registers, skew   0.121          -              sign-off
-``clk_core``, port registers,       0.067          -              sign-off
+``clk_core``, top registers, mean   2.334          0.944          sign-off
+``clk_core``, top registers, skew   0.140          -              sign-off
+``clk_core``, port registers,       0.085          -              sign-off
 largest offset from the mean
-``clk_core``, lane registers, mean  2.247 to 2.265 0.966 to 0.983 flat timing
-``clk_core`` at the lane clock pins 0.621          0.263          clock report
-``clk_reg``, registers, mean        0.561          0.231          sign-off
-``clk_reg``, registers, skew        0.003          0.002          clock report
-Map bank clock lead                 1.114          0.459          clock report
+``clk_core``, lane registers, mean  2.340 to 2.366 1.017 to 1.043 flat timing
+``clk_core`` at the lane clock pins 0.686          0.302          clock report
+``clk_reg``, registers, mean        0.536          0.220          sign-off
+``clk_reg``, registers, skew        0.017          0.007          clock report
+Map bank clock lead                 1.074          0.441          clock report
 =================================== ============== ============== ===========
 
-The insertion delay is 0.19 ns longer than in release 1.2 (2.145 ns),
-because the lanes' own tree carries the codeword memories' longer clock
-lead of release 2.0 and the top balances its registers to the lanes'
-registers.
+The top's registers hang on a hand-built trunk whose delay puts their mean
+at the lanes' register mean (specification, section 13.2), so the insertion
+delay stays that of release 2.0 at the slow corner (2.333 ns) and is
+0.03 ns shorter at the fast one. The lanes' clock pins are fed by a
+mirrored branch of their own, within 0.030 ns of each other.
 
 Sign-off gives one skew figure for all corners, counted over the top's own
 registers. The lane figures come from the flat timing of both levels, one
@@ -195,7 +198,7 @@ and late arrival. The rest is printed by the top's clock report at the end
 of the layout flow (``reports/final_tree.rpt`` in the top's build folder).
 
 Timed flat across both levels on the sign-off extraction, the block has a
-worst setup slack of +0.477 ns and a worst hold slack of +0.058 ns over
+worst setup slack of +0.475 ns and a worst hold slack of +0.029 ns over
 both modes and both corners, with ``clk_core`` at 8.0 ns.
 
 6 Resets
@@ -228,7 +231,7 @@ and in ``test_mode`` every synchronized reset follows its port directly.
 ======
 
 Every flop is a scan flop. The block has 25 chains, each on one clock, as
-the following table gives. The lengths are those of release 2.0.
+the following table gives. The lengths are those of releases 2.0 and 2.1.
 
 =========== ============ ======================= ==========================
 Chains      Clock        Flops                   Location
@@ -251,7 +254,7 @@ is done as follows.
 
 The scan shift simulation shifts a pattern through every chain of a
 routed netlist (``make scanshift-lane`` and ``make scanshift-top``), and it
-passed at both levels of release 2.0. Capture patterns are not part
+passed at both levels of release 2.1. Capture patterns are not part
 of the block.
 
 8 Process monitor
@@ -272,9 +275,9 @@ A measurement is started and read over the register port as follows.
 The monitor holds its count steady while ``done`` is high, and the copy is
 taken only behind the synchronized ``done``, so the count crosses without
 an edge relation, bounded by 8.0 ns. The pulse width at the ``gate`` pin
-differs from ``N`` times 8.0 ns by -24.6 ps at the slow corner and -10.2 ps
+differs from ``N`` times 8.0 ns by -23.5 ps at the slow corner and -9.8 ps
 at the fast corner on the parasitics that sign-off extracted (``make
-pulsewidth`` on release 2.0), against the specification's 150 ps.
+pulsewidth`` on release 2.1), against the specification's 150 ps.
 
 9 Routing layers
 ================
@@ -304,7 +307,7 @@ between its straps were not considered and are not checked.
 ``make handoff`` delivers each level in its own folder (``fec_lane`` and
 ``stompbox_fec``), with a manifest that gives each file's generating
 command, source, commit and MD5 sum. The top's files come from the top of
-release 2.0. The following table lists the files of one level
+release 2.1. The following table lists the files of one level
 (``LEVEL``), where ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
 ``fast_1p32V_m40C``.
 
@@ -328,8 +331,8 @@ resistance. The manifest names their sign-off run and the sha256 of the
 final DEF that the run read, and the hand-off fails unless that DEF is the
 level's layout. The typical SPEF is the flow's nominal extraction, which
 is tied to no sign-off run. Release 1.2's read 3.1% (lane) and 2.0% (top) more wire
-capacitance than sign-off's typical figure, and release 2.0's was not
-compared.
+capacitance than sign-off's typical figure, and those of releases 2.0 and
+2.1 were not compared.
 
 11 Models behind the figures
 ============================
@@ -345,7 +348,7 @@ kit's corner libraries.
   leakage and the drop on ``VDD_MON``) rests on the team's LEF and Liberty
   views, which describe a macro whose analog netlist is not part of this
   block.
-* The power (58.91 mW on the workload at 8.0 ns from the top's sign-off,
+* The power (57.81 mW on the workload at 8.0 ns from the top's sign-off,
   with each lane counted at the 8.50 mW of its own sign-off) and the static
   drops are computed at the typical corner only.
 * The SRAMs are timed with the kit's Liberty views at the slow, typical and
@@ -356,7 +359,7 @@ kit's corner libraries.
 12 Not run or not checked
 =========================
 
-The following was not run on release 2.0, or not checked at all.
+The following was not run on release 2.1, or not checked at all.
 
 * The chip's drop up to the block's pins.
 * The hand-off SPEF is not read into a timer by the read-back.
