@@ -16,7 +16,8 @@ TOP_RTL    := rtl/common/reset_synchronizer.sv rtl/common/bit_synchronizer.sv \
               rtl/top/input_skid_buffer.sv rtl/top/marker_correlator.sv \
               rtl/top/burst_aligner.sv rtl/top/realign_shifter.sv \
               rtl/top/lane_dispatcher.sv rtl/top/register_bridge.sv \
-              rtl/top/control_registers.sv rtl/top/monitor_control.sv \
+              rtl/top/revision_code.sv rtl/top/control_registers.sv \
+              rtl/top/monitor_control.sv \
               rtl/top/stompbox_fec.sv
 TOP_SDC    := constraints/stompbox_fec_func.sdc
 TOP_SHIFT_SDC := constraints/stompbox_fec_shift.sdc

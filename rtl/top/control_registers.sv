@@ -333,12 +333,20 @@ module control_registers (
   logic [1:0]  stall_index;
   logic [31:0] stall_read_data;
 
+  // The identifier's low byte comes from tie cells that a metal change can
+  // rewire, so synthesis must not fold it into the read multiplexer.
+  logic [7:0]  revision;
+
+  revision_code u_revision (
+    .revision (revision)
+  );
+
   assign status_word = {27'd0, mon_result_valid, mon_busy, map_refused_sticky, active_bank, switch_pending};
 
   always_comb begin
     register_word = 32'd0;
     case (access_address)
-      ADDRESS_ID              : register_word = IDENTIFIER;
+      ADDRESS_ID              : register_word = {IDENTIFIER[31:8], revision};
       ADDRESS_CONTROL         : register_word = {31'd0, cfg_run};
       ADDRESS_STATUS          : register_word = status_word;
       ADDRESS_BANK_SELECT     : register_word = {31'd0, bank_select_value};
