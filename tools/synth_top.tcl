@@ -60,6 +60,14 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Revision byte's tie cells instantiated in the RTL, kept with both cells of
+# each pair so that a metal change can move a bit to the other one
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *u_revision*]
+if {[llength $revision_ties] != 16} {
+    error "expected 16 revision tie cells, found [llength $revision_ties]"
+}
+set_dont_touch $revision_ties
+
 # ---------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------
