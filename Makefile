@@ -146,7 +146,7 @@ clean-lane:
 # stall counters
 UNIT_THREADS ?= 4
 
-.PHONY: unit datapath-bench stall-mutants
+.PHONY: unit datapath-bench lane-bench stall-mutants
 unit:
 	$(MAKE) --no-print-directory -C tb/unit OUT=$(abspath build/unit) THREADS=$(UNIT_THREADS) all
 
@@ -156,6 +156,14 @@ datapath-bench:
 	@status=0; \
 	THREADS=$(UNIT_THREADS) tb/top/run.sh || status=1; \
 	SIMULATOR="$(four_state_simulate)" tb/top/run.sh || status=1; \
+	exit $$status
+
+# Lane partition bench, every test in Verilator and in the four-state
+# simulator, at the design description's clk_core period
+lane-bench:
+	@status=0; \
+	THREADS=$(UNIT_THREADS) scripts/lane_bench.sh || status=1; \
+	SIMULATOR="$(four_state_simulate)" scripts/lane_bench.sh || status=1; \
 	exit $$status
 
 # Each stall counter mutation on its own copy of the sources, run on the

@@ -9,7 +9,7 @@ ci_comma := ,
 ci_space := $(subst ,, )
 
 .PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec ci-bench-10ns \
-        ci-unit ci-datapath-bench ci-placed ci-equivalence \
+        ci-unit ci-datapath-bench ci-lane-bench ci-placed ci-equivalence \
         ci-early-fec_lane ci-early-stompbox_fec
 
 # ---------------------------------------------------------------------
@@ -33,7 +33,7 @@ ci-installed:
 # Every step runs even after a failure, so that one landing shows all its
 # faults. Each prints its time, and the run fails if any step failed.
 CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec ci-bench-10ns \
-            ci-unit ci-datapath-bench global-lane ci-placed check-lane \
+            ci-unit ci-datapath-bench ci-lane-bench global-lane ci-placed check-lane \
             ci-equivalence ci-early-fec_lane synth-top ci-early-stompbox_fec
 
 ci:
@@ -109,6 +109,10 @@ ci-unit:
 # Burst datapath bench in both simulators
 ci-datapath-bench:
 	$(MAKE) --no-print-directory UNIT_THREADS=$(CI_THREADS) datapath-bench
+
+# Lane partition bench in both simulators
+ci-lane-bench:
+	$(MAKE) --no-print-directory UNIT_THREADS=$(CI_THREADS) lane-bench
 
 # ---------------------------------------------------------------------
 # Placed lane
