@@ -19,7 +19,6 @@
     "rtl/top/realign_shifter.sv",
     "rtl/top/lane_dispatcher.sv",
     "rtl/top/register_bridge.sv",
-    "rtl/top/revision_code.sv",
     "rtl/top/control_registers.sv",
     "rtl/top/monitor_control.sv",
     "rtl/top/process_monitor.sv",
