@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 include tools/tools.mk
 
-.PHONY: all synth-lane floorplan-lane scan-lane grid-lane global-lane place-lane \
+.PHONY: all synth-lane floorplan-lane scan-lane spares-lane grid-lane global-lane place-lane \
         check-lane picture-lane cts-lane route-lane eco-lane finish-lane \
         views-lane clean-lane FORCE
 .DELETE_ON_ERROR:
@@ -40,6 +40,7 @@ LANE_SHIFT_SDC := constraints/fec_lane_shift.sdc
 synth-lane:     $(LANE_DIR)/synth.v
 floorplan-lane: $(LANE_DIR)/floorplan.odb
 scan-lane:      $(LANE_DIR)/scan.odb
+spares-lane:    $(LANE_DIR)/spares.odb
 grid-lane:      $(LANE_DIR)/grid.odb
 global-lane:    $(LANE_DIR)/global.odb
 place-lane:     $(LANE_DIR)/placed.odb
@@ -59,7 +60,10 @@ $(LANE_DIR)/floorplan.odb: $(call stamp,$(LANE_DIR)/synth.v $(LANE_FLOW) flow/fl
 $(LANE_DIR)/scan.odb: $(call stamp,$(LANE_DIR)/floorplan.odb $(LANE_FLOW) flow/scan_swap.tcl)
 	$(call layout,flow/scan_swap.tcl,$(LANE_DIR)/scan_swap.log)
 
-$(LANE_DIR)/grid.odb: $(call stamp,$(LANE_DIR)/scan.odb $(LANE_FLOW) flow/power_grid.tcl)
+$(LANE_DIR)/spares.odb: $(call stamp,$(LANE_DIR)/scan.odb $(LANE_FLOW) flow/spare_cells.tcl)
+	$(call layout,flow/spare_cells.tcl,$(LANE_DIR)/spare_cells.log)
+
+$(LANE_DIR)/grid.odb: $(call stamp,$(LANE_DIR)/spares.odb $(LANE_FLOW) flow/power_grid.tcl)
 	$(call layout,flow/power_grid.tcl,$(LANE_DIR)/power_grid.log)
 
 $(LANE_DIR)/global.odb: $(call stamp,$(LANE_DIR)/grid.odb $(LANE_FLOW) flow/global_place.tcl flow/scan_stitch.tcl)

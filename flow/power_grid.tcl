@@ -2,7 +2,7 @@
 # power_grid.tcl   rails, straps and the bank grid
 # =====================================================================
 
-set stage_input build/fec_lane/scan.odb
+set stage_input build/fec_lane/spares.odb
 source flow/load.tcl
 
 # ---------------------------------------------------------------------

@@ -72,6 +72,18 @@ set scan_twins {
 }
 
 # ---------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------
+# Ten groups of two scan flops, one at each tenth of the logic column's
+# height, keep every cell within the reach (Manhattan) of a group.
+set spare_flops_per_group 2
+set spare_lines        {0.05 1 0.15 1 0.25 1 0.35 1 0.45 1 0.55 1 0.65 1 0.75 1 0.85 1 0.95 1}
+set spare_clear_columns {}
+set spare_column_clearance 0.0
+set spare_groups       10
+set spare_reach        300.0
+
+# ---------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------
 set rail_width         0.44

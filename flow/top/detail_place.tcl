@@ -18,6 +18,46 @@ set stall_gates [get_cells -of_objects [get_pins -of_objects [get_nets -of_objec
 set_dont_touch $stall_gates
 puts "stall gates held: [llength $stall_gates]"
 
+# Global placement can leave a gate a site or two past its lane's edge, over
+# the channel. It is moved back over its own lane, into the port row, and
+# fixed there.
+set block [ord::get_db_block]
+foreach gate_name [lmap cell $stall_gates {get_full_name $cell}] {
+    set gate [$block findInst $gate_name]
+    set lane ""
+    foreach iterm [$gate getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq $lane_master} {
+                set lane [$other getInst]
+            }
+        }
+    }
+    if {$lane eq ""} {
+        error "stall gate $gate_name reads no lane"
+    }
+    set lane_box [$lane getBBox]
+    lassign [$gate getLocation] x y
+    set width [[$gate getMaster] getWidth]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set west [expr {[$lane_box xMin] + $site_width}]
+    set east [expr {[$lane_box xMax] - $width - $site_width}]
+    set x [expr {min(max($x, $west), $east)}]
+    set core_x [[$block getCoreArea] xMin]
+    set x [expr {$core_x + (($x - $core_x + $site_width - 1) / $site_width) * $site_width}]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] >= [$lane_box yMax]} {
+            set y [[$row getBBox] yMin]
+            $gate setOrient [$row getOrient]
+        }
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    puts [format "stall gate %s over %s at %.2f um" $gate_name [$lane getName] [ord::dbu_to_microns $x]]
+}
+
 # Lane 0's stall net comes down the channel between lanes 0 and 1, since the
 # strip west of the lane is obstructed for routing. Its sample flop goes to
 # the foot of that channel, in the band's top row, where the other lanes'

@@ -2,7 +2,7 @@
 # power_grid.tcl   top rails, straps, lane and macro grids
 # =====================================================================
 
-set stage_input build/stompbox_fec/scan.odb
+set stage_input build/stompbox_fec/spares.odb
 set flow_level top
 source flow/load.tcl
 

@@ -88,6 +88,20 @@ set scan_twins {
 }
 
 # ---------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------
+# Sixteen groups of one scan flop in two lines: the lower east of the map
+# banks, the upper across the band. Both keep clear of the columns where
+# global routing overflowed in release 2.1, so that a later metal change
+# does not have to route into them.
+set spare_flops_per_group 1
+set spare_lines           {0.20 8 0.70 8}
+set spare_clear_columns   {{800.0 900.0} {1050.0 1200.0} {1400.0 1500.0}}
+set spare_column_clearance 40.0
+set spare_groups          16
+set spare_reach           300.0
+
+# ---------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------
 set rail_width            0.44

@@ -4,8 +4,8 @@
 
 include tools/top.mk
 
-.PHONY: synth-top floorplan-top scan-top grid-top global-top place-top \
-        route-demand-top cts-top groute-top route-top eco-top finish-top check-top picture-top clean-top
+.PHONY: synth-top floorplan-top scan-top spares-top grid-top global-top place-top \
+        route-demand-top cts-top groute-top route-top eco-top finish-top check-top check-spares-top picture-top clean-top
 
 # ---------------------------------------------------------------------
 # Top level
@@ -16,8 +16,7 @@ TOP_RTL    := rtl/common/reset_synchronizer.sv rtl/common/bit_synchronizer.sv \
               rtl/top/input_skid_buffer.sv rtl/top/marker_correlator.sv \
               rtl/top/burst_aligner.sv rtl/top/realign_shifter.sv \
               rtl/top/lane_dispatcher.sv rtl/top/register_bridge.sv \
-              rtl/top/revision_code.sv rtl/top/control_registers.sv \
-              rtl/top/monitor_control.sv \
+              rtl/top/control_registers.sv rtl/top/monitor_control.sv \
               rtl/top/stompbox_fec.sv
 TOP_SDC    := constraints/stompbox_fec_func.sdc
 TOP_SHIFT_SDC := constraints/stompbox_fec_shift.sdc
@@ -40,6 +39,7 @@ TOP_LEFS   := $(KIT)/sg13g2_sram/lef/$(MAP_MASTER).lef \
 synth-top:        $(TOP_DIR)/synth.v
 floorplan-top:    $(TOP_DIR)/floorplan.odb
 scan-top:         $(TOP_DIR)/scan.odb
+spares-top:       $(TOP_DIR)/spares.odb
 grid-top:         $(TOP_DIR)/grid.odb
 global-top:       $(TOP_DIR)/global.odb
 place-top:        $(TOP_DIR)/placed.odb
@@ -71,7 +71,10 @@ $(TOP_DIR)/floorplan.odb: $(call stamp,$(TOP_DIR)/synth.v $(TOP_FLOW) flow/top/f
 $(TOP_DIR)/scan.odb: $(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_FLOW) flow/scan_swap.tcl)
 	FLOW_LEVEL=top $(call layout,flow/scan_swap.tcl,$(TOP_DIR)/scan_swap.log)
 
-$(TOP_DIR)/grid.odb: $(call stamp,$(TOP_DIR)/scan.odb $(TOP_FLOW) flow/top/power_grid.tcl)
+$(TOP_DIR)/spares.odb: $(call stamp,$(TOP_DIR)/scan.odb $(TOP_FLOW) flow/spare_cells.tcl)
+	FLOW_LEVEL=top $(call layout,flow/spare_cells.tcl,$(TOP_DIR)/spare_cells.log)
+
+$(TOP_DIR)/grid.odb: $(call stamp,$(TOP_DIR)/spares.odb $(TOP_FLOW) flow/top/power_grid.tcl)
 	$(call layout,flow/top/power_grid.tcl,$(TOP_DIR)/power_grid.log)
 
 $(TOP_DIR)/global.odb: $(call stamp,$(TOP_DIR)/grid.odb $(TOP_FLOW) flow/top/global_place.tcl flow/top/monitor_gate.tcl flow/scan_stitch.tcl)
@@ -129,6 +132,11 @@ $(TOP_DIR)/final.gds: $(call stamp,$(TOP_DIR)/final.odb flow/top/merge_gds.py $(
 check-top: $(TOP_DIR)/placed.odb
 	openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/top/check_floorplan.tcl \
 	    2>&1 | tee $(TOP_DIR)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# Spare groups of the top before placement, for CI, which does not place it
+check-spares-top: $(TOP_DIR)/spares.odb
+	FLOW_LEVEL=top CHECK_DEF=$(TOP_DIR)/spares.def openroad -no_init -no_splash -threads $(LAYOUT_THREADS) \
+	    -exit flow/check_spares.tcl 2>&1 | tee $(TOP_DIR)/check_spares.log; test $${PIPESTATUS[0]} -eq 0
 
 picture-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/final.odb
 	FLOW_LEVEL=top PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
