@@ -34,7 +34,7 @@ ci-installed:
 # faults. Each prints its time, and the run fails if any step failed.
 CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec ci-bench-10ns \
             ci-unit ci-datapath-bench ci-lane-bench global-lane ci-placed check-lane \
-            ci-equivalence ci-early-fec_lane synth-top ci-early-stompbox_fec
+            ci-equivalence ci-early-fec_lane synth-top check-spares-top ci-early-stompbox_fec
 
 ci:
 	@mkdir -p $(CI_DIR); \

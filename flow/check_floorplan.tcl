@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend banks $inst
-    } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]] && ![regexp {^spare_g\d+_} [$inst getName]]} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
@@ -293,6 +293,11 @@ if {$chained != $scan_flops} {
 } else {
     pass "chains hold all $scan_flops scan flops"
 }
+
+# ---------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------
+source flow/check_spares.tcl
 
 # ---------------------------------------------------------------------
 # Verdict

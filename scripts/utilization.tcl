@@ -58,8 +58,11 @@ if {[dict size $netlist_cells] == 0} {
 # ---------------------------------------------------------------------
 # Cell area
 # ---------------------------------------------------------------------
+# Spare cells are not part of the netlist, and are reported beside it.
 set netlist_area 0.0
 set placed_area  0.0
+set spare_area   0.0
+set spare_cells  0
 set found 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -67,6 +70,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[regexp {^spare_g\d+_} [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+        continue
+    }
     set placed_area [expr {$placed_area + $area}]
     if {[dict exists $netlist_cells [string map {\\ {}} [$inst getName]]]} {
         set netlist_area [expr {$netlist_area + $area}]
@@ -152,11 +160,15 @@ puts [format "info  %s: cells %.0f um2 of the netlist, %.0f um2 placed, rows %.0
     $level $netlist_area $placed_area $row_area $placeable_area]
 puts [format "info  %s: utilization %.4f at the floorplan, %.4f as placed" \
     $level $measured [expr {$placed_area / $placeable_area}]]
+puts [format "info  %s: spare cells %d, %.0f um2, %.2f%% of the netlist's cell area, utilization %.4f with them" \
+    $level $spare_cells $spare_area [expr {100.0 * $spare_area / $netlist_area}] \
+    [expr {($netlist_area + $spare_area) / $placeable_area}]]
 if {abs($measured - $target) > $tolerance} {
     lappend failures [format "utilization %.4f, more than %.3f from %s" $measured $tolerance $basis]
 }
 
 puts [format "FIGURE utilization_%s %.4f" $level $measured]
+puts [format "FIGURE spare_area_%s %.1f" $level $spare_area]
 foreach failure $failures {
     puts "FAIL  $failure"
 }

@@ -463,6 +463,73 @@ for {set chain 0} {$chain <= $core_scan_chains} {incr chain} {
 check {$chained == $scan_flops} "chains hold $chained of $scan_flops scan flops"
 
 # ---------------------------------------------------------------------
+# Revision byte
+# ---------------------------------------------------------------------
+# Its sixteen tie cells stand fixed in one block next to their readers, and
+# each bit's net sits on exactly one cell of its pair.
+set revision_limit 50.0
+set revision_cells [lmap inst [$block getInsts] {expr {[regexp {^u_registers\.u_revision\.u_bit\d_(high|low)$} [$inst getName]] ? $inst : [continue]}}]
+check {[llength $revision_cells] == 16} "[llength $revision_cells] revision tie cells, 16 expected"
+set revision_value 0
+set revision_loose 0
+set revision_pairs_wrong 0
+set revision_far 0
+if {[llength $revision_cells]} {
+    set box [[lindex $revision_cells 0] getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set driven [dict create]
+    set loads {}
+    foreach inst $revision_cells {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+        if {![$inst isFixed]} {
+            incr revision_loose
+        }
+        regexp {u_bit(\d)_(high|low)$} [$inst getName] -> bit level
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set bit_loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+            if {[llength $bit_loads]} {
+                dict lappend driven $bit $level
+                lappend loads {*}$bit_loads
+            }
+        }
+    }
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set levels [expr {[dict exists $driven $bit] ? [dict get $driven $bit] : {}}]
+        if {[llength $levels] != 1} {
+            incr revision_pairs_wrong
+        } elseif {$levels eq "high"} {
+            set revision_value [expr {$revision_value | (1 << $bit)}]
+        }
+    }
+    set centre_x [expr {($x0 + $x1) / 2}]
+    set centre_y [expr {($y0 + $y1) / 2}]
+    set farthest 0
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] lx ly
+        set farthest [expr {max($farthest, abs($lx - $centre_x) + abs($ly - $centre_y))}]
+    }
+    check {$revision_loose == 0 && [um [expr {$x1 - $x0}]] <= 40.0 && [um [expr {$y1 - $y0}]] <= 2 * 3.78 + 0.01} \
+        [format "revision tie cells fixed in one block of %.2f by %.2f um, %d not fixed" \
+        [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] $revision_loose]
+    check {$revision_pairs_wrong == 0} [format "revision byte 0x%02X, %d pairs without exactly one connected cell" \
+        $revision_value $revision_pairs_wrong]
+    check {[llength $loads] > 0 && [um $farthest] <= $revision_limit} \
+        [format "revision readers (%d) within %.1f um of the block, at most %.1f" [llength $loads] [um $farthest] $revision_limit]
+}
+
+# ---------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------
+source flow/check_spares.tcl
+
+# ---------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------
 if {[llength $failures]} {
