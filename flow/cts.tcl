@@ -35,6 +35,7 @@ clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_buffer $clock_leaf_buffer \
     -max_skew $clock_skew_limit
 
 # ---------------------------------------------------------------------

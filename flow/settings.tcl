@@ -77,9 +77,16 @@ set scan_twins {
 # Ten groups of two scan flops, one at each tenth of the logic column's
 # height, keep every cell within the reach (Manhattan) of a group.
 set spare_flops_per_group 2
-set spare_lines        {0.05 1 0.15 1 0.25 1 0.35 1 0.45 1 0.55 1 0.65 1 0.75 1 0.85 1 0.95 1}
+# fraction of the rows' height, groups, further columns kept clear
+set spare_lines {
+    0.05 1 {}  0.15 1 {}  0.25 1 {}  0.35 1 {}  0.45 1 {}
+    0.55 1 {}  0.65 1 {}  0.75 1 {}  0.85 1 {}  0.95 1 {}
+}
 set spare_clear_columns {}
 set spare_column_clearance 0.0
+# Cell density round each group, and the margin that it covers
+set spare_margin_density 30
+set spare_group_margin 10.0
 set spare_groups       10
 set spare_reach        300.0
 
@@ -101,6 +108,10 @@ set topmetal1_offset   13.60
 set clock_root_buffer  sg13g2_buf_16
 set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
+# The leaves drive at most eight register clock pins, which a two-drive
+# buffer serves. Left to the tree builder, the lane's leaves came out larger
+# and its clock network drew a tenth more once the spare flops joined it.
+set clock_leaf_buffer  sg13g2_buf_2
 set clock_skew_limit   0.15
 set bank_clock_buffer  sg13g2_buf_8
 set bank_clock_lead    1.20
