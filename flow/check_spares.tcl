@@ -240,6 +240,9 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
 }
 foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+        continue
+    }
     set box [$blockage getBBox]
     lappend keepouts [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

@@ -68,10 +68,12 @@ foreach inst [$block getInsts] {
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-set clear_columns {}
-foreach column $spare_clear_columns {
-    lassign $column west east
-    lappend clear_columns [list [dbu [expr {$west - $spare_column_clearance}]] [dbu [expr {$east + $spare_column_clearance}]]]
+proc clear_columns_of {columns} {
+    global spare_column_clearance
+    lmap column $columns {
+        lassign $column west east
+        list [dbu [expr {$west - $spare_column_clearance}]] [dbu [expr {$east + $spare_column_clearance}]]
+    }
 }
 
 # A span of rows y0 and the one above, from x0 to x1, is free when both rows
@@ -174,7 +176,8 @@ proc nearest_free {y x_centre width} {
 }
 
 set places {}
-foreach {fraction count} $spare_lines {
+foreach {fraction count line_columns} $spare_lines {
+    set clear_columns [clear_columns_of [concat $spare_clear_columns $line_columns]]
     set index [expr {int($fraction * [llength $row_ys])}]
     set index [expr {min($index, [llength $row_ys] - 2)}]
     set y [lindex $row_ys $index]
@@ -282,6 +285,24 @@ foreach place $places {
     set total_area [expr {$total_area + $area}]
     incr group
 }
+# Cells round a group stand at a lower density, so that the group's own
+# wiring, and the routes of a later change in metal, find tracks beside it.
+# The margin is a ring of four blockages, since a fixed cell may not stand
+# under one.
+foreach place $places {
+    lassign $place x0 y0
+    set x1 [expr {$x0 + $group_width}]
+    set y1 [expr {$y0 + 2 * $row_height}]
+    set margin [dbu $spare_group_margin]
+    foreach region [list \
+            [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] $y0] \
+            [list [expr {$x0 - $margin}] $y1 [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+            [list [expr {$x0 - $margin}] $y0 $x0 $y1] \
+            [list $x1 $y0 [expr {$x1 + $margin}] $y1]] {
+        create_blockage -region [lmap value $region {um $value}] -max_density $spare_margin_density
+    }
+}
+
 puts $report [format "%-10s %10s %10s %6d %8.1f" total "" "" $total_cells $total_area]
 close $report
 puts [exec cat $report_dir/spare_cells.rpt]

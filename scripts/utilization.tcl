@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
         set box [$blockage getBBox]
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }

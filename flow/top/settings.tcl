@@ -93,11 +93,20 @@ set scan_twins {
 # Sixteen groups of one scan flop in two lines: the lower east of the map
 # banks, the upper across the band. Both keep clear of the columns where
 # global routing overflowed in release 2.1, so that a later metal change
-# does not have to route into them.
+# does not have to route into them. The upper line also keeps clear of 900
+# to 1,000 um, where the neck's overflow reached its group in the first
+# layouts with spares.
 set spare_flops_per_group 1
-set spare_lines           {0.20 8 0.70 8}
+# fraction of the band's rows, groups, further columns kept clear
+set spare_lines {
+    0.20 8 {}
+    0.70 8 {{900.0 1000.0}}
+}
 set spare_clear_columns   {{800.0 900.0} {1050.0 1200.0} {1400.0 1500.0}}
 set spare_column_clearance 40.0
+# Cell density round each group, and the margin that it covers
+set spare_margin_density 20
+set spare_group_margin 20.0
 set spare_groups          16
 set spare_reach           300.0
 
