@@ -198,7 +198,7 @@ signoff:
 	signoff run signoff/stompbox_fec.toml
 	$(MAKE) power-split
 	status=0; \
-	$(MAKE) -k fourstate utilization halo scanshift-lane scanshift-top pulsewidth flat-timing \
+	$(MAKE) -k fourstate utilization halo spare-congestion scanshift-lane scanshift-top pulsewidth flat-timing \
 	    stage3-masking startup-window picture-lane picture-top || status=1; \
 	$(MAKE) FLAT_SCOPE=fec_lane flat-timing || status=1; \
 	exit $$status

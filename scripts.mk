@@ -4,7 +4,7 @@
 
 include tools/scripts.mk
 
-.PHONY: power-split fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo stage3-masking startup-window \
+.PHONY: power-split fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo spare-congestion stage3-masking startup-window \
         speed-study
 
 SCRIPTS_DIR := build/scripts
@@ -37,6 +37,16 @@ utilization:
 	        > $(SCRIPTS_DIR)/utilization_$$level.log 2>&1 || status=1; \
 	    grep -E '^(FIGURE|FAIL|pass|info) ' $(SCRIPTS_DIR)/utilization_$$level.log || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------
+# Global route overflow beside the top's spare groups
+# ---------------------------------------------------------------------
+spare-congestion:
+	@mkdir -p $(SCRIPTS_DIR)
+	@openroad -no_init -no_splash -threads $(SCRIPT_THREADS) -exit scripts/spare_congestion.tcl \
+	    > $(SCRIPTS_DIR)/spare_congestion.log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|FAIL|pass|info) ' $(SCRIPTS_DIR)/spare_congestion.log || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------
 # Monitor halo of the routed top

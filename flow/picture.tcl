@@ -56,12 +56,13 @@ if {$::env(PICTURE_STAGE) eq "routed"} {
 # ---------------------------------------------------------------------
 # Each gcell edge that the last global route left over its adjusted
 # capacity is drawn as a blockage on TopMetal2, grown by 6 um so that it
-# shows at the picture's scale, over the placed band.
+# shows at the picture's scale, over the placed band. Spare groups are
+# drawn as blockages on Metal4, grown by 4 um.
 if {$::env(PICTURE_STAGE) eq "congestion"} {
     read_def $build_dir/placed.def
     set block [ord::get_db_block]
     set marker_layer [[ord::get_db_tech] findLayer TopMetal2]
-    set report [open $report_dir/congestion_repair.rpt]
+    set report [open $report_dir/congestion.rpt]
     set markers 0
     foreach line [split [read $report] \n] {
         if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
@@ -73,6 +74,27 @@ if {$::env(PICTURE_STAGE) eq "congestion"} {
     }
     close $report
     puts "congestion markers: $markers"
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_g(\d+)_} [$inst getName] -> number]} {
+            set box [$inst getBBox]
+            if {[dict exists $groups $number]} {
+                lassign [dict get $groups $number] x0 y0 x1 y1
+                dict set groups $number [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+            } else {
+                dict set groups $number [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set grow [ord::microns_to_dbu 4]
+    set spare_layer [[ord::get_db_tech] findLayer Metal4]
+    dict for {number box} $groups {
+        lassign $box x0 y0 x1 y1
+        odb::dbObstruction_create $block $spare_layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+            [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+    }
+    puts "spare group markers: [dict size $groups]"
     set die [$block getDieArea]
     save_image -width $picture_placed_width \
         -area [list 0 0 [ord::dbu_to_microns [$die xMax]] $picture_placed_height] \
