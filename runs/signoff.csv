@@ -2,19 +2,19 @@ name,figure,value
 fec_lane,bench_coded_bits_per_cycle,16
 fec_lane,bench_coded_mbps,2000
 fec_lane,bench_cycles,25314
-fec_lane,cell_area_um2,270694
+fec_lane,cell_area_um2,273084
 fec_lane,core_area_um2,590908
 fec_lane,die_area_um2,1.15479e+06
 fec_lane,excepted_endpoints,8
 fec_lane,exceptions,6
-fec_lane,hold_slack_ns,0.128518
+fec_lane,hold_slack_ns,0.127212
 fec_lane,max_delays_ns,8
 fec_lane,period_ns,8
-fec_lane,power_mw,8.50342
-fec_lane,setup_slack_ns,0.447026
+fec_lane,power_mw,8.44335
+fec_lane,setup_slack_ns,0.569716
 fec_lane,synth_cells,7838
-fec_lane,timed_endpoints,13058
-fec_lane,wire_length_um,682137
+fec_lane,timed_endpoints,13098
+fec_lane,wire_length_um,709061
 stompbox_fec,bench_coded_bits_per_cycle,16
 stompbox_fec,bench_coded_mbps,2000
 stompbox_fec,bench_cycles,25314
