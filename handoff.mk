@@ -14,7 +14,7 @@ HANDOFF_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 handoff_views = $(addprefix $(HANDOFF)/$(1)/, $(1).gds $(1).lef \
                 $(foreach view,$(VIEW_NAMES),$(1)_$(view).lib) \
                 $(1).v $(1)_power.v $(foreach view,$(VIEW_NAMES),$(1)_$(view).spef) \
-                $(1)_func.sdc $(1)_shift.sdc)
+                $(1)_func.sdc $(1)_shift.sdc $(1)_spares.txt)
 HANDOFF_FILES := $(call handoff_views,fec_lane) $(call handoff_views,stompbox_fec)
 
 handoff: $(HANDOFF)/manifest.tsv
@@ -25,8 +25,8 @@ handoff: $(HANDOFF)/manifest.tsv
 # ---------------------------------------------------------------------
 # Layout, netlist, typical parasitics and constraints are taken as the flow
 # wrote them. The GDS is the last file that the flow writes for a level, so
-# the netlist and the SPEF follow it. The netlist with supply pins is written
-# from the routed database.
+# the netlist and the SPEF follow it. The netlist with supply pins and the
+# list of spare cells are written from the routed database.
 HANDOFF_DIR_fec_lane     := build/fec_lane
 HANDOFF_DIR_stompbox_fec := build/stompbox_fec
 
@@ -60,6 +60,11 @@ $(HANDOFF)/$(1)/$(1)_power.v: $(HANDOFF_DIR_$(1))/final.gds scripts/handoff/netl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	DATABASE=$(HANDOFF_DIR_$(1))/final.odb NETLIST=$$@ \
 	    $$(call handoff_layout,scripts/handoff/netlist.tcl,$(HANDOFF_LOGS)/$(1)_netlist.log) > /dev/null
+
+$(HANDOFF)/$(1)/$(1)_spares.txt: $(HANDOFF_DIR_$(1))/final.gds scripts/handoff/spares.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	DATABASE=$(HANDOFF_DIR_$(1))/final.odb SPARES=$$@ \
+	    $$(call handoff_layout,scripts/handoff/spares.tcl,$(HANDOFF_LOGS)/$(1)_spares.log) > /dev/null
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
 	@mkdir -p $$(@D)
@@ -116,11 +121,23 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff/manifest.tcl scripts/s
 # ---------------------------------------------------------------------
 # Read-back
 # ---------------------------------------------------------------------
-# Each abstract and timing view in a fresh session, one corner each, and
-# each GDS against its abstract. CHECK_LEVELS, CHECK_LEF and CHECK_LIBERTY
-# point the check at one level and at other files.
+# Each abstract and timing view in a fresh session, one corner each, each
+# GDS against its abstract, and each spare list against the spare
+# components of the level's final DEF. CHECK_LEVELS, CHECK_LEF and
+# CHECK_LIBERTY point the check at one level and at other files.
 CHECK_LEVELS ?= fec_lane stompbox_fec
 CHECK_FILES   = $(if $(CHECK_LEF),CHECK_LEF=$(CHECK_LEF)) $(if $(CHECK_LIBERTY),CHECK_LIBERTY=$(CHECK_LIBERTY))
+
+# $(call spares_count,level)
+spares_count = spares=$(HANDOFF)/$(1)/$(1)_spares.txt; \
+    placed=$$(awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} inside && $$1 == "-" && $$2 ~ /^spare_g/' \
+        $(HANDOFF_DIR_$(1))/final.def | wc -l); \
+    listed=$$(grep -csE '^spare_g[0-9]+ +spare_g[0-9]+_' $$spares); \
+    if [ -f $$spares ] && [ $$placed -gt 0 ] && [ "$$listed" = $$placed ]; then \
+        echo "pass  $(1) spares view lists the $$placed spare instances of final.def"; \
+    else \
+        echo "FAIL  $(1) spares view lists $${listed:-no} spare instances, final.def holds $$placed ($$spares)"; status=1; \
+    fi;
 
 handoff-check: $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF)/check
@@ -137,7 +154,9 @@ handoff-check: $(HANDOFF_FILES)
 	        -rd gds_file=$(HANDOFF)/$$level/$$level.gds \
 	        -rd lef_file=$(or $(CHECK_LEF),$(HANDOFF)/$$level/$$level.lef) > $$log 2>&1 || status=1; \
 	    grep -sE '^(FAIL|pass|info) ' $$log || { echo "FAIL  $$level GDS gave no result ($$log)"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(foreach level,$(CHECK_LEVELS),$(call spares_count,$(level))) \
+	exit $$status
 
 # ---------------------------------------------------------------------
 # Process monitor views

@@ -323,6 +323,9 @@ File                                    Corner   Content
 ``LEVEL_typ_1p20V_25C.spef``            typical  the flow's extraction
 ``LEVEL_fast_1p32V_m40C.spef``          fast     sign-off's extraction
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` all      constraints of each mode
+``LEVEL_spares.txt``                    all      spare cells with place and pin nets,
+                                                 and at the top the revision byte's
+                                                 tie cells
 ======================================= ======== ======================================
 
 The slow and fast SPEF are those on which the level was signed off. They

@@ -25,6 +25,7 @@ set kinds {
     {_fast_\w+\.spef$}       parasitics        fast   signoff_parasitics
     {_func\.sdc$}            constraints_func  all    constraints_func
     {_shift\.sdc$}           constraints_shift all    constraints_shift
+    {_spares\.txt$}          spares            all    spares
     {_slow_\w+\.lib$}        timing            slow   timing
     {_typ_\w+\.lib$}         timing            typ    timing
     {_fast_\w+\.lib$}        timing            fast   timing
@@ -40,6 +41,7 @@ set commands {
     fec_lane,signoff_parasitics     {signoff run signoff/fec_lane.toml (parasitics of the corner)}
     fec_lane,constraints_func       {copy of constraints/fec_lane_func.sdc}
     fec_lane,constraints_shift      {copy of constraints/fec_lane_shift.sdc}
+    fec_lane,spares                 {make handoff (scripts/handoff/spares.tcl on build/fec_lane/final.odb)}
     stompbox_fec,layout             {make finish-top (flow/top/merge_gds.py on build/stompbox_fec/final.def)}
     stompbox_fec,abstract           {make handoff (scripts/handoff/top_views.tcl, slow session, write_abstract_lef)}
     stompbox_fec,timing             {make handoff (scripts/handoff/top_views.tcl, VIEW_CORNER, write_timing_model)}
@@ -49,6 +51,7 @@ set commands {
     stompbox_fec,signoff_parasitics {signoff run signoff/stompbox_fec.toml (parasitics of the corner)}
     stompbox_fec,constraints_func   {copy of constraints/stompbox_fec_func.sdc}
     stompbox_fec,constraints_shift  {copy of constraints/stompbox_fec_shift.sdc}
+    stompbox_fec,spares             {make handoff (scripts/handoff/spares.tcl on build/stompbox_fec/final.odb)}
 }
 
 # ---------------------------------------------------------------------
