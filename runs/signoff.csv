@@ -18,19 +18,19 @@ fec_lane,wire_length_um,709061
 stompbox_fec,bench_coded_bits_per_cycle,16
 stompbox_fec,bench_coded_mbps,2000
 stompbox_fec,bench_cycles,25314
-stompbox_fec,cell_area_um2,384119
+stompbox_fec,cell_area_um2,385743
 stompbox_fec,core_area_um2,5.53446e+06
 stompbox_fec,die_area_um2,5.57131e+06
 stompbox_fec,excepted_endpoints,386
 stompbox_fec,exceptions,26
-stompbox_fec,hold_slack_ns,0.061264
+stompbox_fec,hold_slack_ns,0.050948
 stompbox_fec,max_delays_ns,18
 stompbox_fec,period_ns,8
-stompbox_fec,power_mw,57.8121
-stompbox_fec,setup_slack_ns,0.625445
-stompbox_fec,synth_cells,18192
-stompbox_fec,timed_endpoints,17713
-stompbox_fec,wire_length_um,1.76132e+06
+stompbox_fec,power_mw,57.5782
+stompbox_fec,setup_slack_ns,0.750557
+stompbox_fec,synth_cells,18168
+stompbox_fec,timed_endpoints,17745
+stompbox_fec,wire_length_um,1.72373e+06
 stompbox_fec_eco,bench_coded_mbps,1600
 stompbox_fec_eco,bench_cycles,24913
 stompbox_fec_eco,cell_area_um2,380532
