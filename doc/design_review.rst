@@ -185,7 +185,38 @@ T5   low      With a wider die the lane width rule gives 732.36 um  Moot once T1
               and not the reused 729.12 um.                         20.16 um.
 ==== ======== ===================================================== ========================================================= =====================================================
 
-6 Results
+6 Review of the release 2.2 plan
+================================
+
+The plan of release 2.2 (specification, section 14) was reviewed by
+reading, before the spare cells were built. The cases below were found.
+
+==== ======== ===================================================== ========================================================= =====================================================
+ID   Severity Failing case                                          Fix                                                       Covered by
+==== ======== ===================================================== ========================================================= =====================================================
+U1   high     A spare flop left off the scan chains, or on a clock  Spare flops are the design's scan twin, inserted after    ``make check-lane`` and ``make check-top`` (chains,
+              of its own, would need an exclusion in every chain    the scan swap, clocked from ``clk_core`` and stitched     spare clock, scan enable and scan input), ``make
+              check and leave the change that uses it without       by place like any flop. The top's ``clk_core`` chains     scanshift-lane`` and ``make scanshift-top``
+              scan. The top's four chains hold 3,179 flops, room    take its 16 within 800 flops a chain.
+              for 21 at 800 a chain.
+U2   medium   A metal-only change needs a check that the base       The change is checked by the sign-off command's           Integration notes, section 11, and the hand-off
+              layers are unchanged, and the project is not to       ``[frozen]`` table with ``base_layers`` kept against      spare views
+              write a layer comparison of its own.                  release 2.2's final database of the level.
+U3   medium   A tie cell for each group would drive over 30         Five tie-low cells and one tie-high cell a group, none    Floorplan checks (tie loads, tied inputs, reach,
+              inputs against the fanout limit of 8, and groups      over eight inputs. Groups stand on lines computed from    keep-outs), shown failing with a group left out;
+              placed by hand could fall into a halo, the port row   the rows, clear of halos, blockages and the crowded       sign-off ``electrical`` (fanout)
+              or a crowded column, or leave cells far from any.     columns, each place in the rows within 300 um of one.
+U4   medium   The lane's spare flops join its clock tree and its    The lane's targets are set against release 2.1: setup     Lane sign-off ``slack`` and ``power``
+              chains, so its timing and power can move from 2.1's   at least +0.40 ns with any loss explained by its path,
+              +0.447 ns and 8.503 mW.                               hold at least +0.10 ns, power at most 8.55 mW.
+U5   medium   Fixed groups in the band take room from a placement   The top's targets are set against release 2.1 (setup      Top sign-off, ``make flat-timing``, ``make
+              that overflows already and add 16 clock sinks to the  +0.552 ns, hold +0.050 ns, unshared path 1.0 ns,         power-split``, the clock and lane alignment reports
+              band tree, which can move the clock balance, the      exchange registers 0.10 ns, 23.85 mW less the lanes),     and ``make spare-congestion``
+              power and the overflow.                               and no overflowing edge may lie within 20 um of a
+                                                                    group.
+==== ======== ===================================================== ========================================================= =====================================================
+
+7 Results
 =========
 
 The following table gives the outcome of each covering test or run on the
@@ -281,6 +312,23 @@ T4   The trunk stands at x = 1,827 to 1,831 um. The band's global route ends wit
      edges over after repair (2.0: 115), listed with its columns and cause.
 T5   The outline is kept; ``make check-top`` reads 20.16 um channels and the lanes in
      their row.
+U1   The lane's five chains hold 605 or 606 flops (3,028 with its 20 spares) and the top's
+     ``clk_core`` chains 799, 799, 799 and 798. The floorplan checks and both scan shift
+     simulations pass, with no exclusion.
+U2   No metal-only change has been made, so the ``[frozen]`` check has not been run. The
+     integration notes give the steps, and ``make handoff`` writes each level's spare view.
+U3   Every tie cell of a group drives at most eight inputs, every spare input is tied, and
+     the farthest row place lies 265.2 um (lane) and 295.4 um (band) from a group. With
+     group 5 left out of the top's layout the check fails (``15 spare groups, 16
+     expected``). Sign-off ``electrical`` passes at both levels.
+U4   The lane's setup is +0.570 ns and hold +0.127 ns; its worst path moved from the
+     ``dec_ready`` input (+0.447 ns) to a codeword bank read (+0.570 ns). With the
+     tree builder's own leaves it drew 8.823 mW; with two-drive leaves it draws 8.443 mW.
+U5   The top's setup is +0.751 ns at the slow corner and hold +0.051 ns at the fast one,
+     the unshared clock path 0.832 ns on the flow's extraction, the exchange registers
+     within 0.080 ns (slow) and 0.055 ns (fast), and the top less its lanes draws 23.805
+     mW. The band's global route ends with 82 edges over (97 tracks), none within 20 um of
+     a group, after the groups got rings of low density.
 ==== =========================================================================================
 
 From release 1.2 the ECO's RTL, bench case, model change and unit bench are merged into

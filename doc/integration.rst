@@ -337,7 +337,50 @@ is tied to no sign-off run. Release 1.2's read 3.1% (lane) and 2.0% (top) more w
 capacitance than sign-off's typical figure, and those of releases 2.0 and
 2.1 were not compared.
 
-11 Models behind the figures
+11 Spare cells and metal-only changes
+=====================================
+
+Both levels hold fixed groups of spare cells for changes made in metal
+alone, which keep the chip's base layers (specification, section 14). The
+lane has 10 groups of 26 cells in its logic column, each with two scan
+flops, and the top's band has 16 groups of 25 cells, each with one. A group
+also holds four NAND2, four NOR2, four inverters, two MUX2, two AOI21, an
+XOR2 and a BUF4. Every place in a level's rows lies within 300 um of a
+group. ``LEVEL_spares.txt`` lists every spare cell with its place and the
+net on each pin.
+
+Every functional input of a spare cell is tied, data and select low and
+the flops' reset high, through tie cells of at most eight loads each, and
+every other output is open. The spare flops are clocked from a leaf of
+``clk_core``'s tree and stand in the scan chains like any flop, so a change
+that uses one keeps full scan. Each spare flop's scan input comes from the
+flop before it in its chain, and its output feeds the next one.
+
+A metal-only change is made as follows.
+
+1. Take the spare cell nearest to the logic to be changed from the view,
+   and the tie net on each input that the change needs.
+2. Cut the input's connection to its tie net and connect it to the new
+   driver. Connect the spare output to its new loads, cutting their old
+   drivers. Leave any unused input on its tie net.
+3. For a spare flop, keep its clock, scan enable, scan input and output as
+   they are, and connect D and, where the change needs it, RESET_B.
+4. Route the new connections on the metal and via layers alone. No cell
+   may be added, removed, moved, turned or resized, and fill stays.
+5. Check the result with the sign-off command's ``[frozen]`` table, with
+   ``base_layers`` kept, against release 2.2's final database of the level,
+   with the level's sign-off run and its own targets.
+
+The revision byte, the low byte of ``ID``, records such a change. Its eight
+bits come from pairs of tie cells in one fixed block of the top,
+``u_registers.u_revision.u_bitN_high`` and ``u_bitN_low``. The view lists
+each pair, the cell that now holds the bit's net, the net's readers and the
+byte they spell, 0x01 in release 2.2. To change bit ``N``, the bit's net is
+cut from the output of the cell that drives it and joined to the output of
+the other cell of the pair, within the block. Any bit can be changed this
+way, and the upper 24 bits of ``ID`` cannot.
+
+12 Models behind the figures
 ============================
 
 The following figures rest on a model other than the routed layout and the
@@ -359,7 +402,7 @@ kit's corner libraries.
 * The hand-off timing views of both levels are written on the flow's
   nominal extraction at every corner, not on sign-off's scaled one.
 
-12 Not run or not checked
+13 Not run or not checked
 =========================
 
 The following was not run on release 2.1, or not checked at all.

@@ -739,8 +739,9 @@ is 1.6 times the die height. The band then follows from ``(die width - 2 mx) h =
 solved for ``h`` and rounded up to whole rows. The lane width that fills
 the row is the core width less three channels, divided by four.
 
-The following table gives the figures of the release 1.0 layout, and of
-release 2.1 where the rows changed (section 13.1).
+The following table gives the figures of the release 1.0 layout, of
+release 2.1 where the rows changed (section 13.1), and of release 2.2 with
+its spare cells (section 14.2).
 
 ================================= ============= ==========================================
 Figure                            Value         Source
@@ -760,6 +761,8 @@ Lane width, abstract              729.12 um     on the 0.48 um site grid
 Band utilization                  0.5199        floorplan report; 0.5220 by ``make utilization``
 Row area, release 2.1             649,181 um2   floorplan report, band and port row
 Band utilization, release 2.1     0.5343        floorplan report; 0.5365 by ``make utilization``
+Band utilization, release 2.2     0.5363        ``make utilization``, the netlist's cells only
+Spare cells, release 2.2          4,326 um2     16 groups of 25 cells (14.2); 0.5430 with them
 ================================= ============= ==========================================
 
 A lane of the derived width is wider than its own 53% figure needs,
@@ -1446,7 +1449,152 @@ the band's east-west wiring above the banks runs in the upper half of the
 band, the dispatcher's columns at x = 1,050 to 1,200 and 1,400 to 1,500 um,
 and the monitor's pin corridors.
 
-14 Revisions
+14 Release 2.2: spare cells and revision byte
+=============================================
+
+Release 2.2 prepares both levels for later changes made in metal alone,
+which keep the chip's base layers. It adds a revision byte that a metal
+change can rewrite and groups of spare cells at both levels, and lays both
+levels out again at 8.0 ns. The outline, the pins, the lane budgets, the
+clocks, the constraints, the testbench and every limit are those of
+release 2.1.
+
+14.1 Revision byte
+------------------
+
+``ID`` (0x000) reads 0x5BFEC001 as before. Its upper 24 bits are constant,
+and its low byte, the revision, comes from the module ``revision_code``
+inside the register unit. That module holds a tie-high and a tie-low cell
+for each of the eight bits (``u_registers.u_revision.u_bitN_high`` and
+``u_bitN_low``). Each bit's net stands on the cell of its present value
+and the other cell's output is left open, so that the read multiplexer
+reads the net and synthesis cannot fold the byte into its logic. The
+present revision is 0x01: bit 0 on its high cell, bits 1 to 7 on their low
+cells. Synthesis keeps all sixteen cells under ``dont_touch``, as it keeps
+the clock gates.
+
+Any of the eight bits can be changed in metal. The change cuts the bit's
+net from the cell that drives it and joins it to the output of the other
+cell of the pair, on Metal1 and Metal2 inside the block of sixteen cells.
+The cells stand fixed, bits 0 to 3 in one row and bits 4 to 7 in the row
+above, as a block of 15.36 by 7.56 um placed by query at the free place
+nearest the cells that read them (the eight readers lie within 14 um of
+the block's centre). The floorplan check holds the block together, next to
+its readers, with exactly one connected cell in each pair.
+
+14.2 Spare groups
+-----------------
+
+Every group holds the cells below, fixed on two rows. Every functional
+input is tied: data and select inputs low, the flops' active-low reset
+high. The other outputs are left open. No tie cell drives more than eight
+inputs, the fanout limit of sign-off on IHP, so a group has five tie-low
+cells and one tie-high cell.
+
+============================== ======= =======================================
+Cell                           Count   Connection
+============================== ======= =======================================
+``sg13g2_sdfrbpq_1``           1 or 2  the design's scan flop with reset; D
+                                       low, RESET_B high, clock and scan as
+                                       below
+``sg13g2_nand2_1``             4       inputs low
+``sg13g2_nor2_1``              4       inputs low
+``sg13g2_inv_1``               4       input low
+``sg13g2_mux2_1``              2       data and select low
+``sg13g2_a21oi_1``             2       inputs low
+``sg13g2_xor2_1``              1       inputs low
+``sg13g2_buf_4``               1       input low
+``sg13g2_tielo``               5       at most eight inputs each
+``sg13g2_tiehi``               1       the flops' RESET_B
+============================== ======= =======================================
+
+Spare flops are sinks of their level's ``clk_core`` tree, each on the
+ungated leaf that the tree builder gives it, and their scan enable is
+``scan_en``. They are inserted after the scan swap, before the chains are
+stitched, so the stitch puts them into the ``clk_core`` chains by place
+like any flop. A change that uses one keeps full scan, and no chain check
+needs an exclusion.
+
+The groups are inserted by the flow stage ``spares`` between the scan swap
+and the power grid, at places computed from the rows, which already leave
+out the macros and their halos, from the placement blockages and from
+columns kept clear. A level's groups stand on lines, each at a fraction of
+the height of its rows, with the groups of a line centred on equal shares
+of the row's free length and moved to the nearest free place. Each group
+has a ring of cells at low density round it, so that its own wiring and
+the routes of a later change find tracks beside it.
+
+=========================== ==================================== ====================================
+Item                        Lane                                 Top (band)
+=========================== ==================================== ====================================
+Groups                      10, one at each tenth of the logic   16 in two lines: 8 on row 13 east
+                            column's height, at x = 165.60 um    of the map bank halo, 8 on row 47
+                                                                 across the band
+Flops a group               2                                    1
+Cells a group               26                                   25
+Spare cells, area           260, 3,338.5 um2                     400, 4,325.5 um2
+Area against the netlist    1.42 %                               1.25 %
+Columns kept clear          none                                 x = 800 to 900, 1,050 to 1,200 and
+                                                                 1,400 to 1,500 um with 40 um;
+                                                                 the upper line also 900 to 1,000 um
+Low-density ring            10 um at 30 %                        20 um at 20 %
+Farthest row place          265.2 um                             295.4 um
+=========================== ==================================== ====================================
+
+Every place in a level's rows lies within 300 um (Manhattan) of a group's
+centre. The top's port row is no part of the band and is left out. Groups
+keep out of the monitor halo, the lanes' halo, the map bank halos and the
+port row, and the band's groups keep out of the columns where global
+routing overflowed in release 2.1. The upper line also keeps clear of 900
+to 1,000 um, because in the first layouts with spares the neck's overflow
+reached its group there. Without the rings the band's global route
+overflowed at the TopMetal1 strap columns beside the groups, 14 edges of
+149 lying within 20 um of a group.
+
+Spare cells are no part of the synthesized netlist. The utilization check
+holds that netlist to 53% and reports the spare area beside it; the
+netlists that the layout writes hold the spares.
+
+14.3 Checks
+-----------
+
+The floorplan check of each level (``make check-lane``, ``make check-top``)
+and, in CI, ``make check-spares-top`` on the top's layout before placement,
+counts the groups and the cells of each, checks that every spare cell is
+fixed and that a group stands together, that every spare input is tied
+(the scan enable traced to its port through repair's buffers, and the scan
+input once the chains are stitched), that no tie cell of a group drives
+more than eight inputs, that no group touches a macro halo, a hard
+blockage or a column kept clear, and the 300 um reach. ``make
+spare-congestion`` fails when an overflowing edge of the final global
+route lies within 20 um of a group.
+
+14.4 Scan
+---------
+
+The spare flops join the chains of their level. The following table gives
+the chains of release 2.2; every chain stays within 800 flops.
+
+=========== ============ ============================= ============================
+Chains      Clock        Flops                         Spare flops
+=========== ============ ============================= ============================
+0 to 3      ``clk_core`` 799, 799, 799, 798            16 among them
+4           ``clk_reg``  133                           none
+lane 0 to 4 ``clk_core`` 605, 606, 605, 606, 606        20 among them
+=========== ============ ============================= ============================
+
+14.5 Metal-only changes
+-----------------------
+
+A change in metal alone connects spare cells, or a revision bit's other
+cell, by new wires and vias, and cuts the wires that it replaces. It must
+leave every cell, its place and its orientation, and the fill, as they are.
+Such a change is checked by the sign-off command's ``[frozen]`` table with
+``base_layers`` kept against release 2.2's final database of the level, and
+the project writes no layer comparison of its own. The integration notes
+give the steps.
+
+15 Revisions
 ============
 
 The following table lists the releases of the block.
