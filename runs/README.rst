@@ -109,6 +109,19 @@ Run                          Stage reached    WNS    TNS      Hold   Overflow DR
 ``release_2.1.rst`` lane     GDS, sign-off    +0.447 0.000    +0.129 12       0     270,694
 ``release_2.1.rst`` top      GDS, sign-off    +0.625 0.000    +0.061 97       0     384,119
 ``release_2.1.rst`` flat     GDS, both levels +0.475 0.000    +0.029 -        -     -
+``release_2.2.rst`` lane 1   GDS, sign-off    +0.509 0.000    +0.120 0        0     -
+``release_2.2.rst`` leaves   GDS, sign-off    +0.502 0.000    +0.131 0        -     -
+``release_2.2.rst`` spares   GDS              +1.020 0.000    +0.079 125      -     -
+``release_2.2.rst`` revision GDS              +0.820 0.000    +0.067 121      -     -
+``release_2.2.rst`` lines    GDS              +0.915 0.000    +0.077 138      -     -
+``release_2.2.rst`` synth    GDS              +0.885 0.000    +0.087 103      -     -
+``release_2.2.rst`` g10 west GDS              +1.029 0.000    +0.068 149      -     -
+``release_2.2.rst`` ring 10  GDS              +0.772 0.000    +0.061 82       -     -
+``release_2.2.rst`` ring 20  GDS              +0.762 0.000    +0.077 88       -     -
+``release_2.2.rst`` 20 %     GDS              +0.803 0.000    +0.053 82       -     -
+``release_2.2.rst`` lane     GDS, sign-off    +0.570 0.000    +0.127 0        0     273,084
+``release_2.2.rst`` top      GDS, sign-off    +0.751 0.000    +0.051 82       0     385,743
+``release_2.2.rst`` flat     GDS, both levels +0.569 0.000    +0.065 -        -     -
 ============================ ================ ====== ======== ====== ======== ===== =========
 
 2 RTL freeze
