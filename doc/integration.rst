@@ -15,12 +15,12 @@ two 256x32 map banks and the analog team's process monitor. The ports and
 their protocols are given in the *Stompbox-FEC interface*, and the
 behaviour behind them in the *Stompbox-FEC specification*.
 
-Every measured figure in these notes comes from release 2.1, the 125 MHz
-grade with ``clk_core`` at 8.0 ns: the lane of release 2.0 and the top laid
-out again with its band's top row restored and its registers on a
-hand-built clock trunk. It comes from commit c94d8f7, built from a clean
-checkout by ``make signoff``, which ran the whole sign-off of both levels.
-Release 2.0 (commit 949635a) has the same lane, pins and outline, and
+Every measured figure in these notes comes from release 2.2, the 125 MHz
+grade with ``clk_core`` at 8.0 ns, with spare cells at both levels and a
+revision byte that a metal change can rewrite. It comes from commit
+057d0a9, built from a clean checkout by ``make signoff``, which ran the
+whole sign-off of both levels. Releases 2.0 (commit 949635a) and 2.1
+(commit c94d8f7) have the same pins and outline without spares, and
 release 1.2 (commit 1c4b06a) is the 100 MHz grade.
 Figures marked as sign-off are read from those runs, and the others from
 the layout flow's reports and the project's own checks on the same
@@ -140,12 +140,12 @@ drops that sign-off measured.
 Rail            Lane share    Top share      Measured (lane,     Total
                                              top, sign-off)
 =============== ============= ============== =================== =========
-``VDD``         1.0%          2.0%           0.051%, 0.175%      0.226%
-``VSS``         1.0%          2.0%           0.060%, 0.103%      0.163%
+``VDD``         1.0%          2.0%           0.039%, 0.177%      0.216%
+``VSS``         1.0%          2.0%           0.060%, 0.104%      0.164%
 ``VDD_MON``     -             2.0%           -, 0.014%           0.014%
 =============== ============= ============== =================== =========
 
-The drops come from the sign-off runs of release 2.1, with the workload's
+The drops come from the sign-off runs of release 2.2, with the workload's
 activity at the typical corner. The monitor's views draw 0.4 mA from
 ``VDD_MON`` at 1.2 V, and sign-off reads a drop of 0.172 mV on it, from the
 block's ``VDD_MON`` pin to the monitor's own pin. The chip's own drop up to
@@ -167,29 +167,31 @@ The uncertainty is 300 ps for setup on ``clk_core``, 600 ps on ``clk_reg``
 and 50 ps for hold on both. Every port budget is counted from the mean
 clock arrival at the block's registers, so the chip sees each budget at
 the clock pin plus the insertion delay below. The following table gives
-the insertion delay of release 2.1, from its sign-off unless the row
+the insertion delay of release 2.2, from its sign-off unless the row
 names another source. The rows from the clock report and the flat timing
-are read from the same run of ``make signoff`` at commit c94d8f7.
+are read from the same run of ``make signoff`` at commit 057d0a9.
 
 =================================== ============== ============== ===========
 Figure (ns)                         Slow           Fast           Source
 =================================== ============== ============== ===========
-``clk_core``, top registers, mean   2.334          0.944          sign-off
-``clk_core``, top registers, skew   0.140          -              sign-off
-``clk_core``, port registers,       0.085          -              sign-off
+``clk_core``, top registers, mean   2.463          1.000          sign-off
+``clk_core``, top registers, skew   0.181          -              sign-off
+``clk_core``, port registers,       0.092          -              sign-off
 largest offset from the mean
-``clk_core``, lane registers, mean  2.340 to 2.366 1.017 to 1.043 flat timing
-``clk_core`` at the lane clock pins 0.686          0.302          clock report
-``clk_reg``, registers, mean        0.536          0.220          sign-off
-``clk_reg``, registers, skew        0.017          0.007          clock report
-Map bank clock lead                 1.074          0.441          clock report
+``clk_core``, lane registers, mean  2.370 to 2.402 1.009 to 1.033 flat timing
+``clk_core`` at the lane clock pins 0.675          0.295          clock report
+``clk_reg``, registers, mean        0.602          0.244          sign-off
+``clk_reg``, registers, skew        0.017          0.008          clock report
+Map bank clock lead                 1.094          0.436          clock report
 =================================== ============== ============== ===========
 
 The top's registers hang on a hand-built trunk whose delay puts their mean
-at the lanes' register mean (specification, section 13.2), so the insertion
-delay stays that of release 2.0 at the slow corner (2.333 ns) and is
-0.03 ns shorter at the fast one. The lanes' clock pins are fed by a
-mirrored branch of their own, within 0.030 ns of each other.
+at the lanes' register mean (specification, section 13.2). The lane's
+own tree has two-drive leaves from release 2.2, which put its registers
+about 0.1 ns later than in release 2.1, and the band's trunk follows them,
+so the insertion delay is 0.13 ns longer at the slow corner than in release
+2.1 (2.334 ns). The lanes' clock pins are fed by a mirrored branch of their
+own, within 0.030 ns of each other.
 
 Sign-off gives one skew figure for all corners, counted over the top's own
 registers. The lane figures come from the flat timing of both levels, one
@@ -198,7 +200,7 @@ and late arrival. The rest is printed by the top's clock report at the end
 of the layout flow (``reports/final_tree.rpt`` in the top's build folder).
 
 Timed flat across both levels on the sign-off extraction, the block has a
-worst setup slack of +0.475 ns and a worst hold slack of +0.029 ns over
+worst setup slack of +0.569 ns and a worst hold slack of +0.065 ns over
 both modes and both corners, with ``clk_core`` at 8.0 ns.
 
 6 Resets
@@ -231,19 +233,20 @@ and in ``test_mode`` every synchronized reset follows its port directly.
 ======
 
 Every flop is a scan flop. The block has 25 chains, each on one clock, as
-the following table gives. The lengths are those of releases 2.0 and 2.1.
+the following table gives. The lengths are those of release 2.2, whose
+chains hold the spare flops (16 at the top, 20 in each lane).
 
 =========== ============ ======================= ==========================
 Chains      Clock        Flops                   Location
 =========== ============ ======================= ==========================
-0 to 3      ``clk_core`` 794, 795, 795, 795      top
+0 to 3      ``clk_core`` 799, 799, 799, 798      top
 4           ``clk_reg``  133                     top
-5 to 24     ``clk_core`` 601, 602, 601, 602, 602 lane ``N`` on 5N+5 to 5N+9
+5 to 24     ``clk_core`` 605, 606, 605, 606, 606 lane ``N`` on 5N+5 to 5N+9
 =========== ============ ======================= ==========================
 
-The longest chain holds 795 flops, against the specification's 800. The
-stall counters' 164 flops are stitched by location with the other top
-flops. A shift
+The longest chain holds 799 flops, against the specification's 800. The
+stall counters' 164 flops and the spare flops are stitched by location
+with the other flops. A shift
 is done as follows.
 
 1. Hold ``test_mode`` and ``scan_en`` at 1 and both resets high.
@@ -254,7 +257,7 @@ is done as follows.
 
 The scan shift simulation shifts a pattern through every chain of a
 routed netlist (``make scanshift-lane`` and ``make scanshift-top``), and it
-passed at both levels of release 2.1. Capture patterns are not part
+passed at both levels of release 2.2. Capture patterns are not part
 of the block.
 
 8 Process monitor
@@ -275,9 +278,9 @@ A measurement is started and read over the register port as follows.
 The monitor holds its count steady while ``done`` is high, and the copy is
 taken only behind the synchronized ``done``, so the count crosses without
 an edge relation, bounded by 8.0 ns. The pulse width at the ``gate`` pin
-differs from ``N`` times 8.0 ns by -23.5 ps at the slow corner and -9.8 ps
+differs from ``N`` times 8.0 ns by -23.8 ps at the slow corner and -9.9 ps
 at the fast corner on the parasitics that sign-off extracted (``make
-pulsewidth`` on release 2.1), against the specification's 150 ps.
+pulsewidth`` on release 2.2), against the specification's 150 ps.
 
 9 Routing layers
 ================
@@ -306,8 +309,8 @@ between its straps were not considered and are not checked.
 
 ``make handoff`` delivers each level in its own folder (``fec_lane`` and
 ``stompbox_fec``), with a manifest that gives each file's generating
-command, source, commit and MD5 sum. The top's files come from the top of
-release 2.1. The following table lists the files of one level
+command, source, commit and MD5 sum. The files of both levels come from
+release 2.2. The following table lists the files of one level
 (``LEVEL``), where ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
 ``fast_1p32V_m40C``.
 
@@ -394,8 +397,8 @@ kit's corner libraries.
   leakage and the drop on ``VDD_MON``) rests on the team's LEF and Liberty
   views, which describe a macro whose analog netlist is not part of this
   block.
-* The power (57.81 mW on the workload at 8.0 ns from the top's sign-off,
-  with each lane counted at the 8.50 mW of its own sign-off) and the static
+* The power (57.58 mW on the workload at 8.0 ns from the top's sign-off,
+  with each lane counted at the 8.44 mW of its own sign-off) and the static
   drops are computed at the typical corner only.
 * The SRAMs are timed with the kit's Liberty views at the slow, typical and
   fast corners. No figure rests on a typical-only SRAM model.
@@ -405,7 +408,7 @@ kit's corner libraries.
 13 Not run or not checked
 =========================
 
-The following was not run on release 2.1, or not checked at all.
+The following was not run on release 2.2, or not checked at all.
 
 * The chip's drop up to the block's pins.
 * The hand-off SPEF is not read into a timer by the read-back.
@@ -413,3 +416,5 @@ The following was not run on release 2.1, or not checked at all.
   positions against the neighbouring blocks.
 * The strip between the die edge and lane 0 is obstructed for the block's
   routing from release 2.0, and lane 0's stall net runs inside the core.
+* No metal-only change has been made with the spare cells or the revision
+  byte, so the sign-off command's ``[frozen]`` check has not been run on one.

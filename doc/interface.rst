@@ -13,8 +13,8 @@ Stompbox-FEC has one demapper input, four decoder outputs and a register
 port. The demapper and decoder ports run on ``clk_core``, and the register
 port runs on ``clk_reg``, which is asynchronous to it. From release 2.0
 ``clk_core`` runs at 125 MHz (8.0 ns) and ``clk_reg`` at 50 MHz, and the
-budgets below are those of releases 2.0 and 2.1, which differ only in the
-top's layout. Inside the top level
+budgets below are those of releases 2.0 to 2.2, which differ in their
+layouts and in the revision byte of ``ID`` (section 8), not in any port. Inside the top level
 ``stompbox_fec`` the dispatcher drives four copies of the partition
 ``fec_lane`` over lane buses with credit return, and each lane drives one
 decoder port.
@@ -243,7 +243,7 @@ with a path of at most 8.0 ns for ``rst_core_n`` and 10 ns for
 The following table lists the ports of ``fec_lane``. The top connects lane
 ``N``'s decoder side to the ``decN`` ports and its lane bus to the
 dispatcher. Every budget of this table is given, with its derivation, in the
-specification, section 9 (Lane port budgets), and for releases 2.0 and 2.1
+specification, section 9 (Lane port budgets), and for releases 2.0 to 2.2
 in section 12.3.
 
 .. list-table::
@@ -542,6 +542,14 @@ earlier (specification, section 11.1). A write to them is ignored. Release
 1.0.1 reads 0 at these addresses. Map words keep every bit
 written, reserved bits included. The map banks are not cleared by either
 reset.
+
+``ID`` reads 0x5BFEC001. Its low byte is the revision and its upper 24 bits
+are fixed. From release 2.2 each revision bit comes from a pair of tie
+cells, one high and one low, and a change in metal alone can move any of
+the eight bits to the other cell of its pair, so that a metal revision of
+the block reads a new revision in ``ID`` without a change to the base
+layers (specification, section 14.1; integration notes, section 11). The
+upper 24 bits cannot be changed in metal.
 
 A configuration write takes effect as follows.
 

@@ -1634,4 +1634,10 @@ Release Commit    Change
                   registers on a hand-built clock trunk, two-drive clock
                   leaves, and the top laid out again. The RTL, testbench,
                   lane and limits are those of release 2.0.
+2.2     057d0a9   Section 14: spare cell groups at both levels, the low
+                  byte of ``ID`` on tie cells that a metal change can
+                  rewire, two-drive clock leaves in the lane, and both
+                  levels laid out again. The outline, pins, budgets,
+                  constraints, testbench and limits are those of release
+                  2.1.
 ======= ========= ==========================================================
