@@ -4,7 +4,7 @@
 
 include tools/handoff.mk
 
-.PHONY: handoff handoff-check monitor-views
+.PHONY: handoff handoff-check monitor-views revision-trial
 
 HANDOFF      := build/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -157,6 +157,23 @@ handoff-check: $(HANDOFF_FILES)
 	done; \
 	$(foreach level,$(CHECK_LEVELS),$(call spares_count,$(level))) \
 	exit $$status
+
+# ---------------------------------------------------------------------
+# Metal-only change trial
+# ---------------------------------------------------------------------
+# Revision bit 1 moved to its tie-high cell in metal on the routed top,
+# judged by the sign-off command's [frozen] table against the top's final
+# layout, and the moved byte read back by the spare view.
+REVISION_DIR := build/revision_bit
+
+.PHONY: revision-trial
+revision-trial: $(HANDOFF_DIR_stompbox_fec)/final.gds eco/revision_bit/revision_bit.tcl
+	@mkdir -p $(REVISION_DIR)
+	$(call handoff_layout,eco/revision_bit/revision_bit.tcl,$(REVISION_DIR)/revision_bit.log) > /dev/null
+	DATABASE=$(REVISION_DIR)/final.odb SPARES=$(REVISION_DIR)/stompbox_fec_spares.txt \
+	    $(call handoff_layout,scripts/handoff/spares.tcl,$(REVISION_DIR)/spares.log) > /dev/null
+	grep -A2 '^Revision byte' $(REVISION_DIR)/stompbox_fec_spares.txt
+	signoff run signoff/stompbox_fec_revision.toml --only frozen --out build/signoff/stompbox_fec_revision
 
 # ---------------------------------------------------------------------
 # Process monitor views
