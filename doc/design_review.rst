@@ -199,9 +199,9 @@ U1   high     A spare flop left off the scan chains, or on a clock  Spare flops 
               check and leave the change that uses it without       by place like any flop. The top's ``clk_core`` chains     scanshift-lane`` and ``make scanshift-top``
               scan. The top's four chains hold 3,179 flops, room    take its 16 within 800 flops a chain.
               for 21 at 800 a chain.
-U2   medium   A metal-only change needs a check that the base       The change is checked by the sign-off command's           Integration notes, section 11, and the hand-off
-              layers are unchanged, and the project is not to       ``[frozen]`` table with ``base_layers`` kept against      spare views
-              write a layer comparison of its own.                  release 2.2's final database of the level.
+U2   medium   A metal-only change needs a check that the base       The change is checked by the sign-off command's           ``make revision-trial`` (sign-off ``frozen`` on a
+              layers are unchanged, and the project is not to       ``[frozen]`` table with ``base_layers`` kept against      metal-only move of a revision bit); integration
+              write a layer comparison of its own.                  release 2.2's final database of the level.                notes, section 11
 U3   medium   A tie cell for each group would drive over 30         Five tie-low cells and one tie-high cell a group, none    Floorplan checks (tie loads, tied inputs, reach,
               inputs against the fanout limit of 8, and groups      over eight inputs. Groups stand on lines computed from    keep-outs), shown failing with a group left out;
               placed by hand could fall into a halo, the port row   the rows, clear of halos, blockages and the crowded       sign-off ``electrical`` (fanout)
@@ -315,8 +315,9 @@ T5   The outline is kept; ``make check-top`` reads 20.16 um channels and the lan
 U1   The lane's five chains hold 605 or 606 flops (3,028 with its 20 spares) and the top's
      ``clk_core`` chains 799, 799, 799 and 798. The floorplan checks and both scan shift
      simulations pass, with no exclusion.
-U2   No metal-only change has been made, so the ``[frozen]`` check has not been run. The
-     integration notes give the steps, and ``make handoff`` writes each level's spare view.
+U2   ``make revision-trial`` moves revision bit 1 in metal on the routed top; sign-off's
+     ``[frozen]`` table passes with ``base_layers``, ``pins`` and ``outline`` unchanged, and
+     the spare view reads 0x03. No trial has used a spare cell yet.
 U3   Every tie cell of a group drives at most eight inputs, every spare input is tied, and
      the farthest row place lies 265.2 um (lane) and 295.4 um (band) from a group. With
      group 5 left out of the top's layout the check fails (``15 spare groups, 16

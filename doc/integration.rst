@@ -374,6 +374,10 @@ A metal-only change is made as follows.
    ``base_layers`` kept, against release 2.2's final database of the level,
    with the level's sign-off run and its own targets.
 
+``make revision-trial`` makes such a change on the top, moving revision bit
+1, and the sign-off command's ``[frozen]`` table passes on it with the base
+layers, pins and outline unchanged.
+
 The revision byte, the low byte of ``ID``, records such a change. Its eight
 bits come from pairs of tie cells in one fixed block of the top,
 ``u_registers.u_revision.u_bitN_high`` and ``u_bitN_low``. The view lists
@@ -416,5 +420,5 @@ The following was not run on release 2.2, or not checked at all.
   positions against the neighbouring blocks.
 * The strip between the die edge and lane 0 is obstructed for the block's
   routing from release 2.0, and lane 0's stall net runs inside the core.
-* No metal-only change has been made with the spare cells or the revision
-  byte, so the sign-off command's ``[frozen]`` check has not been run on one.
+* A metal-only change with a spare cell. The method was tried on revision
+  bit 1 alone (``make revision-trial``), whose ``[frozen]`` check passed.

@@ -1478,7 +1478,7 @@ net from the cell that drives it and joins it to the output of the other
 cell of the pair, on Metal1 and Metal2 inside the block of sixteen cells.
 The cells stand fixed, bits 0 to 3 in one row and bits 4 to 7 in the row
 above, as a block of 15.36 by 7.56 um placed by query at the free place
-nearest the cells that read them (the eight readers lie within 14 um of
+nearest the cells that read them (the eight readers lie within 25 um of
 the block's centre). The floorplan check holds the block together, next to
 its readers, with exactly one connected cell in each pair.
 

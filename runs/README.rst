@@ -122,6 +122,7 @@ Run                          Stage reached    WNS    TNS      Hold   Overflow DR
 ``release_2.2.rst`` lane     GDS, sign-off    +0.570 0.000    +0.127 0        0     273,084
 ``release_2.2.rst`` top      GDS, sign-off    +0.751 0.000    +0.051 82       0     385,743
 ``release_2.2.rst`` flat     GDS, both levels +0.569 0.000    +0.065 -        -     -
+``release_2.2.rst`` bit 1    metal change     -      -        -      -        0     -
 ============================ ================ ====== ======== ====== ======== ===== =========
 
 2 RTL freeze

@@ -188,8 +188,8 @@ input opened, with every spare removed, and with a revision bit on both or
 neither of its cells, and ``make handoff-check`` failed on a view one row
 short of its DEF.
 
-The revision block stands at x = 1,163.04 um, y = 132.30 um, beside its
-eight readers (within 13.8 um of its centre), and the top's floorplan check
+The revision block stands at x = 984.96 um, y = 151.20 um, beside its
+eight readers (within 24.1 um of its centre), and the top's floorplan check
 reads the byte 0x01 from its connections. The hand-off spare view lists
 every spare instance with its pins, and the revision pairs with the cell
 that holds each bit's net.
@@ -327,7 +327,31 @@ read-back passed every group at every corner of both levels, each spare
 view lists as many spare instances as its level's final DEF (260 and 400),
 and the top's view reads the revision byte 0x01.
 
-6 Pending
+6 Metal-only trial
+==================
+
+``make revision-trial`` makes the change that the integration notes,
+section 11, describe, on the routed top of this release: bit 1 of the
+revision byte is cut from its tie-low cell and joined to the output of its
+tie-high cell (``eco/revision_bit/revision_bit.tcl``), and the detailed
+router reroutes that one net with no violation. The spare view of the
+changed database reads the byte 0x03, so ``ID`` would read 0x5BFEC003. The
+sign-off command then judged the change against the release's final DEF
+with its ``[frozen]`` table (``signoff/stompbox_fec_revision.toml``,
+``--only frozen``)::
+
+    PASS  frozen       3 of 3 items passed, 28 s
+    figures: cells_added=0 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=1
+
+``base_layers``, ``pins`` and ``outline`` each read 0 changes. Both DEFs
+hold the same 46,963 components; the changed one has one net fewer, the
+open net that the tie-high cell's output carried, which the trial removes
+and which the command counts as ``cells_removed``. The trial was run on
+the project's build of commit 057d0a9, whose layouts are identical to the
+release run's, and it is not a release. Only the ``frozen`` group was run;
+the changed layout was not signed off as a whole.
+
+7 Pending
 =========
 
 At the tag, ``signoff/pending`` still held release 2.1's two rows; no check
@@ -337,14 +361,14 @@ these rows:
 * ``utilization_fec_lane``: 39.8 % (0.3977) against the specification's 53 %, structural, as in release 2.1.
 * ``global_route_overflow_stompbox_fec``: 82 gcell edges over the adjusted capacity after repair (97 tracks), none short of physical tracks and none within 20 um of a spare group (release 2.1: 97), at the TopMetal1 strap columns of the neck over the map banks' east halo at x = 600 to 900 um, in the dispatcher's columns at x = 1,000 to 1,200 and 1,400 to 1,500 um and in the monitor's pin corridors. Detailed routing ends with 0 violations. The congestion map, with the spare groups marked, is ``doc/images/stompbox_fec_congestion.png``.
 
-7 Not run
+8 Not run
 =========
 
 The top was built at 8 threads only. No layout was built at 7.0 ns. The
 speed study's path classes were not timed on release 2.2. The kit's
-stricter antenna deck was not run on the top's GDS. No metal-only change
-was made, so the sign-off command's ``[frozen]`` table with
-``base_layers`` was not run on one. The chip's routing over the block and
+stricter antenna deck was not run on the top's GDS. The metal-only trial
+of section 6 was judged by the ``frozen`` group alone, and no trial used a
+spare cell. The chip's routing over the block and
 its drop up to the block's pins were not checked. ``make stall-mutants``
 was not run on the release clone; ``make unit`` and ``make lane-bench``
 ran in CI at the release commit.
