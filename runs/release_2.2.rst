@@ -17,7 +17,9 @@ project, with an empty build folder, ran ``make signoff`` on 2026-12-24
 from 04:16 to 04:58 UTC, which built both levels to GDS, signed off
 each, split the top's power by group and ran the project's own checks, and
 then ``make handoff handoff-check monitor-views``. The commits after the
-tag add only records, documents, pictures and the pending list.
+tag add only records, documents, pictures, the pending list and the
+metal-only trial of section 6, which changes no file that the release's
+build reads.
 
 The full commit id of release 2.2 is ``057d0a94689c8fdb0e3d32e8a189af2d9fec167f``.
 A clone holds branch main alone, and ``make release-tags`` creates the
