@@ -210,7 +210,7 @@ U4   medium   The lane's spare flops join its clock tree and its    The lane's t
               chains, so its timing and power can move from 2.1's   at least +0.40 ns with any loss explained by its path,
               +0.447 ns and 8.503 mW.                               hold at least +0.10 ns, power at most 8.55 mW.
 U5   medium   Fixed groups in the band take room from a placement   The top's targets are set against release 2.1 (setup      Top sign-off, ``make flat-timing``, ``make
-              that overflows already and add 16 clock sinks to the  +0.552 ns, hold +0.050 ns, unshared path 1.0 ns,         power-split``, the clock and lane alignment reports
+              that overflows already and add 16 clock sinks to the  +0.552 ns, hold +0.050 ns, unshared path 1.0 ns,          power-split``, the clock and lane alignment reports
               band tree, which can move the clock balance, the      exchange registers 0.10 ns, 23.85 mW less the lanes),     and ``make spare-congestion``
               power and the overflow.                               and no overflowing edge may lie within 20 um of a
                                                                     group.
