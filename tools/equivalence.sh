@@ -40,9 +40,12 @@ gatesyn ref --top "$top" "${library_options[@]}" --remove-port "$scan_outputs" \
     --findings "$inputs/reference.findings" --threads "$threads" \
     -o "$inputs/reference.v" "${sources[@]}"
 
-perl -0pe "s/,\\s*$scan_outputs\\s*\\)/)/; s/^(\\s*)output(\\s+\\[[^\\]]*\\])?\\s+$scan_outputs\\s*;/\$1wire\$2 $scan_outputs;/m" \
+# The scan outputs stand last in a layout netlist's header and among the
+# others in a synthesized one.
+perl -0pe "s/^(module\\s+$top\\s*\\([^;]*?),\\s*$scan_outputs\\b/\$1/m; s/^(\\s*)output(\\s+\\[[^\\]]*\\])?\\s+$scan_outputs\\s*;/\$1wire\$2 $scan_outputs;/m" \
     "$netlist" > "$inputs/netlist.v"
-if ! grep -q -E "^\s*wire(\s+\[[^]]*\])?\s+$scan_outputs\s*;" "$inputs/netlist.v"; then
+if ! grep -q -E "^\s*wire(\s+\[[^]]*\])?\s+$scan_outputs\s*;" "$inputs/netlist.v" ||
+   perl -0ne "exit(/^module\\s+$top\\s*\\([^;]*\\b$scan_outputs\\b/m ? 0 : 1)" "$inputs/netlist.v"; then
     echo "equivalence: $netlist has no output $scan_outputs to take off" >&2
     exit 5
 fi
