@@ -136,6 +136,9 @@ clean-lane:
 # Top level stages
 -include flow/top/top.mk
 
+# Release 2.3: netlist and metal change on release 2.2's routed top
+-include eco/input_backpressure/layout.mk
+
 # Continuous integration
 -include ci.mk
 

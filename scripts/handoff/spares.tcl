@@ -65,9 +65,9 @@ set orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
 # Spare instances
 # ---------------------------------------------------------------------
 # Every input of a spare is tied, clocked or on the scan chain, and the
-# outputs of the flops and tie cells carry the chain and the tie nets.
-# The other outputs are open until a metal change uses the gate, so they
-# are listed as found.
+# flops' outputs carry the chain. The gates' outputs are open until a
+# metal change uses them, and a tie cell whose loads a change has taken
+# keeps its net, so both are listed as found.
 set spares {}
 foreach inst [$block getInsts] {
     if {[regexp {^(spare_g\d+)_([a-z]*)} [$inst getName] -> group kind]} {
@@ -80,6 +80,7 @@ if {$spares eq {}} {
 
 set rows {}
 set groups [dict create]
+set kinds [dict create]
 foreach spare [lsort -dictionary -index 1 $spares] {
     lassign $spare group name kind inst
     set master [$inst getMaster]
@@ -92,7 +93,7 @@ foreach spare [lsort -dictionary -index 1 $spares] {
         }
         set pin [$mterm getName]
         set net [net_name $iterm]
-        if {![connected $iterm] && ([$mterm getIoType] eq "INPUT" || $kind in {flop tie})} {
+        if {![connected $iterm] && ([$mterm getIoType] eq "INPUT" || $kind eq "flop")} {
             lappend failures "$name pin $pin is not connected ($net)"
         }
         if {[$mterm getIoType] eq "INPUT"} {
@@ -101,9 +102,40 @@ foreach spare [lsort -dictionary -index 1 $spares] {
             lappend outputs $pin=$net
         }
     }
+    # A metal change marks each spare that it uses with the function it
+    # serves. A gate is in use when its output drives a pin, and a flop when
+    # its D input has left the tie cells, and each must carry its mark.
+    set property [odb::dbStringProperty_find $inst eco_function]
+    set function [expr {$property eq "NULL" ? "" : [$property getValue]}]
+    set in_use 0
+    if {$kind eq "flop"} {
+        set data [$inst findITerm D]
+        set in_use [expr {[$data getNet] ne "NULL" && ![regexp {^spare_g\d+_(low|high)\d+$} [[$data getNet] getName]]}]
+    } elseif {$kind ne "tie"} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [connected $iterm]} {
+                set in_use 1
+            }
+        }
+    }
+    if {$in_use && $function eq ""} {
+        lappend failures "$name is connected as in use but carries no function"
+    } elseif {!$in_use && $function ne ""} {
+        lappend failures "$name is marked for '$function' but is not connected as in use"
+    }
+    # A tie cell whose every load a change has taken stays in place.
+    if {$kind eq "tie"} {
+        set use [expr {[connected [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]] ? "tie" : "tie, no load"}]
+    } else {
+        set use [expr {$in_use ? $function : "free"}]
+    }
+
     lassign [$inst getLocation] x y
     lappend rows [list $group $name [$master getName] [um $x] [um $y] \
-        [dict get $orients [$inst getOrient]] [join [concat [lsort $inputs] [lsort $outputs]]]]
+        [dict get $orients [$inst getOrient]] $use [join [concat [lsort $inputs] [lsort $outputs]]]]
+    if {$kind ne "tie"} {
+        dict lappend kinds $group [list $kind $in_use]
+    }
 
     set box [$inst getBBox]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -115,7 +147,7 @@ foreach spare [lsort -dictionary -index 1 $spares] {
         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}] \
         [incr cells] [expr {$group_area + $area}]]
 }
-add_table "Spare instances" {group instance cell x_um y_um orient pins} $rows
+add_table "Spare instances" {group instance cell x_um y_um orient use pins} $rows
 
 # ---------------------------------------------------------------------
 # Spare groups
@@ -130,6 +162,26 @@ dict for {group summary} $groups {
     set total_area [expr {$total_area + $area}]
 }
 add_table "Spare groups (centre of the cells' bounding box)" {group centre_x_um centre_y_um cells area_um2} $rows
+
+# Cells in use and left in each group, tie cells aside
+set rows {}
+set total_used 0
+dict for {group entries} $kinds {
+    set used 0
+    set left [dict create]
+    foreach entry $entries {
+        lassign $entry kind in_use
+        if {$in_use} {
+            incr used
+        } else {
+            dict incr left $kind
+        }
+    }
+    incr total_used $used
+    set free [join [lmap {kind count} $left {string cat $kind " " $count}] ", "]
+    lappend rows [list $group $used [expr {[llength $entries] - $used}] [expr {$free eq "" ? "none" : $free}]]
+}
+add_table "Spare use by group (tie cells aside)" {group used left left_by_kind} $rows
 add_table "Spare totals" {groups cells area_um2} \
     [list [list [dict size $groups] $total_cells [format %.2f $total_area]]]
 
@@ -205,4 +257,4 @@ if {$failures ne {}} {
 set channel [open $::env(SPARES) w]
 puts $channel [join $lines \n]
 close $channel
-puts "spares: $level has $total_cells spare instances in [dict size $groups] groups"
+puts "spares: $level has $total_cells spare instances in [dict size $groups] groups, $total_used in use"
