@@ -190,11 +190,22 @@ release-tags:
 # ---------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------
-# Every level from its sources to GDS, the lane first because the top reads
-# its views and its sign-off verdict, the top's power by group, then the
-# project's own checks.
-.PHONY: signoff
+# Release 2.3: the lane from its sources to GDS and its sign-off, then
+# release 2.2's top rebuilt as the base of the change and checked against
+# the released layout, the change in metal and its sign-off, the top's
+# power by group, then the project's own checks. The lane is signed off
+# first because the top reads its views and its verdict.
+.PHONY: signoff signoff-2.2
 signoff:
+	$(MAKE) finish-lane views-lane
+	signoff run signoff/fec_lane.toml
+	$(MAKE) finish-top eco-start eco-source eco-netlist eco-gds
+	signoff run signoff/stompbox_fec_eco.toml
+	$(MAKE) eco-power-split
+	$(MAKE) -k eco-checks
+
+# Release 2.2, whose top is signed off as built
+signoff-2.2:
 	$(MAKE) finish-lane views-lane
 	signoff run signoff/fec_lane.toml
 	$(MAKE) finish-top

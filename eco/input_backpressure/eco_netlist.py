@@ -29,7 +29,8 @@ READ_OLD   = "_08921_"              # read data bit 5 next state of release 2.2
 READ_FLOP  = "\\u_registers.register_read_data[5]$_DFFE_PP0P_ "
 
 NEW_NETS = [
-    "eco_backpressure_set_n", "eco_backpressure_clear_n", "eco_backpressure_hold_n",
+    "eco_backpressure_offered1", "eco_backpressure_offered2", "eco_backpressure_offered3",
+    "eco_backpressure_offered4", "eco_backpressure_set_n", "eco_backpressure_clear_n", "eco_backpressure_hold_n",
     "eco_backpressure_next", "eco_backpressure_east", "eco_backpressure_write_n",
     "eco_backpressure_clear", "eco_backpressure_west", "eco_backpressure_read_n",
     "eco_backpressure_read", "eco_read_data5_n", "eco_read_data5", "eco_backpressure_seen",
@@ -37,11 +38,16 @@ NEW_NETS = [
 
 # (cell, instance, pins)
 NEW_CELLS = [
-    # set term and register, at the input buffer
-    ("sg13g2_nand2_1", "spare_g08_nand0", {"Y": "eco_backpressure_set_n", "A": OFFERED, "B": SKID_FULL}),
-    ("sg13g2_inv_1", "spare_g08_inv0", {"Y": "eco_backpressure_clear_n", "A": "eco_backpressure_west"}),
+    # set term and register, at the input buffer, dm_valid behind two
+    # inverter pairs for hold
+    ("sg13g2_inv_1", "spare_g08_inv0", {"Y": "eco_backpressure_offered1", "A": OFFERED}),
+    ("sg13g2_inv_1", "spare_g08_inv1", {"Y": "eco_backpressure_offered2", "A": "eco_backpressure_offered1"}),
+    ("sg13g2_inv_1", "spare_g08_inv2", {"Y": "eco_backpressure_offered3", "A": "eco_backpressure_offered2"}),
+    ("sg13g2_inv_1", "spare_g08_inv3", {"Y": "eco_backpressure_offered4", "A": "eco_backpressure_offered3"}),
+    ("sg13g2_nand2_1", "spare_g08_nand0", {"Y": "eco_backpressure_set_n", "A": "eco_backpressure_offered4",
+                                           "B": SKID_FULL}),
     ("sg13g2_nand2_1", "spare_g08_nand1", {"Y": "eco_backpressure_hold_n", "A": "eco_backpressure_seen",
-                                           "B": "eco_backpressure_clear_n"}),
+                                           "B": "eco_backpressure_west"}),
     ("sg13g2_nand2_1", "spare_g08_nand2", {"Y": "eco_backpressure_next", "A": "eco_backpressure_set_n",
                                            "B": "eco_backpressure_hold_n"}),
     ("sg13g2_dfrbpq_1", "spare_g08_flop0", {"Q": "eco_backpressure_seen", "CLK": "clk_core",
@@ -51,7 +57,8 @@ NEW_CELLS = [
     ("sg13g2_nand2_1", "spare_g10_nand0", {"Y": "eco_backpressure_write_n", "A": STATUS_SEL, "B": WRITE_BIT5}),
     ("sg13g2_nor2_1", "spare_g10_nor0", {"Y": "eco_backpressure_clear", "A": NO_WRITE,
                                          "B": "eco_backpressure_write_n"}),
-    ("sg13g2_buf_4", "spare_g10_buf0", {"X": "eco_backpressure_west", "A": "eco_backpressure_clear"}),
+    ("sg13g2_inv_1", "spare_g10_inv2", {"Y": "eco_backpressure_clear_n", "A": "eco_backpressure_clear"}),
+    ("sg13g2_buf_4", "spare_g10_buf0", {"X": "eco_backpressure_west", "A": "eco_backpressure_clear_n"}),
     # read term
     ("sg13g2_nand2_1", "spare_g10_nand1", {"Y": "eco_backpressure_read_n", "A": STATUS_SEL,
                                            "B": "eco_backpressure_east"}),

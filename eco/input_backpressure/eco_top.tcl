@@ -293,12 +293,13 @@ proc use {inst function} {
 
 set flop        [spare $input_group flop0]
 set set_gate    [spare $input_group nand0]
-set clear_inv   [spare $input_group inv0]
+set delay_cells [lmap kind {inv0 inv1 inv2 inv3} {spare $input_group $kind}]
 set hold_gate   [spare $input_group nand1]
 set next_gate   [spare $input_group nand2]
 set east_buffer [spare $input_group buf0]
 set select_gate [spare $register_group nand0]
 set clear_gate  [spare $register_group nor0]
+set clear_inv   [spare $register_group inv2]
 set west_buffer [spare $register_group buf0]
 set read_gate   [spare $register_group nand1]
 set read_inv    [spare $register_group inv0]
@@ -307,13 +308,16 @@ set data_inv    [spare $register_group inv1]
 
 use $flop        "STATUS bit 5 register (input back-pressure seen)"
 use $set_gate    "set term: not (dm_valid and skid_valid)"
+foreach inst $delay_cells position {1 2 3 4} {
+    use $inst "hold delay of dm_valid, inverter $position of 4"
+}
 use $clear_inv   "clear term: no clearing write"
 use $hold_gate   "hold term: not (bit 5 and no clearing write)"
 use $next_gate   "next state of bit 5"
 use $east_buffer "bit 5 driven east to the read path"
 use $select_gate "clearing write: not (STATUS address and write data bit 5)"
 use $clear_gate  "clearing write of STATUS bit 5"
-use $west_buffer "clearing write driven west to bit 5"
+use $west_buffer "no clearing write, driven west to bit 5"
 use $read_gate   "read term: not (STATUS address and bit 5)"
 use $read_inv    "read term: STATUS address and bit 5"
 use $merge_gate  "read data bit 5, inverted"
@@ -324,34 +328,43 @@ use $data_inv    "read data bit 5 next state"
 # ---------------------------------------------------------------------
 global_route -start_incremental
 
-# Set term and register, at the input group
+# Set term and register, at the input group. The demapper's valid comes
+# straight from its port buffer, and two inverter pairs lengthen its path
+# to the flop for the hold margin at the fast corner. Without them sign-off
+# gave +0.018 ns, and with one pair the flow's extraction gave +0.055 ns.
 set bit5 [[$flop findITerm Q] getNet]
 touch $bit5
+set net_offered $offered
+foreach inst $delay_cells position {1 2 3 4} {
+    set input $net_offered
+    set net_offered [output_net $inst Y eco_backpressure_offered$position]
+    attach $inst A $input
+}
 set net_set_n     [output_net $set_gate  Y eco_backpressure_set_n]
-set net_clear_n   [output_net $clear_inv Y eco_backpressure_clear_n]
 set net_hold_n    [output_net $hold_gate Y eco_backpressure_hold_n]
 set net_next      [output_net $next_gate Y eco_backpressure_next]
 set net_east      [output_net $east_buffer X eco_backpressure_east]
-attach $set_gate  A $offered
+attach $set_gate  A $net_offered
 attach $set_gate  B $skid_valid
 attach $hold_gate A $bit5
-attach $hold_gate B $net_clear_n
 attach $next_gate A $net_set_n
 attach $next_gate B $net_hold_n
 attach $east_buffer A $bit5
 attach $flop D $net_next
 attach $flop RESET_B $core_reset
 
-# Clearing write, at the register group, driven west
+# Clearing write, at the register group, driven west inverted
 set net_select_n  [output_net $select_gate Y eco_backpressure_write_n]
 set net_clear     [output_net $clear_gate  Y eco_backpressure_clear]
+set net_clear_n   [output_net $clear_inv   Y eco_backpressure_clear_n]
 set net_west      [output_net $west_buffer X eco_backpressure_west]
 attach $select_gate A $status_sel
 attach $select_gate B $write_bit5
 attach $clear_gate  A $no_write
 attach $clear_gate  B $net_select_n
-attach $west_buffer A $net_clear
-attach $clear_inv   A $net_west
+attach $clear_inv   A $net_clear
+attach $west_buffer A $net_clear_n
+attach $hold_gate   B $net_west
 
 # Read term, at the register group
 set net_read_n    [output_net $read_gate  Y eco_backpressure_read_n]
@@ -479,6 +492,7 @@ report_lane_alignment $eco_report/final_lane_alignment.rpt $lane_exchange_tolera
 if {[regexp {FAIL} [exec cat $eco_report/final_lane_alignment.rpt]]} {
     error "lane clock pins spread beyond $lane_pin_tolerance ns: $eco_report/final_lane_alignment.rpt"
 }
+file delete $eco_report/final_new_paths.rpt
 foreach pin [list [$flop findITerm D] [$read_flop findITerm D]] {
     set name [[$pin getInst] getName]/D
     foreach scene {func_slow func_fast} {

@@ -109,3 +109,45 @@ eco-classes:
 	        grep -sE '^(FIGURE|FAIL) ' $$log | sed "s/^/$$release /" || { echo "FAIL  $$release $$mode $$corner gave no result"; status=1; }; \
 	    done; done; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------
+# Picture of the change
+# ---------------------------------------------------------------------
+eco-picture: $(ECO_DIR)/final.odb
+	ECO_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS) \
+	    -exit $(ECO_PLAN)/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -3 $(ECO_DIR)/picture.log; exit 1; }
+	@grep '^picture:' $(ECO_DIR)/picture.log
+
+# ---------------------------------------------------------------------
+# Own checks of release 2.3
+# ---------------------------------------------------------------------
+# The release top's scripts, pointed at the patched RTL, the changed
+# layout and its sign-off run, with the start and equivalence checks of
+# the change and its path classes.
+ECO_SCRIPTS := build/scripts/eco
+
+.PHONY: eco-checks eco-power-split
+eco-power-split:
+	$(MAKE) --no-print-directory POWER_OUT=$(ECO_SIGNOFF) power-split
+
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-start-moved || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence-one-gate || status=1; \
+	$(MAKE) --no-print-directory eco-unit || status=1; \
+	for check in fourstate stage3-masking startup-window; do \
+	    RTL_DIR=$(ECO_DIR)/source/rtl $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) utilization || status=1; \
+	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) HALO_LAYOUT=$(ECO_DIR)/final.odb halo || status=1; \
+	LAYOUT=$(ECO_DIR)/final.def CONGESTION=$(ECO_DIR)/reports/congestion.rpt \
+	    $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) spare-congestion || status=1; \
+	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) scanshift-lane || status=1; \
+	TOP_BUILD=$(ECO_DIR) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) scanshift-top || status=1; \
+	TOP_BUILD=$(ECO_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) pulsewidth || status=1; \
+	TOP_BUILD=$(ECO_DIR) TOP_SIGNOFF=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) flat-timing || status=1; \
+	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) FLAT_SCOPE=fec_lane flat-timing || status=1; \
+	$(MAKE) --no-print-directory eco-classes || status=1; \
+	$(MAKE) --no-print-directory eco-picture picture-lane || status=1; \
+	exit $$status
