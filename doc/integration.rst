@@ -387,6 +387,26 @@ cut from the output of the cell that drives it and joined to the output of
 the other cell of the pair, within the block. Any bit can be changed this
 way, and the upper 24 bits of ``ID`` cannot.
 
+11.1 Release 2.3
+----------------
+
+Release 2.3 is a change of this kind on the routed top of release 2.2. Bits
+0 and 1 of the revision byte move to the other cell of their pairs, and the
+new bit 5 of ``STATUS`` is built from spare cells of the band's groups,
+with no cell added, moved or resized (specification, section 15). The lane
+is that of release 2.2. An integrator sees the following differences from
+release 2.2:
+
+* ``ID`` reads 0x5BFEC002, and the top's spare view spells the revision
+  byte 0x02.
+* ``STATUS[5]`` records a word offered while ``dm_ready`` is low. It is
+  sticky, a write of 1 clears it, and only the core reset resets it
+  (interface, section 8).
+
+The pins, the outline, the budgets and every other register are those of
+release 2.2. The spare cells that the change uses and the figures of the
+changed layout are kept in the run record of release 2.3.
+
 12 Models behind the figures
 ============================
 

@@ -13,8 +13,9 @@ Stompbox-FEC has one demapper input, four decoder outputs and a register
 port. The demapper and decoder ports run on ``clk_core``, and the register
 port runs on ``clk_reg``, which is asynchronous to it. From release 2.0
 ``clk_core`` runs at 125 MHz (8.0 ns) and ``clk_reg`` at 50 MHz, and the
-budgets below are those of releases 2.0 to 2.2, which differ in their
-layouts and in the revision byte of ``ID`` (section 8), not in any port. Inside the top level
+budgets below are those of releases 2.0 to 2.3, which differ in their
+layouts, in the revision byte of ``ID`` and, from release 2.3, in bit 5 of
+``STATUS`` (section 8), not in any port. Inside the top level
 ``stompbox_fec`` the dispatcher drives four copies of the partition
 ``fec_lane`` over lane buses with credit return, and each lane drives one
 decoder port.
@@ -243,7 +244,7 @@ with a path of at most 8.0 ns for ``rst_core_n`` and 10 ns for
 The following table lists the ports of ``fec_lane``. The top connects lane
 ``N``'s decoder side to the ``decN`` ports and its lane bus to the
 dispatcher. Every budget of this table is given, with its derivation, in the
-specification, section 9 (Lane port budgets), and for releases 2.0 to 2.2
+specification, section 9 (Lane port budgets), and for releases 2.0 to 2.3
 in section 12.3.
 
 .. list-table::
@@ -523,7 +524,9 @@ Access   Meaning
 RO       Writes are ignored.
 RW       Reads return the last value written. Unused bits read 0 and ignore
          writes.
-RO/W1C   Writing 1 to the sticky bit clears it. The other bits are read only.
+RO/W1C   Writing 1 to a sticky bit clears it, and writing 0 leaves it. The
+         sticky bits of ``STATUS`` are bit 2 and, from release 2.3, bit 5.
+         The other bits are read only.
 ======== ===================================================================
 
 Two registers differ from their access type. ``BANK_SELECT`` returns the
@@ -543,13 +546,23 @@ earlier (specification, section 11.1). A write to them is ignored. Release
 written, reserved bits included. The map banks are not cleared by either
 reset.
 
-``ID`` reads 0x5BFEC001. Its low byte is the revision and its upper 24 bits
-are fixed. From release 2.2 each revision bit comes from a pair of tie
+``STATUS[5]`` (input back-pressure seen, from release 2.3) is set by every
+rising edge of ``clk_core`` at which ``dm_valid`` is high and ``dm_ready``
+is low, except the edges after the core reset before ``dm_ready`` first
+rises. It stays set until a write to ``STATUS`` with bit 5 at 1 clears it,
+is cleared by the core reset and keeps its value through a ``clk_reg``
+reset (specification, section 15.1). Section 10.3 gives the outcome when
+back-pressure meets a clearing write. Releases before 2.3 read 0 in bit 5.
+
+``ID`` reads 0x5BFEC002 from release 2.3 and 0x5BFEC001 in the releases
+before it. Its low byte is the revision and its upper 24 bits are
+fixed. From release 2.2 each revision bit comes from a pair of tie
 cells, one high and one low, and a change in metal alone can move any of
 the eight bits to the other cell of its pair, so that a metal revision of
 the block reads a new revision in ``ID`` without a change to the base
 layers (specification, section 14.1; integration notes, section 11). The
-upper 24 bits cannot be changed in metal.
+upper 24 bits cannot be changed in metal. Release 2.3 moves bits 0 and 1
+this way (specification, section 15.2).
 
 A configuration write takes effect as follows.
 
@@ -583,14 +596,16 @@ following table gives what is seen at the ports around each of them.
        running, and an access that is pending completes after the reset.
    * - ``clk_reg`` reset alone
      - ``reg_ack`` and ``reg_rdata`` fall to 0. The datapath, the
-       configuration, the counters and the map banks are not affected. An access that the
+       configuration, the counters, ``STATUS`` and the map banks are not affected. An access that the
        core has already started keeps its effect but is not acknowledged,
        and an access that it has not started is dropped.
    * - Access in the first cycle after a core reset
      - A demapper word is taken from the edge given in section 4. A
        register request is performed once the core is out of reset and is
        acknowledged in the usual way. A decoder stall counter read then
-       returns the stalls counted since the reset ended, 0 if none. The lanes take no word before they
+       returns the stalls counted since the reset ended, 0 if none, and
+       ``STATUS[5]`` reads 0 unless back-pressure (section 8) has come
+       since the reset ended. The lanes take no word before they
        have returned their start-up credits.
    * - Access in the first cycle after a ``clk_reg`` reset
      - The request is captured and started after the hold-off of the
@@ -611,8 +626,11 @@ following table gives what is seen at the ports around each of them.
        when the reset ends, and it is performed and acknowledged after the
        hold-off. If the core had already performed the old access, the
        access is performed twice. Every write except a ``MONITOR_CONTROL``
-       start gives the same result when repeated, and a repeated start at
-       most measures again (specification, section 8).
+       start and, from release 2.3, a ``STATUS`` write with bit 5 set gives
+       the same result when repeated. A repeated start at most measures
+       again (specification, section 8), and a repeated clear of
+       ``STATUS[5]`` also clears the back-pressure seen between the two
+       (specification, section 15.1).
    * - Core reset pulse in ``test_mode`` with no ``clk_core`` edge inside
      - As a core reset alone.
    * - Both resets together
@@ -709,6 +727,16 @@ accesses meet.
      - A refused map access and a write to ``STATUS`` cannot come in one
        cycle, because accesses come one at a time. A write of 1 clears
        what was set before it.
+   * - ``STATUS[5]`` set and cleared (from release 2.3)
+     - Back-pressure in the cycle in which the core applies a clearing
+       write leaves the bit set (specification, section 15.1). At the
+       ports, back-pressure before ``reg_req`` rises is cleared by the
+       write and back-pressure after ``reg_ack`` rises is kept. For
+       back-pressure between the two, either outcome is correct.
+   * - ``STATUS[5]`` read near back-pressure
+     - A read returns back-pressure seen before ``reg_req`` rises and not
+       cleared since. For back-pressure between the rise of ``reg_req``
+       and that of ``reg_ack``, the order is free.
    * - ``MONITOR_CONTROL`` start while a measurement runs or with
        ``MONITOR_WINDOW`` at 0
      - Ignored (specification, section 8). ``MONITOR_RESULT`` keeps its

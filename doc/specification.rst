@@ -363,11 +363,13 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 ========= =================== ====== ========== =================================================
 Address   Name                Access Reset      Fields
 ========= =================== ====== ========== =================================================
-0x000     ``ID``              RO     -          0x5BFEC001
+0x000     ``ID``              RO     -          0x5BFEC002 from release 2.3, 0x5BFEC001 before
 0x001     ``CONTROL``         RW     0          [0] run
 0x002     ``STATUS``          RO/W1C 0          [0] switch pending, [1] active bank, [2] map
                                                 access refused (sticky, write 1 clears),
-                                                [3] monitor busy, [4] monitor result valid
+                                                [3] monitor busy, [4] monitor result valid,
+                                                [5] input back-pressure seen (sticky, write 1
+                                                clears, from release 2.3, section 15)
 0x003     ``BANK_SELECT``     RW     0          [0] wanted map bank
 0x004     ``START_THRESHOLD`` RW     0x060      [9:0] signed threshold
 0x005     ``END_THRESHOLD``   RW     0x060      [9:0] signed threshold
@@ -1594,7 +1596,86 @@ Such a change is checked by the sign-off command's ``[frozen]`` table with
 the project writes no layer comparison of its own. The integration notes
 give the steps.
 
-15 Revisions
+15 Release 2.3: input back-pressure flag
+========================================
+
+Release 2.3 adds bit 5 of ``STATUS``, which records back-pressure on the
+demapper input, and sets the revision byte to 0x02. Both are made by a
+change in metal alone on release 2.2's routed top. Every cell keeps its
+master, its place and its orientation, and only wires, vias and
+connections change. The lane is that of release 2.2, with its database and
+views. The outline, the pins, the budgets, the clocks, the constraints and
+every limit are those of release 2.2, and no other port or register
+behaves differently.
+
+The RTL, the model and the testbench of release 2.2 stay as they are, so
+that release 2.2 still builds from the same checkout. Their change is a set
+of patches in ``eco/input_backpressure`` that the build applies to copies,
+as the ECO of release 1.1 did (section 11.4).
+
+15.1 Function
+-------------
+
+``STATUS[5]`` (input back-pressure seen) is set by every ``clk_core`` cycle
+in which ``dm_valid`` is high and the skid entry of the input buffer is
+full. It stays set until a write to ``STATUS`` with bit 5 at 1 clears it,
+and a write with bit 5 at 0 leaves it. Back-pressure in the cycle in which
+the core applies a clearing write leaves the bit set, so no back-pressure
+is lost. Back-pressure in cycle ``t`` is returned by every read that the
+core performs from cycle ``t+1`` until the next clearing write.
+
+The skid entry is full exactly when ``dm_ready`` is low, except in the
+start-up cycles after the core reset before ``dm_ready`` first rises, in
+which ``dm_ready`` is low and the skid entry is empty. At the ports the bit
+is therefore set by a word offered while ``dm_ready`` is low, apart from
+those start-up cycles, and one flop holds it.
+
+The following table gives what the resets do to the bit.
+
+============================================ =====================================================
+Case                                         Outcome
+============================================ =====================================================
+Core reset alone                             The bit clears to 0. ``dm_valid`` held high across
+                                             the reset and its start-up cycles does not set it.
+``clk_reg`` reset alone                      The bit keeps its value.
+Clear repeated across a ``clk_reg`` reset    When the core performs a clearing write twice
+                                             (section 7), the second write also clears the
+                                             back-pressure seen between the two.
+============================================ =====================================================
+
+15.2 Logic
+----------
+
+The register unit ``control_registers`` gains two inputs: ``input_offered``,
+which the top connects to ``dm_valid``, and ``input_skid_full``, which is
+the new output ``skid_full`` of ``input_skid_buffer`` (its ``skid_valid``).
+The bit is the register ``input_backpressure_seen``, one flop on
+``clk_core`` with the core reset. It loads 1 when both inputs are high,
+loads 0 on a ``STATUS`` write with bit 5 set when they are not, and holds
+otherwise. The read multiplexer takes it as bit 5 of the status word.
+
+The revision byte moves from 0x01 to 0x02 by the method of section 14.1.
+Bit 0 moves from ``u_bit0_high`` to ``u_bit0_low`` and bit 1 from
+``u_bit1_low`` to ``u_bit1_high``. The freed cell of each pair keeps an
+open net of its own, as in release 2.2, so that the spare view reads every
+pair the same way. ``ID`` then reads 0x5BFEC002.
+
+15.3 Metal-only change
+----------------------
+
+The change starts from release 2.2's final database of the top. The flop
+and the logic that sets, clears and reads it are built from spare cells of
+the band's groups (section 14.2), which are joined to existing nets of the
+top by new wires and vias. The spare flop keeps its clock leaf, its scan
+enable and its place in its chain, and its ``RESET_B`` moves from its
+tie-high cell to the core reset. The two revision bits are moved inside
+their block of tie cells.
+
+No cell is added, removed, moved, turned or resized, and the fill stays,
+so the scan chains of section 14.4 and the clock trees are those of
+release 2.2. The change is checked as section 14.5 gives.
+
+16 Revisions
 ============
 
 The following table lists the releases of the block.
@@ -1640,4 +1721,10 @@ Release Commit    Change
                   levels laid out again. The outline, pins, budgets,
                   constraints, testbench and limits are those of release
                   2.1.
+2.3               Section 15: ``STATUS`` bit 5 (input back-pressure seen)
+                  and revision 0x02 in ``ID``, by a change in metal alone
+                  on the routed top of release 2.2 that uses spare cells
+                  of the band's groups. The lane, outline, pins, budgets,
+                  constraints and limits are those of release 2.2, and the
+                  RTL, model and testbench change is a patch.
 ======= ========= ==========================================================
