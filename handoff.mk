@@ -27,15 +27,19 @@ handoff: $(HANDOFF)/manifest.tsv
 # wrote them. The GDS is the last file that the flow writes for a level, so
 # the netlist and the SPEF follow it. The netlist with supply pins and the
 # list of spare cells are written from the routed database.
+# The top of release 2.3 is release 2.2's changed in metal. Release 2.2's
+# own top is handed off with HANDOFF_DIR_stompbox_fec=build/stompbox_fec
+# and SIGNOFF_DIR_stompbox_fec=build/signoff/stompbox_fec on the command
+# line.
 HANDOFF_DIR_fec_lane     := build/fec_lane
-HANDOFF_DIR_stompbox_fec := build/stompbox_fec
+HANDOFF_DIR_stompbox_fec := build/input_backpressure
 
 # The slow and fast SPEF are those of the level's sign-off run, which must
 # have read the level's final.def as it stands. The copy is redone on every
 # call, so that a run folder that has gone or a layout that has changed
 # since fails the hand-off.
 SIGNOFF_DIR_fec_lane     ?= build/signoff/fec_lane
-SIGNOFF_DIR_stompbox_fec ?= build/signoff/stompbox_fec
+SIGNOFF_DIR_stompbox_fec ?= build/signoff/stompbox_fec_eco
 SIGNOFF_CORNERS          := slow_1p08V_125C fast_1p32V_m40C
 FLOW_CORNER              := typ_1p20V_25C
 
@@ -167,7 +171,7 @@ handoff-check: $(HANDOFF_FILES)
 REVISION_DIR := build/revision_bit
 
 .PHONY: revision-trial
-revision-trial: $(HANDOFF_DIR_stompbox_fec)/final.gds eco/revision_bit/revision_bit.tcl
+revision-trial: $(TOP_DIR)/final.gds eco/revision_bit/revision_bit.tcl
 	@mkdir -p $(REVISION_DIR)
 	$(call handoff_layout,eco/revision_bit/revision_bit.tcl,$(REVISION_DIR)/revision_bit.log) > /dev/null
 	DATABASE=$(REVISION_DIR)/final.odb SPARES=$(REVISION_DIR)/stompbox_fec_spares.txt \

@@ -125,10 +125,38 @@ proc tree_nets {root} {
     return $found
 }
 
-# The net of the tree whose driver stands nearest the point
+# The root of the buffer tree that a net belongs to
+proc tree_root {net} {
+    while {1} {
+        set source [driver $net]
+        if {$source eq "NULL" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$source getInst] findITerm A] getNet]
+    }
+}
+
+# Inputs that a net drives, against the fanout limit of 8
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+set fanout_limit 8
+
+# The net of the tree whose driver stands nearest the point, among those
+# with room for one more load
 proc nearest_leaf {root point} {
+    global fanout_limit
     set best NULL
     foreach net [tree_nets $root] {
+        if {[load_count $net] >= $fanout_limit} {
+            continue
+        }
         set source [driver $net]
         if {$source eq "NULL"} {
             set reach [expr {1 << 40}]
@@ -139,6 +167,9 @@ proc nearest_leaf {root point} {
             set best $net
             set best_reach $reach
         }
+    }
+    if {$best eq "NULL"} {
+        error "eco: no net of [$root getName]'s tree has room for another load"
     }
     return $best
 }
@@ -187,7 +218,10 @@ puts [format "eco: read data register bit 5 at (%.1f, %.1f) um; nearest group %s
 #   _08921_  next state of read data bit 5 before the change
 # Where layout buffered a net, the leaf nearest the spare gate is taken.
 set skid_valid  [[$skid_flop findITerm Q] getNet]
-set core_reset  [[$skid_flop findITerm RESET_B] getNet]
+set core_reset  [nearest_leaf [tree_root [[$skid_flop findITerm RESET_B] getNet]] $input_at]
+if {[load_count $skid_valid] >= $fanout_limit} {
+    error "eco: skid_valid drives [load_count $skid_valid] inputs already"
+}
 set offered     [nearest_leaf [find_net dm_valid] $input_at]
 set status_sel  [nearest_leaf [find_net _00202_] $register_at]
 set no_write    [nearest_leaf [find_net _00252_] $register_at]

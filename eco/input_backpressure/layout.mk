@@ -110,6 +110,18 @@ eco-classes:
 	    done; done; \
 	done; exit $$status
 
+# Clock reports of both releases on sign-off's slow parasitics
+.PHONY: eco-clock-signoff
+eco-clock-signoff:
+	@status=0; for release in 2.2 2.3; do \
+	    if [ $$release = 2.2 ]; then layout=$(TOP_DIR); run=$(ECO_BEFORE_SIGNOFF); \
+	    else layout=$(ECO_DIR); run=$(ECO_SIGNOFF); fi; \
+	    out=$(ECO_DIR)/clock_signoff/$$release; mkdir -p $$out; \
+	    LAYOUT_DIR=$$layout SIGNOFF_DIR=$$run OUT=$$out \
+	        timeout 900 $(call check_layout,$(ECO_PLAN)/clock_signoff.tcl,$$out/clock.log) > /dev/null 2>&1 || status=1; \
+	    grep -sE '^(FIGURE|FAIL) ' $$out/clock.log | sed "s/^/$$release /" || { echo "FAIL  $$release gave no result"; status=1; }; \
+	done; exit $$status
+
 # ---------------------------------------------------------------------
 # Picture of the change
 # ---------------------------------------------------------------------
@@ -148,6 +160,6 @@ eco-checks:
 	TOP_BUILD=$(ECO_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) pulsewidth || status=1; \
 	TOP_BUILD=$(ECO_DIR) TOP_SIGNOFF=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) flat-timing || status=1; \
 	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) FLAT_SCOPE=fec_lane flat-timing || status=1; \
-	$(MAKE) --no-print-directory eco-classes || status=1; \
+	$(MAKE) --no-print-directory eco-classes eco-clock-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-picture picture-lane || status=1; \
 	exit $$status
