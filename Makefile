@@ -145,6 +145,7 @@ clean-lane:
 # Own verification scripts
 -include scripts.mk
 -include handoff.mk
+-include eco/input_backpressure/function.mk
 
 # ---------------------------------------------------------------------
 # Unit benches

@@ -1,0 +1,15 @@
+Cleared by bit 2 of the write data
+Top runs: decoder_stall ready_drops
+
+diff -uN a/rtl/top/control_registers.sv b/rtl/top/control_registers.sv
+--- a/rtl/top/control_registers.sv
++++ b/rtl/top/control_registers.sv
+@@ -418,7 +418,7 @@
+       input_backpressure_seen <= 1'b0;
+     end else if (input_offered && input_skid_full) begin
+       input_backpressure_seen <= 1'b1;
+-    end else if (write_access && access_address == ADDRESS_STATUS && access_wdata[5]) begin
++    end else if (write_access && access_address == ADDRESS_STATUS && access_wdata[2]) begin
+       input_backpressure_seen <= 1'b0;
+     end
+   end
