@@ -10,7 +10,7 @@ ci_space := $(subst ,, )
 
 .PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec ci-bench-10ns \
         ci-unit ci-datapath-bench ci-lane-bench ci-placed ci-equivalence \
-        ci-early-fec_lane ci-early-stompbox_fec
+        ci-early-fec_lane ci-early-stompbox_fec ci-eco-unit ci-eco-bench ci-eco-start
 
 # ---------------------------------------------------------------------
 # Installed tools and kit
@@ -34,7 +34,8 @@ ci-installed:
 # faults. Each prints its time, and the run fails if any step failed.
 CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec ci-bench-10ns \
             ci-unit ci-datapath-bench ci-lane-bench global-lane ci-placed check-lane \
-            ci-equivalence ci-early-fec_lane synth-top check-spares-top ci-early-stompbox_fec
+            ci-equivalence ci-early-fec_lane synth-top check-spares-top ci-early-stompbox_fec \
+            ci-eco-unit ci-eco-bench ci-eco-start
 
 ci:
 	@mkdir -p $(CI_DIR); \
@@ -158,3 +159,23 @@ ci-early-stompbox_fec: synth-top views-lane
 	    --out $(CI_DIR)/stompbox_fec.early 2>&1 | tee $(CI_DIR)/stompbox_fec.early.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(call ci_verdict,$(CI_DIR)/stompbox_fec.early.log,$$status)
+
+# ---------------------------------------------------------------------
+# Release 2.3
+# ---------------------------------------------------------------------
+# The register unit's cases and the patched top bench on the patched
+# copy, and the start of the metal change: release 2.2's top rebuilt and
+# compared with the released layout, and the comparison seen failing on a
+# copy with one component moved.
+ci-eco-unit:
+	$(MAKE) --no-print-directory BACKPRESSURE_THREADS=$(CI_THREADS) eco-unit
+
+ci-eco-bench: eco-source
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/stompbox_fec_eco.toml -j $(CI_THREADS) --only bench --out $(CI_DIR)/stompbox_fec_eco \
+	    2>&1 | tee $(CI_DIR)/stompbox_fec_eco.log; \
+	status=$${PIPESTATUS[0]}; \
+	$(call ci_verdict,$(CI_DIR)/stompbox_fec_eco.log,$$status)
+
+ci-eco-start:
+	$(MAKE) --no-print-directory eco-start eco-start-moved

@@ -148,7 +148,9 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence-one-gate || status=1; \
 	$(MAKE) --no-print-directory eco-unit || status=1; \
-	for check in fourstate stage3-masking startup-window; do \
+	(cd $(ECO_DIR)/source && RTL_DIR=rtl $(CURDIR)/scripts/fourstate.sh $(CURDIR)/$(ECO_SCRIPTS)/fourstate \
+	    $(four_state_simulate)) || status=1; \
+	for check in stage3-masking startup-window; do \
 	    RTL_DIR=$(ECO_DIR)/source/rtl $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) utilization || status=1; \
