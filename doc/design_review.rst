@@ -216,7 +216,43 @@ U5   medium   Fixed groups in the band take room from a placement   The top's ta
                                                                     group.
 ==== ======== ===================================================== ========================================================= =====================================================
 
-7 Results
+7 Review of the release 2.3 plan
+================================
+
+The plan of release 2.3 (specification, section 15) was reviewed by
+reading, before the change was made. The cases below were found.
+
+==== ======== ===================================================== ========================================================= =====================================================
+ID   Severity Failing case                                          Fix                                                       Covered by
+==== ======== ===================================================== ========================================================= =====================================================
+V1   high     The masks of release 2.3 are release 2.2's base       The sha256 of release 2.2's top ``final.def`` is a        ``make eco-start`` (every ECO stage depends on it),
+              layers. A top rebuilt here with another thread        literal of the make include, taken from the release       ``make eco-start-moved`` (a copy with one component
+              count, tool or source would give a start that         run's hand-off manifest. The top is rebuilt at the        moved fails), CI step ``ci-eco-start``
+              differs, and a change on it would not be metal-only   release's thread count and the change starts only from
+              against the masks.                                    a layout equal to the literal.
+V2   high     A fresh synthesis of the patched RTL maps the marker  The change is applied at gate level to a copy of          ``make eco-equivalence`` and ``make
+              correlator's sums otherwise, and ``equiv`` against    release 2.2's synthesized netlist, which is the           eco-equivalence-one-gate`` (one gate changed
+              one left correlator registers undecided in 1.1 and    synthesized netlist of release 2.3's sign-off. The        fails); sign-off ``equiv`` and ``rtl``
+              1.1.1.                                                equivalence step proves it equal to the patched RTL.
+V3   medium   Terms formed at one place carry ``dm_valid``,         The set term and the flop come from the band group        ``eco/input_backpressure/eco_top.tcl`` record;
+              ``skid_valid`` or the write decode 600 um across the  nearest the input buffer, the clearing write is decoded   sign-off ``slack``, ``electrical`` and ``routing``;
+              band, on weak spare gates with combinational logic    beside the register unit and the bit is read through the  ``make eco-classes`` (new paths and the demapper
+              at both ends of each long net.                        D input of the read data register. Each long net runs     input class before and after)
+                                                                    from a register to a register, driven by a group's
+                                                                    buffer.
+V4   medium   A change that moves existing cells, adds repair       Every object is found by query and each spare is checked  Sign-off ``frozen`` (``base_layers``, ``pins``,
+              cells or uses a spare twice is not metal-only, and a  free before use. Only spare and tie cells and one input   ``pin_order``, ``outline``, ``clock_tree``, no
+              spare flop left on its tie cell never resets.         pin of an existing cell change net. The flop's reset      ``except``); the spare view (``make handoff``)
+                                                                    moves to the core reset. Hold or setup repair uses only
+                                                                    spare buffers and inverter pairs in place.
+V5   medium   Back-pressure in the cycle of a clearing write, or    Set wins over a clear in the same cycle. At the ports a   Unit bench case of the register unit; top bench runs
+              while a clear crosses from ``clk_reg``, is lost or    clear removes back-pressure seen before ``reg_req`` rises ``workload``, ``resets``, ``decoder_stall`` and
+              kept depending on timing, and a clear repeated        and keeps what comes after ``reg_ack`` rises. The         ``registers`` of the patched bench; ``make
+              across a ``clk_reg`` reset clears more than one.      repeated clear joins the monitor start among the writes   eco-mutants``; interface document, sections 9 and 10
+                                                                    whose repeat can differ.
+==== ======== ===================================================== ========================================================= =====================================================
+
+8 Results
 =========
 
 The following table gives the outcome of each covering test or run on the

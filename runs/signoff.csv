@@ -31,18 +31,19 @@ stompbox_fec,setup_slack_ns,0.750557
 stompbox_fec,synth_cells,18168
 stompbox_fec,timed_endpoints,17745
 stompbox_fec,wire_length_um,1.72373e+06
-stompbox_fec_eco,bench_coded_mbps,1600
-stompbox_fec_eco,bench_cycles,24913
-stompbox_fec_eco,cell_area_um2,380532
+stompbox_fec_eco,bench_coded_bits_per_cycle,16
+stompbox_fec_eco,bench_coded_mbps,2000
+stompbox_fec_eco,bench_cycles,25337
+stompbox_fec_eco,cell_area_um2,385743
 stompbox_fec_eco,core_area_um2,5.53446e+06
 stompbox_fec_eco,die_area_um2,5.57131e+06
-stompbox_fec_eco,excepted_endpoints,388
-stompbox_fec_eco,exceptions,25
-stompbox_fec_eco,hold_slack_ns,0.046624
-stompbox_fec_eco,max_delays_ns,10
-stompbox_fec_eco,period_ns,10
-stompbox_fec_eco,power_mw,47.584
-stompbox_fec_eco,setup_slack_ns,1.43148
-stompbox_fec_eco,synth_cells,18180
-stompbox_fec_eco,timed_endpoints,17714
-stompbox_fec_eco,wire_length_um,1.7234e+06
+stompbox_fec_eco,excepted_endpoints,386
+stompbox_fec_eco,exceptions,26
+stompbox_fec_eco,hold_slack_ns,0.050899
+stompbox_fec_eco,max_delays_ns,18
+stompbox_fec_eco,period_ns,8
+stompbox_fec_eco,power_mw,57.568
+stompbox_fec_eco,setup_slack_ns,0.750514
+stompbox_fec_eco,synth_cells,18185
+stompbox_fec_eco,timed_endpoints,17749
+stompbox_fec_eco,wire_length_um,1.7263e+06
