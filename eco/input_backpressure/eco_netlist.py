@@ -17,6 +17,12 @@ scan flop with its scan pins on the chain.
 import re
 import sys
 
+# Spare groups that the ECO stage finds on release 2.2's routed top: the
+# one nearest the input buffer and the one nearest the register unit's
+# cells that the change reads and feeds
+INPUT_GROUP    = "08"
+REGISTER_GROUP = "00"
+
 # Synthesized nets of release 2.2 that the change reads
 OFFERED    = "dm_valid"
 SKID_FULL  = "\\u_input.skid_valid "
@@ -40,32 +46,32 @@ NEW_NETS = [
 NEW_CELLS = [
     # set term and register, at the input buffer, dm_valid behind two
     # inverter pairs for hold
-    ("sg13g2_inv_1", "spare_g08_inv0", {"Y": "eco_backpressure_offered1", "A": OFFERED}),
-    ("sg13g2_inv_1", "spare_g08_inv1", {"Y": "eco_backpressure_offered2", "A": "eco_backpressure_offered1"}),
-    ("sg13g2_inv_1", "spare_g08_inv2", {"Y": "eco_backpressure_offered3", "A": "eco_backpressure_offered2"}),
-    ("sg13g2_inv_1", "spare_g08_inv3", {"Y": "eco_backpressure_offered4", "A": "eco_backpressure_offered3"}),
-    ("sg13g2_nand2_1", "spare_g08_nand0", {"Y": "eco_backpressure_set_n", "A": "eco_backpressure_offered4",
+    ("sg13g2_inv_1", f"spare_g{INPUT_GROUP}_inv0", {"Y": "eco_backpressure_offered1", "A": OFFERED}),
+    ("sg13g2_inv_1", f"spare_g{INPUT_GROUP}_inv1", {"Y": "eco_backpressure_offered2", "A": "eco_backpressure_offered1"}),
+    ("sg13g2_inv_1", f"spare_g{INPUT_GROUP}_inv2", {"Y": "eco_backpressure_offered3", "A": "eco_backpressure_offered2"}),
+    ("sg13g2_inv_1", f"spare_g{INPUT_GROUP}_inv3", {"Y": "eco_backpressure_offered4", "A": "eco_backpressure_offered3"}),
+    ("sg13g2_nand2_1", f"spare_g{INPUT_GROUP}_nand0", {"Y": "eco_backpressure_set_n", "A": "eco_backpressure_offered4",
                                            "B": SKID_FULL}),
-    ("sg13g2_nand2_1", "spare_g08_nand1", {"Y": "eco_backpressure_hold_n", "A": "eco_backpressure_seen",
+    ("sg13g2_nand2_1", f"spare_g{INPUT_GROUP}_nand1", {"Y": "eco_backpressure_hold_n", "A": "eco_backpressure_seen",
                                            "B": "eco_backpressure_west"}),
-    ("sg13g2_nand2_1", "spare_g08_nand2", {"Y": "eco_backpressure_next", "A": "eco_backpressure_set_n",
+    ("sg13g2_nand2_1", f"spare_g{INPUT_GROUP}_nand2", {"Y": "eco_backpressure_next", "A": "eco_backpressure_set_n",
                                            "B": "eco_backpressure_hold_n"}),
-    ("sg13g2_dfrbpq_1", "spare_g08_flop0", {"Q": "eco_backpressure_seen", "CLK": "clk_core",
+    ("sg13g2_dfrbpq_1", f"spare_g{INPUT_GROUP}_flop0", {"Q": "eco_backpressure_seen", "CLK": "clk_core",
                                             "D": "eco_backpressure_next", "RESET_B": CORE_RESET}),
-    ("sg13g2_buf_4", "spare_g08_buf0", {"X": "eco_backpressure_east", "A": "eco_backpressure_seen"}),
+    ("sg13g2_buf_4", f"spare_g{INPUT_GROUP}_buf0", {"X": "eco_backpressure_east", "A": "eco_backpressure_seen"}),
     # clearing write, beside the register unit
-    ("sg13g2_nand2_1", "spare_g10_nand0", {"Y": "eco_backpressure_write_n", "A": STATUS_SEL, "B": WRITE_BIT5}),
-    ("sg13g2_nor2_1", "spare_g10_nor0", {"Y": "eco_backpressure_clear", "A": NO_WRITE,
+    ("sg13g2_nand2_1", f"spare_g{REGISTER_GROUP}_nand0", {"Y": "eco_backpressure_write_n", "A": STATUS_SEL, "B": WRITE_BIT5}),
+    ("sg13g2_nor2_1", f"spare_g{REGISTER_GROUP}_nor0", {"Y": "eco_backpressure_clear", "A": NO_WRITE,
                                          "B": "eco_backpressure_write_n"}),
-    ("sg13g2_inv_1", "spare_g10_inv2", {"Y": "eco_backpressure_clear_n", "A": "eco_backpressure_clear"}),
-    ("sg13g2_buf_4", "spare_g10_buf0", {"X": "eco_backpressure_west", "A": "eco_backpressure_clear_n"}),
+    ("sg13g2_inv_1", f"spare_g{REGISTER_GROUP}_inv2", {"Y": "eco_backpressure_clear_n", "A": "eco_backpressure_clear"}),
+    ("sg13g2_buf_4", f"spare_g{REGISTER_GROUP}_buf0", {"X": "eco_backpressure_west", "A": "eco_backpressure_clear_n"}),
     # read term
-    ("sg13g2_nand2_1", "spare_g10_nand1", {"Y": "eco_backpressure_read_n", "A": STATUS_SEL,
+    ("sg13g2_nand2_1", f"spare_g{REGISTER_GROUP}_nand1", {"Y": "eco_backpressure_read_n", "A": STATUS_SEL,
                                            "B": "eco_backpressure_east"}),
-    ("sg13g2_inv_1", "spare_g10_inv0", {"Y": "eco_backpressure_read", "A": "eco_backpressure_read_n"}),
-    ("sg13g2_a21oi_1", "spare_g10_aoi0", {"Y": "eco_read_data5_n", "A1": "eco_backpressure_read",
+    ("sg13g2_inv_1", f"spare_g{REGISTER_GROUP}_inv0", {"Y": "eco_backpressure_read", "A": "eco_backpressure_read_n"}),
+    ("sg13g2_a21oi_1", f"spare_g{REGISTER_GROUP}_aoi0", {"Y": "eco_read_data5_n", "A1": "eco_backpressure_read",
                                           "A2": READ_LOAD, "B1": READ_OLD}),
-    ("sg13g2_inv_1", "spare_g10_inv1", {"Y": "eco_read_data5", "A": "eco_read_data5_n"}),
+    ("sg13g2_inv_1", f"spare_g{REGISTER_GROUP}_inv1", {"Y": "eco_read_data5", "A": "eco_read_data5_n"}),
 ]
 
 

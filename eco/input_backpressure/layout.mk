@@ -77,7 +77,7 @@ eco-equivalence-one-gate: $(ECO_DIR)/synth.v eco-source
 eco-layout: $(ECO_DIR)/final.odb
 eco-gds:    $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/final.odb: $(call stamp,$(ECO_START) $(TOP_FLOW) $(TOP_SHIFT_SDC) $(ECO_PLAN)/eco_top.tcl) $(ECO_DIR)/start.txt
+$(ECO_DIR)/final.odb: $(call stamp,$(ECO_START) $(TOP_FLOW) $(TOP_SHIFT_SDC) $(ECO_PLAN)/eco_top.tcl $(ECO_PLAN)/change.tcl) $(ECO_DIR)/start.txt
 	ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) $(call layout,$(ECO_PLAN)/eco_top.tcl,$(ECO_DIR)/eco.log)
 
 # The lanes, the banks and the cells are streamed as for the release top.
@@ -108,6 +108,22 @@ eco-classes:
 	            timeout 900 $(call check_layout,$(ECO_PLAN)/path_classes.tcl,$$log) > /dev/null 2>&1 || status=1; \
 	        grep -sE '^(FIGURE|FAIL) ' $$log | sed "s/^/$$release /" || { echo "FAIL  $$release $$mode $$corner gave no result"; status=1; }; \
 	    done; done; \
+	done; exit $$status
+
+# Global route overflow of the change: release 2.2's top routed globally
+# from its netlist, then the change, or the same nets unchanged, in an
+# incremental route on top (route_demand.tcl), both sessions side by side.
+.PHONY: eco-route-demand
+eco-route-demand: $(ECO_DIR)/final.odb
+	@status=0; for mode in control change; do \
+	    out=$(ECO_DIR)/route_demand/$$mode; mkdir -p $$out; \
+	    MODE=$$mode CHANGES=$(ECO_DIR)/reports/changes.rpt LAYOUT=$(ECO_START) OUT=$$out \
+	        timeout 1800 $(call check_layout,$(ECO_PLAN)/route_demand.tcl,$$out/route.log) > /dev/null 2>&1 & \
+	done; wait; \
+	for mode in control change; do \
+	    grep -sE '^(FIGURE|FAIL|info) |GRT-9010' $(ECO_DIR)/route_demand/$$mode/route.log | sed "s/^/$$mode: /" \
+	        || { echo "FAIL  $$mode gave no result"; status=1; }; \
+	    grep -qs '^FIGURE overflow_edges_'$$mode $(ECO_DIR)/route_demand/$$mode/route.log || status=1; \
 	done; exit $$status
 
 # Clock reports of both releases on sign-off's slow parasitics
@@ -155,7 +171,8 @@ eco-checks:
 	done; \
 	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) utilization || status=1; \
 	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) HALO_LAYOUT=$(ECO_DIR)/final.odb halo || status=1; \
-	LAYOUT=$(ECO_DIR)/final.def CONGESTION=$(ECO_DIR)/reports/congestion.rpt \
+	$(MAKE) --no-print-directory eco-route-demand || status=1; \
+	LAYOUT=$(ECO_DIR)/final.def CONGESTION=$(ECO_DIR)/route_demand/change/congestion_after.rpt \
 	    $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) spare-congestion || status=1; \
 	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) scanshift-lane || status=1; \
 	TOP_BUILD=$(ECO_DIR) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) scanshift-top || status=1; \
