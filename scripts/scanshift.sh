@@ -12,6 +12,9 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 lane_dir=${LANE_DIR:-build/fec_lane}
 top_dir=${TOP_BUILD:-build/stompbox_fec}
+# A change in metal keeps the chains of the layout it starts from, whose
+# stitching report then gives the lengths.
+top_chains=${TOP_SCAN_REPORT:-$top_dir/reports/scan_chains.rpt}
 mkdir -p "$work"
 
 fail() {
@@ -62,7 +65,7 @@ case "$level" in
   stompbox_fec)
     top_netlist=$(netlist_of stompbox_fec "$top_dir") || exit 1
     netlists=("$top_netlist" "$lane_netlist")
-    plusargs=$(lengths_of "$top_dir/reports/scan_chains.rpt" 0) || exit 1
+    plusargs=$(lengths_of "$top_chains" 0) || { echo "$plusargs"; exit 1; }
     for lane in 0 1 2 3; do
       plusargs+=$(lengths_of "$lane_dir/reports/scan_chains.rpt" $((5 + 5 * lane))) || exit 1
     done

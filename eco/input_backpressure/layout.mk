@@ -175,7 +175,8 @@ eco-checks:
 	LAYOUT=$(ECO_DIR)/final.def CONGESTION=$(ECO_DIR)/route_demand/change/congestion_after.rpt \
 	    $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) spare-congestion || status=1; \
 	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) scanshift-lane || status=1; \
-	TOP_BUILD=$(ECO_DIR) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) scanshift-top || status=1; \
+	TOP_BUILD=$(ECO_DIR) TOP_SCAN_REPORT=$(TOP_DIR)/reports/scan_chains.rpt \
+	    $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) scanshift-top || status=1; \
 	TOP_BUILD=$(ECO_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) pulsewidth || status=1; \
 	TOP_BUILD=$(ECO_DIR) TOP_SIGNOFF=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) flat-timing || status=1; \
 	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) FLAT_SCOPE=fec_lane flat-timing || status=1; \
