@@ -1,0 +1,63 @@
+.. =====================================================================
+.. rebuild_2.2.rst   release 2.2 rebuilt from its tag
+.. =====================================================================
+
+==========================
+Release 2.2 rebuild
+==========================
+
+Release 2.2 (commit 057d0a9, ``runs/release_2.2.rst``) was built again from
+its tag in a fresh clone on 2026-12-24, while release 2.3 was made, to show
+that the tag still gives the databases on which release 2.3 is changed in
+metal. The rebuild is compared with the build folder of the release 2.2 run
+itself, which was kept. Both levels came out equal, byte for byte, except
+for the date records in the two GDS streams, whose records are otherwise
+identical.
+
+1 Run
+=====
+
+A clone of main in a folder beside the project, with ``build`` a link to a
+new empty folder, ran these commands::
+
+    make release-tags
+    git checkout v2.2
+    make finish-lane views-lane finish-top
+
+``make release-tags`` created the eight tags v1.0 to v2.2 and passed
+(``8 release tags, 8 release records``), with ``v2.2`` on commit
+``057d0a94689c8fdb0e3d32e8a189af2d9fec167f``. The build exited 0 at the
+Makefile's thread counts (8 for the layout, 4 for synthesis), as the release
+run did.
+
+2 Comparison
+============
+
+The following table compares each file with that of the release 2.2 run
+(SHA-256, first sixteen digits). The GDS streams were compared record by
+record with the library and structure date records set aside: both hold
+the same records in the same order (1,725,183 for the lane and 4,808,146
+for the top).
+
+============================================ ================ ================ ===================
+File                                         Release          Rebuild          Result
+============================================ ================ ================ ===================
+``fec_lane/synth.v``                         b7517f6673839f4f b7517f6673839f4f identical
+``fec_lane/final.v``                         52068f2210db10b2 52068f2210db10b2 identical
+``fec_lane/final.def``                       1503f078f56d9005 1503f078f56d9005 identical
+``fec_lane/final.spef``                      415919eceaa24670 415919eceaa24670 identical
+``fec_lane/views/fec_lane.lef``              3414c769d690d9d1 3414c769d690d9d1 identical
+``fec_lane/views/..._slow_1p08V_125C.lib``   2e29341dd45f5860 2e29341dd45f5860 identical
+``fec_lane/views/..._typ_1p20V_25C.lib``     93df657c4eb960ac 93df657c4eb960ac identical
+``fec_lane/views/..._fast_1p32V_m40C.lib``   751d5c3dc65bba51 751d5c3dc65bba51 identical
+``stompbox_fec/synth.v``                     418e98b7e47d41dc 418e98b7e47d41dc identical
+``stompbox_fec/final.v``                     2c13fd55833abe3a 2c13fd55833abe3a identical
+``stompbox_fec/final.def``                   10c11e99ad944d43 10c11e99ad944d43 identical
+``stompbox_fec/final.spef``                  7f12de1251930cec 7f12de1251930cec identical
+``fec_lane/final.gds``                       64c9b357fbf5a11b d38043c4bfdf2fb8 dates differ
+``stompbox_fec/final.gds``                   cb17ce988a20caa4 f42f9ed014b44c11 dates differ
+============================================ ================ ================ ===================
+
+The top's ``final.def`` matches the SHA-256 that release 2.3's start check
+holds (``eco/input_backpressure/layout.mk``), which the release 2.3 run
+checks again on its own rebuild.
