@@ -407,6 +407,38 @@ The pins, the outline, the budgets and every other register are those of
 release 2.2. The spare cells that the change uses and the figures of the
 changed layout are kept in the run record of release 2.3.
 
+The change was made by the procedure above, in these steps, each a make
+target of ``eco/input_backpressure``:
+
+1. Release 2.2's top is built again at the release's thread count, and
+   its ``final.def`` must match the SHA-256 recorded in the hand-off
+   manifest of the release 2.2 run (``make eco-start``). A layout that
+   differs stops the change.
+2. The function is applied at gate level to a copy of release 2.2's
+   synthesized netlist, with the spare cells' instance names, and the
+   equivalence step proves that netlist equal to the patched RTL (``make
+   eco-netlist``, ``make eco-equivalence``). It is the synthesized
+   netlist of release 2.3's sign-off.
+3. The layout stage reads release 2.2's routed top and finds by query the
+   band group nearest the input buffer (group 08) and the one nearest the
+   register unit's cells that the change reads and feeds (group 00), the
+   leaves of the buffer trees of the nets that it reads, and each spare
+   cell, which must still be free. It connects the spares, moves the D
+   input of the read data register of ``STATUS`` bit 5 to a spare output,
+   moves the spare flop's ``RESET_B`` from its tie cell to a leaf of the
+   core reset tree, and moves revision bits 0 and 1. The wires of every
+   touched net are removed, and the router routes them again in an
+   incremental global route and a detailed route (``make eco-layout``).
+4. Hold at the fast corner was met with two spare inverter pairs on
+   ``dm_valid``'s way to the set term. No cell was added or resized.
+5. The sign-off configuration ``signoff/stompbox_fec_eco.toml`` judges
+   the changed top with the patched RTL and bench, the ECO netlist and
+   release 2.2's lane, and its ``[frozen]`` table keeps ``base_layers``,
+   ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against release
+   2.2's ``final.def``.
+6. The spare view of the changed top marks each used cell with the
+   function that it serves and gives what is left in each group.
+
 12 Models behind the figures
 ============================
 
@@ -432,7 +464,7 @@ kit's corner libraries.
 13 Not run or not checked
 =========================
 
-The following was not run on release 2.2, or not checked at all.
+The following was not run on releases 2.2 and 2.3, or not checked at all.
 
 * The chip's drop up to the block's pins.
 * The hand-off SPEF is not read into a timer by the read-back.
@@ -440,5 +472,6 @@ The following was not run on release 2.2, or not checked at all.
   positions against the neighbouring blocks.
 * The strip between the die edge and lane 0 is obstructed for the block's
   routing from release 2.0, and lane 0's stall net runs inside the core.
-* A metal-only change with a spare cell. The method was tried on revision
-  bit 1 alone (``make revision-trial``), whose ``[frozen]`` check passed.
+* A second metal-only change on release 2.3's top. Release 2.3 used spare
+  cells of two band groups (section 11.1), and the cells left in each group
+  are in the top's spare view.

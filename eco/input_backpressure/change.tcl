@@ -290,7 +290,10 @@ proc touch {net} {
 }
 
 # Connects a pin to a net, and records the net it leaves
+# Every pin that changes net is recorded with its old and new net.
+set pin_moves {}
 proc attach {inst pin net} {
+    global pin_moves
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "eco: [$inst getName] has no pin $pin"
@@ -302,7 +305,9 @@ proc attach {inst pin net} {
         $iterm disconnect
     }
     $iterm connect $net
-    return [expr {$old eq "NULL" ? "open" : [$old getName]}]
+    set old_name [expr {$old eq "NULL" ? "open" : [$old getName]}]
+    lappend pin_moves [list [$inst getName] $pin $old_name [$net getName]]
+    return $old_name
 }
 
 # A new net on a spare output
@@ -446,6 +451,9 @@ proc move_revision_bit {bit to} {
     $to_pin disconnect
     $to_pin connect $bit_net
     $from_pin connect $open_net
+    global pin_moves
+    lappend pin_moves [list [[$to_pin getInst] getName] [[$to_pin getMTerm] getName] [$open_net getName] [$bit_net getName]]
+    lappend pin_moves [list [[$from_pin getInst] getName] [[$from_pin getMTerm] getName] [$bit_net getName] [$open_net getName]]
     $high setDoNotTouch 1
     $low  setDoNotTouch 1
     lappend moved [list [[$to_pin getInst] getName] [[$to_pin getMTerm] getName] [$open_net getName] [$bit_net getName] "revision bit $bit"]

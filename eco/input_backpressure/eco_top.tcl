@@ -63,10 +63,16 @@ foreach entry $used {
     lassign [centre [find_inst $name]] x y
     puts $record [format "  %-22s %-18s (%8.2f, %7.2f)  %s" $name $master [um $x] [um $y] $function]
 }
-puts $record "\nInput pins of existing cells moved"
+puts $record "\nPins of existing cells moved: the read data register's input and the revision ties' outputs"
 foreach entry $moved {
     lassign $entry name pin old new by
     puts $record [format "  %-50s %-5s %-28s -> %-28s (%s)" $name $pin $old $new $by]
+}
+puts $record "\nEvery pin moved, with its old and new net"
+foreach entry $pin_moves {
+    lassign $entry name pin old new
+    set kind [expr {[string match spare_g* $name] ? "spare" : ([string match *u_revision* $name] ? "revision tie" : "existing input")}]
+    puts $record [format "  %-50s %-7s %-14s %-28s -> %s" $name $pin $kind $old $new]
 }
 puts $record "\nNets routed again: [dict size $touched], of them new: $new_nets"
 foreach name [lsort [dict keys $touched]] {

@@ -21,10 +21,10 @@ set channel [open $eco_dir/reports/changes.rpt]
 while {[gets $channel line] >= 0} {
     if {[string match "Used spare cells*" $line]} {
         set section cells
-    } elseif {[string match "Input pins*" $line]} {
-        set section pins
     } elseif {[string match "Nets routed again*" $line]} {
         set section nets
+    } elseif {[regexp {^\S} $line]} {
+        set section other
     } elseif {$section eq "cells" && [regexp {^\s+(spare_\S+)} $line -> name]} {
         lappend cells $name
     } elseif {$section eq "nets" && [regexp {^\s+(\S+)$} $line -> name]} {
