@@ -460,3 +460,17 @@ proc move_revision_bit {bit to} {
 }
 move_revision_bit 0 low
 move_revision_bit 1 high
+
+# ---------------------------------------------------------------------
+# Layers
+# ---------------------------------------------------------------------
+# The old and the new next state of read data bit 5 run between the
+# register unit and group 00, past the clock leaf of the read data
+# registers, which are the band's latest. On Metal3 the old one added
+# 2.8 fF of coupling to that leaf and sign-off's clk_core skew rose from
+# 0.181 to 0.186 ns, so both keep to Metal4 and Metal5 away from the pins.
+# The two long nets ran on Metal5 within 3 to 6 um of the band tree's
+# western branch, which then ended 0.4 ps later, so they keep to Metal3
+# and Metal4.
+set_net_routing -layers Metal4-Metal5 [get_nets {_08921_ eco_read_data5}]
+set_net_routing -layers Metal3-Metal4 [get_nets {eco_backpressure_east eco_backpressure_west}]
