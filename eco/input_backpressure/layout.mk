@@ -163,7 +163,7 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-start-moved || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence-one-gate || status=1; \
-	$(MAKE) --no-print-directory eco-unit || status=1; \
+	$(MAKE) --no-print-directory eco-unit eco-mutants || status=1; \
 	(cd $(ECO_DIR)/source && RTL_DIR=rtl $(CURDIR)/scripts/fourstate.sh $(CURDIR)/$(ECO_SCRIPTS)/fourstate \
 	    $(four_state_simulate)) || status=1; \
 	for check in stage3-masking startup-window; do \
