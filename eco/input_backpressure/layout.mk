@@ -94,12 +94,16 @@ $(ECO_DIR)/final.gds: $(call stamp,$(ECO_DIR)/final.odb flow/top/merge_gds.py $(
 # Path classes before and after
 # ---------------------------------------------------------------------
 # Release 2.2's sign-off run and release 2.3's, each mode and corner in a
-# session of its own.
+# session of its own. Release 2.3's build signs off only the changed top,
+# so its own checks time release 2.3 alone; the comparison takes release
+# 2.2's run folder, that of its release run or of make signoff-2.2, as
+# ECO_BEFORE_SIGNOFF with ECO_RELEASES="2.2 2.3".
 ECO_SIGNOFF        := build/signoff/stompbox_fec_eco
 ECO_BEFORE_SIGNOFF ?= build/signoff/stompbox_fec
+ECO_RELEASES       ?= 2.2 2.3
 
 eco-classes:
-	@status=0; for release in 2.2 2.3; do \
+	@status=0; for release in $(ECO_RELEASES); do \
 	    signoff_dir=$$([ $$release = 2.2 ] && echo $(ECO_BEFORE_SIGNOFF) || echo $(ECO_SIGNOFF)); \
 	    out=$(ECO_DIR)/classes/$$release; mkdir -p $$out; \
 	    for mode in func shift; do for corner in slow fast; do \
@@ -129,7 +133,7 @@ eco-route-demand: $(ECO_DIR)/final.odb
 # Clock reports of both releases on sign-off's slow parasitics
 .PHONY: eco-clock-signoff
 eco-clock-signoff:
-	@status=0; for release in 2.2 2.3; do \
+	@status=0; for release in $(ECO_RELEASES); do \
 	    if [ $$release = 2.2 ]; then layout=$(TOP_DIR); run=$(ECO_BEFORE_SIGNOFF); \
 	    else layout=$(ECO_DIR); run=$(ECO_SIGNOFF); fi; \
 	    out=$(ECO_DIR)/clock_signoff/$$release; mkdir -p $$out; \
@@ -180,6 +184,6 @@ eco-checks:
 	TOP_BUILD=$(ECO_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) pulsewidth || status=1; \
 	TOP_BUILD=$(ECO_DIR) TOP_SIGNOFF=$(ECO_SIGNOFF) $(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) flat-timing || status=1; \
 	$(MAKE) --no-print-directory SCRIPTS_DIR=$(ECO_SCRIPTS) FLAT_SCOPE=fec_lane flat-timing || status=1; \
-	$(MAKE) --no-print-directory eco-classes eco-clock-signoff || status=1; \
+	$(MAKE) --no-print-directory ECO_RELEASES=2.3 eco-classes eco-clock-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-picture picture-lane || status=1; \
 	exit $$status
