@@ -366,6 +366,27 @@ U5   The top's setup is +0.751 ns at the slow corner and hold +0.051 ns at the f
      within 0.080 ns (slow) and 0.055 ns (fast), and the top less its lanes draws 23.805
      mW. The band's global route ends with 82 edges over (97 tracks), none within 20 um of
      a group, after the groups got rings of low density.
+V1   ``make eco-start`` passes on the release 2.3 run's rebuild of release 2.2's top, whose
+     ``final.def`` has the SHA-256 of the release 2.2 hand-off manifest. On a copy with one
+     component moved by one site it fails, and the release 2.2 tag rebuilt in a fresh
+     clone gives the same DEFs and netlists (``runs/rebuild_2.2.rst``).
+V2   The equivalence step proves the ECO netlist equal to the patched RTL, and fails on a
+     copy with one NAND2 of the change mapped to a NOR2. Sign-off's ``equiv`` and ``rtl``
+     pass on the changed top.
+V3   The set term and flop are at group 08, 82 um from the input buffer's centre, and the
+     clearing write and read term at group 00, beside the register unit. The two long
+     nets run about 800 um each, each driven by a group's BUF4, and reach a register's
+     input through at most four gates. Every new path meets setup by 2.7 ns
+     or more at the slow corner, and hold by 0.090 ns or more at the fast one.
+V4   Sign-off's ``frozen`` table passes with ``base_layers``, ``pins``, ``pin_order``,
+     ``outline`` and ``clock_tree`` kept and no ``except``: 0 cells added, removed,
+     resized or moved. The stage found every spare free. Two spare inverter pairs on
+     ``dm_valid`` raised the new path's hold at the fast corner from +0.018 to about
+     +0.09 ns. The spare flop's reset comes from a leaf of the core reset tree.
+V5   The register unit's bench checks the same-cycle priority; the patched top bench
+     passes all twelve runs in both simulators and under sign-off, and 14 mutations of
+     the new logic are all caught (``make eco-mutants``), two of them (priority reversed,
+     set with no word offered) by the unit bench alone.
 ==== =========================================================================================
 
 From release 1.2 the ECO's RTL, bench case, model change and unit bench are merged into

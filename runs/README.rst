@@ -14,7 +14,9 @@ corner (``slow_1p08V_125C``) in mode ``func`` as the flow reports it,
 unless the row says otherwise, hold at the fast corner once both corners
 are loaded. Overflow is the global router's count of overflowing gcell
 edges after repair where the run got that far, else in the router's last
-round. Area is the standard-cell area in um2 without macros. A record of
+round; for the metal changes of release 2.3 it is the report entries of
+the global route comparison of ``make eco-route-demand``. Area is the
+standard-cell area in um2 without macros. A record of
 each run is in the file named in the first column, where its short name is
 explained. Rows marked "sign-off" give sign-off's setup and hold where only
 its timing and power groups were run.
@@ -123,6 +125,13 @@ Run                          Stage reached    WNS    TNS      Hold   Overflow DR
 ``release_2.2.rst`` top      GDS, sign-off    +0.751 0.000    +0.051 82       0     385,743
 ``release_2.2.rst`` flat     GDS, both levels +0.569 0.000    +0.065 -        -     -
 ``release_2.2.rst`` bit 1    metal change     -      -        -      -        0     -
+``release_2.3.rst`` g10      metal change     +0.751 0.000    +0.018 -        0     -
+``release_2.3.rst`` 1 pair   metal change     +0.803 0.000    +0.053 -        0     -
+``release_2.3.rst`` 2 pairs  metal change     +0.751 0.000    +0.051 -        0     -
+``release_2.3.rst`` reset    metal change     +0.751 0.000    +0.051 81       0     -
+``release_2.3.rst`` g00      metal change     +0.750 0.000    +0.051 97       0     385,743
+``release_2.3.rst`` layers   metal change     +0.750 0.000    +0.051 102      0     385,743
+``release_2.3.rst`` top      GDS, sign-off    +0.750 0.000    +0.051 102      0     385,743
 ============================ ================ ====== ======== ====== ======== ===== =========
 
 2 RTL freeze
