@@ -1721,7 +1721,7 @@ Release Commit    Change
                   levels laid out again. The outline, pins, budgets,
                   constraints, testbench and limits are those of release
                   2.1.
-2.3               Section 15: ``STATUS`` bit 5 (input back-pressure seen)
+2.3     1dab6c2   Section 15: ``STATUS`` bit 5 (input back-pressure seen)
                   and revision 0x02 in ``ID``, by a change in metal alone
                   on the routed top of release 2.2 that uses spare cells
                   of the band's groups. The lane, outline, pins, budgets,
