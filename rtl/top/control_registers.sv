@@ -37,7 +37,9 @@ module control_registers (
   input  logic        mon_busy,
   input  logic        mon_result_valid,
   input  logic [15:0] mon_result_count,
-  input  logic [3:0]  decoder_stall
+  input  logic [3:0]  decoder_stall,
+  input  logic        input_offered,
+  input  logic        input_skid_full
 );
 
   // =================================================================
@@ -65,7 +67,7 @@ module control_registers (
   localparam logic [11:0] ADDRESS_DECODER_STALL0  = 12'h015;
   localparam logic [11:0] ADDRESS_DECODER_STALL3  = 12'h018;
 
-  localparam logic [31:0] IDENTIFIER              = 32'h5BFE_C001;
+  localparam logic [31:0] IDENTIFIER              = 32'h5BFE_C003;
 
   // =================================================================
   // Access decode
@@ -325,6 +327,7 @@ module control_registers (
   // =================================================================
 
   logic        map_refused_sticky;
+  logic        input_backpressure_seen;
   logic [31:0] status_word;
   logic [31:0] register_word;
   logic        register_done;
@@ -341,7 +344,7 @@ module control_registers (
     .revision (revision)
   );
 
-  assign status_word = {27'd0, mon_result_valid, mon_busy, map_refused_sticky, active_bank, switch_pending};
+  assign status_word = {26'd0, input_backpressure_seen, mon_result_valid, mon_busy, map_refused_sticky, active_bank, switch_pending};
 
   always_comb begin
     register_word = 32'd0;
@@ -404,6 +407,19 @@ module control_registers (
       if (access_valid && map_refused) begin
         map_refused_sticky <= 1'b1;
       end
+    end
+  end
+
+  // input back-pressure seen
+  // A word offered while the skid entry is full sets the bit even in the
+  // cycle of a clearing write, so that no back-pressure is lost.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      input_backpressure_seen <= 1'b0;
+    end else if (input_offered && input_skid_full) begin
+      input_backpressure_seen <= 1'b1;
+    end else if (write_access && access_address == ADDRESS_STATUS && access_wdata[5]) begin
+      input_backpressure_seen <= 1'b0;
     end
   end
 
@@ -542,12 +558,12 @@ module revision_code (
   // Each bit has a tie-high and a tie-low cell. The bit's net stands on the
   // cell of its present value and the other cell's output is left open, so
   // that a change in metal alone moves the bit to the other cell of its
-  // pair. Present value 0x01.
+  // pair. Present value 0x03.
   /* verilator lint_off PINCONNECTEMPTY */
   sg13g2_tiehi u_bit0_high (.L_HI(revision[0]));
   sg13g2_tielo u_bit0_low  (.L_LO());
-  sg13g2_tiehi u_bit1_high (.L_HI());
-  sg13g2_tielo u_bit1_low  (.L_LO(revision[1]));
+  sg13g2_tiehi u_bit1_high (.L_HI(revision[1]));
+  sg13g2_tielo u_bit1_low  (.L_LO());
   sg13g2_tiehi u_bit2_high (.L_HI());
   sg13g2_tielo u_bit2_low  (.L_LO(revision[2]));
   sg13g2_tiehi u_bit3_high (.L_HI());

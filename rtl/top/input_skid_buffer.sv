@@ -16,7 +16,8 @@ module input_skid_buffer #(
 
   input  logic             advance,
   output logic             out_valid,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             skid_full
 );
 
   // The output entry is read straight from its register, because its word
@@ -37,6 +38,7 @@ module input_skid_buffer #(
   assign load_skid   = push & out_valid & !pop;
   assign output_next = skid_valid | push | (out_valid & !pop);
   assign skid_next   = (skid_valid & !pop) | load_skid;
+  assign skid_full   = skid_valid;
 
   // entry storage
   always_ff @(posedge clk) begin

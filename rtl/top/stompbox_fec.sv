@@ -135,6 +135,7 @@ module stompbox_fec (
   logic        mon_result_valid;
   logic [15:0] mon_result_count;
   logic [3:0]  decoder_stall;
+  logic        input_skid_full;
 
   // decoder stalls, formed at the ports
   assign decoder_stall[0] = dec0_valid & ~dec0_ready;
@@ -177,7 +178,9 @@ module stompbox_fec (
     .mon_busy            (mon_busy),
     .mon_result_valid    (mon_result_valid),
     .mon_result_count    (mon_result_count),
-    .decoder_stall       (decoder_stall)
+    .decoder_stall       (decoder_stall),
+    .input_offered       (dm_valid),
+    .input_skid_full     (input_skid_full)
   );
 
   // =====================================================================
@@ -237,7 +240,8 @@ module stompbox_fec (
     .in_ready    (dm_ready),
     .advance     (advance),
     .out_valid   (input_valid),
-    .out_data    (input_word)
+    .out_data    (input_word),
+    .skid_full   (input_skid_full)
   );
 
   // =====================================================================
