@@ -18,6 +18,7 @@ scan_outputs=scan_out
 budget_seconds=${EQUIVALENCE_BUDGET:-1200}
 clocks=${EQUIVALENCE_CLOCKS:-clk_core}
 constants=${EQUIVALENCE_CONSTANTS:-"scan_en: 0"}
+boxes=${EQUIVALENCE_BOXES:-}
 
 # ---------------------------------------------------------------------
 # Inputs
@@ -34,9 +35,16 @@ for library in $libraries; do
     library_options+=(--lib "$library")
 done
 
+# Modules named as boxes keep only their ports in the reference, and the
+# netlist must hold them as boxes too.
+box_options=()
+for box in $boxes; do
+    box_options+=(--blackbox "$box")
+done
+
 # The RTL ties the scan outputs low, and the chains are stitched in layout,
 # so both sides are compared without them.
-gatesyn ref --top "$top" "${library_options[@]}" --remove-port "$scan_outputs" \
+gatesyn ref --top "$top" "${library_options[@]}" "${box_options[@]}" --remove-port "$scan_outputs" \
     --findings "$inputs/reference.findings" --threads "$threads" \
     -o "$inputs/reference.v" "${sources[@]}"
 

@@ -14,6 +14,10 @@ TOOL_COMMANDS  := gatesyn laypnr poppy eqcheck
 # $(call synthesize,top,netlist,sdc,reports,macros,sources)
 synthesize = gatesyn tools/synth.tcl $(SYNTH_THREADS) $(1) $(2) $(3) $(4) "$(5)" $(6)
 
+# Synthesis with modules kept as black boxes, for comparing RTL versions
+# $(call synthesize_boxed,top,netlist,reports,libraries,boxes,sources)
+synthesize_boxed = gatesyn tools/synth_boxed.tcl $(SYNTH_THREADS) $(1) $(2) $(3) "$(4)" "$(5)" $(6)
+
 # ---------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------
