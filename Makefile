@@ -136,25 +136,21 @@ clean-lane:
 # Top level stages
 -include flow/top/top.mk
 
-# Release 2.3: netlist and metal change on release 2.2's routed top
--include eco/input_backpressure/layout.mk
-
 # Continuous integration
 -include ci.mk
 
 # Own verification scripts
 -include scripts.mk
 -include handoff.mk
--include eco/input_backpressure/function.mk
 
 # ---------------------------------------------------------------------
 # Unit benches
 # ---------------------------------------------------------------------
-# Lint and the benches of the register bridge, the monitor control and the
-# stall counters
+# Lint and the benches of the register bridge, the monitor control, the
+# stall counters and the input back-pressure bit
 UNIT_THREADS ?= 4
 
-.PHONY: unit datapath-bench lane-bench stall-mutants
+.PHONY: unit datapath-bench lane-bench stall-mutants backpressure-mutants
 unit:
 	$(MAKE) --no-print-directory -C tb/unit OUT=$(abspath build/unit) THREADS=$(UNIT_THREADS) all
 
@@ -178,6 +174,79 @@ lane-bench:
 # unit bench and the top case decoder_stall
 stall-mutants:
 	THREADS=$(UNIT_THREADS) bash eco/decoder_stall/mutants.sh . build/stall_mutants eco/decoder_stall/mutations
+
+# Each input back-pressure mutation on its own copy of the sources, run on
+# the back-pressure unit bench and the top cases that it names
+backpressure-mutants:
+	THREADS=$(UNIT_THREADS) scripts/backpressure_mutants.sh . build/backpressure_mutants \
+	    scripts/mutations/input_backpressure
+
+# ---------------------------------------------------------------------
+# Merge equivalence
+# ---------------------------------------------------------------------
+# Release 2.3's change was a patch on a copy of release 2.2's RTL. The RTL
+# here is synthesized with revision_code as a black box, and the netlist
+# is proved equal both to this RTL and to release 2.3's (commit 1dab6c2
+# with eco/input_backpressure/rtl.patch). The revision byte reads 0x03
+# here and 0x02 in release 2.3, which is why its module is a box on every
+# side.
+MERGE_DIR       := build/merge_equivalence
+MERGE_BASE      := 1dab6c2
+MERGE_BEFORE    := $(MERGE_DIR)/release_2.3
+MERGE_ONE_GATE  := $(MERGE_DIR)/one_gate
+MERGE_BOXES     := revision_code
+MERGE_RTL       := $(sort $(TOP_RTL) $(LANE_RTL))
+MERGE_MACROS    := $(KIT)/sg13g2_sram/lib/$(MAP_MASTER)_slow_1p08V_125C.lib \
+                   $(KIT)/sg13g2_sram/lib/$(LANE_MACROS)_slow_1p08V_125C.lib \
+                   $(abspath views/process_monitor_slow_1p08V_125C.lib)
+MERGE_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MERGE_MACROS)
+
+# $(call merge_synthesize,source folder,netlist folder)
+merge_synthesize = mkdir -p $(2) && \
+    $(call synthesize_boxed,stompbox_fec,$(2)/synth.v,$(2)/reports,$(MERGE_MACROS),$(MERGE_BOXES),$(addprefix $(1)/,$(MERGE_RTL))) \
+        > $(2)/synth.log 2>&1 || { tail -n 20 $(2)/synth.log; exit 1; }
+
+# $(call merge_prove,netlist folder,source folder,proof folder)
+merge_prove = EQUIVALENCE_BOXES="$(MERGE_BOXES)" EQUIVALENCE_CLOCKS="clk_core clk_reg" \
+    EQUIVALENCE_CONSTANTS="scan_en: 0, test_mode: 0" \
+    tools/equivalence.sh stompbox_fec $(abspath $(1))/synth.v $(3) $(abspath $(1))/reports/stages \
+    "$(MERGE_LIBRARIES)" 4 $(addprefix $(abspath $(2))/,$(MERGE_RTL))
+
+.PHONY: merge-equivalence merge-equivalence-one-gate
+
+$(MERGE_BEFORE)/patched.txt: eco/input_backpressure/rtl.patch
+	rm -rf $(MERGE_BEFORE)
+	mkdir -p $(MERGE_BEFORE)
+	set -o pipefail; git archive $(MERGE_BASE) rtl | tar -x -C $(MERGE_BEFORE)
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(MERGE_BEFORE) < $<
+	cd $(MERGE_BEFORE) && find rtl -type f | sort | xargs md5sum > patched.txt
+
+merge-equivalence: $(MERGE_BEFORE)/patched.txt
+	rm -rf $(MERGE_DIR)/merged
+	$(call merge_synthesize,.,$(MERGE_DIR)/merged)
+	$(call merge_prove,$(MERGE_DIR)/merged,.,$(MERGE_DIR)/merged/own)
+	$(call merge_prove,$(MERGE_DIR)/merged,$(MERGE_BEFORE),$(MERGE_DIR)/merged/release_2.3)
+
+# The set term's AND made an OR on a copy of the RTL. The copy's netlist
+# must still match the copy, and the proof against release 2.3 must find
+# the difference (exit 1), so that no refusal or timeout can pass here.
+merge-equivalence-one-gate: $(MERGE_BEFORE)/patched.txt
+	rm -rf $(MERGE_ONE_GATE)
+	mkdir -p $(MERGE_ONE_GATE)/source
+	cp -r rtl $(MERGE_ONE_GATE)/source/
+	sed -i 's/(input_offered && input_skid_full)/(input_offered || input_skid_full)/' \
+	    $(MERGE_ONE_GATE)/source/rtl/top/control_registers.sv
+	@test $$(diff -r rtl $(MERGE_ONE_GATE)/source/rtl | grep -c '^>') -eq 1 \
+	    || { echo "merge-equivalence-one-gate: the copy does not differ in exactly one line"; exit 1; }
+	$(call merge_synthesize,$(MERGE_ONE_GATE)/source,$(MERGE_ONE_GATE))
+	$(call merge_prove,$(MERGE_ONE_GATE),$(MERGE_ONE_GATE)/source,$(MERGE_ONE_GATE)/own)
+	@status=0; \
+	$(call merge_prove,$(MERGE_ONE_GATE),$(MERGE_BEFORE),$(MERGE_ONE_GATE)/release_2.3) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "pass  the merge proof fails on a copy with one gate changed"; \
+	else \
+	    echo "FAIL  the merge proof against release 2.3 gave exit $$status on a copy with one gate changed, not 1"; exit 1; \
+	fi
 
 # ---------------------------------------------------------------------
 # Release tags

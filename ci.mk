@@ -10,7 +10,7 @@ ci_space := $(subst ,, )
 
 .PHONY: ci ci-installed ci-function-fec_lane ci-function-stompbox_fec ci-bench-10ns \
         ci-unit ci-datapath-bench ci-lane-bench ci-placed ci-equivalence \
-        ci-early-fec_lane ci-early-stompbox_fec ci-eco-unit ci-eco-bench ci-eco-start
+        ci-early-fec_lane ci-early-stompbox_fec
 
 # ---------------------------------------------------------------------
 # Installed tools and kit
@@ -35,7 +35,7 @@ ci-installed:
 CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec ci-bench-10ns \
             ci-unit ci-datapath-bench ci-lane-bench global-lane ci-placed check-lane \
             ci-equivalence ci-early-fec_lane synth-top check-spares-top ci-early-stompbox_fec \
-            ci-eco-unit ci-eco-bench ci-eco-start
+            merge-equivalence merge-equivalence-one-gate
 
 ci:
 	@mkdir -p $(CI_DIR); \
@@ -102,8 +102,8 @@ ci-bench-10ns:
 	status=$${PIPESTATUS[0]}; \
 	$(call ci_verdict,$(CI_PERIOD_DIR)/stompbox_fec.log,$$status)
 
-# Unit benches of the register block, the monitor control and the stall
-# counters
+# Unit benches of the register block, the monitor control, the stall
+# counters and the input back-pressure bit
 ci-unit:
 	$(MAKE) --no-print-directory UNIT_THREADS=$(CI_THREADS) unit
 
@@ -159,23 +159,3 @@ ci-early-stompbox_fec: synth-top views-lane
 	    --out $(CI_DIR)/stompbox_fec.early 2>&1 | tee $(CI_DIR)/stompbox_fec.early.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(call ci_verdict,$(CI_DIR)/stompbox_fec.early.log,$$status)
-
-# ---------------------------------------------------------------------
-# Release 2.3
-# ---------------------------------------------------------------------
-# The register unit's cases and the patched top bench on the patched
-# copy, and the start of the metal change: release 2.2's top rebuilt and
-# compared with the released layout, and the comparison seen failing on a
-# copy with one component moved.
-ci-eco-unit:
-	$(MAKE) --no-print-directory BACKPRESSURE_THREADS=$(CI_THREADS) eco-unit
-
-ci-eco-bench: eco-source
-	@mkdir -p $(CI_DIR)
-	signoff run signoff/stompbox_fec_eco.toml -j $(CI_THREADS) --only bench --out $(CI_DIR)/stompbox_fec_eco \
-	    2>&1 | tee $(CI_DIR)/stompbox_fec_eco.log; \
-	status=$${PIPESTATUS[0]}; \
-	$(call ci_verdict,$(CI_DIR)/stompbox_fec_eco.log,$$status)
-
-ci-eco-start:
-	$(MAKE) --no-print-directory eco-start eco-start-moved
