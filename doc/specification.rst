@@ -363,7 +363,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 ========= =================== ====== ========== =================================================
 Address   Name                Access Reset      Fields
 ========= =================== ====== ========== =================================================
-0x000     ``ID``              RO     -          0x5BFEC002 from release 2.3, 0x5BFEC001 before
+0x000     ``ID``              RO     -          0x5BFEC003 from release 2.4, 0x5BFEC002 in
+                                                release 2.3, 0x5BFEC001 before
 0x001     ``CONTROL``         RW     0          [0] run
 0x002     ``STATUS``          RO/W1C 0          [0] switch pending, [1] active bank, [2] map
                                                 access refused (sticky, write 1 clears),
@@ -1608,10 +1609,13 @@ views. The outline, the pins, the budgets, the clocks, the constraints and
 every limit are those of release 2.2, and no other port or register
 behaves differently.
 
-The RTL, the model and the testbench of release 2.2 stay as they are, so
-that release 2.2 still builds from the same checkout. Their change is a set
-of patches in ``eco/input_backpressure`` that the build applies to copies,
-as the ECO of release 1.1 did (section 11.4).
+Release 2.3 left the RTL, the model and the testbench of release 2.2 as
+they were, so that release 2.2 still built from the same checkout, and
+carried its change as patches in ``eco/input_backpressure`` that its build
+applied to copies. From release 2.4 the bit is part of the RTL, in
+``control_registers``, ``input_skid_buffer`` and ``stompbox_fec``, and of
+the model, the testbench and the cases. Sections 15.1 and 15.2 describe
+that logic, and section 15.3 records the change in metal of release 2.3.
 
 15.1 Function
 -------------
@@ -1660,6 +1664,12 @@ Bit 0 moves from ``u_bit0_high`` to ``u_bit0_low`` and bit 1 from
 open net of its own, as in release 2.2, so that the spare view reads every
 pair the same way. ``ID`` then reads 0x5BFEC002.
 
+Release 2.4 sets the revision to 0x03 in the RTL. Bits 0 and 1 stand on
+their tie-high cells and the other six on their tie-low cells, and ``ID``
+reads 0x5BFEC003. The merged RTL is proved equal to release 2.3's patched
+RTL with ``revision_code`` as a black box on both sides
+(``make merge-equivalence``).
+
 15.3 Metal-only change
 ----------------------
 
@@ -1680,51 +1690,57 @@ release 2.2. The change is checked as section 14.5 gives.
 
 The following table lists the releases of the block.
 
-======= ========= ==========================================================
-Release Commit    Change
-======= ========= ==========================================================
-1.0     74af826   First release, built from the RTL frozen at commit
-                  12a967f.
-1.0.1   c9c71e3   The monitor's views draw 0.4 mA from ``VDD_MON``, and the
-                  gate pulse width is read on sign-off's parasitics. The RTL
-                  is unchanged.
-1.1     c9c71e3   The decoder stall counters of section 11 are added by a
-                  functional ECO on the routed top of release 1.0.1, with
-                  the RTL and testbench change as a patch.
-1.1.1   b3c160c   The same ECO with each counter placed as one group in
-                  the band's free sites and its clock tapped and trimmed
-                  onto the register block's mean arrival (11.3).
-1.2     1c4b06a   The decoder stall counters are merged from the release 1.1
-                  patch into the RTL, the model, the testbench and the
-                  cases, so section 11 describes logic in the RTL. The RTL
-                  freeze was reopened for this merge alone and is closed
-                  again at release 1.2.
-1.2     b0c05de   The testbench's reference changes, not the design. The
-                  bench and its cases take every expectation that depends
-                  on time from the ``clk_core`` period of the run, so they
-                  hold at any period, and CI also runs the bench at 8 ns.
-                  The burst datapath bench drives its inputs a quarter
-                  period after the clock edge and runs in CI. The RTL,
-                  constraints and layout are those of release 1.2.
-2.0     949635a   The 125 MHz grade of section 12: ``clk_core`` at 8.0 ns,
-                  the lane budgets and crossing bounds derived again, one
-                  cell library for the flow and sign-off, and both levels
-                  laid out again. The RTL and testbench are those of
-                  release 1.2.
-2.1     c94d8f7   Section 13: the band's top row restored, the band's
-                  registers on a hand-built clock trunk, two-drive clock
-                  leaves, and the top laid out again. The RTL, testbench,
-                  lane and limits are those of release 2.0.
-2.2     057d0a9   Section 14: spare cell groups at both levels, the low
-                  byte of ``ID`` on tie cells that a metal change can
-                  rewire, two-drive clock leaves in the lane, and both
-                  levels laid out again. The outline, pins, budgets,
-                  constraints, testbench and limits are those of release
-                  2.1.
-2.3     1dab6c2   Section 15: ``STATUS`` bit 5 (input back-pressure seen)
-                  and revision 0x02 in ``ID``, by a change in metal alone
-                  on the routed top of release 2.2 that uses spare cells
-                  of the band's groups. The lane, outline, pins, budgets,
-                  constraints and limits are those of release 2.2, and the
-                  RTL, model and testbench change is a patch.
-======= ========= ==========================================================
+======= =================== ==========================================================
+Release Commit              Change
+======= =================== ==========================================================
+1.0     74af826             First release, built from the RTL frozen at commit
+                            12a967f.
+1.0.1   c9c71e3             The monitor's views draw 0.4 mA from ``VDD_MON``, and the
+                            gate pulse width is read on sign-off's parasitics. The RTL
+                            is unchanged.
+1.1     c9c71e3             The decoder stall counters of section 11 are added by a
+                            functional ECO on the routed top of release 1.0.1, with
+                            the RTL and testbench change as a patch.
+1.1.1   b3c160c             The same ECO with each counter placed as one group in
+                            the band's free sites and its clock tapped and trimmed
+                            onto the register block's mean arrival (11.3).
+1.2     1c4b06a             The decoder stall counters are merged from the release 1.1
+                            patch into the RTL, the model, the testbench and the
+                            cases, so section 11 describes logic in the RTL. The RTL
+                            freeze was reopened for this merge alone and is closed
+                            again at release 1.2.
+1.2     b0c05de             The testbench's reference changes, not the design. The
+                            bench and its cases take every expectation that depends
+                            on time from the ``clk_core`` period of the run, so they
+                            hold at any period, and CI also runs the bench at 8 ns.
+                            The burst datapath bench drives its inputs a quarter
+                            period after the clock edge and runs in CI. The RTL,
+                            constraints and layout are those of release 1.2.
+2.0     949635a             The 125 MHz grade of section 12: ``clk_core`` at 8.0 ns,
+                            the lane budgets and crossing bounds derived again, one
+                            cell library for the flow and sign-off, and both levels
+                            laid out again. The RTL and testbench are those of
+                            release 1.2.
+2.1     c94d8f7             Section 13: the band's top row restored, the band's
+                            registers on a hand-built clock trunk, two-drive clock
+                            leaves, and the top laid out again. The RTL, testbench,
+                            lane and limits are those of release 2.0.
+2.2     057d0a9             Section 14: spare cell groups at both levels, the low
+                            byte of ``ID`` on tie cells that a metal change can
+                            rewire, two-drive clock leaves in the lane, and both
+                            levels laid out again. The outline, pins, budgets,
+                            constraints, testbench and limits are those of release
+                            2.1.
+2.3     1dab6c2             Section 15: ``STATUS`` bit 5 (input back-pressure seen)
+                            and revision 0x02 in ``ID``, by a change in metal alone
+                            on the routed top of release 2.2 that uses spare cells
+                            of the band's groups. The lane, outline, pins, budgets,
+                            constraints and limits are those of release 2.2, and the
+                            RTL, model and testbench change is a patch.
+2.4     (commit at release) Section 15's ``STATUS`` bit 5 (input back-pressure
+                            seen) merged from release 2.3's patches into the
+                            RTL, the model, the testbench and the cases, and
+                            revision 0x03 in ``ID``. The RTL freeze was
+                            reopened for this merge alone and is closed again
+                            at release 2.4.
+======= =================== ==========================================================
