@@ -106,6 +106,19 @@ proc report_top_clock {file} {
         }
     }
     puts $report ""
+    puts $report "clk_core registers, earliest and latest five at func_slow"
+    set pins [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "name == CLK"]
+    set ranked [lsort -real -index 0 [lmap pin $pins {list [clock_arrival $pin clk_core func_slow] [get_full_name $pin]}]]
+    foreach row [concat [lrange $ranked 0 4] [lrange $ranked end-4 end]] {
+        lassign $row arrival name
+        set inst [[ord::get_db_block] findInst [string map {\\ {}} [file dirname $name]]]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [file dirname $name]]
+        }
+        lassign [$inst getLocation] x y
+        puts $report [format "  %.3f  %-56s x %7.1f  y %6.1f" $arrival $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    puts $report ""
     puts $report [format "%-10s %9s %9s %9s" scene banks interface lead]
     foreach scene {func_slow func_fast} {
         set banks     [expr {[tcl::mathop::+ {*}[lmap pin $bank_pins {clock_arrival $pin clk_core $scene}]] / [llength $bank_pins]}]

@@ -447,19 +447,20 @@ proc gate_offsets {block scene} {
 }
 
 # At the clock tree, the gate tap moves ahead along the trunk until no
-# gated group trails the ungated registers by more than the tolerance.
+# gated group trails the ungated registers by more than the tolerance, or
+# until it stands gate_tap_stages_limit stages ahead.
 # Then each group that leads by more gets delay cells after its gate,
 # and each that trails by more loses one, one cell at a time, while that
 # brings it nearer.
 proc balance_gates {block label update move_tap} {
-    global clock_gate_tolerance gate_delay_cell
+    global clock_gate_tolerance gate_delay_cell gate_tap_stages_limit
     if {![has_gate_tap $block]} {
         return
     }
     for {set round 0} {$move_tap && $round < 12} {incr round} {
         set latest [tcl::mathfunc::max {*}[lmap {gate offset pins base} [gate_offsets $block func_slow] {set offset}]]
         set ahead [gate_tap_stages_ahead $block]
-        if {$latest <= $clock_gate_tolerance || $ahead + 1 >= [llength [trunk_cells $block]]} {
+        if {$latest <= $clock_gate_tolerance || $ahead + 1 >= [llength [trunk_cells $block]] || $ahead + 1 > $gate_tap_stages_limit} {
             break
         }
         move_gate_tap $block [expr {$ahead + 1}]

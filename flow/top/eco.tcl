@@ -9,6 +9,7 @@ set flow_level top
 source flow/load.tcl
 source flow/top/clock_report.tcl
 source flow/top/clock_trunk.tcl
+source flow/top/clock_trim.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -42,6 +43,7 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
         incr changes [size_reset_path $block "clock round 1"]
     }
     incr changes [retune_routed_clock $block "clock round $round"]
+    incr changes [trim_clock_cells $block "clock round $round"]
     if {$round > 1} {
         incr changes [hold_lane_inputs $block "clock round $round"]
     }

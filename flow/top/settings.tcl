@@ -167,8 +167,13 @@ set trunk_pitch           8.0
 set trunk_column          {1450.0 1550.0}
 set trunk_column_clearance 20.0
 # The clock gates' tap lies this many trunk stages ahead of the band's tap
-# at first; gated groups are balanced to within the tolerance.
+# at first; gated groups are balanced to within the tolerance. The tap
+# moves at most four stages ahead, as in release 2.2. Each further stage
+# takes 0.13 ns from every gate's enable path, and at the fifth the bank
+# interface gate's enable kept 0.42 ns of setup at sign-off. A group left
+# trailing is brought in by the routed stage's trim (clock_trim.tcl).
 set gate_tap_stages       3
+set gate_tap_stages_limit 4
 set clock_gate_tolerance  0.035
 set gate_delay_cell       sg13g2_buf_2
 # The routed layout's clock is tuned again on extracted wires in up to
