@@ -260,22 +260,12 @@ release-tags:
 # ---------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------
-# Release 2.3: the lane from its sources to GDS and its sign-off, then
-# release 2.2's top rebuilt as the base of the change and checked against
-# the released layout, the change in metal and its sign-off, the top's
-# power by group, then the project's own checks. The lane is signed off
-# first because the top reads its views and its verdict.
-.PHONY: signoff signoff-2.2
+# Release 2.4: the lane from its sources to GDS and its sign-off, then the
+# top and its sign-off, the top's power by group and the project's own
+# checks. The lane is signed off first because the top reads its views
+# and its verdict.
+.PHONY: signoff rebuild-2.2 rebuild-2.3
 signoff:
-	$(MAKE) finish-lane views-lane
-	signoff run signoff/fec_lane.toml
-	$(MAKE) finish-top eco-start eco-source eco-netlist eco-gds
-	signoff run signoff/stompbox_fec_eco.toml
-	$(MAKE) eco-power-split
-	$(MAKE) -k eco-checks
-
-# Release 2.2, whose top is signed off as built
-signoff-2.2:
 	$(MAKE) finish-lane views-lane
 	signoff run signoff/fec_lane.toml
 	$(MAKE) finish-top
@@ -283,6 +273,12 @@ signoff-2.2:
 	$(MAKE) power-split
 	status=0; \
 	$(MAKE) -k fourstate utilization halo spare-congestion scanshift-lane scanshift-top pulsewidth flat-timing \
-	    stage3-masking startup-window picture-lane picture-top || status=1; \
+	    stage3-masking startup-window merge-equivalence merge-equivalence-one-gate backpressure-mutants \
+	    revision-trial picture-lane picture-top || status=1; \
 	$(MAKE) FLAT_SCOPE=fec_lane flat-timing || status=1; \
 	exit $$status
+
+# Releases 2.2 and 2.3 built from their tags (make release-tags first) and
+# their final layouts compared with those of their release runs
+rebuild-2.2 rebuild-2.3: rebuild-%:
+	scripts/rebuild_release.sh $*

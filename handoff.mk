@@ -27,19 +27,15 @@ handoff: $(HANDOFF)/manifest.tsv
 # wrote them. The GDS is the last file that the flow writes for a level, so
 # the netlist and the SPEF follow it. The netlist with supply pins and the
 # list of spare cells are written from the routed database.
-# The top of release 2.3 is release 2.2's changed in metal. Release 2.2's
-# own top is handed off with HANDOFF_DIR_stompbox_fec=build/stompbox_fec
-# and SIGNOFF_DIR_stompbox_fec=build/signoff/stompbox_fec on the command
-# line.
 HANDOFF_DIR_fec_lane     := build/fec_lane
-HANDOFF_DIR_stompbox_fec := build/input_backpressure
+HANDOFF_DIR_stompbox_fec := build/stompbox_fec
 
 # The slow and fast SPEF are those of the level's sign-off run, which must
 # have read the level's final.def as it stands. The copy is redone on every
 # call, so that a run folder that has gone or a layout that has changed
 # since fails the hand-off.
 SIGNOFF_DIR_fec_lane     ?= build/signoff/fec_lane
-SIGNOFF_DIR_stompbox_fec ?= build/signoff/stompbox_fec_eco
+SIGNOFF_DIR_stompbox_fec ?= build/signoff/stompbox_fec
 SIGNOFF_CORNERS          := slow_1p08V_125C fast_1p32V_m40C
 FLOW_CORNER              := typ_1p20V_25C
 
@@ -165,9 +161,10 @@ handoff-check: $(HANDOFF_FILES)
 # ---------------------------------------------------------------------
 # Metal-only change trial
 # ---------------------------------------------------------------------
-# Revision bit 1 moved to its tie-high cell in metal on the routed top,
-# judged by the sign-off command's [frozen] table against the top's final
-# layout, and the moved byte read back by the spare view.
+# Revision bit 2 moved to its tie-high cell in metal on the routed top, a
+# byte of 0x07 that no release uses, judged by the sign-off command's
+# [frozen] table against the top's final layout, and the moved byte read
+# back by the spare view.
 REVISION_DIR := build/revision_bit
 
 .PHONY: revision-trial
@@ -177,6 +174,8 @@ revision-trial: $(TOP_DIR)/final.gds eco/revision_bit/revision_bit.tcl
 	DATABASE=$(REVISION_DIR)/final.odb SPARES=$(REVISION_DIR)/stompbox_fec_spares.txt \
 	    $(call handoff_layout,scripts/handoff/spares.tcl,$(REVISION_DIR)/spares.log) > /dev/null
 	grep -A2 '^Revision byte' $(REVISION_DIR)/stompbox_fec_spares.txt
+	@grep -A2 '^Revision byte' $(REVISION_DIR)/stompbox_fec_spares.txt | grep -qw 0x07 \
+	    || { echo "revision-trial: the moved byte does not read 0x07"; exit 1; }
 	signoff run signoff/stompbox_fec_revision.toml --only frozen --out build/signoff/stompbox_fec_revision
 
 # ---------------------------------------------------------------------

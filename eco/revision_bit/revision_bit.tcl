@@ -2,10 +2,10 @@
 # revision_bit.tcl   metal-only move of one revision bit
 # =====================================================================
 
-# A trial of the change that the integration notes describe: bit 1 of the
+# A trial of the change that the integration notes describe: bit 2 of the
 # revision byte moves from its tie-low cell to its tie-high cell, so that
-# ID reads 0x5BFEC003. Only nets and wires change; every cell, fill
-# included, keeps its place.
+# ID reads 0x5BFEC007, a value that no release uses. Only nets and wires
+# change; every cell, fill included, keeps its place.
 set stage_input   build/stompbox_fec/final.odb
 set flow_level    top
 source flow/load.tcl
@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------------
 # Connections
 # ---------------------------------------------------------------------
-set bit  1
+set bit  2
 set high [$block findInst u_registers.u_revision.u_bit${bit}_high]
 set low  [$block findInst u_registers.u_revision.u_bit${bit}_low]
 if {$high eq "NULL" || $low eq "NULL"} {

@@ -54,20 +54,6 @@ set commands {
     stompbox_fec,spares             {make handoff (scripts/handoff/spares.tcl on build/stompbox_fec/final.odb)}
 }
 
-# Release 2.3's top is release 2.2's, changed in metal by its own stage.
-if {[info exists ::env(LAYOUT_DIR_stompbox_fec)] && $::env(LAYOUT_DIR_stompbox_fec) eq "build/input_backpressure"} {
-    dict set commands stompbox_fec,layout \
-        {make eco-gds (flow/top/merge_gds.py on build/input_backpressure/final.def)}
-    dict set commands stompbox_fec,netlist \
-        {make eco-layout (eco/input_backpressure/eco_top.tcl, write_verilog)}
-    dict set commands stompbox_fec,parasitics \
-        {make eco-layout (eco/input_backpressure/eco_top.tcl, extract_parasitics with rcx_patterns.rules)}
-    dict set commands stompbox_fec,signoff_parasitics \
-        {signoff run signoff/stompbox_fec_eco.toml (parasitics of the corner)}
-    dict set commands stompbox_fec,spares \
-        {make handoff (scripts/handoff/spares.tcl on build/input_backpressure/final.odb)}
-}
-
 # ---------------------------------------------------------------------
 # Source state
 # ---------------------------------------------------------------------
