@@ -273,7 +273,7 @@ signoff:
 	$(MAKE) power-split
 	status=0; \
 	$(MAKE) -k fourstate utilization halo spare-congestion scanshift-lane scanshift-top pulsewidth flat-timing \
-	    stage3-masking startup-window merge-equivalence merge-equivalence-one-gate backpressure-mutants \
+	    clock-signoff stage3-masking startup-window merge-equivalence merge-equivalence-one-gate backpressure-mutants \
 	    revision-trial picture-lane picture-top || status=1; \
 	$(MAKE) FLAT_SCOPE=fec_lane flat-timing || status=1; \
 	exit $$status

@@ -4,7 +4,7 @@
 
 include tools/scripts.mk
 
-.PHONY: power-split fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo spare-congestion stage3-masking startup-window \
+.PHONY: clock-signoff power-split fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo spare-congestion stage3-masking startup-window \
         speed-study
 
 SCRIPTS_DIR := build/scripts
@@ -78,6 +78,22 @@ flat-timing:
 	done; done; \
 	cat $(FLAT_DIR)/*.log | awk '/^FIGURE flat_/ {n++; if (n == 1 || $$3 < worst) worst = $$3} \
 	    END {if (n) printf "FIGURE flat_slack_ns %.3f\n", worst}'; \
+	exit $$status
+
+# ---------------------------------------------------------------------
+# Top clock on sign-off's parasitics
+# ---------------------------------------------------------------------
+# The unshared clock path limit is that of the specification, section
+# 13.3.
+CLOCK_SIGNOFF_DIR := $(SCRIPTS_DIR)/clock_signoff
+UNSHARED_LIMIT    ?= 1.0
+
+clock-signoff:
+	@mkdir -p $(CLOCK_SIGNOFF_DIR)
+	@LAYOUT_DIR=build/stompbox_fec SIGNOFF_DIR=build/signoff/stompbox_fec OUT=$(CLOCK_SIGNOFF_DIR) \
+	    UNSHARED_LIMIT=$(UNSHARED_LIMIT) timeout 900 $(call check_layout,scripts/clock_signoff.tcl,$(CLOCK_SIGNOFF_DIR)/clock.log) \
+	    > /dev/null 2>&1; status=$$?; \
+	grep -sE '^(FIGURE|FAIL|pass) ' $(CLOCK_SIGNOFF_DIR)/clock.log || { echo "FAIL  clock-signoff gave no result"; status=1; }; \
 	exit $$status
 
 # ---------------------------------------------------------------------
