@@ -252,7 +252,39 @@ V5   medium   Back-pressure in the cycle of a clearing write, or    Set wins ove
                                                                     whose repeat can differ.
 ==== ======== ===================================================== ========================================================= =====================================================
 
-8 Results
+8 Review of the release 2.4 plan
+================================
+
+The plan of release 2.4 (specification, section 16) was reviewed by
+reading, before the merge and the new layout were made. The cases below
+were found.
+
+==== ======== ===================================================== ========================================================= =====================================================
+ID   Severity Failing case                                          Fix                                                       Covered by
+==== ======== ===================================================== ========================================================= =====================================================
+W1   medium   The gated groups' only trim is a delay cell of 0.13   The routed clock stage trims the tree builder's buffer    Top sign-off ``clocks`` skew; the clock report's
+              to 0.17 ns against leads of 0.07 to 0.08 ns, and the  sizes on extracted wires: one level above the leaves,     earliest and latest registers before and after
+              ungated band registers alone spread 0.135 ns, the     then the leaves, each at its smallest size inside the     (``flow/top/clock_trim.tcl``, ``runs/release_2.4.rst``)
+              latest on the longest wires from the tap, so 2.2's    narrowest window that holds every group. Gated trees'
+              settings leave the top's skew over 0.15 ns.           cells are trimmed with the rest.
+W2   medium   Release 2.3's changed top has only an abbreviated     The full sha256 is committed in                           ``make rebuild-2.3`` in a fresh clone of ``v2.3``
+              ``final.def`` digest in the repository, so a fresh    ``runs/release_digests.tsv``, taken from the release run's (``runs/rebuild_2.3.rst``)
+              clone cannot check a rebuild and a later change on    hand-off manifest, and the rebuild from the tag is
+              2.3 has no start literal.                             compared with it.
+W3   medium   Once the testbench is locked again, the lock check    While the lock holds the limits alone, both tags are      The tags' sign-off in fresh clones
+              fails at tags v2.2 and v2.3, so ``make signoff``      signed off again. From then on the tags are rebuilt by    (``runs/rebuild_2.2.rst``, ``runs/rebuild_2.3.rst``);
+              stops there and never builds the changed top.         their build targets and compared with committed digests   the README's release table
+                                                                    (``make rebuild-2.2``, ``make rebuild-2.3``), and their
+                                                                    sign-off stands in their records.
+W4   medium   Mutation 10 of 2.3 is a patch against 2.3's tie       Mutation 10 is written again as "revision left at 0x02"   ``make backpressure-mutants`` on the merged sources;
+              wiring and does not apply to 2.4's, and the merge     against 2.4's wiring, and the count stays 14.             the bench's ``ID`` reads; ``make merge-equivalence``
+              proof boxes the revision wrapper.
+W5   medium   The revision trial requires bit 1 on its low cell     The trial moves bit 2 of 2.4's top to its high cell, a    ``make revision-trial`` with the sign-off command's
+              and stops on 2.4's top, where bit 1 is high; its      byte of 0x07 that no release uses, and checks the byte.   ``[frozen]`` table against 2.4's ``final.def``
+              byte on 2.2 was 0x03, 2.4's own value.
+==== ======== ===================================================== ========================================================= =====================================================
+
+9 Results
 =========
 
 The following table gives the outcome of each covering test or run on the

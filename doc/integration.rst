@@ -371,21 +371,36 @@ A metal-only change is made as follows.
 4. Route the new connections on the metal and via layers alone. No cell
    may be added, removed, moved, turned or resized, and fill stays.
 5. Check the result with the sign-off command's ``[frozen]`` table, with
-   ``base_layers`` kept, against release 2.2's final database of the level,
+   ``base_layers`` kept, against the final database of the level's release,
    with the level's sign-off run and its own targets.
 
-``make revision-trial`` makes such a change on the top, moving revision bit
-1, and the sign-off command's ``[frozen]`` table passes on it with the base
+``make revision-trial`` makes such a change on release 2.4's top, moving
+revision bit 2 to its high cell (a byte of 0x07, which no release uses),
+and the sign-off command's ``[frozen]`` table passes on it with the base
 layers, pins and outline unchanged.
 
 The revision byte, the low byte of ``ID``, records such a change. Its eight
 bits come from pairs of tie cells in one fixed block of the top,
 ``u_registers.u_revision.u_bitN_high`` and ``u_bitN_low``. The view lists
 each pair, the cell that now holds the bit's net, the net's readers and the
-byte they spell, 0x01 in release 2.2. To change bit ``N``, the bit's net is
-cut from the output of the cell that drives it and joined to the output of
-the other cell of the pair, within the block. Any bit can be changed this
-way, and the upper 24 bits of ``ID`` cannot.
+byte they spell. To change bit ``N``, the bit's net is cut from the output
+of the cell that drives it and joined to the output of the other cell of
+the pair, within the block. Any bit can be changed this way, and the upper
+24 bits of ``ID`` cannot.
+
+The revision byte counts the mask sets delivered, as the following table
+gives.
+
+======== ======= ========== ================================================
+Revision ``ID``  Release    Mask set
+======== ======= ========== ================================================
+0x01     ...C001 2.2        every layer
+0x02     ...C002 2.3        metal and via layers on release 2.2's base
+                            layers
+0x03     ...C003 2.4        every layer
+======== ======= ========== ================================================
+
+Releases before 2.2 read 0x5BFEC001 from a constant of the RTL.
 
 11.1 Release 2.3
 ----------------
@@ -438,6 +453,27 @@ target of ``eco/input_backpressure``:
    2.2's ``final.def``.
 6. The spare view of the changed top marks each used cell with the
    function that it serves and gives what is left in each group.
+
+The targets of ``eco/input_backpressure`` and the configuration
+``signoff/stompbox_fec_eco.toml`` build from tag ``v2.3``. At main the folder
+stays as the record of the method.
+
+11.2 Release 2.4
+----------------
+
+Release 2.4 carries release 2.3's function in its RTL and is laid out again
+on new base layers, so it is a mask set of every layer. An integrator sees
+the following differences from release 2.3:
+
+* ``ID`` reads 0x5BFEC003, and the top's spare view spells the revision
+  byte 0x03. Bits 0 and 1 stand on their tie-high cells.
+* Every spare cell of both levels is free again. The top's spare groups are
+  those of release 2.2 in number, cells and places.
+* The top's cells and wires are new. The lane is that of release 2.2 and
+  2.3, with the same netlists, layout and views.
+
+``STATUS[5]`` and every other port and register behave as in release 2.3.
+A later change in metal starts from release 2.4's final database.
 
 12 Models behind the figures
 ============================

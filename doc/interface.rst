@@ -13,7 +13,7 @@ Stompbox-FEC has one demapper input, four decoder outputs and a register
 port. The demapper and decoder ports run on ``clk_core``, and the register
 port runs on ``clk_reg``, which is asynchronous to it. From release 2.0
 ``clk_core`` runs at 125 MHz (8.0 ns) and ``clk_reg`` at 50 MHz, and the
-budgets below are those of releases 2.0 to 2.3, which differ in their
+budgets below are those of releases 2.0 to 2.4, which differ in their
 layouts, in the revision byte of ``ID`` and, from release 2.3, in bit 5 of
 ``STATUS`` (section 8), not in any port. Inside the top level
 ``stompbox_fec`` the dispatcher drives four copies of the partition
@@ -244,7 +244,7 @@ with a path of at most 8.0 ns for ``rst_core_n`` and 10 ns for
 The following table lists the ports of ``fec_lane``. The top connects lane
 ``N``'s decoder side to the ``decN`` ports and its lane bus to the
 dispatcher. Every budget of this table is given, with its derivation, in the
-specification, section 9 (Lane port budgets), and for releases 2.0 to 2.3
+specification, section 9 (Lane port budgets), and for releases 2.0 to 2.4
 in section 12.3.
 
 .. list-table::

@@ -1685,62 +1685,135 @@ No cell is added, removed, moved, turned or resized, and the fill stays,
 so the scan chains of section 14.4 and the clock trees are those of
 release 2.2. The change is checked as section 14.5 gives.
 
-16 Revisions
+16 Release 2.4: merged source and top clock trim
+================================================
+
+Release 2.4 folds release 2.3's change back into the sources and lays the
+top out again from a fresh synthesis on new base layers, so that the RTL,
+the model, the testbench and the netlist agree and the next mask set starts
+from one source. The function at every port and register is that of
+release 2.3, and ``ID`` reads 0x5BFEC003. The lane's RTL does not change,
+and its netlists and layout are those of release 2.2. The outline, the
+pins, the budgets, the clocks, the modes, the constraints, the limits and
+the flow settings are those of release 2.3, except the top's clock stage
+(section 16.2).
+
+16.1 Source
+-----------
+
+The RTL, model and bench patches of release 2.3 are merged into ``rtl/``,
+``model/``, ``tb/`` and ``tests/cases`` with the register unit's bench of
+the same-cycle priority, and section 15.2 now describes logic in the RTL.
+The testbench and the cases equal the copies that release 2.3 signed off,
+but for the value of ``ID``. The 14 mutations of the new logic run on
+copies of the merged sources (``make backpressure-mutants``). Mutation 10,
+which left the revision at 0x01 on release 2.3's tie wiring, is written
+again as "revision left at 0x02" on release 2.4's.
+
+The merged RTL is synthesized with ``revision_code`` as a black box, and
+the netlist is proved equal to the merged RTL and to release 2.3's patched
+RTL (``make merge-equivalence``). A copy whose set term is an OR in place of
+an AND fails the second proof (``make merge-equivalence-one-gate``).
+
+16.2 Top clock
+--------------
+
+The top's ``clk_core`` skew missed the 0.15 ns of section 13.3 from release
+2.2 on. Two causes remained on the routed layout.
+
+* The gated groups of the event and stall counters led the band's ungated
+  registers by 0.07 to 0.08 ns, and their only trim was a delay cell of
+  0.13 to 0.17 ns after the gate.
+* The ungated registers alone spread by 0.135 ns. The tree builder
+  balances on placement estimates, and the branches that hang on the
+  longest wires from the trunk's tap end up to 0.1 ns after the others.
+
+The routed clock stage therefore trims the sizes of the tree builder's
+buffers on extracted wires, in each of its rounds after the gates' delay
+cells and the trunk. The registers are grouped by the buffer one level
+above their leaf buffers, each such buffer is timed at two to sixteen
+drive, and the narrowest window of arrival that holds one size of every
+group is found. Each buffer takes its smallest size inside the window,
+which saves clock power. The leaf buffers are then trimmed in the same way
+at one to four drive. A size is taken only where the slew at its loads
+stays at 0.16 ns or less at the slow corner, or no worse than before. The
+gated trees' buffers are trimmed with the others, which gives their groups
+steps of a few picoseconds.
+
+The gate tap moves at most four trunk stages ahead of the band's tap, as in
+release 2.2. Each further stage takes 0.13 ns from every gate's enable
+path, and with a fifth the bank interface gate's enable kept only 0.42 ns
+of setup. A gated group that still trails is brought in by the trim.
+
+16.3 Layout
+-----------
+
+The floorplan, the band trunk, the lane branch, the map bank taps, the
+spare groups and the flow settings are those of release 2.2, and the spare
+groups are fresh, with no cell in use. The new flop and its gates are
+placed by the placer with the register unit and the input buffer. The
+revision trial of section 14.5 moves bit 2 on release 2.4's top, to a byte
+of 0x07 that no release uses (``make revision-trial``).
+
+17 Revisions
 ============
 
 The following table lists the releases of the block.
 
-======= =================== ==========================================================
-Release Commit              Change
-======= =================== ==========================================================
-1.0     74af826             First release, built from the RTL frozen at commit
-                            12a967f.
-1.0.1   c9c71e3             The monitor's views draw 0.4 mA from ``VDD_MON``, and the
-                            gate pulse width is read on sign-off's parasitics. The RTL
-                            is unchanged.
-1.1     c9c71e3             The decoder stall counters of section 11 are added by a
-                            functional ECO on the routed top of release 1.0.1, with
-                            the RTL and testbench change as a patch.
-1.1.1   b3c160c             The same ECO with each counter placed as one group in
-                            the band's free sites and its clock tapped and trimmed
-                            onto the register block's mean arrival (11.3).
-1.2     1c4b06a             The decoder stall counters are merged from the release 1.1
-                            patch into the RTL, the model, the testbench and the
-                            cases, so section 11 describes logic in the RTL. The RTL
-                            freeze was reopened for this merge alone and is closed
-                            again at release 1.2.
-1.2     b0c05de             The testbench's reference changes, not the design. The
-                            bench and its cases take every expectation that depends
-                            on time from the ``clk_core`` period of the run, so they
-                            hold at any period, and CI also runs the bench at 8 ns.
-                            The burst datapath bench drives its inputs a quarter
-                            period after the clock edge and runs in CI. The RTL,
-                            constraints and layout are those of release 1.2.
-2.0     949635a             The 125 MHz grade of section 12: ``clk_core`` at 8.0 ns,
-                            the lane budgets and crossing bounds derived again, one
-                            cell library for the flow and sign-off, and both levels
-                            laid out again. The RTL and testbench are those of
-                            release 1.2.
-2.1     c94d8f7             Section 13: the band's top row restored, the band's
-                            registers on a hand-built clock trunk, two-drive clock
-                            leaves, and the top laid out again. The RTL, testbench,
-                            lane and limits are those of release 2.0.
-2.2     057d0a9             Section 14: spare cell groups at both levels, the low
-                            byte of ``ID`` on tie cells that a metal change can
-                            rewire, two-drive clock leaves in the lane, and both
-                            levels laid out again. The outline, pins, budgets,
-                            constraints, testbench and limits are those of release
-                            2.1.
-2.3     1dab6c2             Section 15: ``STATUS`` bit 5 (input back-pressure seen)
-                            and revision 0x02 in ``ID``, by a change in metal alone
-                            on the routed top of release 2.2 that uses spare cells
-                            of the band's groups. The lane, outline, pins, budgets,
-                            constraints and limits are those of release 2.2, and the
-                            RTL, model and testbench change is a patch.
-2.4     (commit at release) Section 15's ``STATUS`` bit 5 (input back-pressure
-                            seen) merged from release 2.3's patches into the
-                            RTL, the model, the testbench and the cases, and
-                            revision 0x03 in ``ID``. The RTL freeze was
-                            reopened for this merge alone and is closed again
-                            at release 2.4.
-======= =================== ==========================================================
+======= ========= ==========================================================
+Release Commit    Change
+======= ========= ==========================================================
+1.0     74af826   First release, built from the RTL frozen at commit
+                  12a967f.
+1.0.1   c9c71e3   The monitor's views draw 0.4 mA from ``VDD_MON``, and the
+                  gate pulse width is read on sign-off's parasitics. The RTL
+                  is unchanged.
+1.1     c9c71e3   The decoder stall counters of section 11 are added by a
+                  functional ECO on the routed top of release 1.0.1, with
+                  the RTL and testbench change as a patch.
+1.1.1   b3c160c   The same ECO with each counter placed as one group in
+                  the band's free sites and its clock tapped and trimmed
+                  onto the register block's mean arrival (11.3).
+1.2     1c4b06a   The decoder stall counters are merged from the release 1.1
+                  patch into the RTL, the model, the testbench and the
+                  cases, so section 11 describes logic in the RTL. The RTL
+                  freeze was reopened for this merge alone and is closed
+                  again at release 1.2.
+1.2     b0c05de   The testbench's reference changes, not the design. The
+                  bench and its cases take every expectation that depends
+                  on time from the ``clk_core`` period of the run, so they
+                  hold at any period, and CI also runs the bench at 8 ns.
+                  The burst datapath bench drives its inputs a quarter
+                  period after the clock edge and runs in CI. The RTL,
+                  constraints and layout are those of release 1.2.
+2.0     949635a   The 125 MHz grade of section 12: ``clk_core`` at 8.0 ns,
+                  the lane budgets and crossing bounds derived again, one
+                  cell library for the flow and sign-off, and both levels
+                  laid out again. The RTL and testbench are those of
+                  release 1.2.
+2.1     c94d8f7   Section 13: the band's top row restored, the band's
+                  registers on a hand-built clock trunk, two-drive clock
+                  leaves, and the top laid out again. The RTL, testbench,
+                  lane and limits are those of release 2.0.
+2.2     057d0a9   Section 14: spare cell groups at both levels, the low
+                  byte of ``ID`` on tie cells that a metal change can
+                  rewire, two-drive clock leaves in the lane, and both
+                  levels laid out again. The outline, pins, budgets,
+                  constraints, testbench and limits are those of release
+                  2.1.
+2.3     1dab6c2   Section 15: ``STATUS`` bit 5 (input back-pressure seen)
+                  and revision 0x02 in ``ID``, by a change in metal alone
+                  on the routed top of release 2.2 that uses spare cells
+                  of the band's groups. The lane, outline, pins, budgets,
+                  constraints and limits are those of release 2.2, and the
+                  RTL, model and testbench change is a patch.
+2.4               Section 15's ``STATUS`` bit 5 merged from release 2.3's
+                  patches into the RTL, the model, the testbench and the
+                  cases, revision 0x03 in ``ID``, and the top laid out
+                  again on new base layers with fresh spare groups and
+                  its clock trimmed on extracted wires (section 13.3).
+                  The RTL freeze was reopened for this merge alone and
+                  is closed again at release 2.4. The lane, outline,
+                  pins, budgets, constraints and limits are those of
+                  release 2.3.
+======= ========= ==========================================================
