@@ -141,5 +141,8 @@ The RTL was frozen at commit 12a967f, and releases 1.0 to 1.1.1 were built
 from that RTL, with the stall counters of releases 1.1 and 1.1.1 as a
 patch beside it. The freeze was reopened for the merge of that patch alone
 (commit 42b6fe4, from the release 1.1 review items E1 to E9) and is closed
-again at release 1.2, commit 1c4b06a. A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit message.
+again at release 1.2, commit 1c4b06a. It was reopened once more for the
+merge of release 2.3's patches (review item W4, commit a3f5cbc for
+the RTL) and is closed again at release 2.4. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message.

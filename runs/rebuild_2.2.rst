@@ -61,3 +61,36 @@ File                                         Release          Rebuild          R
 The top's ``final.def`` matches the SHA-256 that release 2.3's start check
 holds (``eco/input_backpressure/layout.mk``), which the release 2.3 run
 checks again on its own rebuild.
+
+3 Sign-off from the tag
+=======================
+
+While release 2.4 was made, with the lock holding the limits alone, a
+fresh clone of main beside the project, checked out at commit
+``057d0a94689c8fdb0e3d32e8a189af2d9fec167f`` with ``build`` a link to a new
+empty folder, ran ``make signoff`` from 15:30 to 16:16 UTC on 2026-12-24.
+It exited 2 on the lane's utilization alone, as the release 2.2 run did,
+with these verdicts::
+
+    SIGNOFF PASS fec_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS stompbox_fec: 31 passed; not applicable: frozen, rebuilt, faults
+
+Of the 93 figures of the top's sign-off and the 86 of the lane's, only
+``rtl_simulation_s``, the simulation's wall time, differs from the release
+run: setup +0.750557 ns, hold +0.050948 ns, skew 0.181257 ns and 57.578 mW
+at the top. The netlists, DEFs, SPEF and views of this build equal those of
+the release run, byte for byte, and the GDS streams differ in their date
+records alone. The flat timing of the top ended at +0.569 ns setup and
++0.065 ns hold, and of the lane at +0.569 and +0.127 ns, as in the release.
+
+The top's ``final.def`` has the SHA-256
+``10c11e99ad944d435b1e4e955fa80932489c71875f228a8c17f2140cf0f0b3f0`` of the
+release run's hand-off manifest. ``make rebuild-2.2`` at main builds the
+tag's targets in a worktree and compares both levels with
+``runs/release_digests.tsv``::
+
+    pass  v2.2 fec_lane build/fec_lane/final.def sha256 1503f078f56d90057c7e5d61db0a8b722edc35ad585fd86befc886f510db121c
+    pass  v2.2 stompbox_fec build/stompbox_fec/final.def sha256 10c11e99ad944d435b1e4e955fa80932489c71875f228a8c17f2140cf0f0b3f0
+
+Once the testbench is locked again, ``make signoff`` stops at this tag's
+lock check, and this sign-off stands as the tag's.
