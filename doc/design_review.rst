@@ -268,8 +268,8 @@ W1   medium   The gated groups' only trim is a delay cell of 0.13   The routed c
               latest on the longest wires from the tap, so 2.2's    narrowest window that holds every group. Gated trees'
               settings leave the top's skew over 0.15 ns.           cells are trimmed with the rest.
 W2   medium   Release 2.3's changed top has only an abbreviated     The full sha256 is committed in                           ``make rebuild-2.3`` in a fresh clone of ``v2.3``
-              ``final.def`` digest in the repository, so a fresh    ``runs/release_digests.tsv``, taken from the release run's (``runs/rebuild_2.3.rst``)
-              clone cannot check a rebuild and a later change on    hand-off manifest, and the rebuild from the tag is
+              ``final.def`` digest in the repository, so a fresh    ``runs/release_digests.tsv``, taken from the release      (``runs/rebuild_2.3.rst``)
+              clone cannot check a rebuild and a later change on    run's hand-off manifest, and the rebuild from the tag is
               2.3 has no start literal.                             compared with it.
 W3   medium   Once the testbench is locked again, the lock check    While the lock holds the limits alone, both tags are      The tags' sign-off in fresh clones
               fails at tags v2.2 and v2.3, so ``make signoff``      signed off again. From then on the tags are rebuilt by    (``runs/rebuild_2.2.rst``, ``runs/rebuild_2.3.rst``);
@@ -419,6 +419,26 @@ V5   The register unit's bench checks the same-cycle priority; the patched top b
      passes all twelve runs in both simulators and under sign-off, and 14 mutations of
      the new logic are all caught (``make eco-mutants``), two of them (priority reversed,
      set with no word offered) by the unit bench alone.
+W1   With release 2.2's clock stage release 2.4's top read 0.185 ns of skew by sign-off. The
+     routed stage's trim of buffer sizes and the gate tap held at four trunk stages bring it
+     to 0.106 ns by sign-off and 0.110 ns in the clock report; the earliest registers moved
+     from bank interface 0's gated group (2.260 ns) to ``u_correlator`` (2.235 ns) and the
+     latest from ``u_bridge.access_wdata`` at x = 1,166 um (2.424 ns) to
+     ``u_registers.cfg_start_pattern`` (2.345 ns). The runs are in ``runs/release_2.4.rst``,
+     section 3.
+W2   ``runs/release_digests.tsv`` holds ``f7cd8b91...c02f`` in full from the release 2.3
+     run's hand-off manifest; the v2.3 rebuild in a fresh clone and ``make rebuild-2.3``
+     match it, and a copy of the table with one digit changed fails.
+W3   Both tags were signed off again in fresh clones, SIGNOFF PASS at each level with their
+     release runs' figures and layouts, and ``make rebuild-2.2`` and ``make rebuild-2.3``
+     match the digests. The README's release table says how the tags are kept after the
+     re-lock.
+W4   ``make backpressure-mutants`` catches all 14 mutations on the merged sources, mutation 10
+     rewritten as "revision left at 0x02"; the bench's ``ID`` reads expect 0x5BFEC003, and the
+     merge proof passes with the revision boxed and fails with it unboxed at ``reg_rdata[0]``.
+W5   ``make revision-trial`` moves bit 2 of release 2.4's top to its high cell; the spare view
+     reads 0x07 and sign-off's ``[frozen]`` table passes with 0 changes to the base layers,
+     pins and outline.
 ==== =========================================================================================
 
 From release 1.2 the ECO's RTL, bench case, model change and unit bench are merged into

@@ -26,7 +26,9 @@ Figures marked as sign-off are read from those runs, and the others from
 the layout flow's reports and the project's own checks on the same
 layouts. Releases 1.1 and later add the registers ``DECODER_STALL0`` to
 ``DECODER_STALL3`` (interface, section 8) and change no port, pin or
-outline.
+outline. Release 2.4 (commit bac3637) has the same pins, outline and
+budgets, with a top laid out again from the merged RTL (section 11.2); its
+measured figures are in its run record, ``runs/release_2.4.rst``.
 
 2 Outline
 =========

@@ -1807,7 +1807,7 @@ Release Commit    Change
                   of the band's groups. The lane, outline, pins, budgets,
                   constraints and limits are those of release 2.2, and the
                   RTL, model and testbench change is a patch.
-2.4               Section 15's ``STATUS`` bit 5 merged from release 2.3's
+2.4     bac3637   Section 15's ``STATUS`` bit 5 merged from release 2.3's
                   patches into the RTL, the model, the testbench and the
                   cases, revision 0x03 in ``ID``, and the top laid out
                   again on new base layers with fresh spare groups and

@@ -132,6 +132,15 @@ Run                          Stage reached    WNS    TNS      Hold   Overflow DR
 ``release_2.3.rst`` g00      metal change     +0.750 0.000    +0.051 97       0     385,743
 ``release_2.3.rst`` layers   metal change     +0.750 0.000    +0.051 102      0     385,743
 ``release_2.3.rst`` top      GDS, sign-off    +0.750 0.000    +0.051 102      0     385,743
+``release_2.4.rst`` base     GDS, sign-off    +0.367 0.000    +0.059 132      -     -
+``release_2.4.rst`` trim     GDS, sign-off    +0.425 0.000    +0.079 132      -     -
+``release_2.4.rst`` small    GDS, sign-off    +0.429 0.000    +0.072 132      -     -
+``release_2.4.rst`` tap 4    GDS, sign-off    +0.729 0.000    +0.079 119      -     -
+``release_2.4.rst`` lane     GDS, sign-off    +0.570 0.000    +0.127 0        0     273,084
+``release_2.4.rst`` top      GDS, sign-off    +0.729 0.000    +0.079 119      0     386,366
+``release_2.4.rst`` flat     GDS, both levels +0.568 0.000    +0.078 -        -     -
+``rebuild_2.2.rst`` v2.2     GDS, sign-off    +0.751 0.000    +0.051 82       0     385,743
+``rebuild_2.3.rst`` v2.3     metal change     +0.750 0.000    +0.051 102      0     385,743
 ============================ ================ ====== ======== ====== ======== ===== =========
 
 2 RTL freeze
