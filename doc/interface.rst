@@ -92,7 +92,8 @@ output's value while the logic of its clock domain is in reset.
      - static
      -
      -
-     - Resets follow their ports and the monitor's inputs are held low.
+     - 0 in functional operation. At 1, the resets follow their ports and
+       the monitor's inputs are held low.
    * - ``scan_in``
      - in
      - 25
@@ -425,7 +426,9 @@ both high at a rising edge of ``clk_core``. The following rules hold.
    one's last word has moved.
 5. With ``decN_ready`` held high, a lane offers a word every cycle while it
    holds complete codewords, apart from one cycle for each bank conflict
-   (specification, section 5.4).
+   (specification, section 5.4). With the lane idle, a codeword's first
+   word is offered at most 17 cycles after the handshake of the input word
+   that holds the codeword's last LLR.
 6. ``decN_valid`` and ``decN_last`` are low while the core logic is in
    reset. A core reset in the middle of a codeword ends that codeword
    without a last word, and the decoder must discard it.
@@ -743,9 +746,9 @@ accesses meet.
      - Ignored (specification, section 8). ``MONITOR_RESULT`` keeps its
        value and valid bit.
    * - ``MONITOR_SETTLE`` or ``MONITOR_WINDOW`` write during a measurement
-     - The measurement uses the value that the register holds when the
-       value is read (specification, section 8). Software writes them before
-       the start.
+     - The measurement uses ``MONITOR_SETTLE`` as it stands when the start
+       is accepted and ``MONITOR_WINDOW`` as it stands when ``gate`` rises
+       (specification, section 8). Software writes them before the start.
    * - Read that follows a write
      - The read returns its own data only.
 

@@ -339,7 +339,9 @@ of ``clk_core``. ``decN_ready`` acts on the lane's two-entry output buffer in
 the same cycle, so the decoder may drop it in any cycle and no word is lost
 or repeated. With ``decN_ready`` held high a lane sends a word every cycle
 while it holds complete codewords, apart from one cycle for each bank
-conflict.
+conflict. With the lane idle and ``decN_ready`` high, a codeword's first word
+is offered at most 17 ``clk_core`` cycles after the handshake of the input
+word that holds the codeword's last LLR.
 
 6 Registers
 ===========
@@ -385,7 +387,7 @@ Address   Name                Access Reset      Fields
 0x011     ``MONITOR_CONTROL`` RW     0          [0] start (write 1 starts a measurement, reads 0)
 0x012     ``MONITOR_SETTLE``  RW     16         [7:0] cycles from enable to gate
 0x013     ``MONITOR_WINDOW``  RW     100        [15:0] gate window ``N`` in ``clk_core`` cycles
-0x014     ``MONITOR_RESULT``  RO     0          [15:0] count, [31] valid
+0x014     ``MONITOR_RESULT``  RO     0          [15:0] count, wraps (section 8), [31] valid
 0x015-018 ``DECODER_STALL``   RO     0          [31:0] stall cycles of decoder port 0 to 3
                                                 (from release 1.1, section 11)
 0x100-1FF map bank 0          RW     -          grant words (3.1)
@@ -405,11 +407,11 @@ changes nothing. Writing it with the other bank starts a switch, whose
 cycle 0 is the cycle in which the core applies the write (``control_registers``
 pulses ``bank_select_write``). The aligner takes the other bank at once and
 has fetched its first two grants by cycle 8, and ``STATUS[0]`` shows the
-switch as pending. The switch takes effect at the
-first frame start whose first word is accepted in cycle 8 or later, and the
-old bank then returns to the register port. A frame whose first word is
-accepted earlier keeps the old bank and its prefetched grants, and the switch
-takes effect at the following frame start.
+switch as pending. The switch takes effect at the first frame start whose
+first word is accepted in cycle 8 or later, whether or not ``CONTROL.run``
+is set, and the old bank then returns to the register port. A frame whose
+first word is accepted earlier keeps the old bank and its prefetched grants,
+and the switch takes effect at the following frame start.
 
 After reset no grant is fetched. Setting run fetches the first two grants of
 the bank that the next frame takes, which is the wanted bank while a switch
@@ -430,7 +432,9 @@ register port.
 
 Without a switch, every frame reuses the active bank's grants from grant 0.
 The grants of a frame that are not reached before the next frame start are
-dropped uncounted.
+dropped uncounted. While a burst runs past the next frame start, a grant of
+the old frame whose start position the stream has passed before that frame
+start counts as missed, and the later ones are dropped uncounted.
 
 7 Resets
 ========
@@ -474,16 +478,25 @@ waits for ``done`` through a two-flop synchronizer, copies ``count`` into
 ``MONITOR_RESULT`` with the valid bit, and lowers ``enable``. The monitor
 lowers ``done`` when ``enable`` falls. ``count`` is quasi-static while
 ``done`` is high. One flop launches both edges of ``gate``, so the pulse
-width at the pin differs from ``N`` times 10 ns only by the difference of
-its rising and falling arrival times, which must stay within 150 ps at the
-slow and fast corners. In ``test_mode`` both inputs of the monitor are held
-low.
+width at the pin differs from ``N`` times the ``clk_core`` period only by the
+difference of its rising and falling arrival times, which must stay within
+150 ps at the slow and fast corners. In ``test_mode`` both inputs of the
+monitor are held low. ``test_mode`` is 0 in functional operation, since a
+measurement started while it is 1 gets no ``done`` and never ends, and
+``STATUS[3]`` then stays set until a core reset.
 
 A start while a measurement runs, or with ``MONITOR_WINDOW`` at 0, is
 ignored. A measurement runs from its start until ``done`` has fallen again,
 which ``STATUS[3]`` shows. The valid bit of ``MONITOR_RESULT`` clears at
-each accepted start. ``MONITOR_SETTLE`` and ``MONITOR_WINDOW`` are read when
-they are used, so they are written before the start.
+each accepted start. ``MONITOR_SETTLE`` is read when the start is accepted
+and ``MONITOR_WINDOW`` when ``gate`` rises, so both are written before the
+start.
+
+The count is the monitor's 16-bit counter, copied unchanged, so it wraps to
+0 after 65,535 and does not saturate. It stays below 65,536 while the window,
+``N`` times the ``clk_core`` period, is shorter than 65,536 ring periods. With
+the ring period of 1.37 ns that the testbench's monitor model takes, that is
+``N`` up to 11,223 at 8.0 ns.
 
 The monitor cell belongs to the analog team, and its analog netlist is not
 part of this block. The LEF and the Liberty views in ``views/`` describe a
