@@ -57,9 +57,9 @@ set_input_delay  {*}$core_outside -max 4.50 [get_ports dec*_ready]
 set_input_delay  {*}$core_outside -min 0.00 [get_ports dec*_ready]
 
 # ---------------------------------------------------------------------
-# clk_core: scan chains 0 to 3 and the lane chains
+# clk_core: scan chains 0 to 4 and the lane chains
 # ---------------------------------------------------------------------
-set core_chains {0 1 2 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24}
+set core_chains {0 1 2 3 4 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25}
 set core_scan_in  [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
 set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
 set_input_delay  {*}$core_outside -max 10.00 $core_scan_in
@@ -78,12 +78,12 @@ set_output_delay {*}$reg_outside -max 10.00 $register_out
 set_output_delay {*}$reg_outside -min 0.00  $register_out
 
 # ---------------------------------------------------------------------
-# clk_reg: scan chain 4
+# clk_reg: scan chain 5
 # ---------------------------------------------------------------------
-set_input_delay  {*}$reg_outside -max 10.00 [get_ports {scan_in[4]}]
-set_input_delay  {*}$reg_outside -min 0.00 [get_ports {scan_in[4]}]
-set_output_delay {*}$reg_outside -max 10.00 [get_ports {scan_out[4]}]
-set_output_delay {*}$reg_outside -min 0.00 [get_ports {scan_out[4]}]
+set_input_delay  {*}$reg_outside -max 10.00 [get_ports {scan_in[5]}]
+set_input_delay  {*}$reg_outside -min 0.00 [get_ports {scan_in[5]}]
+set_output_delay {*}$reg_outside -max 10.00 [get_ports {scan_out[5]}]
+set_output_delay {*}$reg_outside -min 0.00 [get_ports {scan_out[5]}]
 
 # ---------------------------------------------------------------------
 # Resets

@@ -96,14 +96,14 @@ output's value while the logic of its clock domain is in reset.
        the monitor's inputs are held low.
    * - ``scan_in``
      - in
-     - 25
+     - 26
      - see 2.2
      - see 2.2
      -
      - Scan chain inputs.
    * - ``scan_out``
      - out
-     - 25
+     - 26
      - see 2.2
      - see 2.2
      -
@@ -217,10 +217,10 @@ output's value while the logic of its clock domain is in reset.
 2.2 Test ports
 --------------
 
-``scan_in`` and ``scan_out`` carry 25 chains. Chains 0 to 3 hold the top's
-``clk_core`` flops and chain 4 its ``clk_reg`` flops. Chains 5 to 24 are
-the lanes' chains, five for each lane, and lane ``N`` uses bits ``5N+5`` to
-``5N+9``. In scan shift ``scan_en`` and ``test_mode`` are held at 1 and
+``scan_in`` and ``scan_out`` carry 26 chains. Chains 0 to 4 hold the top's
+``clk_core`` flops and chain 5 its ``clk_reg`` flops. Chains 6 to 25 are
+the lanes' chains, five for each lane, and lane ``N`` uses bits ``5N+6`` to
+``5N+10``. In scan shift ``scan_en`` and ``test_mode`` are held at 1 and
 both clocks run at 25 MHz.
 
 The following table gives the budgets of the test and reset ports in ns.
@@ -228,8 +228,8 @@ The following table gives the budgets of the test and reset ports in ns.
 ================================= ============ ========== ========== =========
 Ports                             Clock        Functional Shift      Minimum
 ================================= ============ ========== ========== =========
-chains 0 to 3 and 5 to 24         ``clk_core`` 3.2        10.0       0
-chain 4                           ``clk_reg``  8.0        10.0       0
+chains 0 to 4 and 6 to 25         ``clk_core`` 3.2        10.0       0
+chain 5                           ``clk_reg``  8.0        10.0       0
 ``rst_core_n``                    ``clk_core`` async      10.0       0
 ``rst_reg_n``                     ``clk_reg``  async      10.0       0
 ================================= ============ ========== ========== =========

@@ -66,8 +66,12 @@ case "$level" in
     top_netlist=$(netlist_of stompbox_fec "$top_dir") || exit 1
     netlists=("$top_netlist" "$lane_netlist")
     plusargs=$(lengths_of "$top_chains" 0) || { echo "$plusargs"; exit 1; }
+    # the lanes' chains follow the top's own on the scan ports
+    top_count=$(awk '$1 ~ /^[0-9]+$/' "$top_chains" | wc -l)
+    lane_count=$(awk '$1 ~ /^[0-9]+$/' "$lane_dir/reports/scan_chains.rpt" | wc -l)
+    [ "$top_count" -gt 0 ] && [ "$lane_count" -gt 0 ] || fail "no chains in the scan reports"
     for lane in 0 1 2 3; do
-      plusargs+=$(lengths_of "$lane_dir/reports/scan_chains.rpt" $((5 + 5 * lane))) || exit 1
+      plusargs+=$(lengths_of "$lane_dir/reports/scan_chains.rpt" $((top_count + lane_count * lane))) || exit 1
     done
     ;;
   *)

@@ -77,7 +77,7 @@ set pin_pitch             2.88
 # ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
-set core_scan_chains      4
+set core_scan_chains      5
 set scan_chain_plan       [list clk_core $core_scan_chains clk_reg 1]
 set scan_chain_limit      800
 set scan_twins {

@@ -15,9 +15,9 @@ module stompbox_fec (
   input  logic        test_mode,
   // top chains are stitched after placement, so their inputs have no load here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [24:0] scan_in,
+  input  logic [25:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [24:0] scan_out,
+  output logic [25:0] scan_out,
 
   // demapper
   input  logic        dm_valid,
@@ -468,8 +468,8 @@ module stompbox_fec (
     .rst_core_n (rst_core_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[9:5]),
-    .scan_out   (scan_out[9:5]),
+    .scan_in    (scan_in[10:6]),
+    .scan_out   (scan_out[10:6]),
     .in_valid   (lane_valid[0]),
     .in_first   (lane_first[0]),
     .in_last    (lane_last[0]),
@@ -489,8 +489,8 @@ module stompbox_fec (
     .rst_core_n (rst_core_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[14:10]),
-    .scan_out   (scan_out[14:10]),
+    .scan_in    (scan_in[15:11]),
+    .scan_out   (scan_out[15:11]),
     .in_valid   (lane_valid[1]),
     .in_first   (lane_first[1]),
     .in_last    (lane_last[1]),
@@ -510,8 +510,8 @@ module stompbox_fec (
     .rst_core_n (rst_core_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[19:15]),
-    .scan_out   (scan_out[19:15]),
+    .scan_in    (scan_in[20:16]),
+    .scan_out   (scan_out[20:16]),
     .in_valid   (lane_valid[2]),
     .in_first   (lane_first[2]),
     .in_last    (lane_last[2]),
@@ -531,8 +531,8 @@ module stompbox_fec (
     .rst_core_n (rst_core_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[24:20]),
-    .scan_out   (scan_out[24:20]),
+    .scan_in    (scan_in[25:21]),
+    .scan_out   (scan_out[25:21]),
     .in_valid   (lane_valid[3]),
     .in_first   (lane_first[3]),
     .in_last    (lane_last[3]),
@@ -548,7 +548,7 @@ module stompbox_fec (
   );
 
   // top chain outputs until the flow stitches them
-  assign scan_out[4:0] = 5'd0;
+  assign scan_out[5:0] = 6'd0;
 
   // =====================================================================
   // Start latency check
