@@ -3,6 +3,8 @@
   "files": [
     "rtl/common/reset_synchronizer.sv",
     "rtl/common/bit_synchronizer.sv",
+    "rtl/common/clocked_reset_synchronizer.sv",
+    "rtl/common/cleared_bit_synchronizer.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/sram_codeword_bank.sv",
     "rtl/common/sram_map_bank.sv",

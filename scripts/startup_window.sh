@@ -20,7 +20,7 @@ depth=$((window + 4))
 # covers any configuration, map content, credit return and test input.
 rm -rf "$work"
 mkdir -p "$work"
-sources="common/reset_synchronizer top/input_skid_buffer top/marker_correlator top/burst_aligner
+sources="common/reset_synchronizer common/clocked_reset_synchronizer top/input_skid_buffer top/marker_correlator top/burst_aligner
          top/realign_shifter top/lane_dispatcher top/process_monitor"
 for name in $sources top/stompbox_fec top/control_registers top/register_bridge \
             top/monitor_control lane/fec_lane; do
@@ -84,7 +84,7 @@ EOF
 
 # Only the added property is checked. The design's own assertions assume
 # the cut-out units and would fail on their free outputs.
-files="stubs.sv process_monitor.sv reset_synchronizer.sv input_skid_buffer.sv marker_correlator.sv
+files="stubs.sv process_monitor.sv reset_synchronizer.sv clocked_reset_synchronizer.sv input_skid_buffer.sv marker_correlator.sv
        burst_aligner.sv realign_shifter.sv lane_dispatcher.sv stompbox_fec.sv"
 property_line=$(grep -n "assert (!lane_request" "$work/stompbox_fec.sv" | cut -d: -f1)
 {

@@ -12,6 +12,7 @@ include tools/top.mk
 # ---------------------------------------------------------------------
 TOP_DIR    := build/stompbox_fec
 TOP_RTL    := rtl/common/reset_synchronizer.sv rtl/common/bit_synchronizer.sv \
+              rtl/common/clocked_reset_synchronizer.sv rtl/common/cleared_bit_synchronizer.sv \
               rtl/common/clock_gate.sv rtl/common/sram_map_bank.sv \
               rtl/top/input_skid_buffer.sv rtl/top/marker_correlator.sv \
               rtl/top/burst_aligner.sv rtl/top/realign_shifter.sv \

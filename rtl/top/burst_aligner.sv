@@ -7,6 +7,9 @@ module burst_aligner (
   input  logic        rst_n,
   // reset port, read by the checks alone
   input  logic        rst_async_n,
+  // reset of the bank switch, at clock edges outside test mode
+  input  logic        rst_sync_n,
+  input  logic        rst_test_n,
   input  logic        advance,
 
   // configuration
@@ -178,21 +181,20 @@ module burst_aligner (
   assign switch_taken = frame_take & use_switch;
   assign frame_run    = cfg_run & word_run_armed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The bank switch decides which map bank the register port may write,
+  // so it is reset at clock edges, with the register access path.
+  always_ff @(posedge clk or negedge rst_test_n) begin
+    if (!rst_test_n) begin
       active_bank    <= 1'b0;
       switch_pending <= 1'b0;
       switch_age     <= 4'd0;
       switch_armed   <= 1'b0;
-      run_previous   <= 1'b0;
-      run_age        <= 4'd0;
-      run_armed      <= 1'b0;
-      running        <= 1'b0;
-      event_frame    <= 1'b0;
+    end else if (!rst_sync_n) begin
+      active_bank    <= 1'b0;
+      switch_pending <= 1'b0;
+      switch_age     <= 4'd0;
+      switch_armed   <= 1'b0;
     end else begin
-      event_frame  <= frame_take;
-      run_previous <= cfg_run;
-
       // a rise of run refetches the pending switch's grants too
       if (switch_request || (run_rise && switch_pending && !switch_taken)) begin
         switch_pending <= 1'b1;
@@ -208,6 +210,19 @@ module burst_aligner (
         end
         switch_armed <= (switch_age >= 4'd7);
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_previous <= 1'b0;
+      run_age      <= 4'd0;
+      run_armed    <= 1'b0;
+      running      <= 1'b0;
+      event_frame  <= 1'b0;
+    end else begin
+      event_frame  <= frame_take;
+      run_previous <= cfg_run;
 
       if (!cfg_run) begin
         run_age   <= 4'd0;

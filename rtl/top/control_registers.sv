@@ -5,6 +5,8 @@
 module control_registers (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_sync_n,
+  input  logic        rst_test_n,
   input  logic        scan_en,
   input  logic        access_valid,
   input  logic        access_we,
@@ -228,19 +230,12 @@ module control_registers (
     if (!rst_core_n) begin
       cfg_run           <= 1'b0;
       cfg_profile_scale <= 16'h4444;
-      bank_select_write <= 1'b0;
-      bank_select_value <= 1'b0;
       mon_start         <= 1'b0;
     end else begin
-      bank_select_write <= write_access & (access_address == ADDRESS_BANK_SELECT);
-      mon_start         <= write_access & (access_address == ADDRESS_MONITOR_CONTROL) & access_wdata[0];
+      mon_start <= write_access & (access_address == ADDRESS_MONITOR_CONTROL) & access_wdata[0];
 
       if (write_access && access_address == ADDRESS_CONTROL) begin
         cfg_run <= access_wdata[0];
-      end
-
-      if (write_access && access_address == ADDRESS_BANK_SELECT && !switch_pending) begin
-        bank_select_value <= access_wdata[0];
       end
 
       // Each scale has its own decode. Synthesis turns a part-select
@@ -250,6 +245,25 @@ module control_registers (
         if (write_profile_scale && access_address[1:0] == 2'(profile)) begin
           cfg_profile_scale[4*profile +: 4] <= access_wdata[3:0];
         end
+      end
+    end
+  end
+
+  // bank select
+  // Reset at clock edges only, with the bank switch and the register
+  // access, because they decide which bank the port may write.
+  always_ff @(posedge clk_core or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      bank_select_write <= 1'b0;
+      bank_select_value <= 1'b0;
+    end else if (!rst_sync_n) begin
+      bank_select_write <= 1'b0;
+      bank_select_value <= 1'b0;
+    end else begin
+      bank_select_write <= write_access & (access_address == ADDRESS_BANK_SELECT);
+
+      if (write_access && access_address == ADDRESS_BANK_SELECT && !switch_pending) begin
+        bank_select_value <= access_wdata[0];
       end
     end
   end
@@ -388,14 +402,21 @@ module control_registers (
   end
 
   // Register accesses and refused map accesses end in the next cycle.
+  always_ff @(posedge clk_core or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      register_done <= 1'b0;
+    end else if (!rst_sync_n) begin
+      register_done <= 1'b0;
+    end else begin
+      register_done <= access_valid & (~map_address | map_refused);
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      register_done      <= 1'b0;
       register_read_data <= '0;
       map_refused_sticky <= 1'b0;
     end else begin
-      register_done <= access_valid & (~map_address | map_refused);
-
       if (access_valid) begin
         register_read_data <= read_access & ~map_address ? register_word : 32'd0;
       end
@@ -444,38 +465,33 @@ module control_registers (
     assign port_write[bank]   = port_access[bank] & access_we;
 
     // interface flops at the macro pins
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
-        bank_enable[bank]  <= 1'b0;
-        bank_write[bank]   <= 1'b0;
-        bank_address[bank] <= '0;
-      end else begin
-        bank_enable[bank] <= aligner_read[bank] | port_access[bank];
-        bank_write[bank]  <= port_write[bank];
+    // No reset, so that a core reset cannot change a macro input between
+    // clock edges. Their inputs are reset at clock edges, so enable and
+    // write fall at the first edge after the access path enters reset. The
+    // port address has priority, so that a write never depends on the
+    // aligner's read address.
+    always_ff @(posedge clk_core) begin
+      bank_enable[bank] <= aligner_read[bank] | port_access[bank];
+      bank_write[bank]  <= port_write[bank];
 
-        if (aligner_read[bank]) begin
-          bank_address[bank] <= map_read_address;
-        end else if (port_access[bank]) begin
-          bank_address[bank] <= access_address[7:0];
-        end
+      if (port_access[bank]) begin
+        bank_address[bank] <= access_address[7:0];
+      end else if (aligner_read[bank]) begin
+        bank_address[bank] <= map_read_address;
       end
     end
 
     clock_gate u_gate_bank_data (
       .clk         (clk_core),
-      .enable      (port_write[bank] | reset_active),
+      .enable      (port_write[bank]),
       .test_enable (scan_en),
       .gated_clk   (clk_bank_data[bank])
     );
 
     logic [31:0] write_data;
 
-    always_ff @(posedge clk_bank_data[bank] or negedge rst_core_n) begin
-      if (!rst_core_n) begin
-        write_data <= '0;
-      end else begin
-        write_data <= access_wdata;
-      end
+    always_ff @(posedge clk_bank_data[bank]) begin
+      write_data <= access_wdata;
     end
 
     assign bank_write_data[bank] = write_data;
@@ -525,8 +541,10 @@ module control_registers (
   logic [2:0] port_stage;
   logic       map_done;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      port_stage <= '0;
+    end else if (!rst_sync_n) begin
       port_stage <= '0;
     end else begin
       port_stage <= {port_stage[1:0], |port_access};

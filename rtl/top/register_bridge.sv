@@ -14,7 +14,8 @@ module register_bridge (
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   input  logic        clk_core,
-  input  logic        rst_core_n,
+  input  logic        rst_core_sync_n,
+  input  logic        rst_core_test_n,
   output logic        access_valid,
   output logic        access_we,
   output logic [11:0] access_address,
@@ -136,20 +137,31 @@ module register_bridge (
   // request into clk_core
   logic request_seen;
 
-  bit_synchronizer u_request_sync (
-    .clk   (clk_core),
-    .rst_n (rst_core_n),
-    .d     (request_level),
-    .q     (request_seen)
+  cleared_bit_synchronizer u_request_sync (
+    .clk     (clk_core),
+    .rst_n   (rst_core_test_n),
+    .clear_n (rst_core_sync_n),
+    .d       (request_level),
+    .q       (request_seen)
   );
 
   // access sequence
-  // A request that is low when its access ends was dropped by a clk_reg
-  // reset, so the access ends without an acknowledge.
+  // These flops decide every register port access and the map bank writes,
+  // so their reset acts only at clock edges (rst_core_test_n is high
+  // outside test mode). A request that is low when its access ends was
+  // dropped by a clk_reg reset, so the access ends without an acknowledge.
   logic access_busy;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_test_n) begin
+    if (!rst_core_test_n) begin
+      access_valid      <= 1'b0;
+      access_busy       <= 1'b0;
+      acknowledge_level <= 1'b0;
+      access_we         <= 1'b0;
+      access_address    <= '0;
+      access_wdata      <= '0;
+      read_hold         <= '0;
+    end else if (!rst_core_sync_n) begin
       access_valid      <= 1'b0;
       access_busy       <= 1'b0;
       acknowledge_level <= 1'b0;

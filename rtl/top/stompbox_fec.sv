@@ -77,6 +77,23 @@ module stompbox_fec (
     .rst_sync_n  (reg_reset_n)
   );
 
+  // register access path and bank switch
+  // These flops decide the map bank writes and the register port's
+  // acknowledge. Their reset follows the core reset by two clk_core edges
+  // in assertion and release, and never changes between edges outside
+  // test mode.
+  logic core_sync_reset_n;
+  logic core_test_reset_n;
+
+  clocked_reset_synchronizer u_reset_access (
+    .clk         (clk_core),
+    .rst_async_n (rst_core_n),
+    .rst_in_n    (core_reset_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_sync_reset_n),
+    .rst_test_n  (core_test_reset_n)
+  );
+
   // =====================================================================
   // Register port and configuration
   // =====================================================================
@@ -100,7 +117,8 @@ module stompbox_fec (
     .reg_ack          (reg_ack),
     .reg_rdata        (reg_rdata),
     .clk_core         (clk_core),
-    .rst_core_n       (core_reset_n),
+    .rst_core_sync_n  (core_sync_reset_n),
+    .rst_core_test_n  (core_test_reset_n),
     .access_valid     (access_valid),
     .access_we        (access_we),
     .access_address   (access_address),
@@ -146,6 +164,8 @@ module stompbox_fec (
   control_registers u_registers (
     .clk_core            (clk_core),
     .rst_core_n          (core_reset_n),
+    .rst_sync_n          (core_sync_reset_n),
+    .rst_test_n          (core_test_reset_n),
     .scan_en             (scan_en),
     .access_valid        (access_valid),
     .access_we           (access_we),
@@ -315,6 +335,8 @@ module stompbox_fec (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
     .rst_async_n        (rst_core_n),
+    .rst_sync_n         (core_sync_reset_n),
+    .rst_test_n         (core_test_reset_n),
     .advance            (advance),
     .cfg_run            (cfg_run),
     .cfg_start_pattern  (cfg_start_pattern),
