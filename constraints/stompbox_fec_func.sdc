@@ -90,12 +90,17 @@ set_output_delay {*}$reg_outside -min 0.00 [get_ports {scan_out[4]}]
 # ---------------------------------------------------------------------
 # Both resets are released asynchronously into two-flop synchronizers, in
 # the top and in each lane. The core reset is bounded by one clk_core period
-# (8 ns), so its release reaches every synchronizer within one cycle.
+# (8 ns), so its release reaches every synchronizer within one cycle. The
+# same bound covers the core reset port where it gates the acknowledge in
+# clk_reg, at the acknowledge synchronizer's first stage and at reg_ack,
+# well inside a 20 ns clk_reg cycle.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_core_n]
 # The register port's reset is bounded by half a clk_reg period (10 ns, the
 # longest bound allowed).
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_reg_n]
 # The release is resynchronized, so removal at the synchronizers is not timed.
+# At reg_ack either value of the port leaves a whole acknowledge or none,
+# so hold is not timed there either.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # ---------------------------------------------------------------------

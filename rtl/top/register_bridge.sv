@@ -6,7 +6,6 @@ module register_bridge (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
   input  logic        rst_core_async_n,
-  input  logic        test_mode,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [11:0] reg_addr,
@@ -48,24 +47,21 @@ module register_bridge (
     end
   end
 
-  // core reset and acknowledge into clk_reg
-  logic rst_core_reg_n;
+  // acknowledge into clk_reg
+  // The core reset port gates the acknowledge at the synchronizer input
+  // and again at reg_ack, so that no acknowledge reaches reg_ack at an edge
+  // at which the core reset is asserted. No clk_reg flop is cleared by the
+  // core reset outside test mode.
   logic acknowledge_level;
+  logic acknowledge_gated;
   logic acknowledge_seen;
 
-  reset_synchronizer u_core_reset_sync (
-    .clk         (clk_reg),
-    .rst_async_n (rst_core_async_n),
-    .test_mode   (test_mode),
-    .rst_sync_n  (rst_core_reg_n)
-  );
+  assign acknowledge_gated = acknowledge_level & rst_core_async_n;
 
-  // The core reset clears this synchronizer, so an acknowledge still on
-  // its way is never delivered for an access that the reset has undone.
   bit_synchronizer u_acknowledge_sync (
     .clk   (clk_reg),
-    .rst_n (rst_core_reg_n),
-    .d     (acknowledge_level),
+    .rst_n (rst_core_test_n),
+    .d     (acknowledge_gated),
     .q     (acknowledge_seen)
   );
 
@@ -87,11 +83,17 @@ module register_bridge (
   end
 
   // request and acknowledge sequence
+  // reg_ack alone samples the core reset port. request_level and reg_rdata
+  // follow the synchronized acknowledge, so a reset close to the edge
+  // either completes the whole acknowledge or leaves reg_ack low, and the
+  // request is then raised again once the acknowledge has cleared.
   logic        request_level;
   logic        request_start;
+  logic        acknowledge_take;
   logic [31:0] read_hold;
 
-  assign request_start = request_capture & ~request_level & ~reg_ack & ~acknowledge_seen & holdoff_done;
+  assign request_start    = request_capture & ~request_level & ~reg_ack & ~acknowledge_seen & holdoff_done;
+  assign acknowledge_take = request_level & acknowledge_seen;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
@@ -103,10 +105,13 @@ module register_bridge (
         request_level <= 1'b1;
       end
 
-      if (request_level && acknowledge_seen) begin
+      if (acknowledge_take) begin
         request_level <= 1'b0;
-        reg_ack       <= 1'b1;
         reg_rdata     <= read_hold;
+      end
+
+      if (acknowledge_take && rst_core_async_n) begin
+        reg_ack <= 1'b1;
       end
 
       if (reg_ack && !request_capture) begin
@@ -160,7 +165,6 @@ module register_bridge (
       access_we         <= 1'b0;
       access_address    <= '0;
       access_wdata      <= '0;
-      read_hold         <= '0;
     end else if (!rst_core_sync_n) begin
       access_valid      <= 1'b0;
       access_busy       <= 1'b0;
@@ -168,7 +172,6 @@ module register_bridge (
       access_we         <= 1'b0;
       access_address    <= '0;
       access_wdata      <= '0;
-      read_hold         <= '0;
     end else begin
       access_valid <= 1'b0;
 
@@ -182,7 +185,6 @@ module register_bridge (
 
       if (access_done) begin
         access_busy <= 1'b0;
-        read_hold   <= access_rdata;
       end
 
       if (access_done && request_seen) begin
@@ -192,6 +194,15 @@ module register_bridge (
       if (acknowledge_level && !request_seen) begin
         acknowledge_level <= 1'b0;
       end
+    end
+  end
+
+  // read data
+  // Loaded only when an access ends, and no access ends while its
+  // acknowledge is on its way, so clk_reg never samples it changing.
+  always_ff @(posedge clk_core) begin
+    if (access_done) begin
+      read_hold <= access_rdata;
     end
   end
 

@@ -109,7 +109,6 @@ module stompbox_fec (
     .clk_reg          (clk_reg),
     .rst_reg_n        (reg_reset_n),
     .rst_core_async_n (rst_core_n),
-    .test_mode        (test_mode),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),
