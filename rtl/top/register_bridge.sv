@@ -36,15 +36,18 @@ module register_bridge (
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request_capture <= 1'b0;
-      write_capture   <= 1'b0;
-      address_capture <= '0;
-      wdata_capture   <= '0;
     end else begin
       request_capture <= reg_req;
-      write_capture   <= reg_we;
-      address_capture <= reg_addr;
-      wdata_capture   <= reg_wdata;
     end
+  end
+
+  // The command fields have no reset. The clk_reg reset can clear the
+  // request flops just before an edge and so load the held command, which
+  // then takes these unchanged fields rather than partly cleared ones.
+  always_ff @(posedge clk_reg) begin
+    write_capture   <= reg_we;
+    address_capture <= reg_addr;
+    wdata_capture   <= reg_wdata;
   end
 
   // acknowledge into clk_reg
