@@ -106,9 +106,10 @@ reason = "scan chains are stitched by location after the first global placement"
 # Crossings
 # ---------------------------------------------------------------------
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_bridge.request_level", "u_bridge.acknowledge_level"]
-reason = "the register port's request and acknowledge levels each cross through a two-flop synchronizer"
+scheme   = "synchroniser"
+from     = ["u_bridge.request_level", "u_bridge.acknowledge_level"]
+gated_by = ["u_reset_access.stage2"]
+reason   = "the register port's request and acknowledge levels each cross through a two-flop synchronizer. The access path's reset clears the request synchronizer at clk_core edges, and the core reset port gates the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -125,9 +126,30 @@ reason = "the read data is held in clk_core until the next access, and clk_reg l
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["u_reset_core.stage1", "u_reset_core.stage2", "u_bridge.u_core_reset_sync.stage1", "u_bridge.u_core_reset_sync.stage2"]
+to     = ["u_reset_core.stage1", "u_reset_core.stage2"]
 modes  = ["func"]
-reason = "the core reset is asserted asynchronously and released through two-flop synchronizers in clk_core and, for the acknowledge path, in clk_reg"
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_core.stage2"]
+to     = ["u_reset_access.stage1"]
+modes  = ["func"]
+reason = "the core reset's asynchronous assertion reaches the register access path, the inputs of the map bank pin flops and the bank switch only through this two-flop synchronizer without asynchronous clear, so that their reset asserts and releases at clk_core edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n"]
+to     = ["u_bridge.u_acknowledge_sync.stage1"]
+modes  = ["func"]
+reason = "the core reset port gates the acknowledge at the first stage of its two-flop synchronizer into clk_reg, so that no acknowledge sampled after the reset asserts is delivered. No clk_reg flop is cleared by the core reset in functional mode"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_bridge.reg_ack"]
+modes  = ["func"]
+reason = "reg_ack alone samples the core reset port, so that no acknowledge reaches reg_ack at an edge at which the core reset is asserted (specification, section 7). request_level and reg_rdata follow the synchronized acknowledge only, so a reset near the edge completes the whole acknowledge or leaves reg_ack low with the request pending. A metastable reg_ack has the 10 ns before the requester samples it to resolve"
 
 [[crossing]]
 scheme = "reset"
