@@ -486,7 +486,8 @@ rising edges of ``clk_reg``. The following rules hold.
 4. The requester may raise ``reg_req`` again once ``reg_ack`` is low. The
    block starts the new access only after the old acknowledge has cleared
    through ``clk_core``, so an early request waits and is not lost.
-5. ``reg_rdata`` keeps its value until the next acknowledge.
+5. ``reg_rdata`` keeps its value until the next acknowledge, or until a
+   core reset cancels an acknowledge (section 9).
 6. A requester that lowers ``reg_req`` before ``reg_ack`` breaks the
    protocol. An access whose request was captured is still performed, and
    ``reg_ack`` is then high for one cycle.
@@ -544,7 +545,8 @@ that the core performs in cycle ``t+2`` or later, and in none performed
 earlier (specification, section 11.1). A write to them is ignored. Release
 1.0.1 reads 0 at these addresses. Map words keep every bit
 written, reserved bits included. The map banks are not cleared by either
-reset.
+reset, and a reset changes no map word but that of a requested map write
+(section 9).
 
 ``STATUS[5]`` (input back-pressure seen, from release 2.3) is set by every
 rising edge of ``clk_core`` at which ``dm_valid`` is high and ``dm_ready``
@@ -595,6 +597,13 @@ following table gives what is seen at the ports around each of them.
        too, from release 1.1), ``STATUS`` and the monitor return to their reset
        values, and map bank 0 becomes the active bank. The map banks keep their contents. The register port keeps
        running, and an access that is pending completes after the reset.
+   * - Core reset during a map write from the register port
+     - The word takes its new value or keeps its old one, and no other word
+       of either bank changes. The core may still write the word in the
+       first ``clk_core`` cycles of the reset (specification, section 7).
+       Its acknowledge is then cancelled, and the write is performed again
+       after the reset, as the row for a reset after the core has
+       acknowledged gives.
    * - ``clk_reg`` reset alone
      - ``reg_ack`` and ``reg_rdata`` fall to 0. The datapath, the
        configuration, the counters, ``STATUS`` and the map banks are not affected. An access that the
@@ -616,9 +625,14 @@ following table gives what is seen at the ports around each of them.
      - If the reset is asserted before the ``clk_reg`` edge at which
        ``reg_ack`` would rise, ``reg_ack`` does not rise. The access stays
        pending and is performed again after the reset, so a read returns
-       the value after the reset and a write is applied after the reset. If
-       ``reg_ack`` has already risen, it stays high until ``reg_req``
-       falls, and the access counts as done before the reset.
+       the value after the reset and a write is applied after the reset.
+       ``reg_rdata`` can take the cancelled access's read data while
+       ``reg_ack`` stays low. A map write performed again after the reset
+       is refused if its bank is then held by the aligner (map bank 0 is
+       active after the reset), and ``STATUS[2]`` is set, though the word
+       already holds the written value. If ``reg_ack`` has already risen,
+       it stays high until ``reg_req`` falls, and the access counts as done
+       before the reset.
    * - Core reset while ``reg_ack`` is high
      - ``reg_ack`` stays high until ``reg_req`` falls. The next access
        waits until the core reset has ended.

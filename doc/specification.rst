@@ -440,15 +440,38 @@ asynchronously and released through a two-flop synchronizer in its own
 domain. Each lane has its own synchronizer for ``rst_core_n``. In
 ``test_mode`` each synchronized reset follows its port directly.
 
+The register access path decides register accesses and map bank writes.
+It holds the bridge's ``clk_core`` side, the end of each access,
+``BANK_SELECT`` and the bank switch, and it takes the core reset through a
+second two-flop synchronizer with no asynchronous clear. Its reset is
+asserted two ``clk_core`` edges after that of the rest of the core logic
+and released two edges after it, and outside ``test_mode`` it acts only at
+clock edges. The flops at the map bank pins have no reset, so a core reset
+changes a bank input only at a clock edge. No ``clk_reg`` flop is cleared
+by the core reset outside ``test_mode``. Instead the ``rst_core_n`` port
+gates the acknowledge at the input of its synchronizer into ``clk_reg`` and
+at ``reg_ack``.
+
+Outside ``test_mode``, ``rst_core_n`` must be held low for more than 2
+``clk_reg`` cycles (40 ns), so that an acknowledge already inside the
+synchronizer is cancelled as well. After a shorter pulse such an
+acknowledge can still reach ``reg_ack``, and the access can then be
+performed once more after the reset.
+
 A reset of one domain alone leaves the other running.
 
 * While the ``clk_core`` logic is in reset, ``dm_ready`` and every
   ``decN_valid`` are low, and the register port gives no ``reg_ack``. A
-  pending access completes after the reset ends. The core reset is also
-  synchronized into ``clk_reg``. It cancels an acknowledge that has not yet
-  reached ``reg_ack``, so the request stays pending and is served again after
-  the reset. An acknowledge already on ``reg_ack`` stays high until
-  ``reg_req`` falls, and no new access starts before then.
+  pending access completes after the reset ends. The core reset cancels an
+  acknowledge that has not yet reached ``reg_ack``, so the request stays
+  pending and is served again after the reset. An acknowledge already on
+  ``reg_ack`` stays high until ``reg_req`` falls, and no new access starts
+  before then. For the first 2 or 3 ``clk_core`` edges after ``rst_core_n``
+  falls, until the register access path is in reset, the core can still
+  perform a pending access, and its acknowledge is cancelled in the same
+  way. No word of either map bank changes through a core reset, except the
+  word of a map write that the register port has requested, which holds
+  either its old or its new value.
 * While the ``clk_reg`` logic is in reset, ``reg_ack`` is low, and the core
   side drops any half-done handshake without a second access. After the
   reset the bridge waits 3 ``clk_reg`` cycles before it starts a new
