@@ -26,6 +26,7 @@ module control_registers (
   input  logic        map_read_bank,
   input  logic [7:0]  map_read_address,
   output logic [31:0] map_read_data,
+  output logic [1:0][127:0] grant_skip,
   input  logic        event_burst_found,
   input  logic        event_burst_missed,
   input  logic        event_end_missed,
@@ -541,6 +542,74 @@ module control_registers (
 
   assign access_done  = register_done | map_done;
   assign access_rdata = map_done & ~access_we ? bank_capture[map_bank] : register_read_data | stall_read_data;
+
+  // =================================================================
+  // Grant records
+  // =================================================================
+
+  // Each bank's last and empty flags are kept in registers beside it, so
+  // that the aligner passes over empty grants without reading them. A
+  // record takes its flag from the bank's own pin registers at the edge at
+  // which the bank writes, and like the bank it has no reset. Grant 127
+  // ends every list and is never skipped, so it has no record.
+  logic [1:0] record_write_last;
+  logic [1:0] record_write_empty;
+  logic [1:0] clk_record_last;
+  logic [1:0] clk_record_empty;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_grant_record
+    logic [126:0] last_flag;
+    logic [126:0] empty_flag;
+
+    assign record_write_last[bank]  = bank_enable[bank] & bank_write[bank] & ~bank_address[bank][0];
+    assign record_write_empty[bank] = bank_enable[bank] & bank_write[bank] &  bank_address[bank][0];
+
+    clock_gate u_gate_record_last (
+      .clk         (clk_core),
+      .enable      (record_write_last[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_record_last[bank])
+    );
+
+    clock_gate u_gate_record_empty (
+      .clk         (clk_core),
+      .enable      (record_write_empty[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_record_empty[bank])
+    );
+
+    always_ff @(posedge clk_record_last[bank]) begin
+      for (int grant = 0; grant < 127; grant++) begin
+        if (bank_address[bank][7:1] == 7'(grant)) begin
+          last_flag[grant] <= bank_write_data[bank][31];
+        end
+      end
+    end
+
+    always_ff @(posedge clk_record_empty[bank]) begin
+      for (int grant = 0; grant < 127; grant++) begin
+        if (bank_address[bank][7:1] == 7'(grant)) begin
+          empty_flag[grant] <= (bank_write_data[bank][15:0] == 16'd0);
+        end
+      end
+    end
+
+    assign grant_skip[bank] = {1'b0, empty_flag & ~last_flag};
+
+    // The aligner's searches take up to three cycles to follow a record,
+    // so a bank must not be read within three cycles of a record change.
+    logic [2:0] record_recent;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        record_recent <= '0;
+      end else begin
+        record_recent <= {record_recent[1:0], record_write_last[bank] | record_write_empty[bank]};
+        assert (!(map_read_valid && map_read_bank == bank[0]) || record_recent == 3'd0)
+          else $error("control_registers: map bank %0d read within three cycles of a grant record change", bank);
+      end
+    end
+  end
 
 endmodule
 
