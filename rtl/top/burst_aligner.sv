@@ -27,6 +27,8 @@ module burst_aligner (
   output logic        map_read_bank,
   output logic [7:0]  map_read_address,
   input  logic [31:0] map_read_data,
+  // grants that the searches pass over, none where the port is left open
+  input  logic [1:0][127:0] grant_skip = '0,
 
   // stage 2 word
   input  logic        word_valid,
@@ -128,13 +130,15 @@ module burst_aligner (
 
   // reserved grant bits and the always-present first cut are not stored
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic grant_t make_grant(input logic [31:0] word0, input logic [31:0] word1);
+  function automatic grant_t make_grant(input logic [31:0] word0, input logic [31:0] word1,
+                                        input logic final_grant);
     grant_t grant;
     cut_t   first;
     first              = cut_step({word1[15:0], 3'b000});
     grant.start        = word0[19:0];
     grant.profile      = word0[21:20];
-    grant.last         = word0[31];
+    // grant 127 ends the list whatever its last flag
+    grant.last         = word0[31] | final_grant;
     grant.empty        = (word1[15:0] == 16'd0);
     grant.burst_id     = word1[31:16];
     grant.first_length = first.length;
@@ -147,6 +151,33 @@ module burst_aligner (
   // pattern bit k moves to LLR position k + offset, modulo 32
   function automatic logic [31:0] rotate_pattern(input logic [31:0] pattern, input logic [3:0] offset);
     return 32'({pattern, pattern} >> (6'd32 - {2'b00, offset}));
+  endfunction
+
+  // lowest set bit as a tree of pairs, 127 when none is set
+  function automatic logic [6:0] lowest_set(input logic [127:0] bits);
+    logic       valid [8][128];
+    logic [6:0] index [8][128];
+    for (int i = 0; i < 128; i++) begin
+      valid[0][i] = bits[i];
+      index[0][i] = 7'd0;
+    end
+    for (int level = 1; level < 8; level++) begin
+      for (int i = 0; i < (128 >> level); i++) begin
+        valid[level][i] = valid[level-1][2*i] | valid[level-1][2*i+1];
+        index[level][i] = valid[level-1][2*i] ? index[level-1][2*i]
+                                              : index[level-1][2*i+1] | (7'd1 << (level - 1));
+      end
+    end
+    return index[7][0];
+  endfunction
+
+  // first grant after the given one that is not skipped
+  function automatic logic [6:0] next_kept(input logic [127:0] skip, input logic [6:0] after);
+    logic [127:0] open;
+    for (int i = 0; i < 128; i++) begin
+      open[i] = !skip[i] && (7'(i) > after);
+    end
+    return lowest_set(open);
   endfunction
 
   // =====================================================================
@@ -247,8 +278,9 @@ module burst_aligner (
 
   // Frame head grants: four reads into the switch set from each switch
   // request, and four from each rise of run into the set that the next
-  // frame takes. Nothing is fetched from reset, as the active bank has
-  // not been written yet.
+  // frame takes. The two grants are the bank's first two that are not
+  // skipped. Nothing is fetched from reset, as the active bank has not
+  // been written yet.
   logic       head_start;
   logic       start_bank;
   logic       start_to_switch;
@@ -268,6 +300,28 @@ module burst_aligner (
   logic       issue_queue_first;
   logic [1:0] queue_count;
 
+  logic [6:0] fetch_index_next;
+  logic       active_bank_next;
+
+  // Grant search
+  // Each bank's first grant that is not skipped waits in a register, and
+  // one search serves the rest. In the two cycles after a head start it
+  // finds the head's second grant, then the grant at which the queue
+  // resumes after the frame set. Otherwise it finds the grant after
+  // fetch_index, a cycle before the read that needs it. The search starts
+  // from registers of its own, loaded with the next cycle's bank and
+  // index, because the 128-bit search leaves no time for a select.
+  logic [6:0] first_kept [2];
+  logic       search_bank;
+  logic [6:0] search_after;
+  logic       search_bank_next;
+  logic [6:0] search_after_next;
+  logic [6:0] search_result;
+  logic [6:0] search_index;
+  logic [6:0] head_second;
+  logic [6:0] next_resume;
+  logic [6:0] switch_resume;
+
   assign head_start        = switch_request | run_rise;
   assign start_bank        = (switch_request | switch_pending) ? bank_select_value : active_bank;
   assign start_to_switch   = switch_request | (switch_pending & !switch_taken);
@@ -284,13 +338,42 @@ module burst_aligner (
     if (head_start) begin
       map_read_valid   = 1'b1;
       map_read_bank    = start_bank;
-      map_read_address = 8'd0;
+      map_read_address = {first_kept[start_bank], 1'b0};
     end else if (issue_head) begin
       map_read_valid   = 1'b1;
       map_read_bank    = head_bank;
-      map_read_address = {6'd0, 2'(3'd4 - head_reads_left)};
+      case (head_reads_left)
+        3'd3    : map_read_address = {first_kept[head_bank], 1'b1};
+        3'd2    : map_read_address = {search_index, 1'b0};
+        default : map_read_address = {head_second, 1'b1};
+      endcase
     end else if (issue_queue) begin
       map_read_valid   = 1'b1;
+    end
+  end
+
+  assign search_result = next_kept(grant_skip[search_bank], search_after);
+
+  always_comb begin
+    search_bank_next  = active_bank_next;
+    search_after_next = fetch_index_next;
+    if (head_start) begin
+      search_bank_next  = start_bank;
+      search_after_next = first_kept[start_bank];
+    end else if (head_reads_left == 3'd3) begin
+      search_bank_next  = head_bank;
+      search_after_next = search_result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_kept[0] <= lowest_set(~grant_skip[0]);
+    first_kept[1] <= lowest_set(~grant_skip[1]);
+    search_bank   <= search_bank_next;
+    search_after  <= search_after_next;
+    search_index  <= search_result;
+    if (head_reads_left == 3'd2) begin
+      head_second <= search_index;
     end
   end
 
@@ -322,15 +405,18 @@ module burst_aligner (
   logic [2:0] tag_switch;
   logic [2:0] tag_slot;
   logic [2:0] tag_word;
+  logic [2:0] tag_final;
   logic       issue_to_head;
   logic       issue_to_switch;
   logic       issue_slot;
   logic       issue_word;
+  logic       issue_final;
 
   assign issue_to_head   = head_start | issue_head;
   assign issue_to_switch = head_start ? start_to_switch : head_to_switch;
   assign issue_slot      = !head_start & (3'd4 - head_reads_left >= 3'd2);
   assign issue_word      = head_start ? 1'b0 : (issue_head ? head_reads_left[0] : fetch_second);
+  assign issue_final     = (map_read_address[7:1] == 7'd127);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -339,12 +425,14 @@ module burst_aligner (
       tag_switch <= 3'b000;
       tag_slot   <= 3'b000;
       tag_word   <= 3'b000;
+      tag_final  <= 3'b000;
     end else begin
       tag_valid  <= {tag_valid[1:0],  map_read_valid};
       tag_head   <= {tag_head[1:0],   issue_to_head};
       tag_switch <= {tag_switch[1:0], issue_to_switch};
       tag_slot   <= {tag_slot[1:0],   issue_slot};
       tag_word   <= {tag_word[1:0],   issue_word};
+      tag_final  <= {tag_final[1:0],  issue_final};
       // a frame start cancels queue reads of the old frame
       if (frame_take) begin
         tag_valid <= {tag_valid[1:0] & tag_head[1:0], map_read_valid & issue_to_head};
@@ -380,7 +468,7 @@ module burst_aligner (
       queue_word0 <= map_read_data;
     end
     if (arrive && tag_word[2]) begin
-      fetched        <= make_grant(arrive_word0, map_read_data);
+      fetched        <= make_grant(arrive_word0, map_read_data, tag_final[2]);
       fetched_head   <= tag_head[2];
       fetched_switch <= tag_switch[2];
       fetched_slot   <= tag_slot[2];
@@ -473,6 +561,19 @@ module burst_aligner (
     end
     if (push_switch && fetched_slot) begin
       switch1 <= fetched;
+    end
+  end
+
+  // grant at which the queue resumes after each set
+  always_ff @(posedge clk) begin
+    if (switch_taken) begin
+      next_resume <= switch_resume;
+    end
+    if (head_reads_left == 3'd1 && !head_to_switch) begin
+      next_resume <= search_index;
+    end
+    if (head_reads_left == 3'd1 && head_to_switch) begin
+      switch_resume <= search_index;
     end
   end
 
@@ -672,6 +773,19 @@ module burst_aligner (
   end
 
   // fetch state
+  // A frame resumes the queue after its set's second grant, and each
+  // fetched grant moves the fetch to the next grant that is not skipped.
+  always_comb begin
+    fetch_index_next = fetch_index;
+    if (frame_take) begin
+      fetch_index_next = use_switch ? switch_resume : next_resume;
+    end else if (issue_queue && fetch_second) begin
+      fetch_index_next = search_index;
+    end
+  end
+
+  assign active_bank_next = active_bank ^ switch_taken;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_index    <= 7'd0;
@@ -679,16 +793,15 @@ module burst_aligner (
       fetch_inflight <= 2'd0;
       list_closed    <= 1'b0;
     end else begin
+      fetch_index <= fetch_index_next;
       if (frame_take) begin
         fetch_inflight <= 2'd0;
-        fetch_index    <= 7'd2;
         list_closed    <= frame_last;
         fetch_done     <= frame_last;
       end else begin
         fetch_inflight <= fetch_inflight + {1'b0, issue_queue & !fetch_second}
                         - {1'b0, push_queue};
         if (issue_queue && fetch_second) begin
-          fetch_index <= fetch_index + 7'd1;
           if (fetch_index == 7'd127) begin
             fetch_done <= 1'b1;
           end

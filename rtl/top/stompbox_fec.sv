@@ -123,6 +123,7 @@ module stompbox_fec (
   logic        map_read_bank;
   logic [7:0]  map_read_address;
   logic [31:0] map_read_data;
+  logic [1:0][127:0] grant_skip;
   logic        event_burst_found;
   logic        event_burst_missed;
   logic        event_end_missed;
@@ -167,6 +168,7 @@ module stompbox_fec (
     .map_read_bank       (map_read_bank),
     .map_read_address    (map_read_address),
     .map_read_data       (map_read_data),
+    .grant_skip          (grant_skip),
     .event_burst_found   (event_burst_found),
     .event_burst_missed  (event_burst_missed),
     .event_end_missed    (event_end_missed),
@@ -329,6 +331,7 @@ module stompbox_fec (
     .map_read_bank      (map_read_bank),
     .map_read_address   (map_read_address),
     .map_read_data      (map_read_data),
+    .grant_skip         (grant_skip),
     .word_valid         (input_valid),
     .word_first         (input_word[64]),
     .word_armed         (input_word[65]),
