@@ -130,8 +130,11 @@ Word    Bits    Field
 1       31:16   ``burst_id``
 ======= ======= =========================================================
 
-An empty grant (``bytes`` = 0) is skipped without a marker search, so a map
-for a frame without bursts is one empty grant with ``last`` set.
+An empty grant (``bytes`` = 0) is skipped without a marker search and takes
+no stream time, so the next grant is searched wherever section 3.2 lets it
+begin, however many empty grants stand before it. An empty grant with
+``last`` set still ends the list, so a map for a frame without bursts is one
+empty grant with ``last`` set.
 
 3.2 Burst layout
 ----------------
@@ -166,16 +169,17 @@ pattern bit is 0 and ``-llr`` where it is 1, a signed value from -256 to
 A start marker is found when its correlation is greater than or equal to the
 signed 10-bit ``START_THRESHOLD``, and the burst starts. Otherwise the burst
 is missed: ``BURSTS_MISSED`` counts it, its data is dropped and the next
-grant is searched. A grant whose start marker begins before the current
-burst's end marker has ended, or before the position of the word being
-correlated when the grant comes up, is also missed. So is a grant whose
-start marker begins before the previous grant has been declared found or
-missed, since the two markers overlap. A frame start while a start marker is
-partly correlated abandons that grant, and the grant counts as missed. When
-several grants are missed in one cycle, ``BURSTS_MISSED`` counts each of
-them, one a cycle in the cycles that follow. An end marker is checked
-against ``END_THRESHOLD``. A failed end check counts in ``ENDS_MISSED`` and
-changes nothing else, since the burst's codewords are already on their way.
+grant that is not empty is searched. A grant whose start marker begins
+before the current burst's end marker has ended, or before the position of
+the word being correlated when the grant comes up, is also missed. So is a
+grant whose start marker begins before the grant ahead of it that is not
+empty has been declared found or missed, since the two markers overlap. A
+frame start while a start marker is partly correlated abandons that grant,
+and the grant counts as missed. When several grants are missed in one cycle,
+``BURSTS_MISSED`` counts each of them, one a cycle in the cycles that follow.
+An end marker is checked against ``END_THRESHOLD``. A failed end check counts
+in ``ENDS_MISSED`` and changes nothing else, since the burst's codewords are
+already on their way.
 
 The correlator keeps one accumulator for the current burst's end marker and
 one for the next grant's start marker, so one word can carry the end of one
@@ -406,20 +410,28 @@ one. ``BANK_SELECT`` holds the wanted bank. Writing it with the active bank
 changes nothing. Writing it with the other bank starts a switch, whose
 cycle 0 is the cycle in which the core applies the write (``control_registers``
 pulses ``bank_select_write``). The aligner takes the other bank at once and
-has fetched its first two grants by cycle 8, and ``STATUS[0]`` shows the
-switch as pending. The switch takes effect at the first frame start whose
-first word is accepted in cycle 8 or later, whether or not ``CONTROL.run``
-is set, and the old bank then returns to the register port. A frame whose
-first word is accepted earlier keeps the old bank and its prefetched grants,
-and the switch takes effect at the following frame start.
+has fetched the list's first two grants by cycle 8, passing over empty grants
+that do not end the list, and ``STATUS[0]`` shows the switch as pending. The
+switch takes effect at the first frame start whose first word is accepted in
+cycle 8 or later, whether or not ``CONTROL.run`` is set, and the old bank
+then returns to the register port. A frame whose first word is accepted
+earlier keeps the old bank and its prefetched grants, and the switch takes
+effect at the following frame start.
 
-After reset no grant is fetched. Setting run fetches the first two grants of
-the bank that the next frame takes, which is the wanted bank while a switch
-is pending. Cycle 0 is then the first cycle in which ``CONTROL`` holds run,
-for a pending switch as well, and frame starts are processed from the first
-one whose first word is accepted in cycle 8 or later. Grants fetched while
-run is 0 are never used, so software loads a map and switches to it before
-it sets run.
+After reset no grant is fetched. Setting run fetches the list's first two
+grants in the same way from the bank that the next frame takes, which is the
+wanted bank while a switch is pending. Cycle 0 is then the first cycle in
+which ``CONTROL`` holds run, for a pending switch as well, and frame starts
+are processed from the first one whose first word is accepted in cycle 8 or
+later. Grants fetched while run is 0 are never used, so software loads a map
+and switches to it before it sets run.
+
+The register unit keeps a record of the ``last`` flag and the empty flag
+(``bytes`` = 0) of every grant of both banks, written with the grant's words.
+The aligner finds each grant that it fetches from these records, so it never
+reads an empty grant that does not end the list. The records follow a map
+write within three cycles, before the register port's next access can take
+effect, and like the banks they are not cleared by either reset.
 
 ``BANK_SELECT`` reads back the last value accepted. A write during a pending
 switch changes nothing.
