@@ -1207,6 +1207,11 @@ counted in clock cycles, so the cases hold at any ``clk_core`` period. Only
 the reset sweeps (operations 09 and 0A) give a time, the delay in ps from
 the rise of ``reg_req`` to the reset.
 
+Operation 0B waits until the input words up to its first argument are
+taken and every expected codeword of the current reset period has left its
+port. It fails once the number of ``clk_core`` cycles in its third argument
+has passed, so a case can drain and read the counters of each reset period.
+
 The monitor result is read with operation 11, whose arguments are the
 window in ``clk_core`` cycles, the tolerance in counts and the mask of the
 compared bits. The testbench expects the result valid, with a count within
