@@ -100,7 +100,7 @@ class Burst:
     """One grant of a map, with what its channel content should be."""
 
     def __init__(self, start, size, burst_id, profile=0, start_score=None,
-                 end_score=None, content=True):
+                 end_score=None, content=True, last=None):
         self.start = start
         self.size = size
         self.burst_id = burst_id
@@ -108,6 +108,7 @@ class Burst:
         self.start_score = start_score
         self.end_score = end_score
         self.content = content
+        self.last = last
 
     @property
     def coded(self):
@@ -121,8 +122,8 @@ class Burst:
 def grants_of(plan):
     grants = []
     for index, burst in enumerate(plan):
-        grants.append(Grant(burst.start, burst.profile, index == len(plan) - 1,
-                            burst.size, burst.burst_id))
+        last = index == len(plan) - 1 if burst.last is None else burst.last
+        grants.append(Grant(burst.start, burst.profile, last, burst.size, burst.burst_id))
     return grants
 
 
@@ -1176,11 +1177,213 @@ def case_decoder_stall():
     case.emit()
 
 
+# ---------------------------------------------------------------------
+# Empty grants
+# ---------------------------------------------------------------------
+
+def empty_grants(rng, count, low, high, identity):
+    """Empty grants with their starts in order between two positions."""
+    starts = sorted(rng.randint(low, high) for _ in range(count))
+    return [Burst(start, 0, identity + index, rng.randrange(4), content=False)
+            for index, start in enumerate(starts)]
+
+
+def repeated(config, rng, plan, frames):
+    segment = Segment(rng, config)
+    for _ in range(frames):
+        segment.add_frame(frame_length(plan), plan)
+    return segment
+
+
+def decoy(rng, start, identity):
+    """Burst on the channel behind the end of the list, never searched."""
+    return Burst(start, short_size(rng), identity, rng.randrange(4))
+
+
+def start_period(case, segment):
+    """Configure a reset period and switch to each new map at its frame.
+
+    A new map is loaded while the frame before it runs, and its frame waits
+    for the switch.
+    """
+    first_word = [len(case.inputs) + segment.frame_base(f) for f in range(len(segment.frames))]
+    first = case.configure(segment)
+    bank = 1
+    for frame in range(1, len(segment.frames)):
+        plan = segment.frames[frame][1]
+        if plan is segment.frames[frame - 1][1]:
+            continue
+        case.wait_input(first_word[frame - 1] + 1)
+        case.poll(STATUS, STATUS_ACTIVE * bank, STATUS_PENDING | STATUS_ACTIVE)
+        bank = 1 - bank
+        case.load_map(bank, plan)
+        case.write(BANK_SELECT, bank)
+        segment.waits[frame] = (case.mark(), 50)
+        case.switch_map(segment, frame, bank, plan)
+    return first
+
+
+def run_periods(case, segments):
+    """Each segment in a reset period of its own, drained and counted."""
+    results = []
+    for index, segment in enumerate(segments):
+        if index:
+            case.core_reset(4, len(case.inputs))
+        first = start_period(case, segment)
+        _, result = case.add_segment(segment, first)
+        case.wait_drain(limit=len(segment.words) + 2000)
+        case.check_counters(result)
+        results.append(result)
+    case.end()
+    case.emit()
+    assert len(case.script) <= 1024
+    return [result.counters for result in results]
+
+
+def case_empty_between():
+    case = Case("empty_between", 112, FLAG_HOLD_READY)
+    rng = case.rng
+    segments = []
+
+    # one-byte bursts at 8 and 360 with five empty grants between
+    plan = [Burst(8, 1, 0xC000)]
+    plan += empty_grants(rng, 5, 8, 360, 0xC001)
+    plan.append(Burst(plan[0].end, 1, 0xC006))
+    assert plan[-1].start == 360 and len(plan) == 7
+    segments.append(repeated({}, rng, plan, 3))
+
+    # ten empty grants between two short bursts at random word offsets
+    head = Burst(rng.randrange(64), short_size(rng), 0xC100, rng.randrange(4))
+    plan = [head] + empty_grants(rng, 10, head.start, head.end, 0xC101)
+    plan.append(Burst(head.end, short_size(rng), 0xC10B, rng.randrange(4)))
+    segments.append(repeated({"scales": [4, 6, 3, 9]}, rng, plan, 3))
+
+    # 126 empty grants between grant 0 and grant 127, which ends the list
+    # with its last flag and then by its position alone
+    for identity, last in ((0xC200, True), (0xC300, False)):
+        head = Burst(rng.randrange(64), rng.choice([1, short_size(rng)]), identity,
+                     rng.randrange(4))
+        plan = [head] + empty_grants(rng, 126, head.start, head.end, identity + 1)
+        plan.append(Burst(head.end, short_size(rng), identity + 127, rng.randrange(4),
+                          last=last))
+        assert len(plan) == 128
+        segments.append(repeated({"scales": [4, 5, 7, 2]}, rng, plan, 3))
+
+    # shorts and mediums back to back, with 0 to 20 empty grants between
+    # neighbours
+    counts = [0, 1, 2, 3, 4, 5, 5, 6, 7, 9, 12, 20]
+    rng.shuffle(counts)
+    plan = []
+    position = rng.randrange(16)
+    identity = 0xC400
+    for count in counts + [None]:
+        size = rng.randint(106, 200) if rng.random() < 0.3 else short_size(rng)
+        burst = Burst(position, size, identity, rng.randrange(4))
+        plan.append(burst)
+        identity += 1
+        if count is None:
+            break
+        plan += empty_grants(rng, count, burst.start, burst.end, identity)
+        identity += count
+        position = burst.end + rng.choice([0, 0, 0, 5])
+    assert len(plan) <= 128
+    segments.append(repeated({"start_pattern": random_pattern(rng),
+                              "end_pattern": random_pattern(rng),
+                              "scales": [4, 3, 8, 4]}, rng, plan, 3))
+
+    counters = run_periods(case, segments)
+    assert [period["bursts_found"] for period in counters] == [6, 6, 6, 6, 39]
+    assert all(period["bursts_missed"] == 0 for period in counters)
+
+
+def case_empty_head():
+    case = Case("empty_head", 113, FLAG_HOLD_READY)
+    rng = case.rng
+
+    def behind(plan, count, identity):
+        specs = [dict(size=short_size(rng), burst_id=identity + index, profile=rng.randrange(4))
+                 for index in range(count)]
+        return chain(plan[-1].end, specs)
+
+    # grant 0 empty, grant 1 on the frame's first LLR
+    def map_one(identity):
+        plan = [Burst(0, 0, identity, rng.randrange(4), content=False),
+                Burst(0, short_size(rng), identity + 1, rng.randrange(4))]
+        return plan + behind(plan, 2, identity + 2)
+
+    # grants 0 and 1 empty, grant 2 at LLR 48
+    def map_two(identity):
+        plan = empty_grants(rng, 2, 0, 48, identity)
+        plan.append(Burst(48, short_size(rng), identity + 2, rng.randrange(4)))
+        return plan + behind(plan, 2, identity + 3)
+
+    # many empty grants, then the first burst on the frame's first LLR
+    def map_many(identity, count):
+        plan = empty_grants(rng, count, 0, 0, identity)
+        plan.append(Burst(0, short_size(rng), identity + count, rng.randrange(4)))
+        return plan + behind(plan, min(127 - count, 3), identity + count + 1)
+
+    segments = [repeated({}, rng, map_one(0xD000), 3),
+                repeated({"scales": [4, 2, 6, 4]}, rng, map_two(0xD100), 3),
+                repeated({"scales": [5, 4, 4, 3]}, rng, map_many(0xD200, 126), 3)]
+    assert len(segments[2].frames[0][1]) == 128
+
+    # the same heads across bank switches, from a map without empty grants
+    first = Burst(0, short_size(rng), 0xD300, rng.randrange(4))
+    plans = [[first] + behind([first], 3, 0xD301), map_one(0xD400), map_two(0xD500),
+             map_many(0xD600, 40)]
+    segment = Segment(rng, {"scales": [4, 9, 4, 6]})
+    for index, plan in enumerate(plans):
+        for _ in range(1 if index == 0 else 2):
+            segment.add_frame(frame_length(plan), plan)
+
+    counters = run_periods(case, segments + [segment])
+    assert [period["bursts_found"] for period in counters] == [9, 9, 6, 24]
+    assert all(period["bursts_missed"] == 0 for period in counters)
+
+
+def case_empty_last():
+    case = Case("empty_last", 114, FLAG_HOLD_READY)
+    rng = case.rng
+
+    def bursts(start, count, identity):
+        specs = [dict(size=rng.randint(106, 200) if index % 3 == 1 else short_size(rng),
+                      burst_id=identity + index, profile=rng.randrange(4))
+                 for index in range(count)]
+        return chain(start, specs)
+
+    # Empty grants end the list, the last of them with its last flag set. A
+    # burst with good markers follows on the channel and in the next grant of
+    # the bank, so that a search past the end of the list finds it.
+    def ending(plan, count, identity):
+        start = plan[-1].end if plan else 0
+        tail = empty_grants(rng, count, plan[-1].start if plan else 0, start, identity)
+        tail[-1].last = True
+        return plan + tail + [decoy(rng, start + rng.choice([0, 7, 40]), identity + count)]
+
+    segments = [repeated({}, rng, ending(bursts(0, 5, 0xE000), 1, 0xE005), 3)]
+
+    # a frame without bursts, then lists that end in two and in twenty
+    # empty grants, across bank switches
+    plans = [ending([], 1, 0xE100),
+             ending(bursts(rng.randrange(32), 3, 0xE200), 2, 0xE203),
+             ending(bursts(0, 2, 0xE300), 20, 0xE302)]
+    segment = Segment(rng, {"scales": [4, 6, 2, 4], "start_pattern": random_pattern(rng)})
+    for plan in plans:
+        segment.add_frame(frame_length(plan), plan)
+        segment.add_frame(frame_length(plan), plan)
+
+    counters = run_periods(case, segments + [segment])
+    assert [period["bursts_found"] for period in counters] == [15, 10]
+    assert all(period["bursts_missed"] == 0 for period in counters)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (case_workload, case_back_to_back, case_offsets, case_ready_drops,
                   case_markers, case_bank_switch, case_registers, case_resets,
-                  case_reset_sweep, case_monitor, case_decoder_stall):
+                  case_reset_sweep, case_monitor, case_decoder_stall, case_empty_between,
+                  case_empty_head, case_empty_last):
         build()
 
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
