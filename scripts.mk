@@ -5,7 +5,7 @@
 include tools/scripts.mk
 
 .PHONY: clock-signoff power-split fourstate scanshift-lane scanshift-top pulsewidth flat-timing utilization halo spare-congestion stage3-masking startup-window \
-        speed-study
+        reset-reach reset-reach-cases speed-study
 
 SCRIPTS_DIR := build/scripts
 
@@ -26,6 +26,30 @@ stage3-masking:
 # ---------------------------------------------------------------------
 startup-window:
 	scripts/startup_window.sh $(SCRIPTS_DIR)/startup_window
+
+# ---------------------------------------------------------------------
+# Reach of the core reset in the top netlist
+# ---------------------------------------------------------------------
+# Functional mode holds test_mode and scan_en at 0. The cases are a small
+# netlist that passes and one-line edits of it that must fail.
+RESET_REACH_NETLIST ?= $(TOP_DIR)/synth.v
+RESET_REACH_CHECK    = python3 scripts/reset_reach.py --bank-cell $(MAP_MASTER) \
+                       --constant test_mode=0 --constant scan_en=0 \
+                       --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RESET_REACH_DIR     := $(SCRIPTS_DIR)/reset_reach
+
+reset-reach: $(RESET_REACH_NETLIST)
+	@mkdir -p $(RESET_REACH_DIR)
+	@$(RESET_REACH_CHECK) $(addprefix --liberty ,$(TOP_LIBS)) --netlist $(RESET_REACH_NETLIST) \
+	    > $(RESET_REACH_DIR)/reset_reach.log 2>&1; status=$$?; \
+	grep -sE '^(FIGURE|FAIL|pass|info) ' $(RESET_REACH_DIR)/reset_reach.log \
+	    || { echo "FAIL  reset-reach gave no result ($(RESET_REACH_DIR)/reset_reach.log)"; status=1; }; \
+	grep -qs '^pass ' $(RESET_REACH_DIR)/reset_reach.log || status=1; \
+	exit $$status
+
+reset-reach-cases:
+	@scripts/reset_reach_cases.sh $(RESET_REACH_DIR)/cases $(RESET_REACH_CHECK) \
+	    --liberty $(KIT)/sg13g2_sram/lib/$(MAP_MASTER)_slow_1p08V_125C.lib
 
 # ---------------------------------------------------------------------
 # Floorplan utilization of both levels
