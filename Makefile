@@ -273,8 +273,8 @@ signoff:
 	$(MAKE) power-split
 	status=0; \
 	$(MAKE) -k fourstate utilization halo spare-congestion scanshift-lane scanshift-top pulsewidth flat-timing \
-	    clock-signoff stage3-masking startup-window merge-equivalence merge-equivalence-one-gate backpressure-mutants \
-	    revision-trial picture-lane picture-top || status=1; \
+	    clock-signoff reset-reach reset-reach-cases stage3-masking startup-window merge-equivalence \
+	    merge-equivalence-one-gate backpressure-mutants revision-trial picture-lane picture-top || status=1; \
 	$(MAKE) FLAT_SCOPE=fec_lane flat-timing || status=1; \
 	exit $$status
 

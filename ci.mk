@@ -34,8 +34,8 @@ ci-installed:
 # faults. Each prints its time, and the run fails if any step failed.
 CI_STEPS := ci-function-fec_lane ci-function-stompbox_fec ci-bench-10ns \
             ci-unit ci-datapath-bench ci-lane-bench global-lane ci-placed check-lane \
-            ci-equivalence ci-early-fec_lane synth-top check-spares-top ci-early-stompbox_fec \
-            merge-equivalence merge-equivalence-one-gate
+            ci-equivalence ci-early-fec_lane synth-top reset-reach reset-reach-cases check-spares-top \
+            ci-early-stompbox_fec merge-equivalence merge-equivalence-one-gate
 
 ci:
 	@mkdir -p $(CI_DIR); \

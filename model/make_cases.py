@@ -1223,6 +1223,11 @@ under the mask of its second argument and also requires the record to give
 exactly the bit 5 of its first argument. Flag bit 1 of a core reset
 (operation 07) keeps ``dm_valid`` high across the reset with a word outside
 any frame, until the block takes that word.
+
+The folder ``reset_reach`` is not generated. It holds a small gate netlist
+written by hand for ``make reset-reach-cases``, which passes the reset reach
+check, and the check's own script makes each failing case from it by a
+one-line edit.
 """
 
 
