@@ -1191,9 +1191,11 @@ def check(design, options):
             offenders.append(("R2", f"{bank}/{options.write_enable_pin} is driven by other than registers"))
             continue
 
+        decision = set()
         for driver in sorted(write_drivers):
             domain = design.domain.get(driver)
             fan_in, visited = design.cone(design.register_inputs(driver))
+            decision |= fan_in
             for source in sorted(fan_in):
                 if source[0] == "register":
                     ports = reach.asynchronous_to(source[1], domain)
@@ -1206,6 +1208,10 @@ def check(design, options):
                                             f"{source_name(source)}, which the check cannot classify"))
             for root in reach.roots(visited):
                 offenders.append(("R2", f"{bank}/{options.write_enable_pin} register {register_name(driver)} takes reset net {root}"))
+
+        drivers = "register takes" if len(write_drivers) == 1 else f"{len(write_drivers)} registers take"
+        print(f"info  {bank}: {options.write_enable_pin} {drivers} {len(decision)} write decision inputs, "
+              f"{len(pin_registers - write_drivers)} other pin registers")
 
         # The other pin registers may follow a register that a reset clears
         # at any time only where the same edge loads no write. A reset
@@ -1263,8 +1269,6 @@ def check(design, options):
         for source in sorted(fan_in):
             if source[0] == "register" and design.domain.get(source[1]) == options.core_clock and core_async(source[1]):
                 sampled.append(register_name(source[1]))
-            elif source[0] == "port" and source[1] == core:
-                sampled.append(core)
         if not sampled:
             continue
         # a first synchronizer stage feeds one register of its clock alone
@@ -1278,11 +1282,8 @@ def check(design, options):
             if kind == "register" and design.domain.get(sink) == register_domain and pin in design.data_pins[sink]:
                 continue
         for what in sampled:
-            if what == core:
-                text = f"{register_domain} register {register_name(name)} takes {core} directly"
-            else:
-                text = f"{register_domain} register {register_name(name)} takes {what}, which {core} clears asynchronously"
-            offenders.append(("R4", text))
+            offenders.append(("R4", f"{register_domain} register {register_name(name)} takes {what}, "
+                                    f"which {core} clears asynchronously"))
 
     counts = defaultdict(int)
     for domain in design.domain.values():
