@@ -184,18 +184,20 @@ backpressure-mutants:
 # ---------------------------------------------------------------------
 # Merge equivalence
 # ---------------------------------------------------------------------
-# Release 2.3's change was a patch on a copy of release 2.2's RTL. The RTL
-# here is synthesized with revision_code as a black box, and the netlist
-# is proved equal both to this RTL and to release 2.3's (commit 1dab6c2
-# with eco/input_backpressure/rtl.patch). The revision byte reads 0x03
-# here and 0x02 in release 2.3, which is why its module is a box on every
-# side.
+# Release 2.3's change was a patch on a copy of release 2.2's RTL, and
+# release 2.4 (commit bac3637) merged it into the source. Release 2.4's RTL
+# is synthesized with revision_code as a black box, and the netlist is
+# proved equal both to that RTL and to release 2.3's (commit 1dab6c2 with
+# eco/input_backpressure/rtl.patch). The revision byte reads 0x03 in 2.4
+# and 0x02 in release 2.3, which is why its module is a box on every side.
 MERGE_DIR       := build/merge_equivalence
 MERGE_BASE      := 1dab6c2
+MERGE_RELEASE   := bac3637
 MERGE_BEFORE    := $(MERGE_DIR)/release_2.3
+MERGE_SOURCE    := $(MERGE_DIR)/release_2.4
 MERGE_ONE_GATE  := $(MERGE_DIR)/one_gate
 MERGE_BOXES     := revision_code
-MERGE_RTL       := $(sort $(TOP_RTL) $(LANE_RTL))
+MERGE_RTL       := $(sort $(filter-out rtl/common/clocked_reset_synchronizer.sv rtl/common/cleared_bit_synchronizer.sv,$(TOP_RTL) $(LANE_RTL)))
 MERGE_MACROS    := $(KIT)/sg13g2_sram/lib/$(MAP_MASTER)_slow_1p08V_125C.lib \
                    $(KIT)/sg13g2_sram/lib/$(LANE_MACROS)_slow_1p08V_125C.lib \
                    $(abspath views/process_monitor_slow_1p08V_125C.lib)
@@ -221,22 +223,28 @@ $(MERGE_BEFORE)/patched.txt: eco/input_backpressure/rtl.patch
 	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(MERGE_BEFORE) < $<
 	cd $(MERGE_BEFORE) && find rtl -type f | sort | xargs md5sum > patched.txt
 
-merge-equivalence: $(MERGE_BEFORE)/patched.txt
+$(MERGE_SOURCE)/source.txt:
+	rm -rf $(MERGE_SOURCE)
+	mkdir -p $(MERGE_SOURCE)
+	set -o pipefail; git archive $(MERGE_RELEASE) rtl | tar -x -C $(MERGE_SOURCE)
+	cd $(MERGE_SOURCE) && find rtl -type f | sort | xargs md5sum > source.txt
+
+merge-equivalence: $(MERGE_BEFORE)/patched.txt $(MERGE_SOURCE)/source.txt
 	rm -rf $(MERGE_DIR)/merged
-	$(call merge_synthesize,.,$(MERGE_DIR)/merged)
-	$(call merge_prove,$(MERGE_DIR)/merged,.,$(MERGE_DIR)/merged/own)
+	$(call merge_synthesize,$(MERGE_SOURCE),$(MERGE_DIR)/merged)
+	$(call merge_prove,$(MERGE_DIR)/merged,$(MERGE_SOURCE),$(MERGE_DIR)/merged/own)
 	$(call merge_prove,$(MERGE_DIR)/merged,$(MERGE_BEFORE),$(MERGE_DIR)/merged/release_2.3)
 
-# The set term's AND made an OR on a copy of the RTL. The copy's netlist
+# The set term's AND made an OR on a copy of release 2.4's RTL. The copy's netlist
 # must still match the copy, and the proof against release 2.3 must find
 # the difference (exit 1), so that no refusal or timeout can pass here.
-merge-equivalence-one-gate: $(MERGE_BEFORE)/patched.txt
+merge-equivalence-one-gate: $(MERGE_BEFORE)/patched.txt $(MERGE_SOURCE)/source.txt
 	rm -rf $(MERGE_ONE_GATE)
 	mkdir -p $(MERGE_ONE_GATE)/source
-	cp -r rtl $(MERGE_ONE_GATE)/source/
+	cp -r $(MERGE_SOURCE)/rtl $(MERGE_ONE_GATE)/source/
 	sed -i 's/(input_offered && input_skid_full)/(input_offered || input_skid_full)/' \
 	    $(MERGE_ONE_GATE)/source/rtl/top/control_registers.sv
-	@test $$(diff -r rtl $(MERGE_ONE_GATE)/source/rtl | grep -c '^>') -eq 1 \
+	@test $$(diff -r $(MERGE_SOURCE)/rtl $(MERGE_ONE_GATE)/source/rtl | grep -c '^>') -eq 1 \
 	    || { echo "merge-equivalence-one-gate: the copy does not differ in exactly one line"; exit 1; }
 	$(call merge_synthesize,$(MERGE_ONE_GATE)/source,$(MERGE_ONE_GATE))
 	$(call merge_prove,$(MERGE_ONE_GATE),$(MERGE_ONE_GATE)/source,$(MERGE_ONE_GATE)/own)

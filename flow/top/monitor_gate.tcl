@@ -43,8 +43,23 @@ if {$gating_master eq $monitor_gating_cell} {
     [$gating findITerm A] connect $gate_flop_net
     [$gating findITerm B] connect $enable_net
     [$gating findITerm X] connect $gate_net
+} elseif {[string match "sg13g2_and2_*" $gating_master]} {
+    # Where the inverted test_mode also feeds other logic, synthesis gives
+    # an AND of its own size. It takes the gating cell's size, with the
+    # flop on input A.
+    set input_a [[$gating findITerm A] getNet]
+    set input_b [[$gating findITerm B] getNet]
+    set driver_b [net_driver $input_b]
+    if {[[$driver_b getInst] findITerm CLK] ne "NULL"} {
+        [$gating findITerm A] disconnect
+        [$gating findITerm B] disconnect
+        [$gating findITerm A] connect $input_b
+        [$gating findITerm B] connect $input_a
+    }
+    $gating swapMaster [$db findMaster $monitor_gating_cell]
+    set gate_flop_net [[$gating findITerm A] getNet]
 } else {
-    error "monitor gate is driven by $gating_master, expected a NOR with an inverted input"
+    error "monitor gate is driven by $gating_master, expected an AND or a NOR with an inverted input"
 }
 set gate_flop [[net_driver $gate_flop_net] getInst]
 if {[$gate_flop findITerm CLK] eq "NULL" || ![string match "u_monitor_control.gate_flop*" [$gate_flop getName]]} {
