@@ -794,8 +794,10 @@ starts meet the burst logic.
    * - Frame start while a start marker is partly correlated
      - The grant is abandoned and counted in ``BURSTS_MISSED``
        (specification, section 4.1).
-   * - Start marker that begins before the previous grant is declared
-     - The grant is missed and counted (specification, section 4.1).
+   * - Start marker that begins right after a missed start marker
+     - Missed and counted if it begins in the word in which the missed
+       marker ends, correlated if it begins two or more words later, and
+       either for the word between (specification, section 4.1).
    * - Frame start during a burst
      - The burst continues to its end. A grant of the new frame whose start
        marker begins before that burst's end marker has ended is missed

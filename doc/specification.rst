@@ -171,10 +171,16 @@ signed 10-bit ``START_THRESHOLD``, and the burst starts. Otherwise the burst
 is missed: ``BURSTS_MISSED`` counts it, its data is dropped and the next
 grant that is not empty is searched. A grant whose start marker begins
 before the current burst's end marker has ended, or before the position of
-the word being correlated when the grant comes up, is also missed. So is a
-grant whose start marker begins before the grant ahead of it that is not
-empty has been declared found or missed, since the two markers overlap. A
-frame start while a start marker is partly correlated abandons that grant,
+the word being correlated when the grant comes up, is also missed. After a
+start marker that is missed, the next grant that is not empty is missed if
+its start marker begins in the input word in which the missed marker ends,
+and is correlated if it begins two or more words later. If it begins in
+the next word, the outcome depends on the input's timing and is free (at
+the full input rate it is missed, and with an idle cycle between the two
+words it is correlated). The outcome is also free for a grant that begins
+within 8 words of the end of the marker two grants ahead of it, where both
+of those grants were missed, as such grants stand closer than section 3.2
+allows. A frame start while a start marker is partly correlated abandons that grant,
 and the grant counts as missed. When several grants are missed in one cycle,
 ``BURSTS_MISSED`` counts each of them, one a cycle in the cycles that follow.
 An end marker is checked against ``END_THRESHOLD``. A failed end check counts
