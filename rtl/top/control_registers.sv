@@ -569,11 +569,11 @@ module control_registers (
   // that the aligner passes over empty grants without reading them. A
   // record takes its flag from the bank's own pin registers at the edge at
   // which the bank writes, and like the bank it has no reset. Grant 127
-  // ends every list and is never skipped, so it has no record.
+  // ends every list and is never skipped, so it has no record. The records
+  // stay on the free-running clock, because a gated group of 127 flops
+  // needs a deeper tree than the band's and arrives late.
   logic [1:0] record_write_last;
   logic [1:0] record_write_empty;
-  logic [1:0] clk_record_last;
-  logic [1:0] clk_record_empty;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_grant_record
     logic [126:0] last_flag;
@@ -582,31 +582,12 @@ module control_registers (
     assign record_write_last[bank]  = bank_enable[bank] & bank_write[bank] & ~bank_address[bank][0];
     assign record_write_empty[bank] = bank_enable[bank] & bank_write[bank] &  bank_address[bank][0];
 
-    clock_gate u_gate_record_last (
-      .clk         (clk_core),
-      .enable      (record_write_last[bank]),
-      .test_enable (scan_en),
-      .gated_clk   (clk_record_last[bank])
-    );
-
-    clock_gate u_gate_record_empty (
-      .clk         (clk_core),
-      .enable      (record_write_empty[bank]),
-      .test_enable (scan_en),
-      .gated_clk   (clk_record_empty[bank])
-    );
-
-    always_ff @(posedge clk_record_last[bank]) begin
+    always_ff @(posedge clk_core) begin
       for (int grant = 0; grant < 127; grant++) begin
-        if (bank_address[bank][7:1] == 7'(grant)) begin
+        if (record_write_last[bank] && bank_address[bank][7:1] == 7'(grant)) begin
           last_flag[grant] <= bank_write_data[bank][31];
         end
-      end
-    end
-
-    always_ff @(posedge clk_record_empty[bank]) begin
-      for (int grant = 0; grant < 127; grant++) begin
-        if (bank_address[bank][7:1] == 7'(grant)) begin
+        if (record_write_empty[bank] && bank_address[bank][7:1] == 7'(grant)) begin
           empty_flag[grant] <= (bank_write_data[bank][15:0] == 16'd0);
         end
       end
