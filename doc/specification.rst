@@ -180,8 +180,8 @@ the full input rate it is missed, and with an idle cycle between the two
 words it is correlated). The outcome is also free for a grant that begins
 within 8 words of the end of the marker two grants ahead of it, where both
 of those grants were missed, as such grants stand closer than section 3.2
-allows. A frame start while a start marker is partly correlated abandons that grant,
-and the grant counts as missed. When several grants are missed in one cycle,
+allows. A frame start while a start marker is partly correlated abandons
+that grant, and the grant counts as missed. When several grants are missed in one cycle,
 ``BURSTS_MISSED`` counts each of them, one a cycle in the cycles that follow.
 An end marker is checked against ``END_THRESHOLD``. A failed end check counts
 in ``ENDS_MISSED`` and changes nothing else, since the burst's codewords are

@@ -195,10 +195,11 @@ set signal_layers         Metal2-TopMetal1
 set clock_layers          Metal3-TopMetal1
 set lane_bus_layers       Metal4-TopMetal1
 set long_net_span         300.0
-# The target equals the band's use, so that the placer spreads the logic
-# evenly. At 0.60 it packed the aligner's window logic into a column at
-# x = 1,100 to 1,300 um, and global routing overflowed there.
-set place_density         0.55
+# The target equals the band's use (0.64 at the floorplan), so that the
+# placer spreads the logic evenly. Above the use it packed the aligner's
+# window logic into a column at x = 1,100 to 1,300 um, and global routing
+# overflowed there.
+set place_density         0.64
 set place_route_target    0.90
 set picture_placed_width  1200
 set picture_placed_height 420
