@@ -446,3 +446,39 @@ From release 1.2 the ECO's RTL, bench case, model change and unit bench are merg
 sign-off bench runs ``decoder_stall`` with the other cases, ``make unit`` runs the unit
 benches, and ``make stall-mutants`` runs the ten mutations on the merged sources
 (``runs/release_1.2.rst``).
+
+10 Review of the release 2.5 plan
+=================================
+
+The plan of release 2.5 (power recovery by clock gating at both levels, the
+core reset's branch to each lane and the band's overflow) was reviewed by
+reading before it was issued. The cases below were found. Release 2.5 is
+deferred behind the repairs of release 2.4.1 (specification, section 17),
+so none of the covering tests has been run. Release 2.4.1 adds a fifth
+``clk_core`` chain to the top, so the chain room of X1 is measured again
+when the plan is taken up.
+
+==== ======== ===================================================== ========================================================= =====================================================
+ID   Severity Failing case                                          Fix                                                       Covered by
+==== ======== ===================================================== ========================================================= =====================================================
+X1   high     The plan let a late enable be registered one cycle    No flop is added at either level; a late enable is built  Chain lengths from the stitching report; scan shift
+              ahead, but the band's four clk_core chains held 3,196 from earlier terms that exist.                            through every chain.
+              of 3,200 places, so a fifth new flop breaks the
+              800-flop chain target, and a clk_reg chain cannot
+              take them.
+X2   high     The monitor control's result and cycle counts meet    The monitor control stays ungated with that reason; a new The unit benches and the datapath bench in CI.
+              the gating rule, but its unit bench is built without  module goes in rtl/common/ or inside its unit's file.
+              the kit's cell models, so a gate cell there is an
+              unknown module; the datapath bench lists the band's
+              files by name.
+X3   medium   The equivalence step pairs registers one to one by    No new flop; the proof is tried on one gated group first  The gate-aware proof against 2.4's RTL and its
+              name, so an enable registered ahead has no partner in and seen failing on a copy with one enable changed.       failing copy.
+              the reference and a gate on one side only is untried.
+X4   medium   ID stays 0x5BFEC003 under a locked bench, and the     The release step sets 0x04 in the RTL, model, bench and   The release run of 2.5 and its table against the
+              plan did not say which database becomes the masks if  cases, rebuilds from that source and signs off that       candidate; the bench diff.
+              the revision moves later.                             database, compared with the candidate.
+X5   medium   A mutant that does not change function was to survive Enable mutations include the dropped reset term and run   The enable mutations at both starts.
+              with an unchecked reason, and every gate opens on the from an all-zero and a random start; a survivor needs a
+              reset term, which a run from an all-zero start cannot proof that no output changes.
+              test.
+==== ======== ===================================================== ========================================================= =====================================================

@@ -45,19 +45,29 @@ if {$gating_master eq $monitor_gating_cell} {
     [$gating findITerm X] connect $gate_net
 } elseif {[string match "sg13g2_and2_*" $gating_master]} {
     # Where the inverted test_mode also feeds other logic, synthesis gives
-    # an AND of its own size. It takes the gating cell's size, with the
-    # flop on input A.
-    set input_a [[$gating findITerm A] getNet]
-    set input_b [[$gating findITerm B] getNet]
-    set driver_b [net_driver $input_b]
-    if {[[$driver_b getInst] findITerm CLK] ne "NULL"} {
-        [$gating findITerm A] disconnect
-        [$gating findITerm B] disconnect
-        [$gating findITerm A] connect $input_b
-        [$gating findITerm B] connect $input_a
-    }
-    $gating swapMaster [$db findMaster $monitor_gating_cell]
+    # an AND behind a shared inverter. It is replaced by the same cells as
+    # the NOR, with an inverter of its own.
     set gate_flop_net [[$gating findITerm A] getNet]
+    set enable_net    [[$gating findITerm B] getNet]
+    if {[[[net_driver $gate_flop_net] getInst] findITerm CLK] eq "NULL"} {
+        set gate_flop_net [[$gating findITerm B] getNet]
+        set enable_net    [[$gating findITerm A] getNet]
+    }
+    set test_inverter [[net_driver $enable_net] getInst]
+    if {![string match "sg13g2_inv_*" [[$test_inverter getMaster] getName]]} {
+        error "monitor gate's AND takes [[$test_inverter getMaster] getName], expected an inverter of test_mode"
+    }
+    set test_net [[$test_inverter findITerm A] getNet]
+    odb::dbInst_destroy $gating
+
+    set enable_net [odb::dbNet_create $block monitor_gate_enable]
+    set inverter [odb::dbInst_create $block [$db findMaster $monitor_test_inverter] monitor_test_inverter]
+    [$inverter findITerm A] connect $test_net
+    [$inverter findITerm Y] connect $enable_net
+    set gating [odb::dbInst_create $block [$db findMaster $monitor_gating_cell] monitor_gate_driver]
+    [$gating findITerm A] connect $gate_flop_net
+    [$gating findITerm B] connect $enable_net
+    [$gating findITerm X] connect $gate_net
 } else {
     error "monitor gate is driven by $gating_master, expected an AND or a NOR with an inverted input"
 }
