@@ -60,6 +60,16 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Reset synchronizers kept in the form written, so that the test-mode
+# select of each stays a select of its own and the reset port is not folded
+# into the logic that reads the synchronized reset, where test_mode = 0
+# would no longer block it
+set reset_synchronizers [get_cells {u_reset_core u_reset_reg u_reset_access}]
+if {[llength $reset_synchronizers] != 3} {
+    error "expected 3 reset synchronizers, found [llength $reset_synchronizers]"
+}
+set_dont_touch $reset_synchronizers
+
 # Revision byte's tie cells instantiated in the RTL, kept with both cells of
 # each pair so that a metal change can move a bit to the other one
 set revision_ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *u_revision*]
