@@ -128,14 +128,7 @@ scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_reset_core.stage1", "u_reset_core.stage2"]
 modes  = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in clk_core"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reset_core.stage2"]
-to     = ["u_reset_access.stage1"]
-modes  = ["func"]
-reason = "the core reset's asynchronous assertion reaches the register access path, the inputs of the map bank pin flops and the bank switch only through this two-flop synchronizer without asynchronous clear, so that their reset asserts and releases at clk_core edges"
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in clk_core. The register access path takes that synchronizer's output through a second two-flop synchronizer without asynchronous clear (u_reset_access), a path within clk_core that is timed, so that its reset asserts and releases at clk_core edges"
 
 [[crossing]]
 scheme = "synchroniser"
