@@ -68,7 +68,7 @@
       "+test=ready_drops +seed=1",
       "+test=ready_drops +seed=2",
       "+test=markers",
-      "+test=bank_switch",
+      "+test=bank_switch+empty_between+empty_head+empty_last",
       "+test=registers",
       "+test=resets",
       "+test=reset_sweep",

@@ -1403,6 +1403,13 @@ Each case folder holds the register script (``script.hex``), the input words
 with sideband, valid gaps and synchronization marks (``input.hex``), the
 expected codewords and words of each decoder port and the case settings.
 
+The testbench runs the cases that ``+test`` names, one or several joined
+by ``+`` (``+test=bank_switch+empty_between``). Each case starts from both
+resets as at power-up and is checked in full, but the map banks and their
+grant records keep what the cases before it wrote, since no reset clears
+them. The runs of the design description's bench are those that sign-off
+and ``tb/run.sh`` run.
+
 Each line of a script is one operation of 128 bits, in hexadecimal. From
 the top it holds the operation code (8 bits), its flags (8 bits), a
 register address (16 bits) and three arguments of 32 bits each. Waits are
