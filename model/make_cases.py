@@ -157,6 +157,7 @@ class Segment:
         self.switches = {}
         self.waits = {}
         self.pauses = {}
+        self.restarts = set()
         self.gaps = None
         self.words = []
 
@@ -1204,23 +1205,46 @@ def start_period(case, segment):
     """Configure a reset period and switch to each new map at its frame.
 
     A new map is loaded while the frame before it runs, and its frame waits
-    for the switch.
+    for the switch. Before a frame of segment.restarts, run is cleared and
+    set again once the frame before it has been taken, after the switch
+    where there is one, and the frame waits for that.
     """
     first_word = [len(case.inputs) + segment.frame_base(f) for f in range(len(segment.frames))]
     first = case.configure(segment)
     bank = 1
     for frame in range(1, len(segment.frames)):
         plan = segment.frames[frame][1]
-        if plan is segment.frames[frame - 1][1]:
+        switch = plan is not segment.frames[frame - 1][1]
+        if not switch and frame not in segment.restarts:
             continue
-        case.wait_input(first_word[frame - 1] + 1)
-        case.poll(STATUS, STATUS_ACTIVE * bank, STATUS_PENDING | STATUS_ACTIVE)
-        bank = 1 - bank
-        case.load_map(bank, plan)
-        case.write(BANK_SELECT, bank)
+        if switch:
+            case.wait_input(first_word[frame - 1] + 1)
+            case.poll(STATUS, STATUS_ACTIVE * bank, STATUS_PENDING | STATUS_ACTIVE)
+            bank = 1 - bank
+            case.load_map(bank, plan)
+            case.write(BANK_SELECT, bank)
+        if frame in segment.restarts:
+            restart_run(case, first_word[frame], switch)
         segment.waits[frame] = (case.mark(), 50)
-        case.switch_map(segment, frame, bank, plan)
+        if switch:
+            case.switch_map(segment, frame, bank, plan)
     return first
+
+
+def restart_run(case, next_frame, switch):
+    """Clear run and set it again between two frames.
+
+    The frame before has left the input and its last burst has ended, so no
+    grant is lost, and the next frame's grants are those that the rise of
+    run fetches.
+    """
+    case.wait_input(next_frame)
+    case.wait_core(40)
+    case.write(CONTROL, 0)
+    case.read(CONTROL, 0)
+    case.write(CONTROL, 1)
+    pending = STATUS_PENDING if switch else 0
+    case.read(STATUS, pending, STATUS_PENDING)
 
 
 def run_periods(case, segments):
@@ -1337,8 +1361,21 @@ def case_empty_head():
         for _ in range(1 if index == 0 else 2):
             segment.add_frame(frame_length(plan), plan)
 
-    counters = run_periods(case, segments + [segment])
-    assert [period["bursts_found"] for period in counters] == [9, 9, 6, 24]
+    # Heads fetched again by a rise of run: in bank 1 and then in bank 0
+    # with no switch pending, where they go to the active bank's set, and
+    # with a switch to bank 1 pending, where they go to its own set. This
+    # period draws from a seed of its own, so the periods before it keep
+    # their data.
+    rng = random.Random(1131)
+    plans = [map_one(0xD700), map_two(0xD800), map_many(0xD900, 40)]
+    restart = Segment(rng, {"scales": [4, 7, 5, 4]})
+    for plan in plans:
+        restart.add_frame(frame_length(plan), plan)
+        restart.add_frame(frame_length(plan), plan)
+    restart.restarts = {1, 3, 4}
+
+    counters = run_periods(case, segments + [segment, restart])
+    assert [period["bursts_found"] for period in counters] == [9, 9, 6, 24, 20]
     assert all(period["bursts_missed"] == 0 for period in counters)
 
 
@@ -1373,8 +1410,46 @@ def case_empty_last():
         segment.add_frame(frame_length(plan), plan)
         segment.add_frame(frame_length(plan), plan)
 
-    counters = run_periods(case, segments + [segment])
-    assert [period["bursts_found"] for period in counters] == [15, 10]
+    # In each bank a list that runs on past twenty empty grants is written
+    # over with one that ends at the last of them, with a decoy in the next
+    # grant, and then with one that runs on again. A last flag record that
+    # keeps its old value, or that a write of another grant changes, lets
+    # the search run past the end to the decoy. The empty grants stand behind
+    # a one-byte burst with the next burst right after it, so that the
+    # search has no time to read them one by one. This period draws from a
+    # seed of its own, so the periods before it keep their data.
+    rng = random.Random(1141)
+
+    def head(identity):
+        plan = bursts(0, 2, identity)
+        plan.append(Burst(plan[-1].end, 1, identity + 2, rng.randrange(4)))
+        return plan
+
+    def runs_past(identity):
+        plan = head(identity)
+        plan += empty_grants(rng, 20, plan[-1].start, plan[-1].end, identity + 3)
+        specs = [dict(size=short_size(rng), burst_id=identity + 23 + index,
+                      profile=rng.randrange(4)) for index in range(2)]
+        return plan + chain(plan[2].end, specs)
+
+    # The decoy's last flag is cleared, so that the map's final word 0 has
+    # last at 0 and a last flag written to every other grant clears the end.
+    def ends_at(identity):
+        plan = ending(head(identity), 20, identity + 3)
+        plan[-1].last = False
+        return plan
+
+    plans = [runs_past(0xE400), runs_past(0xE500), ends_at(0xE600), ends_at(0xE700),
+             runs_past(0xE800), runs_past(0xE900)]
+    lists = [model.grant_list(model.bank_image(grants_of(plan))) for plan in plans]
+    assert [len(grants) for grants in lists] == [25, 25, 23, 23, 25, 25]
+    assert all(grants[22].size == 0 for grants in lists)
+    rewritten = Segment(rng, {"scales": [4, 3, 6, 4], "end_pattern": random_pattern(rng)})
+    for plan in plans:
+        rewritten.add_frame(frame_length(plan), plan)
+
+    counters = run_periods(case, segments + [segment, rewritten])
+    assert [period["bursts_found"] for period in counters] == [15, 10, 26]
     assert all(period["bursts_missed"] == 0 for period in counters)
 
 
