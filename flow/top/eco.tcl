@@ -31,6 +31,35 @@ proc extract_routed {} {
     read_spef  $build_dir/eco.spef
 }
 
+# Cells on data paths under the margin are sized up in place on the same
+# extraction. The clock edits and the extracted wires took up to 0.3 ns from
+# paths that the global route's estimate passed, such as a one-drive gate
+# left on a 120 fF wire.
+proc size_routed_setup {block label} {
+    global eco_setup_margin
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence size -skip_cell_moves
+    set sized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        incr sized
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                touch_net $net
+            }
+        }
+    }
+    puts [format "%s: %d cells sized for setup, worst slack %.3f ns" $label $sized [worst_slack -max]]
+    return $sized
+}
+
 remove_fillers
 for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     extract_routed
@@ -47,6 +76,7 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     if {$round > 1} {
         incr changes [hold_lane_inputs $block "clock round $round"]
     }
+    incr changes [size_routed_setup $block "clock round $round"]
     if {$changes == 0} {
         global_route -end_incremental
         break
