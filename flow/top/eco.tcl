@@ -31,7 +31,7 @@ proc extract_routed {} {
     read_spef  $build_dir/eco.spef
 }
 
-# Cells on data paths under the margin are sized up in place on the same
+# Cells on data paths under the margin are sized up or buffered on the same
 # extraction. The clock edits and the extracted wires took up to 0.3 ns from
 # paths that the global route's estimate passed, such as a one-drive gate
 # left on a 120 fF wire.
@@ -41,7 +41,7 @@ proc size_routed_setup {block label} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence size -skip_cell_moves
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence size,buffer -skip_cell_moves
     set sized 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -56,7 +56,7 @@ proc size_routed_setup {block label} {
             }
         }
     }
-    puts [format "%s: %d cells sized for setup, worst slack %.3f ns" $label $sized [worst_slack -max]]
+    puts [format "%s: %d cells sized or added for setup, worst slack %.3f ns" $label $sized [worst_slack -max]]
     return $sized
 }
 

@@ -184,10 +184,11 @@ set clock_eco_rounds      3
 # Repair
 # ---------------------------------------------------------------------
 set setup_margin          0.10
-# Setup slack that the routed stage sizes cells for, on its extraction: the
-# top's target of +0.552 ns at sign-off and 0.05 ns between the flow's
-# extraction and sign-off's.
-set eco_setup_margin      0.60
+# Setup slack that the routed stage repairs for, on its own extraction: the
+# top's target of +0.552 ns at sign-off and the 0.32 ns by which the flow's
+# nominal extraction read the grant search's wire-dominated loop better than
+# sign-off's maximum RC.
+set eco_setup_margin      0.90
 set hold_margin           0.03
 set hold_uncertainty      0.05
 set flat_port_margin      0.05
