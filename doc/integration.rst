@@ -102,8 +102,8 @@ Pins                           Side  Layer     Interface        Position (um)
 ``rst_reg_n``                  south Metal4    clock, reset     1498.56
 ``scan_en``                    south Metal4    test             1501.44
 ``test_mode``                  south Metal4    test             1504.32
-``scan_in[24:0]``              south Metal4    test             1507.20 to 1645.44
-``scan_out[24:0]``             south Metal4    test             1510.08 to 1648.32
+``scan_in[25:0]``              south Metal4    test             1507.20 to 1651.20
+``scan_out[25:0]``             south Metal4    test             1510.08 to 1654.08
 ``VDD_MON``                    east  TopMetal2 monitor supply   y = 28.78, 8 um wide
 ``VSS``                        die   TopMetal2 core supply      16 straps, y = 53.78 to 1858.00
 ``VDD``                        die   TopMetal2 core supply      14 straps, y = 117.78 to 1781.78
@@ -234,22 +234,25 @@ and in ``test_mode`` every synchronized reset follows its port directly.
 7 Scan
 ======
 
-Every flop is a scan flop. The block has 25 chains, each on one clock, as
-the following table gives. The lengths are those of release 2.2, whose
-chains hold the spare flops (16 at the top, 20 in each lane).
+Every flop is a scan flop. The block has 26 chains from release 2.4.1, each
+on one clock, as the following table gives. The lengths are those of
+release 2.4.1, whose chains hold the spare flops (16 at the top, 20 in each
+lane).
 
-=========== ============ ======================= ==========================
-Chains      Clock        Flops                   Location
-=========== ============ ======================= ==========================
-0 to 3      ``clk_core`` 799, 799, 799, 798      top
-4           ``clk_reg``  133                     top
-5 to 24     ``clk_core`` 605, 606, 605, 606, 606 lane ``N`` on 5N+5 to 5N+9
-=========== ============ ======================= ==========================
+=========== ============ ============================ ==========================
+Chains      Clock        Flops                        Location
+=========== ============ ============================ ==========================
+0 to 4      ``clk_core`` 751, 752, 752, 752, 752      top
+5           ``clk_reg``  131                          top
+6 to 25     ``clk_core`` 605, 606, 605, 606, 606      lane ``N`` on 5N+6 to 5N+10
+=========== ============ ============================ ==========================
 
-The longest chain holds 799 flops, against the specification's 800. The
-stall counters' 164 flops and the spare flops are stitched by location
-with the other flops. A shift
-is done as follows.
+Releases 2.0 to 2.4 have 25 chains, with the top's ``clk_core`` flops on
+chains 0 to 3, its ``clk_reg`` flops on chain 4 and lane ``N`` on 5N+5 to
+5N+9. The longest chain holds 752 flops, against the specification's 800.
+The grant records' 508 flops, the stall counters' 164 flops and the spare
+flops are stitched by location with the other flops. A shift is done as
+follows.
 
 1. Hold ``test_mode`` and ``scan_en`` at 1 and both resets high.
 2. Run ``clk_core`` and ``clk_reg`` at 25 MHz (40 ns).
@@ -275,7 +278,9 @@ A measurement is started and read over the register port as follows.
    The block sets it once the monitor's ``done`` has passed its two-flop
    synchronizer and the count has been copied.
 4. Read the count from ``MONITOR_RESULT[15:0]``. The oscillator frequency is
-   the count divided by ``N`` times the ``clk_core`` period (8.0 ns).
+   the count divided by ``N`` times the ``clk_core`` period (8.0 ns). The
+   count wraps at 65,536, so ``N`` is chosen to keep it below that
+   (specification, section 8).
 
 The monitor holds its count steady while ``done`` is high, and the copy is
 taken only behind the synchronized ``done``, so the count crosses without

@@ -1809,7 +1809,54 @@ placed by the placer with the register unit and the input buffer. The
 revision trial of section 14.5 moves bit 2 on release 2.4's top, to a byte
 of 0x07 that no release uses (``make revision-trial``).
 
-17 Revisions
+17 Release 2.4.1: grant search and clocked resets
+=================================================
+
+Release 2.4.1 repairs three faults of release 2.4. A grant listed behind
+empty grants could come up after the stream had passed its start marker.
+The core reset's asynchronous assertion reached the map banks' pins inside
+their setup window. It also reached the register port's acknowledge in
+``clk_reg`` between clock edges. Sections 3.1, 4.1, 6.3 and 7 give the
+repaired behaviour. The lane, the outline, the pins other than the scan
+ports, the budgets, the clocks, the modes and the limits are those of
+release 2.4, and ``ID`` still reads 0x5BFEC003.
+
+17.1 Logic
+----------
+
+The register unit keeps the ``last`` and empty flags of the 127 grants of
+each bank that can be skipped, 508 flops without reset, written from the
+banks' own pin registers. They stay on the free-running clock, because a
+gated group of 127 flops needs a deeper tree than the band's and arrived
+0.27 ns late on the routed layout. The aligner keeps each bank's first
+grant that is not skipped in a register, and one 128-bit search, fed from
+registers, finds the frame set's second grant, the grant at which the queue
+resumes and each next queue grant a cycle ahead of its read.
+
+The register access path (section 7) resets from a second two-flop
+synchronizer without an asynchronous clear (``u_reset_access``). The flops
+at the map bank pins have no reset, and ``reg_ack`` is the one ``clk_reg``
+flop that samples the ``rst_core_n`` port. The sign-off configuration
+lists these crossings, and ``make reset-reach`` checks on the synthesized
+netlist that the core reset reaches no bank pin, write decision or
+``clk_reg`` register asynchronously.
+
+17.2 Scan and layout
+--------------------
+
+The synthesized top grows from 18,206 to 22,262 cells and from 3,313 to
+3,874 flops. The band's four ``clk_core`` chains had room for four more
+flops, so the top has a fifth ``clk_core`` chain. ``scan_in`` and
+``scan_out`` carry 26 chains, with the ``clk_reg`` chain on bit 5 and lane
+``N`` on bits ``5N+6`` to ``5N+10`` (interface, section 2.2).
+
+The outline stays at its 68 band rows, since the die area goal of
+5,572,000 um2 holds it, so the band's utilization rises to 0.642 at the
+floorplan. The flow settings are those of release 2.4. The monitor gate
+stage rebuilds the gate's AND with its own ``test_mode`` inverter where
+synthesis shares that inverter with the new reset gating.
+
+18 Revisions
 ============
 
 The following table lists the releases of the block.

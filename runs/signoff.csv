@@ -18,19 +18,19 @@ fec_lane,wire_length_um,709061
 stompbox_fec,bench_coded_bits_per_cycle,16
 stompbox_fec,bench_coded_mbps,2000
 stompbox_fec,bench_cycles,25337
-stompbox_fec,cell_area_um2,386366
+stompbox_fec,cell_area_um2,452713
 stompbox_fec,core_area_um2,5.53446e+06
 stompbox_fec,die_area_um2,5.57131e+06
-stompbox_fec,excepted_endpoints,394
+stompbox_fec,excepted_endpoints,386
 stompbox_fec,exceptions,26
-stompbox_fec,hold_slack_ns,0.07852
+stompbox_fec,hold_slack_ns,0.079041
 stompbox_fec,max_delays_ns,18
 stompbox_fec,period_ns,8
-stompbox_fec,power_mw,57.5243
-stompbox_fec,setup_slack_ns,0.728847
-stompbox_fec,synth_cells,18206
-stompbox_fec,timed_endpoints,17755
-stompbox_fec,wire_length_um,1.77103e+06
+stompbox_fec,power_mw,61.6637
+stompbox_fec,setup_slack_ns,0.502268
+stompbox_fec,synth_cells,22813
+stompbox_fec,timed_endpoints,19614
+stompbox_fec,wire_length_um,1.94455e+06
 stompbox_fec_eco,bench_coded_bits_per_cycle,16
 stompbox_fec_eco,bench_coded_mbps,2000
 stompbox_fec_eco,bench_cycles,25337
