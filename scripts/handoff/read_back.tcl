@@ -48,7 +48,7 @@ set budgets {
     stompbox_fec decoder_ready  input  {^dec[0-3]_ready$}
     stompbox_fec register_in    input  {^reg_(req|we|addr|wdata)}
     stompbox_fec register_out   output {^reg_(ack|rdata)}
-    stompbox_fec scan_out_reg   output {^scan_out\[4\]$}
+    stompbox_fec scan_out_reg   output {^scan_out\[5\]$}
     stompbox_fec scan_out       output {^scan_out}
 }
 
