@@ -28,7 +28,11 @@ layouts. Releases 1.1 and later add the registers ``DECODER_STALL0`` to
 ``DECODER_STALL3`` (interface, section 8) and change no port, pin or
 outline. Release 2.4 (commit bac3637) has the same pins, outline and
 budgets, with a top laid out again from the merged RTL (section 11.2); its
-measured figures are in its run record, ``runs/release_2.4.rst``.
+measured figures are in its run record, ``runs/release_2.4.rst``. Release
+2.4.1 (commit b21f3b9) has the same outline and budgets and 26 scan chains
+(sections 7 and 11.3); its measured figures are in
+``runs/release_2.4.1.rst``, and the pin table of section 3 and the chain
+table of section 7 are its own.
 
 2 Outline
 =========
@@ -480,7 +484,28 @@ the following differences from release 2.3:
   2.3, with the same netlists, layout and views.
 
 ``STATUS[5]`` and every other port and register behave as in release 2.3.
-A later change in metal starts from release 2.4's final database.
+
+11.3 Release 2.4.1
+------------------
+
+Release 2.4.1 repairs the top's RTL and is laid out again, so it is a mask
+set of every layer. An integrator sees the following differences from
+release 2.4:
+
+* ``scan_in`` and ``scan_out`` are 26 bits wide. The top's ``clk_reg``
+  chain moves from bit 4 to bit 5 and lane ``N``'s chains from bits 5N+5
+  to 5N+9 to bits 5N+6 to 5N+10 (section 7). The test pins span 1507.20 to
+  1654.08 um on the south edge.
+* A list may hold empty grants anywhere without costing stream time, and
+  the core reset may be asserted at any time without changing a word of
+  either map bank (specification, sections 3.1 and 7).
+* ``rst_core_n`` is held low for more than 2 ``clk_reg`` cycles (40 ns)
+  outside ``test_mode`` (specification, section 7).
+* ``ID`` still reads 0x5BFEC003, as in release 2.4, so software cannot
+  tell the two apart by ``ID``. The spare groups are fresh, with no cell in
+  use.
+
+A later change in metal starts from release 2.4.1's final database.
 
 12 Models behind the figures
 ============================

@@ -1844,17 +1844,22 @@ netlist that the core reset reaches no bank pin, write decision or
 17.2 Scan and layout
 --------------------
 
-The synthesized top grows from 18,206 to 22,262 cells and from 3,313 to
+The synthesized top grows from 18,206 to 22,813 cells and from 3,313 to
 3,874 flops. The band's four ``clk_core`` chains had room for four more
 flops, so the top has a fifth ``clk_core`` chain. ``scan_in`` and
 ``scan_out`` carry 26 chains, with the ``clk_reg`` chain on bit 5 and lane
 ``N`` on bits ``5N+6`` to ``5N+10`` (interface, section 2.2).
 
 The outline stays at its 68 band rows, since the die area goal of
-5,572,000 um2 holds it, so the band's utilization rises to 0.642 at the
-floorplan. The flow settings are those of release 2.4. The monitor gate
-stage rebuilds the gate's AND with its own ``test_mode`` inverter where
-synthesis shares that inverter with the new reset gating.
+5,572,000 um2 holds it, so the band's utilization rises to 0.644. The flow
+settings are those of release 2.4 but for three. Synthesis keeps the three
+reset synchronizers in the form written, so that the reset port reaches no
+logic but their test-mode selects. The monitor gate stage rebuilds the
+gate's AND with its own ``test_mode`` inverter where synthesis shares that
+inverter with the new reset gating. The routed stage repairs setup with
+sizing and buffers to +0.90 ns on its own extraction in each of its rounds,
+since sign-off's maximum RC read the grant search's wire-dominated loop
+0.32 ns worse than that extraction.
 
 18 Revisions
 ============
@@ -1917,4 +1922,11 @@ Release Commit    Change
                   is closed again at release 2.4. The lane, outline,
                   pins, budgets, constraints and limits are those of
                   release 2.3.
+2.4.1   b21f3b9   Section 17: empty grants passed over by a search of the
+                  register unit's grant records, the core reset at the map
+                  banks' pins and at the register port's acknowledge only
+                  at clock edges, a fifth ``clk_core`` scan chain at the
+                  top, and the top laid out again. The lane, outline, other
+                  pins, budgets, clocks, modes and limits are those of
+                  release 2.4, and ``ID`` reads 0x5BFEC003.
 ======= ========= ==========================================================
