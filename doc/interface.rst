@@ -489,8 +489,7 @@ rising edges of ``clk_reg``. The following rules hold.
 4. The requester may raise ``reg_req`` again once ``reg_ack`` is low. The
    block starts the new access only after the old acknowledge has cleared
    through ``clk_core``, so an early request waits and is not lost.
-5. ``reg_rdata`` keeps its value until the next acknowledge, or until a
-   core reset cancels an acknowledge (section 9).
+5. ``reg_rdata`` keeps its value until the next acknowledge.
 6. A requester that lowers ``reg_req`` before ``reg_ack`` breaks the
    protocol. An access whose request was captured is still performed, and
    ``reg_ack`` is then high for one cycle.
@@ -625,17 +624,18 @@ following table gives what is seen at the ports around each of them.
        specification, section 7, and then completes in the usual way. A
        decoder stall counter read returns the running count.
    * - Core reset 0 to 2 ``clk_reg`` cycles after the core has acknowledged
-     - If the reset is asserted before the ``clk_reg`` edge at which
-       ``reg_ack`` would rise, ``reg_ack`` does not rise. The access stays
+     - If the reset is asserted before the ``clk_reg`` edge one cycle ahead
+       of the edge at which ``reg_ack`` would rise, ``reg_ack`` does not
+       rise and ``reg_rdata`` keeps its value. The access stays
        pending and is performed again after the reset, so a read returns
        the value after the reset and a write is applied after the reset.
-       ``reg_rdata`` can take the cancelled access's read data while
-       ``reg_ack`` stays low. A map write performed again after the reset
+       A map write performed again after the reset
        is refused if its bank is then held by the aligner (map bank 0 is
        active after the reset), and ``STATUS[2]`` is set, though the word
-       already holds the written value. If ``reg_ack`` has already risen,
-       it stays high until ``reg_req`` falls, and the access counts as done
-       before the reset.
+       already holds the written value. A reset asserted after that edge
+       does not cancel the acknowledge. ``reg_ack`` then rises at the next
+       edge, or has already risen, stays high until ``reg_req`` falls, and
+       the access counts as done before the reset.
    * - Core reset while ``reg_ack`` is high
      - ``reg_ack`` stays high until ``reg_req`` falls. The next access
        waits until the core reset has ended.

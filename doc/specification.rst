@@ -472,23 +472,27 @@ clock edges. The flops at the map bank pins have no reset, so a core reset
 changes a bank input only at a clock edge. No ``clk_reg`` flop is cleared
 by the core reset outside ``test_mode``. Instead the ``rst_core_n`` port
 gates the acknowledge at the input of its synchronizer into ``clk_reg`` and
-at ``reg_ack``.
+at one flop, which decides at the edge that takes the acknowledge whether
+it is delivered. ``reg_ack`` and ``reg_rdata`` are loaded from that
+decision at the next ``clk_reg`` edge, so a reset near the deciding edge
+gives both or neither, and ``reg_rdata`` changes only where ``reg_ack``
+rises.
 
 Outside ``test_mode``, ``rst_core_n`` must be held low for more than 2
 ``clk_reg`` cycles (40 ns), so that an acknowledge already inside the
 synchronizer is cancelled as well. After a shorter pulse such an
-acknowledge can still reach ``reg_ack``, and the access can then be
-performed once more after the reset.
+acknowledge can still be delivered, and the access can then be performed
+once more after the reset.
 
 A reset of one domain alone leaves the other running.
 
 * While the ``clk_core`` logic is in reset, ``dm_ready`` and every
   ``decN_valid`` are low, and the register port gives no ``reg_ack``. A
   pending access completes after the reset ends. The core reset cancels an
-  acknowledge that has not yet reached ``reg_ack``, so the request stays
-  pending and is served again after the reset. An acknowledge already on
-  ``reg_ack`` stays high until ``reg_req`` falls, and no new access starts
-  before then. For the first 2 or 3 ``clk_core`` edges after ``rst_core_n``
+  acknowledge that has not yet been taken in ``clk_reg``, one cycle before
+  ``reg_ack`` would rise, so the request stays pending and is served again
+  after the reset. An acknowledge already taken rises on ``reg_ack`` and
+  stays high until ``reg_req`` falls, and no new access starts before then. For the first 2 or 3 ``clk_core`` edges after ``rst_core_n``
   falls, until the register access path is in reset, the core can still
   perform a pending access, and its acknowledge is cancelled in the same
   way. No word of either map bank changes through a core reset, except the

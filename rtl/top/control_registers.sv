@@ -626,14 +626,14 @@ module revision_code (
   // Each bit has a tie-high and a tie-low cell. The bit's net stands on the
   // cell of its present value and the other cell's output is left open, so
   // that a change in metal alone moves the bit to the other cell of its
-  // pair. Present value 0x03.
+  // pair. Present value 0x04.
   /* verilator lint_off PINCONNECTEMPTY */
-  sg13g2_tiehi u_bit0_high (.L_HI(revision[0]));
-  sg13g2_tielo u_bit0_low  (.L_LO());
-  sg13g2_tiehi u_bit1_high (.L_HI(revision[1]));
-  sg13g2_tielo u_bit1_low  (.L_LO());
-  sg13g2_tiehi u_bit2_high (.L_HI());
-  sg13g2_tielo u_bit2_low  (.L_LO(revision[2]));
+  sg13g2_tiehi u_bit0_high (.L_HI());
+  sg13g2_tielo u_bit0_low  (.L_LO(revision[0]));
+  sg13g2_tiehi u_bit1_high (.L_HI());
+  sg13g2_tielo u_bit1_low  (.L_LO(revision[1]));
+  sg13g2_tiehi u_bit2_high (.L_HI(revision[2]));
+  sg13g2_tielo u_bit2_low  (.L_LO());
   sg13g2_tiehi u_bit3_high (.L_HI());
   sg13g2_tielo u_bit3_low  (.L_LO(revision[3]));
   sg13g2_tiehi u_bit4_high (.L_HI());

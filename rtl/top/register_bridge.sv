@@ -51,10 +51,9 @@ module register_bridge (
   end
 
   // acknowledge into clk_reg
-  // The core reset port gates the acknowledge at the synchronizer input
-  // and again at reg_ack, so that no acknowledge reaches reg_ack at an edge
-  // at which the core reset is asserted. No clk_reg flop is cleared by the
-  // core reset outside test mode.
+  // The core reset port gates the acknowledge at the synchronizer input and
+  // at acknowledge_deliver, the one clk_reg flop that samples the port. No
+  // clk_reg flop is cleared by the core reset outside test mode.
   logic acknowledge_level;
   logic acknowledge_gated;
   logic acknowledge_seen;
@@ -86,35 +85,42 @@ module register_bridge (
   end
 
   // request and acknowledge sequence
-  // reg_ack alone samples the core reset port. request_level and reg_rdata
-  // follow the synchronized acknowledge, so a reset close to the edge
-  // either completes the whole acknowledge or leaves reg_ack low, and the
-  // request is then raised again once the acknowledge has cleared.
+  // acknowledge_deliver decides at the edge that takes the acknowledge
+  // whether it is delivered. reg_ack and reg_rdata load from it one edge
+  // later, so a reset near the deciding edge gives both or neither, and a
+  // metastable decision has a whole clk_reg cycle to resolve. request_level
+  // follows the synchronized acknowledge only, and a cancelled request is
+  // raised again once the acknowledge has cleared.
   logic        request_level;
   logic        request_start;
   logic        acknowledge_take;
+  logic        acknowledge_deliver;
   logic [31:0] read_hold;
 
-  assign request_start    = request_capture & ~request_level & ~reg_ack & ~acknowledge_seen & holdoff_done;
+  assign request_start    = request_capture & ~request_level & ~reg_ack & ~acknowledge_deliver
+                          & ~acknowledge_seen & holdoff_done;
   assign acknowledge_take = request_level & acknowledge_seen;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      request_level <= 1'b0;
-      reg_ack       <= 1'b0;
-      reg_rdata     <= '0;
+      request_level       <= 1'b0;
+      acknowledge_deliver <= 1'b0;
+      reg_ack             <= 1'b0;
+      reg_rdata           <= '0;
     end else begin
+      acknowledge_deliver <= acknowledge_take & rst_core_async_n;
+
       if (request_start) begin
         request_level <= 1'b1;
       end
 
       if (acknowledge_take) begin
         request_level <= 1'b0;
-        reg_rdata     <= read_hold;
       end
 
-      if (acknowledge_take && rst_core_async_n) begin
-        reg_ack <= 1'b1;
+      if (acknowledge_deliver) begin
+        reg_ack   <= 1'b1;
+        reg_rdata <= read_hold;
       end
 
       if (reg_ack && !request_capture) begin
