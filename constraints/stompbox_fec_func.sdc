@@ -92,15 +92,15 @@ set_output_delay {*}$reg_outside -min 0.00 [get_ports {scan_out[5]}]
 # the top and in each lane. The core reset is bounded by one clk_core period
 # (8 ns), so its release reaches every synchronizer within one cycle. The
 # same bound covers the core reset port where it gates the acknowledge in
-# clk_reg, at the acknowledge synchronizer's first stage and at reg_ack,
-# well inside a 20 ns clk_reg cycle.
+# clk_reg, at the acknowledge synchronizer's first stage and at the flop
+# that decides delivery, well inside a 20 ns clk_reg cycle.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_core_n]
 # The register port's reset is bounded by half a clk_reg period (10 ns, the
 # longest bound allowed).
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_reg_n]
 # The release is resynchronized, so removal at the synchronizers is not timed.
-# At reg_ack either value of the port leaves a whole acknowledge or none,
-# so hold is not timed there either.
+# At the deciding flop either value of the port leaves a whole acknowledge
+# or none, so hold is not timed there either.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # ---------------------------------------------------------------------
@@ -135,10 +135,9 @@ set_false_path -hold \
     -from [get_cells u_bridge.command_*] -to [get_cells {u_bridge.access_we* u_bridge.access_address* u_bridge.access_wdata*}]
 
 # The read data is held in clk_core from the edge that raises the
-# acknowledge until the next access. clk_reg loads it no earlier than two
-# register cycles (40 ns, five core cycles at the 2.5 : 1 ratio) after that
-# edge, so the bound of 10 ns, the longest allowed, keeps it settled well
-# ahead of the load.
+# acknowledge until the next access. clk_reg loads it no earlier than three
+# register cycles (60 ns) after that edge, so the bound of 10 ns, the
+# longest allowed, keeps it settled well ahead of the load.
 set_max_delay 10.0 -ignore_clock_latency \
     -from [get_cells u_bridge.read_hold*] -to [get_cells u_bridge.reg_rdata*]
 # The held read data does not change while clk_reg samples it, so hold is not timed.

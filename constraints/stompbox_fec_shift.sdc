@@ -122,7 +122,7 @@ set_false_path -hold \
     -from [get_cells u_bridge.command_*] -to [get_cells {u_bridge.access_we* u_bridge.access_address* u_bridge.access_wdata*}]
 
 # The read data is held in clk_core from before the acknowledge is raised
-# until the next access, so clk_reg samples it stable two register cycles
+# until the next access, so clk_reg samples it stable three register cycles
 # after it changed. The bound keeps it under 10 ns.
 set_max_delay 10.0 -ignore_clock_latency \
     -from [get_cells u_bridge.read_hold*] -to [get_cells u_bridge.reg_rdata*]

@@ -140,9 +140,9 @@ reason = "the core reset port gates the acknowledge at the first stage of its tw
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n"]
-to     = ["u_bridge.reg_ack"]
+to     = ["u_bridge.acknowledge_deliver"]
 modes  = ["func"]
-reason = "reg_ack alone samples the core reset port, so that no acknowledge reaches reg_ack at an edge at which the core reset is asserted (specification, section 7). request_level and reg_rdata follow the synchronized acknowledge only, so a reset near the edge completes the whole acknowledge or leaves reg_ack low with the request pending. A metastable reg_ack has the 10 ns before the requester samples it to resolve"
+reason = "acknowledge_deliver alone samples the core reset port, at the clk_reg edge that takes a synchronized acknowledge, and decides whether that acknowledge is delivered (specification, section 7). reg_ack and reg_rdata load from it at the next edge and request_level follows the synchronized acknowledge only, so a reset near the deciding edge gives a whole acknowledge or none. A metastable decision has one clk_reg cycle (20 ns) to resolve before anything reads it"
 
 [[crossing]]
 scheme = "reset"
