@@ -13,9 +13,10 @@ Stompbox-FEC has one demapper input, four decoder outputs and a register
 port. The demapper and decoder ports run on ``clk_core``, and the register
 port runs on ``clk_reg``, which is asynchronous to it. From release 2.0
 ``clk_core`` runs at 125 MHz (8.0 ns) and ``clk_reg`` at 50 MHz, and the
-budgets below are those of releases 2.0 to 2.4, which differ in their
-layouts, in the revision byte of ``ID`` and, from release 2.3, in bit 5 of
-``STATUS`` (section 8), not in any port. Inside the top level
+budgets below are those of releases 2.0 to 2.4.2. These differ in their
+layouts, in the revision byte of ``ID``, from release 2.3 in bit 5 of
+``STATUS`` (section 8) and from release 2.4.1 in the scan ports, which carry
+26 chains (section 2.2). They differ in no other port. Inside the top level
 ``stompbox_fec`` the dispatcher drives four copies of the partition
 ``fec_lane`` over lane buses with credit return, and each lane drives one
 decoder port.
