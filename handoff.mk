@@ -161,8 +161,8 @@ handoff-check: $(HANDOFF_FILES)
 # ---------------------------------------------------------------------
 # Metal-only change trial
 # ---------------------------------------------------------------------
-# Revision bit 2 moved to its tie-high cell in metal on the routed top, a
-# byte of 0x07 that no release uses, judged by the sign-off command's
+# Revision bits 0 and 1 moved to their tie-high cells in metal on the
+# routed top, a byte of 0x07 that no release uses, judged by the sign-off command's
 # [frozen] table against the top's final layout, and the moved byte read
 # back by the spare view.
 REVISION_DIR := build/revision_bit

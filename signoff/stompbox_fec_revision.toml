@@ -1,5 +1,5 @@
 # =====================================================================
-# stompbox_fec_revision.toml   metal-only trial against release 2.4
+# stompbox_fec_revision.toml   metal-only trial on the routed top
 # =====================================================================
 
 include  = "signoff/stompbox_fec.limits.toml"
@@ -14,7 +14,7 @@ def   = "build/revision_bit/final.def"
 [frozen]
 start  = "build/stompbox_fec/final.def"
 keep   = ["base_layers", "pins", "outline"]
-reason = "metal-only change of revision bit 2 on release 2.4's routed top"
+reason = "metal-only change of revision bits 0 and 1 on the routed top of release 2.4.2"
 
 # Views to read both layouts with
 [[macro]]
