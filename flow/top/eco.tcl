@@ -31,24 +31,40 @@ proc extract_routed {} {
     read_spef  $build_dir/eco.spef
 }
 
-# Cells on data paths under the margin are sized up or buffered on the same
-# extraction. The clock edits and the extracted wires took up to 0.3 ns from
-# paths that the global route's estimate passed, such as a one-drive gate
-# left on a 120 fF wire.
-proc size_routed_setup {block label} {
-    global eco_setup_margin
+# Cells on data paths under the setup margin are sized up or buffered on the
+# same extraction, and paths under the hold margin get delay cells. The
+# clock edits and the extracted wires took up to 0.3 ns from paths that the
+# global route's estimate passed, such as a one-drive gate left on a 120 fF
+# wire, and moved gated groups against their scan neighbours.
+# A repair that keeps no change can still take the detailed wires off the
+# nets it tried, so those nets are routed again as well.
+proc repair_routed {block label kind args} {
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence size,buffer -skip_cell_moves
-    set sized 0
+    set wired {}
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            lappend wired [$net getName]
+        }
+    }
+    repair_timing {*}$args
+    set unwired 0
+    foreach name $wired {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+            touch_net $net
+            incr unwired
+        }
+    }
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
             continue
         }
-        incr sized
+        incr changed
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -56,8 +72,10 @@ proc size_routed_setup {block label} {
             }
         }
     }
-    puts [format "%s: %d cells sized or added for setup, worst slack %.3f ns" $label $sized [worst_slack -max]]
-    return $sized
+    set worst [worst_slack [expr {$kind eq "hold" ? "-min" : "-max"}]]
+    puts [format "%s: %d cells sized or added for %s, %d nets without wires, worst slack %.3f ns" \
+        $label $changed $kind $unwired $worst]
+    return [expr {$changed + $unwired}]
 }
 
 remove_fillers
@@ -76,7 +94,10 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     if {$round > 1} {
         incr changes [hold_lane_inputs $block "clock round $round"]
     }
-    incr changes [size_routed_setup $block "clock round $round"]
+    incr changes [repair_routed $block "clock round $round" setup \
+        -setup -setup_margin $eco_setup_margin -sequence size,buffer -skip_cell_moves]
+    incr changes [repair_routed $block "clock round $round" hold \
+        -hold -hold_margin $eco_hold_margin]
     if {$changes == 0} {
         global_route -end_incremental
         break

@@ -189,6 +189,10 @@ set setup_margin          0.10
 # nominal extraction read the grant search's wire-dominated loop better than
 # sign-off's maximum RC.
 set eco_setup_margin      0.90
+# Hold slack that the routed stage repairs for at the fast corner, above
+# the hold uncertainty: the top's target of +0.050 ns at sign-off and 0.03
+# ns for the difference between the two extractions.
+set eco_hold_margin       0.08
 set hold_margin           0.03
 set hold_uncertainty      0.05
 set flat_port_margin      0.05
