@@ -453,8 +453,8 @@ benches, and ``make stall-mutants`` runs the ten mutations on the merged sources
 The plan of release 2.5 (power recovery by clock gating at both levels, the
 core reset's branch to each lane and the band's overflow) was reviewed by
 reading before it was issued. The cases below were found. Release 2.5 is
-deferred behind the repairs of release 2.4.1 (specification, section 17),
-so none of the covering tests has been run. Release 2.4.1 adds a fifth
+deferred behind the repairs of releases 2.4.1 and 2.4.2 (specification,
+sections 17 and 18), so none of the covering tests has been run. Release 2.4.1 adds a fifth
 ``clk_core`` chain to the top, so the chain room of X1 is measured again
 when the plan is taken up.
 
@@ -474,11 +474,38 @@ X2   high     The monitor control's result and cycle counts meet    The monitor 
 X3   medium   The equivalence step pairs registers one to one by    No new flop; the proof is tried on one gated group first  The gate-aware proof against 2.4's RTL and its
               name, so an enable registered ahead has no partner in and seen failing on a copy with one enable changed.       failing copy.
               the reference and a gate on one side only is untried.
-X4   medium   ID stays 0x5BFEC003 under a locked bench, and the     The release step sets 0x04 in the RTL, model, bench and   The release run of 2.5 and its table against the
-              plan did not say which database becomes the masks if  cases, rebuilds from that source and signs off that       candidate; the bench diff.
-              the revision moves later.                             database, compared with the candidate.
+X4   medium   ID stays 0x5BFEC003 under a locked bench, and the     The release step sets 0x05, the first byte that no        The release run of 2.5 and its table against the
+              plan did not say which database becomes the masks if  release has used since 2.4.2 took 0x04, in the RTL,      candidate; the bench diff.
+              the revision moves later.                             model, bench and cases, rebuilds from that source and
+                                                                    signs off that database, compared with the candidate.
 X5   medium   A mutant that does not change function was to survive Enable mutations include the dropped reset term and run   The enable mutations at both starts.
               with an unchecked reason, and every gate opens on the from an all-zero and a random start; a survivor needs a
               reset term, which a run from an all-zero start cannot proof that no output changes.
               test.
+==== ======== ===================================================== ========================================================= =====================================================
+
+11 Review of the release 2.4.2 change
+=====================================
+
+The change of release 2.4.2 (specification, section 18) was reviewed by
+reading before its RTL was written. The cases below were found.
+
+==== ======== ===================================================== ========================================================= =====================================================
+ID   Severity Failing case                                          Fix                                                       Covered by
+==== ======== ===================================================== ========================================================= =====================================================
+Y1   high     A read of START_THRESHOLD (0x257), then a read of     One flop, ``acknowledge_deliver``, samples the port at    The case ``acknowledge_sweep`` (a 46 ns core reset
+              ``ID`` with a 46 ns core reset that falls within the  the edge that takes the acknowledge, and ``reg_ack`` and  swept in steps under 1 ns) and the bench's check of
+              two ``clk_reg`` cycles before the edge that takes the ``reg_rdata`` load from it one edge later. Interface 7.1  ``reg_rdata`` at every ``clk_reg`` edge, seen failing
+              acknowledge: ``reg_rdata`` turns to 0x5BFEC003 at     rule 5 and the section 9 row are restored, with the      on release 2.4.1's RTL.
+              that edge while ``reg_ack`` stays low.                deciding edge named one cycle ahead of ``reg_ack``.
+Y2   high     Loading ``reg_rdata`` only where ``reg_ack`` rises,   No flop but ``acknowledge_deliver`` reads the port, and   The sign-off ``crossings`` check with one entry for
+              from each flop's own sample of the port, lets 33      the decision has one ``clk_reg`` cycle to settle before   the port at ``acknowledge_deliver``; ``make
+              flops sample an asynchronous input that can resolve   ``reg_ack``, ``reg_rdata`` and the request logic read it. reset-reach`` on the synthesized netlist.
+              apart near the edge.
+Y3   medium   The acknowledge reaches ``reg_ack`` a cycle later. A  ``request_start`` also waits for ``acknowledge_deliver``, The register bridge's unit bench and the cases in the
+              new request started in that cycle could change the    and the read data's 10 ns bound now meets a load at       sign-off bench; sign-off ``timing`` and ``crossings``.
+              read data before ``reg_rdata`` takes it.              least three ``clk_reg`` cycles after the acknowledge.
+Y4   medium   With bit 2 high in 0x04, the revision trial finds no  The trial moves bits 0 and 1 to their high cells, still   ``make revision-trial`` with the ``[frozen]`` table;
+              net on bit 2's low cell, and back-pressure mutation   0x07, and mutation 10 is written again as revision left   ``make backpressure-mutants``.
+              10 no longer applies to the tie wiring.               at 0x03.
 ==== ======== ===================================================== ========================================================= =====================================================

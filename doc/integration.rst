@@ -385,10 +385,10 @@ A metal-only change is made as follows.
    ``base_layers`` kept, against the final database of the level's release,
    with the level's sign-off run and its own targets.
 
-``make revision-trial`` makes such a change on release 2.4's top, moving
-revision bit 2 to its high cell (a byte of 0x07, which no release uses),
-and the sign-off command's ``[frozen]`` table passes on it with the base
-layers, pins and outline unchanged.
+``make revision-trial`` makes such a change on release 2.4.2's top, moving
+revision bits 0 and 1 to their high cells (a byte of 0x07, which no release
+uses), and the sign-off command's ``[frozen]`` table passes on it with the
+base layers, pins and outline unchanged.
 
 The revision byte, the low byte of ``ID``, records such a change. Its eight
 bits come from pairs of tie cells in one fixed block of the top,
@@ -409,6 +409,8 @@ Revision ``ID``  Release    Mask set
 0x02     ...C002 2.3        metal and via layers on release 2.2's base
                             layers
 0x03     ...C003 2.4        every layer
+0x03     ...C003 2.4.1      every layer
+0x04     ...C004 2.4.2      every layer
 ======== ======= ========== ================================================
 
 Releases before 2.2 read 0x5BFEC001 from a constant of the RTL.

@@ -559,16 +559,17 @@ is cleared by the core reset and keeps its value through a ``clk_reg``
 reset (specification, section 15.1). Section 10.3 gives the outcome when
 back-pressure meets a clearing write. Releases before 2.3 read 0 in bit 5.
 
-``ID`` reads 0x5BFEC003 from release 2.4, 0x5BFEC002 in release 2.3 and
-0x5BFEC001 in the releases before it. Its low byte is the revision and its
+``ID`` reads 0x5BFEC004 from release 2.4.2, 0x5BFEC003 in releases 2.4 and
+2.4.1, 0x5BFEC002 in release 2.3 and 0x5BFEC001 in the releases before it. Its low byte is the revision and its
 upper 24 bits are fixed. From release 2.2 each revision bit comes from a
 pair of tie cells, one high and one low, and a change in metal alone can
 move any of the eight bits to the other cell of its pair, so that a metal
 revision of the block reads a new revision in ``ID`` without a change to
 the base layers (specification, section 14.1; integration notes, section
 11). The upper 24 bits cannot be changed in metal. Release 2.3 moves bits
-0 and 1 this way, and release 2.4 sets bits 0 and 1 on their tie-high
-cells in the RTL (specification, section 15.2).
+0 and 1 this way, release 2.4 sets bits 0 and 1 on their tie-high cells in
+the RTL (specification, section 15.2), and release 2.4.2 sets bit 2 alone
+on its tie-high cell (specification, section 18).
 
 A configuration write takes effect as follows.
 

@@ -375,7 +375,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 ========= =================== ====== ========== =================================================
 Address   Name                Access Reset      Fields
 ========= =================== ====== ========== =================================================
-0x000     ``ID``              RO     -          0x5BFEC003 from release 2.4, 0x5BFEC002 in
+0x000     ``ID``              RO     -          0x5BFEC004 from release 2.4.2, 0x5BFEC003
+                                                in releases 2.4 and 2.4.1, 0x5BFEC002 in
                                                 release 2.3, 0x5BFEC001 before
 0x001     ``CONTROL``         RW     0          [0] run
 0x002     ``STATUS``          RO/W1C 0          [0] switch pending, [1] active bank, [2] map
@@ -487,12 +488,14 @@ once more after the reset.
 A reset of one domain alone leaves the other running.
 
 * While the ``clk_core`` logic is in reset, ``dm_ready`` and every
-  ``decN_valid`` are low, and the register port gives no ``reg_ack``. A
-  pending access completes after the reset ends. The core reset cancels an
-  acknowledge that has not yet been taken in ``clk_reg``, one cycle before
-  ``reg_ack`` would rise, so the request stays pending and is served again
-  after the reset. An acknowledge already taken rises on ``reg_ack`` and
-  stays high until ``reg_req`` falls, and no new access starts before then. For the first 2 or 3 ``clk_core`` edges after ``rst_core_n``
+  ``decN_valid`` are low, and the register port gives no new ``reg_ack``.
+  A pending access completes after the reset ends. The core reset cancels
+  an acknowledge that has not yet been taken in ``clk_reg``, one cycle
+  before ``reg_ack`` would rise, so the request stays pending and is served
+  again after the reset. An acknowledge taken before the reset is asserted
+  still rises on ``reg_ack`` at the next ``clk_reg`` edge, which can fall
+  inside the reset, and stays high until ``reg_req`` falls. No new access
+  starts before then. For the first 2 or 3 ``clk_core`` edges after ``rst_core_n``
   falls, until the register access path is in reset, the core can still
   perform a pending access, and its acknowledge is cancelled in the same
   way. No word of either map bank changes through a core reset, except the
@@ -1839,8 +1842,8 @@ resumes and each next queue grant a cycle ahead of its read.
 
 The register access path (section 7) resets from a second two-flop
 synchronizer without an asynchronous clear (``u_reset_access``). The flops
-at the map bank pins have no reset, and ``reg_ack`` is the one ``clk_reg``
-flop that samples the ``rst_core_n`` port. The sign-off configuration
+at the map bank pins have no reset, and one ``clk_reg`` flop samples the
+``rst_core_n`` port. The sign-off configuration
 lists these crossings, and ``make reset-reach`` checks on the synthesized
 netlist that the core reset reaches no bank pin, write decision or
 ``clk_reg`` register asynchronously.
@@ -1865,7 +1868,25 @@ sizing and buffers to +0.90 ns on its own extraction in each of its rounds,
 since sign-off's maximum RC read the grant search's wire-dominated loop
 0.32 ns worse than that extraction.
 
-18 Revisions
+18 Release 2.4.2: acknowledge decision and revision byte
+========================================================
+
+Release 2.4.2 repairs the register port of release 2.4.1. There, a core
+reset asserted at the ``clk_reg`` edge that took an acknowledge kept
+``reg_ack`` low but still loaded ``reg_rdata`` with the cancelled access's
+read data. Section 7 gives the repaired behaviour. One flop,
+``acknowledge_deliver``, samples the ``rst_core_n`` port at the edge that
+takes the acknowledge, and ``reg_ack`` and ``reg_rdata`` load from it at
+the next edge. Every acknowledge thus reaches ``reg_ack`` one ``clk_reg``
+cycle later than in release 2.4.1, and the decision has a whole cycle to
+settle before any flop reads it.
+
+``ID`` reads 0x5BFEC004, with bit 2 of the revision byte on its tie-high
+cell and bits 0 and 1 on their tie-low cells. The lane, the outline, the
+pins, the budgets, the clocks, the modes and the limits are those of
+release 2.4.1, and the top is laid out again on new base layers.
+
+19 Revisions
 ============
 
 The following table lists the releases of the block.
