@@ -46,6 +46,17 @@ for path, module in (("top/control_registers", "control_registers"),
     stubs.append("(* blackbox *)\n" + text[start:end] + "\nendmodule\n")
 open(work + "/stubs.sv", "w").write("\n".join(stubs))
 
+# functions of the kit cells that the reset synchronizers place
+open(work + "/kit_cells.sv", "w").write("""
+module sg13g2_mux2_1 (output X, input A0, input A1, input S);
+  assign X = S ? A1 : A0;
+endmodule
+
+module sg13g2_nand2b_1 (output Y, input A_N, input B);
+  assign Y = ~(~A_N & B);
+endmodule
+""")
+
 text = open(rtl + "/top/stompbox_fec.sv").read()
 end = text.rstrip().rfind("endmodule")
 property_text = """
@@ -84,7 +95,7 @@ EOF
 
 # Only the added property is checked. The design's own assertions assume
 # the cut-out units and would fail on their free outputs.
-files="stubs.sv process_monitor.sv reset_synchronizer.sv clocked_reset_synchronizer.sv input_skid_buffer.sv marker_correlator.sv
+files="stubs.sv kit_cells.sv process_monitor.sv reset_synchronizer.sv clocked_reset_synchronizer.sv input_skid_buffer.sv marker_correlator.sv
        burst_aligner.sv realign_shifter.sv lane_dispatcher.sv stompbox_fec.sv"
 property_line=$(grep -n "assert (!lane_request" "$work/stompbox_fec.sv" | cut -d: -f1)
 {

@@ -22,7 +22,10 @@ module clocked_reset_synchronizer (
   end
 
   // scan controls the reset from the port in test mode
-  assign rst_sync_n = test_mode ? rst_async_n : stage2;
-  assign rst_test_n = test_mode ? rst_async_n : 1'b1;
+  // The selects are kit cells, so that synthesis cannot fold the reset port
+  // into the logic that reads them, where test_mode = 0 would no longer
+  // block it.
+  sg13g2_mux2_1   u_sync_select (.A0(stage2), .A1(rst_async_n), .S(test_mode), .X(rst_sync_n));
+  sg13g2_nand2b_1 u_test_select (.A_N(rst_async_n), .B(test_mode), .Y(rst_test_n));
 
 endmodule
