@@ -10,6 +10,7 @@ source flow/load.tcl
 source flow/top/clock_report.tcl
 source flow/top/clock_trunk.tcl
 source flow/top/clock_trim.tcl
+source flow/top/parasitics.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -28,7 +29,7 @@ proc extract_routed {} {
     global platform build_dir
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build_dir/eco.spef
-    read_spef  $build_dir/eco.spef
+    read_corner_parasitics $build_dir/eco.spef
 }
 
 # Cells on data paths under the setup margin are sized up or buffered on the

@@ -10,6 +10,7 @@ source flow/load.tcl
 source flow/top/clock_report.tcl
 source flow/top/clock_paths.tcl
 source flow/top/clock_trunk.tcl
+source flow/top/parasitics.tcl
 
 set block [ord::get_db_block]
 
@@ -27,7 +28,7 @@ write_verilog $build_dir/final.v
 # The timer sees the extracted wires only once the SPEF is read back.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef  $build_dir/final.spef
+read_corner_parasitics $build_dir/final.spef
 
 report_top_clock $report_dir/final_tree.rpt
 report_shared_clock $report_dir/final_shared_clock.rpt func_slow 20

@@ -184,14 +184,16 @@ set clock_eco_rounds      3
 # Repair
 # ---------------------------------------------------------------------
 set setup_margin          0.10
-# Setup slack that the routed stage repairs for, on its own extraction: the
-# top's target of +0.552 ns at sign-off and the 0.32 ns by which the flow's
-# nominal extraction read the grant search's wire-dominated loop better than
-# sign-off's maximum RC.
-set eco_setup_margin      0.90
-# Hold slack that the routed stage repairs for at the fast corner, above
-# the hold uncertainty: the top's target of +0.050 ns at sign-off and 0.03
-# ns for the difference between the two extractions.
+# The routed stages time the slow corner with the extracted capacitance
+# scaled by 1.12 and the fast corner by 0.88, as sign-off's SPEF gives them.
+# Read at nominal, wire-dominated paths came out 0.3 ns better than at
+# sign-off.
+set slow_cap_scale        1.12
+set fast_cap_scale        0.88
+# Slack that the routed stage repairs for on those scaled extractions: the
+# top's targets of +0.552 ns setup and +0.050 ns hold at sign-off, each with
+# some room for the changes that routing the repaired nets makes.
+set eco_setup_margin      0.62
 set eco_hold_margin       0.08
 set hold_margin           0.03
 set hold_uncertainty      0.05

@@ -100,10 +100,10 @@ $(TOP_DIR)/groute.odb: $(call stamp,$(TOP_DIR)/cts.odb $(TOP_FLOW) $(TOP_SHIFT_S
 $(TOP_DIR)/routed.odb: $(call stamp,$(TOP_DIR)/groute.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/detail_route.tcl)
 	$(call layout,flow/top/detail_route.tcl,$(TOP_DIR)/detail_route.log)
 
-$(TOP_DIR)/eco.odb: $(call stamp,$(TOP_DIR)/routed.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/eco.tcl flow/top/clock_report.tcl flow/top/clock_trunk.tcl flow/top/clock_trim.tcl flow/bank_clock.tcl)
+$(TOP_DIR)/eco.odb: $(call stamp,$(TOP_DIR)/routed.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/eco.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/clock_trunk.tcl flow/top/clock_trim.tcl flow/bank_clock.tcl)
 	$(call layout,flow/top/eco.tcl,$(TOP_DIR)/eco.log)
 
-$(TOP_DIR)/final.odb: $(call stamp,$(TOP_DIR)/eco.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/finish.tcl flow/top/clock_report.tcl flow/top/clock_trunk.tcl flow/top/clock_paths.tcl flow/bank_clock.tcl)
+$(TOP_DIR)/final.odb: $(call stamp,$(TOP_DIR)/eco.odb $(TOP_FLOW) $(TOP_SHIFT_SDC) flow/top/finish.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/clock_trunk.tcl flow/top/clock_paths.tcl flow/bank_clock.tcl)
 	$(call layout,flow/top/finish.tcl,$(TOP_DIR)/finish.log)
 
 # The lanes' own layout and the kit's cell and bank layouts replace their
