@@ -72,6 +72,7 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_sweep",
+      "+test=acknowledge_sweep",
       "+test=monitor",
       "+test=decoder_stall"
     ]

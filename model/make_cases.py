@@ -72,6 +72,7 @@ OP_READ_STALL       = 0x10
 OP_READ_MONITOR     = 0x11
 OP_WAIT_CORE        = 0x12
 OP_READ_STATUS      = 0x13
+OP_SWEEP_LENGTH     = 0x14
 OP_END              = 0xFF
 
 # settings word flags
@@ -90,6 +91,18 @@ MONITOR_WINDOW_RESET = 100
 
 # clk_core cycles for a lane to drain a frame of the ready_drops case
 FRAME_DRAIN_CYCLES = 2000
+
+# Delays in ps from the rise of reg_req to the core reset of the
+# acknowledge_sweep case, and the reset's length. Without a reset a register
+# access is acknowledged 100 to 140 ns after reg_req rises at a clk_core
+# period of 8.0 ns, by release and simulator, and up to 260 ns at 25 ns. The
+# core cannot take it in the first clk_reg cycle. At 8.0 and 10 ns every
+# reset is asserted and released at least 50 ps away from an edge of either
+# clock.
+ACK_SWEEP_FIRST = 10350
+ACK_SWEEP_STEP  = 700
+ACK_SWEEP_COUNT = 386
+ACK_SWEEP_RESET = 46000
 
 
 # ---------------------------------------------------------------------
@@ -1024,6 +1037,34 @@ def case_reset_sweep():
     finish(case, result)
 
 
+def case_acknowledge_sweep():
+    case = Case("acknowledge_sweep", 115, FLAG_SWEEP)
+    value = 0x257
+    new_value = 0x0AB
+    reset_value = model.DEFAULTS["start_threshold"]
+
+    # Each swept access follows a read that left other data on reg_rdata:
+    # a read of ID after START_THRESHOLD, a write of START_THRESHOLD, and a
+    # read of START_THRESHOLD after ID.
+    sweeps = [(START_THRESHOLD, value, 0, ID, ID_VALUE, ID_VALUE),
+              (START_THRESHOLD, value, 1, START_THRESHOLD, new_value, reset_value),
+              (ID, ID_VALUE, 0, START_THRESHOLD, value, reset_value)]
+
+    case.command(OP_SWEEP_LENGTH, a=ACK_SWEEP_RESET)
+    for before, before_value, write, address, swept_value, after_reset in sweeps:
+        for step in range(ACK_SWEEP_COUNT):
+            case.write(START_THRESHOLD, value)
+            case.read(before, before_value)
+            delay = ACK_SWEEP_FIRST + ACK_SWEEP_STEP * step
+            case.command(OP_CORE_RESET_SWEEP, address, swept_value, after_reset, delay,
+                         flags=write)
+            case.resets += 1
+
+    case.end()
+    case.emit()
+    assert len(case.script) <= 4096
+
+
 def case_monitor():
     case = Case("monitor", 110, FLAG_HOLD_READY)
     rng = case.rng
@@ -1457,8 +1498,8 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (case_workload, case_back_to_back, case_offsets, case_ready_drops,
                   case_markers, case_bank_switch, case_registers, case_resets,
-                  case_reset_sweep, case_monitor, case_decoder_stall, case_empty_between,
-                  case_empty_head, case_empty_last):
+                  case_reset_sweep, case_acknowledge_sweep, case_monitor, case_decoder_stall,
+                  case_empty_between, case_empty_head, case_empty_last):
         build()
 
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
@@ -1490,7 +1531,19 @@ the top it holds the operation code (8 bits), its flags (8 bits), a
 register address (16 bits) and three arguments of 32 bits each. Waits are
 counted in clock cycles, so the cases hold at any ``clk_core`` period. Only
 the reset sweeps (operations 09 and 0A) give a time, the delay in ps from
-the rise of ``reg_req`` to the reset.
+the rise of ``reg_req`` to the reset, and operation 14, which sets the
+length in ps of the core reset of the sweeps after it. Without operation 14
+the core reset of a sweep ends at the sixth ``clk_core`` falling edge after
+it.
+
+A swept access counts as done before the core reset if ``reg_ack`` was
+high before the reset or rises at the first ``clk_reg`` edge after it.
+Otherwise it is performed again after the reset, so a read returns the value
+after the reset and a write is applied after it. The testbench counts both
+outcomes for reads and for writes, and fails a case whose sweep of either
+kind sees only one. At every rising edge of ``clk_reg`` it also requires
+that ``reg_rdata`` changes only where ``reg_ack`` rises, or to 0 while
+``rst_reg_n`` is low.
 
 Operation 0B waits until the input words up to its first argument are
 taken and every expected codeword of the current reset period has left its
