@@ -71,8 +71,7 @@
       "+test=bank_switch+empty_between+empty_head+empty_last",
       "+test=registers",
       "+test=resets",
-      "+test=reset_sweep",
-      "+test=acknowledge_sweep",
+      "+test=reset_sweep+acknowledge_sweep",
       "+test=monitor",
       "+test=decoder_stall"
     ]
