@@ -17,20 +17,20 @@ fec_lane,timed_endpoints,13098
 fec_lane,wire_length_um,709061
 stompbox_fec,bench_coded_bits_per_cycle,16
 stompbox_fec,bench_coded_mbps,2000
-stompbox_fec,bench_cycles,25337
-stompbox_fec,cell_area_um2,452713
+stompbox_fec,bench_cycles,25674
+stompbox_fec,cell_area_um2,454248
 stompbox_fec,core_area_um2,5.53446e+06
 stompbox_fec,die_area_um2,5.57131e+06
-stompbox_fec,excepted_endpoints,386
+stompbox_fec,excepted_endpoints,388
 stompbox_fec,exceptions,26
-stompbox_fec,hold_slack_ns,0.079041
+stompbox_fec,hold_slack_ns,0.07808
 stompbox_fec,max_delays_ns,18
 stompbox_fec,period_ns,8
-stompbox_fec,power_mw,61.6637
-stompbox_fec,setup_slack_ns,0.502268
-stompbox_fec,synth_cells,22813
-stompbox_fec,timed_endpoints,19614
-stompbox_fec,wire_length_um,1.94455e+06
+stompbox_fec,power_mw,61.3324
+stompbox_fec,setup_slack_ns,0.61342
+stompbox_fec,synth_cells,22665
+stompbox_fec,timed_endpoints,19621
+stompbox_fec,wire_length_um,1.89314e+06
 stompbox_fec_eco,bench_coded_bits_per_cycle,16
 stompbox_fec_eco,bench_coded_mbps,2000
 stompbox_fec_eco,bench_cycles,25337
