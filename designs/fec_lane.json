@@ -30,6 +30,8 @@
     "top": "stompbox_fec_tb",
     "files": [
       "rtl/common/sram_map_bank.sv",
+      "rtl/common/clocked_reset_synchronizer.sv",
+      "rtl/common/cleared_bit_synchronizer.sv",
       "rtl/top/input_skid_buffer.sv",
       "rtl/top/marker_correlator.sv",
       "rtl/top/burst_aligner.sv",
