@@ -507,7 +507,27 @@ release 2.4:
   tell the two apart by ``ID``. The spare groups are fresh, with no cell in
   use.
 
-A later change in metal starts from release 2.4.1's final database.
+11.4 Release 2.4.2
+------------------
+
+Release 2.4.2 repairs the register port's acknowledge under a core reset
+and is laid out again, so it is a mask set of every layer. An integrator
+sees the following differences from release 2.4.1:
+
+* ``ID`` reads 0x5BFEC004, and the top's spare view spells the revision
+  byte 0x04. Bit 2 stands on its tie-high cell, the other bits on their
+  tie-low cells.
+* ``reg_rdata`` changes only at the ``clk_reg`` edge at which ``reg_ack``
+  rises (interface, section 7.1). A core reset cancels an acknowledge only
+  if it is asserted before the edge one cycle ahead of the one at which
+  ``reg_ack`` would rise (interface, section 9).
+* Every acknowledge comes one ``clk_reg`` cycle later than in release
+  2.4.1.
+* The top's cells and wires are new, and the spare groups are fresh, with
+  no cell in use. The lane, the outline, the pins and the scan chains'
+  places are those of release 2.4.1.
+
+A later change in metal starts from release 2.4.2's final database.
 
 12 Models behind the figures
 ============================
