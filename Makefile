@@ -268,7 +268,7 @@ release-tags:
 # ---------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------
-# Release 2.4.1: the lane from its sources to GDS and its sign-off, then the
+# The lane from its sources to GDS and its sign-off, then the
 # top and its sign-off, the top's power by group and the project's own
 # checks. The lane is signed off first because the top reads its views
 # and its verdict.

@@ -509,3 +509,20 @@ Y4   medium   With bit 2 high in 0x04, the revision trial finds no  The trial mo
               net on bit 2's low cell, and back-pressure mutation   0x07, and mutation 10 is written again as revision left   ``make backpressure-mutants``.
               10 no longer applies to the tie wiring.               at 0x03.
 ==== ======== ===================================================== ========================================================= =====================================================
+
+On release 2.4.2's release run (``runs/release_2.4.2.rst``) the covering
+tests gave the following outcomes.
+
+==== =========================================================================================
+ID   Outcome
+==== =========================================================================================
+Y1   ``acknowledge_sweep`` and the bench's ``reg_rdata`` check pass in both simulators, and on
+     release 2.4.1's RTL they fail with 174 changes of ``reg_rdata`` without an acknowledge.
+Y2   Sign-off ``crossings`` passes (10 of 10) with the port's one entry at
+     ``acknowledge_deliver``; ``make reset-reach`` finds 0 offenders.
+Y3   The register bridge's unit bench and every bench run pass; sign-off timing passes with the
+     read data's 10 ns bound.
+Y4   ``make revision-trial`` reads 0x07 and the ``[frozen]`` table passes; ``make
+     backpressure-mutants`` catches 14 of 14, mutation 10 by the unit bench, ``registers``
+     and ``resets``.
+==== =========================================================================================

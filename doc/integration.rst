@@ -31,8 +31,10 @@ budgets, with a top laid out again from the merged RTL (section 11.2); its
 measured figures are in its run record, ``runs/release_2.4.rst``. Release
 2.4.1 (commit b21f3b9) has the same outline and budgets and 26 scan chains
 (sections 7 and 11.3); its measured figures are in
-``runs/release_2.4.1.rst``, and the pin table of section 3 and the chain
-table of section 7 are its own.
+``runs/release_2.4.1.rst``. Release 2.4.2 (commit a9bbff4) has the pins,
+outline and budgets of release 2.4.1 (section 11.4); its measured figures
+are in ``runs/release_2.4.2.rst``, and the chain table of section 7 is its
+own.
 
 2 Outline
 =========
@@ -240,14 +242,14 @@ and in ``test_mode`` every synchronized reset follows its port directly.
 
 Every flop is a scan flop. The block has 26 chains from release 2.4.1, each
 on one clock, as the following table gives. The lengths are those of
-release 2.4.1, whose chains hold the spare flops (16 at the top, 20 in each
+release 2.4.2, whose chains hold the spare flops (16 at the top, 20 in each
 lane).
 
 =========== ============ ============================ ==========================
 Chains      Clock        Flops                        Location
 =========== ============ ============================ ==========================
 0 to 4      ``clk_core`` 751, 752, 752, 752, 752      top
-5           ``clk_reg``  131                          top
+5           ``clk_reg``  132                          top
 6 to 25     ``clk_core`` 605, 606, 605, 606, 606      lane ``N`` on 5N+6 to 5N+10
 =========== ============ ============================ ==========================
 

@@ -1886,6 +1886,14 @@ cell and bits 0 and 1 on their tie-low cells. The lane, the outline, the
 pins, the budgets, the clocks, the modes and the limits are those of
 release 2.4.1, and the top is laid out again on new base layers.
 
+The register access path's synchronizer places its two test-mode selects
+as kit cells, a multiplexer and a NAND with an inverted input. Synthesis
+had otherwise merged the select into the logic behind it, where
+``test_mode`` = 0 no longer blocked the reset port. The routed stages of
+the layout time the slow corner with the extracted capacitance scaled by
+1.12 and the fast corner by 0.88, as sign-off does, and repair setup to
++0.62 ns and hold to +0.08 ns on those readings.
+
 19 Revisions
 ============
 
@@ -1954,4 +1962,8 @@ Release Commit    Change
                   top, and the top laid out again. The lane, outline, other
                   pins, budgets, clocks, modes and limits are those of
                   release 2.4, and ``ID`` reads 0x5BFEC003.
+2.4.2   a9bbff4   Section 18: ``reg_ack`` and ``reg_rdata`` loaded from one
+                  decision on each acknowledge, revision 0x04 in ``ID``, and
+                  the top laid out again. The lane, outline, pins, budgets,
+                  clocks, modes and limits are those of release 2.4.1.
 ======= ========= ==========================================================

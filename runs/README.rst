@@ -147,6 +147,11 @@ Run                            Stage reached    WNS    TNS      Hold   Overflow 
 ``release_2.4.1.rst`` kept     GDS              +0.458 0.000    +0.083 487      0     -
 ``release_2.4.1.rst`` size     GDS, sign-off    +0.387 0.000    +0.080 487      0     452,590
 ``release_2.4.1.rst`` final    GDS, sign-off    +0.502 0.000    +0.079 487      0     452,710
+``release_2.4.2.rst`` decide   routed, ECO      -      -        -      409      -     -
+``release_2.4.2.rst`` wires    GDS, sign-off    +0.680 0.000    +0.039 409      0     -
+``release_2.4.2.rst`` hold     GDS, sign-off    +0.684 0.000    +0.097 409      0     456,110
+``release_2.4.2.rst`` select   GDS, sign-off    +0.502 0.000    +0.097 338      0     453,220
+``release_2.4.2.rst`` scaled   GDS, sign-off    +0.613 0.000    +0.078 338      0     454,250
 ``rebuild_2.2.rst`` v2.2       GDS, sign-off    +0.751 0.000    +0.051 82       0     385,743
 ``rebuild_2.3.rst`` v2.3       metal change     +0.750 0.000    +0.051 102      0     385,743
 ============================== ================ ====== ======== ====== ======== ===== =========
@@ -164,5 +169,9 @@ the RTL) and is closed again at release 2.4. It was reopened for the
 repairs of release 2.4.1, each with its failing test or check in its commit
 (commits d5289d9 and 40b5c02 for the empty grants, 8353174, 01032d8 and
 f6a9228 for the core reset, c865fd6 for the records' clock), and is closed
-again at release 2.4.1, commit b21f3b9. A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit message.
+again at release 2.4.1, commit b21f3b9. It was reopened for the repair of
+release 2.4.2 (commit 3c895f8 for the acknowledge decision and the
+revision byte, cffc6bd for the access path's reset selects, each with its
+failing test or check in its commit or the next), and is closed again at
+release 2.4.2, commit a9bbff4. A later RTL change needs a reason from a
+report, a review or a failing test, written in its commit message.
